@@ -1,0 +1,180 @@
+# ==============================================================================
+# Makefile  -  flinders_cov build
+# ==============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PDK_ROOT PYTHON_EXE
+
+NUM_CORES ?= 8
+RTL_DIR   ?= rtl
+
+BUILD    := build/flow
+RESULTS  := $(BUILD)/results/ihp-sg13g2/flinders_cov/base
+REPORTS  := $(BUILD)/reports/ihp-sg13g2/flinders_cov/base
+LOGS     := $(BUILD)/logs/ihp-sg13g2/flinders_cov/base
+STAMPS   := $(BUILD)/stamps
+OPENROAD := openroad -threads $(NUM_CORES) -no_splash -exit
+
+ORFS = env -u DESIGN_CONFIG $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+         RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES)
+
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEFS    := $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+CELL_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes. Each stamp holds a
+# hash of the inputs and is rewritten only when that hash changes, so its date
+# moves only then.
+RTL_FILES       = $(wildcard $(RTL_DIR)/*.sv)
+SYNTH_INPUTS    = $(RTL_FILES) flow/config.mk constraints/func.sdc
+FLOORPLAN_INPUTS = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
+                  flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
+                  flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha
+DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
+
+define write_hash
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha: FORCE
+	$(call write_hash,$(SYNTH_INPUTS))
+
+$(STAMPS)/netlist.sha: $(RESULTS)/1_2_yosys.v
+	$(call write_hash,$(RESULTS)/1_2_yosys.v)
+
+$(STAMPS)/floorplan.sha: FORCE $(STAMPS)/netlist.sha
+	$(call write_hash,$(FLOORPLAN_INPUTS))
+
+$(STAMPS)/global_place.sha: FORCE $(STAMPS)/floorplan.sha
+	$(call write_hash,$(GLOBAL_PLACE_INPUTS))
+
+$(STAMPS)/detail_place.sha: FORCE $(STAMPS)/global_place.sha
+	$(call write_hash,$(DETAIL_PLACE_INPUTS))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+.PHONY: synth
+synth: $(RESULTS)/1_synth.v
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Netlist of record, without the mapper's buffers
+$(RESULTS)/1_synth.v: $(RESULTS)/1_2_yosys.v flow/netlist.tcl
+	NETLIST_ODB=$(RESULTS)/1_synth.odb NETLIST_OUT=$@ $(OPENROAD) flow/netlist.tcl -log $(LOGS)/1_3_netlist.log >/dev/null
+	$(PYTHON_EXE) scripts/cell_count.py --liberty $(CELL_LIB) --json $(BUILD)/cells_synth.json $@
+
+# Cell counts by kind, for runs/
+.PHONY: cells
+cells: $(RESULTS)/1_synth.v
+	$(PYTHON_EXE) scripts/cell_count.py --liberty $(CELL_LIB) --rst runs/cells.rst $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(PYTHON_EXE) flow/outline.py --netlist $(RESULTS)/1_2_yosys.v --liberty $(CELL_LIB) \
+	  --lef $(SRAM_LEFS) --out $(BUILD)/outline
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+.PHONY: global-place place
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb $(REPORTS)/3_place_timing.rpt
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Setup and hold at placement, mode func
+.PHONY: timing
+timing: $(REPORTS)/3_place_timing.rpt
+
+$(REPORTS)/3_place_timing.rpt: $(RESULTS)/3_place.odb constraints/func.sdc scripts/report_timing.tcl
+	TIMING_ODB=$< TIMING_SDC=constraints/func.sdc $(OPENROAD) scripts/report_timing.tcl \
+	  -log $(LOGS)/3_place_timing.log > $@.tmp
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-selftest ci-flow
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(PYTHON_EXE) scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.odb \
+	  --placed $(RESULTS)/3_3_place_gp.odb --outline $(BUILD)/outline/outline.json --config flow/config.mk
+
+# The check must fail on a floorplan that breaks its rules, on each rule
+# that the case names
+BAD_CASE := tests/cases/floorplan_bad
+
+check-floorplan-selftest:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON_EXE) scripts/check_floorplan.py --case $(BAD_CASE) > $(BUILD)/floorplan_selftest.log 2>&1; then \
+	  cat $(BUILD)/floorplan_selftest.log; echo "check_floorplan passed $(BAD_CASE)"; exit 1; \
+	fi
+	@for name in $$(cat $(BAD_CASE)/expected_failures); do \
+	  grep -q "^FAIL $$name:" $(BUILD)/floorplan_selftest.log || \
+	    { cat $(BUILD)/floorplan_selftest.log; echo "check_floorplan missed $$name on $(BAD_CASE)"; exit 1; }; \
+	done
+	@echo "check_floorplan failed $(BAD_CASE) on: $$(tr '\n' ' ' < $(BAD_CASE)/expected_failures)"
+
+ci-flow:
+	NUM_CORES=$(NUM_CORES) bash scripts/ci_flow.sh
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+.PHONY: picture
+picture: runs/place.png
+
+runs/place.png: $(RESULTS)/3_place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -no_splash -gui -exit scripts/picture.tcl \
+	  -log $(BUILD)/picture.log >/dev/null 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Bench, model and sign-off
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Cleaning
+# ------------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,117 @@
+# ==============================================================================
+# config.mk  -  flow settings of flinders_cov
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME     = flinders_cov
+export DESIGN_NICKNAME = flinders_cov
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES      = $(wildcard $(RTL_DIR)/*_pkg.sv) \
+                            $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export VERILOG_TOP_PARAMS = LANES 3
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(PROJECT_DIR)/constraints/func.sdc
+export FUNC_SDC_FILE      = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Macros and corners
+# ------------------------------------------------------------------------------
+
+SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist \
+               RM_IHPSG13_1P_256x64_c2_bm_bist \
+               RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+# The SRAM views name their fast corner after -55 C, the cells after -40 C.
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
+
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The area script maps for delay on this kit, and meets the clock where the
+# speed script does not.
+export ABC_AREA              = 1
+# The mapper trades speed for area on any path that meets its target, and it
+# sees no wire, setup, clock-to-output, uncertainty or derate. Those take
+# about 2.3 ns of the 7.272 ns period at the slow corner, so it is given 5 ns.
+export ABC_CLOCK_PERIOD_IN_PS = 5000
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Written by flow/outline.py from the synthesized netlist
+-include $(WORK_HOME)/outline/outline.mk
+
+export REMOVE_ABC_BUFFERS  = 1
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+export IO_PLACER_H         = Metal3
+export IO_PLACER_V         = Metal2
+
+export FLOW_SETUP_TCL      = $(FLOW_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/power_sources.tcl
+
+# Halo of the macros on every edge, in um
+export MACRO_HALO          = 5
+export MACRO_PLACE_HALO    = 5 5
+
+# TopMetal2 strap pitch that the chip is assumed to use over the block, in um
+export CHIP_STRAP_PITCH    = 150
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 6 hold core_clk registers and chain 7 the ring_clk registers.
+# They are stitched after placement in a later stage; until then the checks
+# report them as not yet stitched.
+export SCAN_CHAINS   = 8
+export SCAN_STITCHED = 0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

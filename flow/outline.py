@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# outline.py  -  core and die size from the netlist
+# ==============================================================================
+"""Size the core for the netlist as it will stand after scan replacement.
+
+The floorplan stage removes the synthesis buffers, gives every tie load a
+tie cell of its own and swaps each flip-flop for its scan twin. The area is
+counted here as it will be after those steps, the eight macros are added,
+and the core is set to the starting utilization at the given aspect ratio.
+"""
+
+import argparse
+import json
+import math
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+
+
+def liberty_areas(paths):
+    areas = {}
+    cell = None
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                continue
+            found = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+            if found and cell and cell not in areas:
+                areas[cell] = float(found.group(1))
+    return areas
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"\s*MACRO\s+(\S+)", line)
+            if found:
+                macro = found.group(1)
+            found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+            if found and macro:
+                sizes[macro] = (float(found.group(1)), float(found.group(2)))
+    return sizes
+
+
+def read_netlist(path, top):
+    """Instances of the top module as (master, {pin: net})."""
+    text = Path(path).read_text()
+    start = re.search(r"^module\s+%s\b" % re.escape(top), text, re.M)
+    if not start:
+        sys.exit(f"outline: module {top} not found in {path}")
+    body = text[start.end():text.index("endmodule", start.end())]
+    instances = []
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    for master, _name, ports in pattern.findall(body):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", ports):
+            pins[pin] = [net.strip() for net in nets.strip("{} ").split(",") if net.strip()]
+        instances.append((master, pins))
+    return instances
+
+
+def scan_twin(master, areas):
+    """Scan flip-flop that scan_replace puts in place of a plain one."""
+    found = re.match(r"sg13g2_(dfrbpq?|dfrbp)_(\d)$", master)
+    if not found:
+        return None
+    twin = f"sg13g2_s{found.group(1)}_{found.group(2)}"
+    return twin if twin in areas else f"sg13g2_s{found.group(1)}_1"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", default="flinders_cov")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, default=53.0)
+    parser.add_argument("--aspect", type=float, default=1.6)
+    parser.add_argument("--margin", type=float, default=10.0,
+                        help="least space between core and die, rounded up to sites and rows")
+    parser.add_argument("--tie-cells", nargs="+", default=["sg13g2_tiehi", "sg13g2_tielo"])
+    parser.add_argument("--out", required=True, help="folder for outline.mk and outline.json")
+    args = parser.parse_args()
+
+    areas = liberty_areas(args.liberty)
+    sizes = lef_sizes(args.lef)
+    instances = read_netlist(args.netlist, args.top)
+
+    # Loads of every net
+    loads = Counter()
+    for master, pins in instances:
+        for nets in pins.values():
+            for net in nets:
+                loads[net] += 1
+
+    kinds = Counter()
+    masters = Counter()
+    cell_area = 0.0
+    macro_area = 0.0
+    for master, pins in instances:
+        if master in sizes:
+            width, height = sizes[master]
+            macro_area += width * height
+            kinds["macro"] += 1
+            continue
+        if master not in areas:
+            sys.exit(f"outline: no Liberty area for {master}")
+        if re.match(r"sg13g2_buf_\d+$", master):
+            kinds["removed buffer"] += 1
+            continue
+        if master in args.tie_cells:
+            # One tie cell for each load after repair_tie_fanout
+            net = next(iter(pins.values()))[0]
+            count = max(1, loads[net] - 1)
+            cell_area += count * areas[master]
+            kinds["tie"] += count
+            masters[master] += count
+            continue
+        twin = scan_twin(master, areas)
+        if twin:
+            cell_area += areas[twin]
+            kinds["scan flip-flop"] += 1
+            masters[twin] += 1
+            continue
+        cell_area += areas[master]
+        kinds["other"] += 1
+        masters[master] += 1
+
+    # Core at the starting utilization, long edges north and south
+    core_area = (cell_area + macro_area) / (args.utilization / 100.0)
+    width = math.sqrt(core_area * args.aspect)
+    height = width / args.aspect
+    width = math.ceil(width / SITE_WIDTH) * SITE_WIDTH
+    height = math.ceil(height / ROW_HEIGHT) * ROW_HEIGHT
+    margin_x = math.ceil(args.margin / SITE_WIDTH) * SITE_WIDTH
+    margin_y = math.ceil(args.margin / ROW_HEIGHT) * ROW_HEIGHT
+    core = [margin_x, margin_y, margin_x + width, margin_y + height]
+    die = [0.0, 0.0, width + 2 * margin_x, height + 2 * margin_y]
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    figures = {
+        "netlist": str(args.netlist),
+        "cell_area_um2": round(cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "core_um": [round(value, 3) for value in core],
+        "die_um": [round(value, 3) for value in die],
+        "core_width_um": round(width, 3),
+        "core_height_um": round(height, 3),
+        "utilization_pct": round(utilization, 3),
+        "target_utilization_pct": args.utilization,
+        "aspect": args.aspect,
+        "instances": dict(kinds),
+        "masters": dict(sorted(masters.items())),
+    }
+    (out / "outline.json").write_text(json.dumps(figures, indent=2) + "\n")
+    (out / "outline.mk").write_text(
+        "# Generated by flow/outline.py from %s\n"
+        "export DIE_AREA  = %s\n"
+        "export CORE_AREA = %s\n"
+        % (args.netlist, " ".join("%.3f" % v for v in die), " ".join("%.3f" % v for v in core)))
+    print("outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.2f%%"
+          % (cell_area, macro_area, width, height, utilization))
+
+
+if __name__ == "__main__":
+    main()

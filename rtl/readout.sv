@@ -1,0 +1,210 @@
+// ============================================================================
+// readout.sv  -  raw buffer, weight table and scaler control
+// ============================================================================
+
+module readout
+  import flinders_pkg::*;
+#(
+  parameter int LANES = 3
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic [LANES-1:0]       raw_write,
+  input  logic [LANES-1:0][4:0]  raw_slot,
+  input  logic [LANES-1:0][63:0] raw_data,
+
+  input  logic                   final_issue,
+  input  logic [3:0]             final_ctx,
+  input  logic [1:0]             final_cfg,
+  input  logic [2:0]             final_len,
+  input  logic                   final_drained,
+  output logic                   raw_free,
+  output logic [3:0]             raw_in_use,
+
+  input  logic                   apply_grant,
+  input  logic                   weight_access,
+  input  logic                   weight_write,
+  input  logic [7:0]             weight_addr,
+  input  logic [31:0]            weight_wdata,
+  output logic [31:0]            weight_rdata,
+
+  input  logic                   store_free,
+  output logic                   store_write,
+  output logic [5:0]             store_lag,
+  output logic [31:0]            store_data,
+  output logic                   store_done,
+  output logic [3:0]             store_ctx,
+  output logic [5:0]             store_lag_lo,
+  output logic [5:0]             store_lag_hi,
+  input  logic [31:0]            store_value_lo,
+  input  logic [31:0]            store_value_hi,
+
+  output logic                   err_slot
+);
+
+  localparam int SLOTS = slots(LANES);
+
+  // --------------------------------------------------------------------------
+  // Raw buffer
+  // --------------------------------------------------------------------------
+
+  logic [63:0] raw [LANES][SLOTS];
+
+  // One clock gate per word, so the words need no load enable
+  for (genvar b = 0; b < LANES; b++) begin : section
+    for (genvar s = 0; s < SLOTS; s++) begin : word
+      logic        word_clk;
+      logic [63:0] value;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (raw_write[b] && (raw_slot[b] == 5'(s))),
+        .scan_en   (scan_en),
+        .gated_clk (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= raw_data[b];
+        end
+      end
+
+      assign raw[b][s] = value;
+    end
+  end
+
+  // Scaler read, zero outside the banks and slots
+  logic [1:0]  raw_bank;
+  logic [4:0]  raw_index;
+  logic [63:0] raw_word;
+
+  always_comb begin
+    raw_word = '0;
+    for (int b = 0; b < LANES; b++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if ((raw_bank == 2'(b)) && (raw_index == 5'(s))) begin
+          raw_word = raw[b][s];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Period of the raw buffer
+  // --------------------------------------------------------------------------
+
+  logic       raw_busy;
+  logic       raw_drained;
+  logic [3:0] period_ctx;
+  logic [1:0] period_cfg;
+  logic [2:0] period_len;
+  logic       scale_start;
+  logic       scale_done;
+
+  assign scale_start = raw_drained && store_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_busy    <= 1'b0;
+      raw_drained <= 1'b0;
+      period_ctx  <= '0;
+      period_cfg  <= '0;
+      period_len  <= '0;
+    end else begin
+      if (final_issue) begin
+        raw_busy   <= 1'b1;
+        period_ctx <= final_ctx;
+        period_cfg <= final_cfg;
+        period_len <= final_len;
+      end else if (scale_done) begin
+        raw_busy <= 1'b0;
+      end
+      if (final_drained) begin
+        raw_drained <= 1'b1;
+      end else if (scale_start) begin
+        raw_drained <= 1'b0;
+      end
+    end
+  end
+
+  assign raw_free   = !raw_busy;
+  assign raw_in_use = raw_busy ? (4'b0001 << period_cfg) : 4'b0000;
+
+  assign store_done = scale_done;
+  assign store_ctx  = period_ctx;
+
+  // --------------------------------------------------------------------------
+  // Weight table
+  // --------------------------------------------------------------------------
+
+  logic        scaler_read;
+  logic [7:0]  scaler_addr;
+  logic        core_port;
+  logic        table_read;
+  logic        table_write;
+  logic [7:0]  table_addr;
+  logic [31:0] table_dout;
+  logic [31:0] weight_word;
+
+  // An update owns the port in its grant cycle, and the scaler holds then
+  assign core_port   = apply_grant && weight_access;
+  assign table_read  = core_port ? !weight_write : scaler_read;
+  assign table_write = core_port && weight_write;
+  assign table_addr  = core_port ? weight_addr : scaler_addr;
+
+  sram_1p_256x32 u_weight (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .read_en    (table_read),
+    .write_en   (table_write),
+    .addr       (table_addr),
+    .write_data (weight_wdata),
+    .read_data  (table_dout)
+  );
+
+  // Capture register at the macro
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_word <= '0;
+    end else begin
+      weight_word <= table_dout;
+    end
+  end
+
+  assign weight_rdata = weight_word;
+
+  // --------------------------------------------------------------------------
+  // Scaler
+  // --------------------------------------------------------------------------
+
+  scaler #(
+    .LANES (LANES)
+  ) u_scaler (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (scale_start),
+    .cfg            (period_cfg),
+    .len            (period_len),
+    .done           (scale_done),
+    .port_busy      (apply_grant),
+    .weight_read    (scaler_read),
+    .weight_addr    (scaler_addr),
+    .weight_word    (weight_word),
+    .raw_bank       (raw_bank),
+    .raw_index      (raw_index),
+    .raw_word       (raw_word),
+    .store_write    (store_write),
+    .store_lag      (store_lag),
+    .store_data     (store_data),
+    .store_lag_lo   (store_lag_lo),
+    .store_lag_hi   (store_lag_hi),
+    .store_value_lo (store_value_lo),
+    .store_value_hi (store_value_hi),
+    .err_slot       (err_slot)
+  );
+
+endmodule

@@ -1,0 +1,117 @@
+# ==============================================================================
+# check_constraints.tcl  -  constraints, macros and supplies on a layout
+# ==============================================================================
+
+source [file dirname [info script]]/read_layout.tcl
+
+set failures 0
+proc result {passed name message} {
+  if {$passed} {
+    puts "PASS $name: $message"
+  } else {
+    puts "FAIL $name: $message"
+    incr ::failures
+  }
+}
+
+read_layout $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set mode  $::env(CHECK_MODE)
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+set problems [read_sdc_strictly $::env(CHECK_SDC)]
+result [expr {![llength $problems]}] "$mode/sdc-read" \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] "; "] : "[file tail $::env(CHECK_SDC)] read without a warning"}]
+
+estimate_parasitics -placement
+
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup [string trim [utl::teeStringEnd]]
+result [expr {$setup eq ""}] "$mode/check-setup" \
+  [expr {$setup eq "" ? "no unconstrained endpoint, unclocked register, loop or clock conflict" : [string range $setup 0 400]}]
+
+utl::teeStringBegin
+report_checks -unconstrained -path_delay max -group_path_count 5 -format end
+set unconstrained [utl::teeStringEnd]
+set unconstrained_paths [regexp -all -line {\(unconstrained\)|unconstrained} $unconstrained]
+result [expr {$unconstrained_paths == 0}] "$mode/unconstrained-paths" \
+  [expr {$unconstrained_paths ? "$unconstrained_paths unconstrained paths reported" : "every path has a constraint"}]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set die  [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal "[$inst getName] is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal "[$inst getName] off the [expr {double($grid) / [$block getDbUnitsPerMicron]}] um grid"
+  }
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend illegal "[$inst getName] rotated [$inst getOrient]"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[$inst getName] outside the die"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other getName] > [$inst getName] && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+result [expr {[llength $macros] == 8 && ![llength $illegal]}] macro-placement \
+  [expr {[llength $illegal] ? [join $illegal "; "] : "[llength $macros] macros fixed, on grid, inside the die, apart"}]
+
+if {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL)} {
+  set overlaps [catch {check_placement -verbose} message]
+  result [expr {!$overlaps}] cell-placement [expr {$overlaps ? $message : "check_placement is clean"}]
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+set loose {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {![llength $loose]}] macro-supply-pins \
+  [expr {[llength $loose] ? "not on their supply: [join [lrange $loose 0 9] { }]" : "every macro supply pin on VDD or VSS"}]
+
+# Instances are only checked for a connection once they are legally placed
+set grid_args [expr {[info exists ::env(CHECK_LEGAL)] && $::env(CHECK_LEGAL) ? {} : {-floorplanning}}]
+foreach net {VDD VSS} {
+  set broken [catch {check_power_grid -net $net {*}$grid_args -error_file $::env(CHECK_REPORTS)/$net.grid.rpt} message]
+  result [expr {!$broken}] grid-$net [expr {$broken ? $message : "check_power_grid passes"}]
+}
+
+puts "$failures constraint and layout checks failed"
+exit [expr {$failures ? 1 : 0}]
