@@ -37,7 +37,8 @@ CELL_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 
 # A stage is redone when the content of its inputs changes. Each stamp holds a
 # hash of the inputs and is rewritten only when that hash changes, so its date
-# moves only then.
+# moves only then. A stage also follows the database of the stage before it,
+# which is only rewritten when that stage is redone.
 RTL_FILES       = $(wildcard $(RTL_DIR)/*.sv)
 SYNTH_INPUTS    = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
@@ -64,7 +65,7 @@ $(STAMPS)/netlist.sha: $(RESULTS)/1_2_yosys.v
 $(STAMPS)/floorplan.sha: FORCE $(STAMPS)/netlist.sha
 	$(call write_hash,$(FLOORPLAN_INPUTS))
 
-$(STAMPS)/global_place.sha: FORCE $(STAMPS)/floorplan.sha
+$(STAMPS)/global_place.sha: FORCE $(STAMPS)/floorplan.sha $(RESULTS)/2_floorplan.odb
 	$(call write_hash,$(GLOBAL_PLACE_INPUTS))
 
 $(STAMPS)/detail_place.sha: FORCE $(STAMPS)/global_place.sha
@@ -113,7 +114,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb $(REPORTS)/3_place_timing.rpt
 
-$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha $(RESULTS)/2_floorplan.odb
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 

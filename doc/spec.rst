@@ -83,8 +83,8 @@ The following terms are used throughout.
 3 Ports
 =======
 
-All ports are listed below by interface. Every data port meets a register
-through at most a buffer.
+All ports are listed below by interface. Every data input meets a register
+through at most one gate, and every output comes from a flip-flop.
 
 .. table:: Ports
 
@@ -135,13 +135,14 @@ The beat rules are as follows.
   discarded and sets ``err_beat``. After a core reset, beats are therefore
   dropped until a first beat arrives.
 * A first beat with a context at or above the context count is accepted, its
-  snapshot is discarded, and ``err_context`` is set. With ``LANES`` = 3 every
+  snapshot is discarded and not counted, and ``err_context`` is set. With
+  ``LANES`` = 3 every
   4-bit context is valid.
 * A snapshot whose third beat is accepted is stored, and the counter
   ``snapshots`` counts it.
 
 ``snap_ready`` is low while the core is in reset, while the engine is
-disabled, and while both halves of the snapshot buffer hold stored snapshots
+disabled, in the cycle after an update is applied, and while both halves of the snapshot buffer hold stored snapshots
 that have not yet been issued. The sender must not assume any other pattern.
 
 3.2 Matrix output
@@ -374,7 +375,10 @@ separately for I and Q.
 ``p_I = i_I*j_I + i_Q*j_Q`` and ``p_Q = i_Q*j_I - i_I*j_Q``. The result is the
 same as with this order of single operations, whatever the spacing of the
 products on one bank word, including same-word products on consecutive
-cycles. Words that no product touches keep their values. The raw buffer holds
+cycles. Words that no product touches keep their values. The banks have no reset,
+so a configuration must give every slot that it uses a first product, and a
+period's first snapshot then clears each word before it is read. The raw
+buffer holds
 ``SLOTS`` entries per bank, and an entry that no last product of the final
 snapshot writes keeps its earlier value (zero after a core reset).
 
@@ -410,16 +414,21 @@ from ``u`` as it then stands (a lag of 48 or more reads zero):
 rounding is half up. Q is negated before scaling because the upper triangle
 of ``R = E[x x^H]`` holds ``R[r][c] = conj(r(c - r))`` for ``c >= r``, where
 ``r(l)`` is the lag sum of pairs with ``p_i - p_j = l``. The raw buffer is
-free again once pass 2 has ended. The matrix buffer is free again once its
-last beat has been sent.
+free again once pass 2 has ended. The scaler takes about 56 cycles with
+every lag present and about 106 with 46 holes whose ends are present lags. A
+hole whose end is another hole waits for it, so a chain of 47 such holes takes
+about 291 cycles, still within the 312 cycles of a matrix. The matrix buffer
+that the scaler fills is free again once its contents have moved to the
+buffer that the streamer reads.
 
 6.4 Throughput
 --------------
 
-A snapshot takes ``max(count[cfg], 1)`` issue cycles, which is the busiest
+A snapshot takes ``max(count[cfg], 2)`` issue cycles, which is the busiest
 bank's share of its products when the schedule is packed. With a balanced
 configuration of 78 products this is 26 cycles (39 with two lanes). An update
-takes two issue cycles between snapshots. A matrix streams in 312 cycles with
+takes two issue cycles between snapshots, and it is served ahead of a waiting
+snapshot. A matrix streams in 312 cycles with
 ``mat_ready`` high, so contexts whose period ends average at least 12
 snapshots apart do not slow the input.
 
@@ -535,7 +544,14 @@ the ring has seen the acknowledge fall. The core handles a request as follows.
 
 The status copied is that of the moment before the update takes effect, so
 ``reset_seen`` and the sticky errors cleared by this update are still seen in
-its copy. The access fields show this update's own access. An update applies
+its copy. The access fields show this update's own access. An update whose
+command is none leaves the last access as it was. A sticky error set by the
+update itself, or by an event in its cycle, stays set even when the update
+clears the errors. An enable that rises takes the start counts of the same
+update. An enable that falls stops only the input: stored snapshots are still
+issued, and running periods stay running. If a ring reset withdraws the
+request before the core has applied it, nothing of the update is applied and
+no acknowledge is raised. An update applies
 to every snapshot issued after it, and to no snapshot before it. The host can
 read status and read-back only through an update followed by a capture, so the
 values read are never torn.
@@ -554,8 +570,10 @@ refused while a configuration is in use, each setting ``err_refused``.
 * A change of ``base[c]`` or ``count[c]`` by an update. The other fields of the
   same update apply.
 
-Reads are never refused. Context fields are never refused, because a period
-takes them only at its first snapshot.
+The checks use the in-use state, base and count from before the update. If
+either field of a configuration in use would change, both keep their old
+values. Reads are never refused. Context fields are never refused, because a
+period takes them only at its first snapshot.
 
 8 Floorplan
 ===========

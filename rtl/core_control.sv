@@ -96,10 +96,18 @@ module core_control
     .q     (req_sync)
   );
 
-  // The update registers are read only while the request is seen high. A
-  // request withdrawn by a ring reset before the grant applies nothing.
-  assign applying = apply_req && req_sync;
-  assign apply    = applying && apply_grant;
+  // The sequencer takes the schedule access in the cycle before its grant,
+  // so the whole update is decided in that cycle and registered. A request
+  // withdrawn by a ring reset before then applies nothing; one withdrawn
+  // later is applied whole, long before the ring can load new update
+  // registers.
+  logic       commit;
+  logic [3:0] in_use_held;
+  logic       write_refused_held;
+  logic       cfg_refused_held;
+
+  assign applying = apply_req && req_sync && !apply_grant;
+  assign apply    = apply_grant && commit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,15 +153,10 @@ module core_control
 
   assign in_use = running_cfg | raw_in_use;
 
-  // Schedule words base[c] to base[c] + max(count[c], 1) - 1, modulo 256.
-  // Base and address are stable while the request waits for its grant.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      range_hit <= '0;
-    end else if (apply_req) begin
-      for (int c = 0; c < 4; c++) begin
-        range_hit[c] <= ((access_addr - cfg_base[c]) == 8'd0) || ((access_addr - cfg_base[c]) < {1'b0, cfg_count[c]});
-      end
+  // Schedule words base[c] to base[c] + max(count[c], 1) - 1, modulo 256
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      range_hit[c] = ((access_addr - cfg_base[c]) == 8'd0) || ((access_addr - cfg_base[c]) < {1'b0, cfg_count[c]});
     end
   end
 
@@ -173,10 +176,25 @@ module core_control
   assign sched_addr    = access_addr;
   assign sched_wdata   = access_data;
 
-  assign weight_access = applying && table_weight && (access_read || (access_write && !weight_refused));
+  assign weight_access = commit && table_weight && (access_read || (access_write && !write_refused_held));
   assign weight_write  = access_write;
   assign weight_addr   = access_addr;
   assign weight_wdata  = access_data[31:0];
+
+  // Decision of the cycle before the grant
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit             <= 1'b0;
+      in_use_held        <= '0;
+      write_refused_held <= 1'b0;
+      cfg_refused_held   <= 1'b0;
+    end else begin
+      commit             <= applying;
+      in_use_held        <= in_use;
+      write_refused_held <= write_refused;
+      cfg_refused_held   <= cfg_refused;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Applied configuration
@@ -186,7 +204,7 @@ module core_control
   always_ff @(posedge clk) begin
     if (apply) begin
       for (int c = 0; c < 4; c++) begin
-        if (!in_use[c]) begin
+        if (!in_use_held[c]) begin
           applied_configuration[15*c +: 15] <= update_configuration[15*c +: 15];
         end
       end
@@ -245,7 +263,7 @@ module core_control
       if (matrix_sent) begin
         matrices <= matrices + 16'd1;
       end
-      errors <= (clear ? 4'b0000 : errors) | {apply && (write_refused || cfg_refused), err_slot_issue || err_slot_readout, err_context, err_beat};
+      errors <= (clear ? 4'b0000 : errors) | {apply && (write_refused_held || cfg_refused_held), err_slot_issue || err_slot_readout, err_context, err_beat};
       if (apply) begin
         reset_seen <= 1'b0;
         if (access_write || access_read) begin
@@ -263,9 +281,9 @@ module core_control
   // access fields keep the last access until a core reset clears them.
   always_ff @(posedge clk) begin
     if (apply) begin
-      hold_status <= {enable, in_use, reset_seen, errors, matrices, snapshots};
+      hold_status <= {enable, in_use_held, reset_seen, errors, matrices, snapshots};
       if (access_write) begin
-        hold_access[1:0]   <= write_refused ? RESULT_REFUSED : RESULT_DONE;
+        hold_access[1:0]   <= write_refused_held ? RESULT_REFUSED : RESULT_DONE;
         hold_access[2]     <= table_weight;
         hold_access[10:3]  <= access_addr;
         hold_access[74:11] <= table_weight ? {32'd0, access_data[31:0]} : access_data;

@@ -47,7 +47,6 @@ module flinders_cov_tb;
   localparam int XF_BRANCH      = 4;
   localparam int XF_RANGE_SNAP  = 5;
   localparam int XF_RANGE_MAT   = 6;
-  localparam int XF_WAIT_SENT   = 7;
   localparam int XF_SWEEP       = 8;
   localparam int XF_CORE_RESET  = 9;
   localparam int XF_REMEMBERED  = 10;
@@ -491,10 +490,6 @@ module flinders_cov_tb;
 
     // Update
     if (flags[XF_UPDATE]) begin
-      if (flags[XF_WAIT_SENT]) begin
-        wait (send_index >= int'(op[63:32]));
-        @(negedge ring_clk);
-      end
       ring_update = 1'b1;
       ring_record_update();
       if (frame[ENABLE_BIT])

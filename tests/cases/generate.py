@@ -23,6 +23,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
+sys.dont_write_bytecode = True
 
 import configgen  # noqa: E402
 from flinders_model import (Engine, Frame, contexts, encode_frame,  # noqa: E402
@@ -75,7 +76,6 @@ XF_ALTERNATIVE = 1 << 3
 XF_BRANCH = 1 << 4
 XF_RANGE_SNAP = 1 << 5
 XF_RANGE_MAT = 1 << 6
-XF_WAIT_SENT = 1 << 7
 XF_SWEEP = 1 << 8
 XF_CORE_RESET = 1 << 9
 XF_REMEMBERED = 1 << 10
@@ -275,7 +275,7 @@ class Case:
 
     def xfer(self, frame: Frame | None = None, update: bool = True, check: bool | None = None,
              idle: int = 6, flags: int = 0, expected: int | None = None,
-             other: int | None = None, wait_sent: int = 0, delay_ps: int = 0,
+             other: int | None = None, delay_ps: int = 0,
              image: int | None = None, moving: tuple[int, int] = (0, 0)) -> None:
         """Capture, shift a frame in while the capture shifts out, and update.
 
@@ -295,12 +295,10 @@ class Case:
             word_flags |= XF_UPDATE
         if check:
             word_flags |= XF_CHECK
-        if wait_sent:
-            word_flags |= XF_WAIT_SENT
         self.ops.append(op(OP_XFER, word_flags, a=idle, b=self.frame_id(image),
                            c=self.image_id(expected), d=self.mask_id(self.capture_hidden),
                            e=self.image_id(other if other is not None else expected),
-                           f=wait_sent, g=delay_ps))
+                           g=delay_ps))
         if update:
             self.known = True
             self.capture_flags, self.capture_hidden = moving
@@ -565,14 +563,22 @@ def gap_configuration() -> Custom:
     custom.put(2, 0, 5, 5, 9)
     custom.put(2, 9, 13, 2, 9)
 
-    # weights: each used slot is a lag, with a hole between two of them
+    # weights: each used slot is a lag
     custom.weight[0] = weight_present(0x8000 // 6, 0, 0)
     custom.weight[1] = weight_present(0x8000 // 6, 1, 2)
-    custom.weight[2] = weight_hole(1, 3, 128)
-    custom.weight[3] = weight_present(0x8000 // 11, 1, 4)
-    custom.weight[4] = weight_present(0x8000 // 6, 2, 7)
-    custom.weight[5] = weight_present(0x8000 // 2, 2, 9)
-    custom.weight[6] = weight_present(0x8000, 0, 1)
+    custom.weight[4] = weight_present(0x8000 // 11, 1, 4)
+    custom.weight[5] = weight_present(0x8000 // 6, 2, 7)
+    custom.weight[6] = weight_present(0x8000 // 2, 2, 9)
+    custom.weight[7] = weight_present(0x8000, 0, 1)
+
+    # Holes. Pass 2 runs in lag order, so a hole reads an earlier hole as
+    # interpolated, a later one as zero, and a lag of 48 or more as zero.
+    custom.weight[2] = weight_hole(1, 4, 85)
+    custom.weight[3] = weight_hole(1, 4, 171)
+    custom.weight[20] = weight_hole(7, 50, 100)
+    custom.weight[22] = weight_hole(20, 3, 60)
+    custom.weight[23] = weight_hole(24, 0, 200)
+    custom.weight[24] = weight_hole(0, 1, 30)
     return custom
 
 
@@ -852,8 +858,11 @@ def case_control() -> Case:
     settle(case)
 
     # Writes to a configuration in use are refused while a readout waits
-    # for mat_ready. The matrix counter is the bench's, since the model
-    # has no back-pressure.
+    # for mat_ready, and writes to the others are done. The matrix counter
+    # is the bench's, since the model has no back-pressure. The enable
+    # restart leaves configuration 0 the only one in use.
+    case.disable()
+    case.enable()
     case.mat_ready(READY_LOW)
     case.snapshot(9)
     case.snapshot(10)
@@ -866,6 +875,9 @@ def case_control() -> Case:
     case.write(0, 22 + 3, 0x1234_5678_9ABC, refused=True, moving=held)
     case.apply(case.frame(base=[30, 200, 0, 0]), moving=held)
     case.write(1, 128 + 5, 0x4000_0001, moving=held)
+    case.write(1, 64 + 50, 0x4000_0002, moving=held)
+    case.write(1, 192 + 7, 0x4000_0003, moving=held)
+    case.write(0, 210, wide.schedule[10], moving=held)
     case.status(moving=held)
     case.mat_ready(READY_HIGH)
     for _ in range(6):
@@ -958,9 +970,10 @@ def case_lanes2() -> Case:
     case = Case("lanes2_mixed", lanes=2, seed=19)
     config = balanced(case)
     lengths = [4, 4, 2, 3, 4, 0, 1, 2, 0, 1]
-    case.enable(ctx_cfg=[0] * 16, ctx_len=lengths + [0] * 6, ctx_start=[0] * 16)
+    case.enable(ctx_cfg=[0] * 16, ctx_len=lengths + [0] * 6, ctx_start=[0, 8] + [0] * 14)
 
-    # Full rate on the balanced split, 39 cycles a snapshot
+    # Full rate on the balanced split, 39 cycles a snapshot, with the period
+    # ends of the two contexts 16 snapshots apart
     last_beats = [case.snapshot(k % 2) for k in range(120)]
     case.quiet()
     case.measure(last_beats[16], last_beats[112], 96, FIG_BALANCED, upper=39.0)
