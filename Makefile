@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flo
                   flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
                   flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha
-DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha
+DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl
 
 define write_hash
 	@mkdir -p $(STAMPS)

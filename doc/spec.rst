@@ -22,6 +22,9 @@ core clock runs at 137.5 MHz (7.272 ns) at the slow corner (1.08 V, 125 C)
 with on-chip variation, and the control ring runs at 20 MHz, asynchronous to
 the core. The chip has one such engine.
 
+The ports, the table formats and the control ring are given in the
+flinders-cov interface document, cited below as "the interface, section N".
+
 The top module has one parameter, ``LANES``. It is built at 3. The RTL also
 builds at 2. The sizes that follow from it are given in the table below.
 
@@ -80,124 +83,7 @@ The following terms are used throughout.
    update              the copy of the ring's update registers into the core
    ==================  ===========================================================
 
-3 Ports
-=======
-
-All ports are listed below by interface. Every data input meets a register
-through at most one gate, and every output comes from a flip-flop.
-
-.. table:: Ports
-
-   ================  ===  =====  =====  ====================================================
-   Port              Dir  Width  Clock  Function
-   ================  ===  =====  =====  ====================================================
-   ``clk``           in   1      --     core clock
-   ``rst_n``         in   1      --     core reset, low active, asynchronous assertion
-   ``snap_valid``    in   1      clk    snapshot beat valid
-   ``snap_ready``    out  1      clk    snapshot beat accepted (from a flip-flop)
-   ``snap_first``    in   1      clk    first beat of a snapshot
-   ``snap_ctx``      in   4      clk    context, sampled with ``snap_first``
-   ``snap_data``     in   96     clk    four elements of the snapshot
-   ``mat_valid``     out  1      clk    matrix beat valid (from a flip-flop)
-   ``mat_ready``     in   1      clk    matrix beat accepted (into a skid register)
-   ``mat_data``      out  128    clk    four complex entries of the matrix
-   ``mat_row``       out  6      clk    row of the beat, 0 to 47
-   ``mat_colgrp``    out  4      clk    column group, 0 to 11
-   ``mat_ctx``       out  4      clk    context of the matrix
-   ``mat_mask``      out  4      clk    lanes on or above the diagonal
-   ``ring_clk``      in   1      --     control ring clock, 20 MHz, asynchronous
-   ``ring_rst_n``    in   1      --     ring reset, low active, asynchronous assertion
-   ``ring_si``       in   1      ring   ring serial input
-   ``ring_so``       out  1      ring   ring serial output, launched on the rising edge
-   ``ring_capture``  in   1      ring   capture status and read-back
-   ``ring_shift``    in   1      ring   shift the ring by one bit
-   ``ring_update``   in   1      ring   copy the ring into the update registers
-   ``test_mode``     in   1      --     0 in function, 1 in scan; bypasses reset synchronizers
-   ``scan_en``       in   1      --     scan shift enable; test enable of the clock gates
-   ``scan_in``       in   8      --     scan chain inputs
-   ``scan_out``      out  8      --     scan chain outputs (tied low in the RTL)
-   ================  ===  =====  =====  ====================================================
-
-3.1 Snapshot input
-------------------
-
-A beat is transferred at a rising edge of ``clk`` where ``snap_valid`` and
-``snap_ready`` are both high. A snapshot is three beats. ``snap_first`` marks
-the first, and ``snap_ctx`` is sampled with it. Beat ``k`` carries elements
-``4k`` to ``4k+3``. Element ``4k+m`` lies in bits ``24m+23:24m``, with I in the
-low 12 bits and Q in the high 12 bits, both two's complement.
-
-The beat rules are as follows.
-
-* A beat with ``snap_first`` high starts a snapshot. If a snapshot was partly
-  received, its beats are discarded and the sticky error ``err_beat`` is set.
-* A beat with ``snap_first`` low, while no snapshot is partly received, is
-  discarded and sets ``err_beat``. After a core reset, beats are therefore
-  dropped until a first beat arrives.
-* A first beat with a context at or above the context count is accepted, its
-  snapshot is discarded and not counted, and ``err_context`` is set. With
-  ``LANES`` = 3 every
-  4-bit context is valid.
-* A snapshot whose third beat is accepted is stored, and the counter
-  ``snapshots`` counts it.
-
-``snap_ready`` is low while the core is in reset, while the engine is
-disabled, in the cycle after an update is applied, and while both halves of the snapshot buffer hold stored snapshots
-that have not yet been issued. The sender must not assume any other pattern.
-
-3.2 Matrix output
------------------
-
-A beat is transferred at a rising edge of ``clk`` where ``mat_valid`` and
-``mat_ready`` are both high. While ``mat_valid`` is high and ``mat_ready`` is
-low, every ``mat_*`` output holds its value.
-
-A matrix is sent as the upper triangle of ``R``, row by row. Row ``r`` is sent
-as column groups ``floor(r/4)`` to 11, so one matrix is 312 beats. In the beat
-for row ``r`` and group ``g``, lane ``k`` (``k`` = 0 to 3) carries column
-``c = 4g + k`` in bits ``32k+31:32k``, with I in the low 16 bits and Q in the
-high 16 bits. ``mat_mask[k]`` is set where ``c >= r``, and the lane then carries
-``u(c - r)``, the lag value of section 6.3. A lane with ``mat_mask[k]`` clear
-carries zero. ``mat_ctx`` is the context of the matrix, and every beat of a
-matrix carries it.
-
-Matrices are sent in the order in which their final snapshots were issued,
-which is the order in which those snapshots were stored. With ``mat_ready``
-held high, the beats of one matrix follow on consecutive cycles.
-
-3.3 Control ring
-----------------
-
-The ring is a chain of segments between ``ring_si`` and ``ring_so``, all
-clocked by the rising edge of ``ring_clk``. Each segment has a shift register,
-and the writable segments also have an update register. The ring behaves like
-the data register of IEEE 1149.1 in its capture, shift and update states (JTAG
-technical overview, Boundary Scan and Test Access Port Controller), with the
-three operations selected by level inputs instead of a state machine.
-
-The ring is one shift vector ``RING[N-1:0]``. ``RING[0]`` drives ``ring_so``
-through no logic, and ``ring_si`` enters at ``RING[N-1]``. At each rising edge
-of ``ring_clk`` outside ring reset, exactly one of the following happens, in
-this order of precedence.
-
-.. table:: Ring operations
-
-   ================  ===================================================================
-   Input high        Action at the rising edge
-   ================  ===================================================================
-   ``ring_capture``  ``RING`` is loaded with status and read-back values (section 7.2)
-   ``ring_shift``    ``RING <= {ring_si, RING[N-1:1]}``
-   ``ring_update``   the update registers load ``RING`` and a handshake starts, if the
-                     handshake is idle; otherwise nothing is loaded and ``lost`` is set
-   none              nothing
-   ================  ===================================================================
-
-A host therefore shifts a frame in with bit 0 first. After ``N`` shifts, the
-frame is in place, and the ``N`` bits that left ``ring_so`` are the values of
-the last capture, bit 0 first. The host samples ``ring_so`` against the 25 ns
-output budget of the limits.
-
-4 Clocks, resets and modes
+3 Clocks, resets and modes
 ==========================
 
 The clocks are named in the constraints as given below.
@@ -215,7 +101,7 @@ Uncertainty is 220 ps for setup and 50 ps for hold. In mode ``func`` the pins
 are held at ``test_mode = 0`` and ``scan_en = 0``, and in mode ``shift`` at
 ``test_mode = 1`` and ``scan_en = 1``.
 
-4.1 Resets
+3.1 Resets
 ----------
 
 Each domain has its own reset. It is asserted asynchronously and released
@@ -255,7 +141,7 @@ the ring domain has no reset either, so that after a ring reset the ring reads
 the core's acknowledge correctly at its first access. Both resets together
 behave as each alone. The release of each is independent of the other's clock.
 
-4.2 Test
+3.2 Test
 --------
 
 Every register is a scan flip-flop. Chains 0 to 6 hold ``core_clk`` registers,
@@ -265,73 +151,10 @@ ends on the first stage of a synchronizer. The clock gates are
 on the test enable. The macros are disabled while ``scan_en`` is high. Their
 BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
-5 Tables
-========
-
-5.1 Schedule table
-------------------
-
-The schedule table is a single-port 256 x 64 macro. Each word is one issue
-beat, with one lane slot for each lane. Lane ``k`` uses bits ``16k+15:16k``.
-Lanes at or above ``LANES`` are ignored, and bits 63:48 are ignored.
-
-.. table:: Schedule lane slot (16 bits, lane ``k`` at bit ``16k``)
-
-   =====  ========  =========================================================
-   Bits   Field     Meaning
-   =====  ========  =========================================================
-   0      valid     the lane carries a product in this beat
-   4:1    i         first element, 0 to 11; 12 to 15 select a zero element
-   8:5    j         second element; the product is ``x_i * conj(x_j)``
-   13:9   slot      slot in the lane's bank
-   14     first     first product of this slot in the snapshot
-   15     last      last product of this slot in the snapshot
-   =====  ========  =========================================================
-
-A product whose slot is at or above ``SLOTS`` is dropped and sets the sticky
-error ``err_slot``. The table is written and read only through the ring.
-
-5.2 Weight table
-----------------
-
-The weight table is a single-port 256 x 32 macro. Word ``64*cfg + lag`` holds
-the readout rule of lag ``lag`` (0 to 47) of configuration ``cfg``. Words with
-a lag of 48 to 63 are not read. Bits 31:30 give the kind of the word.
-
-.. table:: Weight word (32 bits)
-
-   =======  ==========  =========  ================================================
-   Kind     Bits 31:30  Field      Meaning
-   =======  ==========  =========  ================================================
-   absent   0 or 3      --         the lag is outside the span, and reads zero
-   present  1           15:0       ``r``, unsigned Q1.15 reciprocal (1.0 is 0x8000)
-                        17:16      bank
-                        22:18      slot
-   hole     2           5:0        ``lo``, lower present lag
-                        11:6       ``hi``, upper present lag
-                        19:12      ``f``, 8-bit fraction
-   =======  ==========  =========  ================================================
-
-A present word whose bank is at or above ``LANES``, or whose slot is at or
-above ``SLOTS``, reads zero and sets ``err_slot``. Unlisted bits are ignored.
-
-5.3 Configuration and context table
------------------------------------
-
-Each configuration ``c`` has a base word ``base[c]`` and a beat count
-``count[c]``. Its snapshot issue reads the schedule words ``base[c]``,
-``base[c]+1`` and so on, modulo 256, for ``max(count[c], 1)`` beats. A count of
-1 to 78 covers every configuration, so configurations of any balance can be
-packed into the 256 words.
-
-Each context ``x`` has a configuration number ``cfg[x]``, a length code
-``len[x]`` and a starting count ``start[x]``. Length codes 0 to 4 give a period
-of ``2^len`` snapshots, and codes 5 to 7 act as 4.
-
-6 Function
+4 Function
 ==========
 
-6.1 Issue and periods
+4.1 Issue and periods
 ---------------------
 
 Stored snapshots are issued in the order in which they were stored. A snapshot
@@ -357,7 +180,7 @@ A final snapshot is issued only while the raw buffer is free. Its issue waits
 otherwise, and ``snap_ready`` falls once both halves of the snapshot buffer are
 full.
 
-6.2 Accumulation
+4.2 Accumulation
 ----------------
 
 For every product ``p`` of lane ``b``, issued in order, with slot ``s`` of
@@ -382,7 +205,7 @@ buffer holds
 ``SLOTS`` entries per bank, and an entry that no last product of the final
 snapshot writes keeps its earlier value (zero after a core reset).
 
-6.3 Readout
+4.3 Readout
 -----------
 
 When the last products of a final snapshot have reached the raw buffer and a
@@ -421,7 +244,7 @@ about 291 cycles, still within the 312 cycles of a matrix. The matrix buffer
 that the scaler fills is free again once its contents have moved to the
 buffer that the streamer reads.
 
-6.4 Throughput
+4.4 Throughput
 --------------
 
 A snapshot takes ``max(count[cfg], 2)`` issue cycles, which is the busiest
@@ -432,150 +255,7 @@ snapshot. A matrix streams in 312 cycles with
 ``mat_ready`` high, so contexts whose period ends average at least 12
 snapshots apart do not slow the input.
 
-7 Control
-=========
-
-7.1 Ring segments
------------------
-
-The segments lie in ``RING`` from ``ring_so`` upward in the order of the
-table below. ``NCTX`` is the context count.
-
-.. table:: Ring segments
-
-   =============  ==========  ==============  ===========================================
-   Segment        Bits        Width           Update register
-   =============  ==========  ==============  ===========================================
-   status         47:0        48              none (read only)
-   access         122:48      75              yes
-   control        130:123     8               yes
-   configuration  190:131     60              yes
-   context        190+9*NCTX  9 x NCTX        yes
-                  :191
-   =============  ==========  ==============  ===========================================
-
-The fields of each segment are given below, counted from the segment's bit 0.
-
-.. table:: Status segment (capture only)
-
-   =======  ==================  ===============================================
-   Bits     Field               Meaning
-   =======  ==================  ===============================================
-   15:0     ``snapshots``       stored snapshots, modulo 2^16
-   31:16    ``matrices``        matrices whose last beat was sent, modulo 2^16
-   32       ``err_beat``        sticky: beat out of sequence
-   33       ``err_context``     sticky: context at or above the context count
-   34       ``err_slot``        sticky: slot or bank out of range
-   35       ``err_refused``     sticky: table write or update refused
-   36       ``reset_seen``      a core reset has occurred since the last update
-   40:37    ``in_use``          configurations in use (section 7.4)
-   41       ``enabled``         the engine's enable
-   45:42    --                  zero
-   46       ``lost``            an update arrived while busy (ring domain)
-   47       ``busy``            the handshake is busy (ring domain)
-   =======  ==================  ===============================================
-
-.. table:: Access segment
-
-   =======  ==========  ==========================================================
-   Bits     Field       Meaning
-   =======  ==========  ==========================================================
-   1:0      command     0 none, 1 write, 2 read, 3 none
-   2        table       0 schedule, 1 weight
-   10:3     address     word address
-   74:11    data        write data; the weight table takes bits 42:11
-   =======  ==========  ==========================================================
-
-On capture, the access segment returns the last access: bits 1:0 hold 0 (no
-access since the core reset), 1 (done) or 2 (refused), and the table, address
-and data fields hold that access's table, address and word (read data for a
-read, the written word for a write, zero-filled above bit 31 for the weight
-table).
-
-.. table:: Control segment
-
-   =====  ================  ==================================================
-   Bits   Field             Meaning
-   =====  ================  ==================================================
-   0      ``enable``        the engine accepts snapshots
-   1      ``clear_errors``  clear the sticky errors when this update applies
-   7:2    --                ignored
-   =====  ================  ==================================================
-
-The configuration segment holds ``base[c]`` in bits ``15c+7:15c`` and
-``count[c]`` in bits ``15c+14:15c+8``. The context segment holds, for context
-``x``, ``cfg[x]`` in bits ``9x+1:9x``, ``len[x]`` in bits ``9x+4:9x+2`` and
-``start[x]`` in bits ``9x+8:9x+5``.
-
-7.2 Capture
------------
-
-Capture loads every segment from status and read-back values. While the
-handshake is busy, capture loads ``busy`` and ``lost`` and zero everywhere
-else. Otherwise it loads the following.
-
-.. table:: Capture sources
-
-   =============  ===============================================================
-   Segment        Loaded from
-   =============  ===============================================================
-   status         bits 41:0 from the status holding register; ``lost``, ``busy``
-   access         the last access, from the status holding register
-   control        zero
-   configuration  the applied configuration
-   context        the applied context table
-   =============  ===============================================================
-
-A capture clears ``lost`` after loading it.
-
-7.3 Handshake and update
-------------------------
-
-An update crosses into the core by a four-phase request and acknowledge
-handshake with two-flop synchronizers. ``busy`` is high from the update until
-the ring has seen the acknowledge fall. The core handles a request as follows.
-
-1. It waits for a boundary between two snapshot issues, and holds the next
-   issue there for two cycles.
-2. In the first of these cycles it performs the table access of the update,
-   copies status and the last access into the status holding register, and
-   applies the control, configuration and context fields, all at once.
-3. It raises the acknowledge, and lowers it once the request has fallen.
-
-The status copied is that of the moment before the update takes effect, so
-``reset_seen`` and the sticky errors cleared by this update are still seen in
-its copy. The access fields show this update's own access. An update whose
-command is none leaves the last access as it was. A sticky error set by the
-update itself, or by an event in its cycle, stays set even when the update
-clears the errors. An enable that rises takes the start counts of the same
-update. An enable that falls stops only the input: stored snapshots are still
-issued, and running periods stay running. If a ring reset withdraws the
-request before the core has applied it, nothing of the update is applied and
-no acknowledge is raised. An update applies
-to every snapshot issued after it, and to no snapshot before it. The host can
-read status and read-back only through an update followed by a capture, so the
-values read are never torn.
-
-7.4 Configurations in use
--------------------------
-
-Configuration ``c`` is in use while a context has a running period with
-configuration ``c``, or while the raw buffer holds a final snapshot of a period
-with configuration ``c`` that the scaler has not finished. The following are
-refused while a configuration is in use, each setting ``err_refused``.
-
-* A schedule write to a word in ``base[c]`` to ``base[c] + max(count[c],1) - 1``
-  (modulo 256).
-* A weight write to a word ``64*c`` to ``64*c + 63``.
-* A change of ``base[c]`` or ``count[c]`` by an update. The other fields of the
-  same update apply.
-
-The checks use the in-use state, base and count from before the update. If
-either field of a configuration in use would change, both keep their old
-values. Reads are never refused. Context fields are never refused, because a
-period takes them only at its first snapshot.
-
-8 Floorplan
+5 Floorplan
 ===========
 
 The outline is set at 53% utilization, counting the standard cells of the
@@ -617,7 +297,7 @@ pins. The 3% static IR drop per rail is the block's own, since it is the only
 level, and it is judged with sources where the chip's TopMetal2 straps cross
 the block's TopMetal1 straps.
 
-9 Timing budget
+6 Timing budget
 ===============
 
 The period is 7.272 ns, of which 220 ps is uncertainty, and a 5% derate
@@ -658,8 +338,8 @@ so a word is never read in the cycle in which it is written. A write is
 skipped only when the product one cycle younger hits the same word. Every rule
 counts cycles, and an empty cycle carries a valid bit of zero.
 
-10 Size
-=======
+7 Size
+======
 
 The estimate below is checked at the first synthesis and at placement.
 

@@ -99,6 +99,7 @@ export SCAN_STITCHED = 0
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -22,7 +22,7 @@ puts "==== setup endpoints, slow corner"
 report_checks -path_delay max -scenes slow -format end -group_path_count 40 -endpoint_path_count 1 -slack_max 0
 
 puts "==== worst setup paths, slow corner"
-report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 \
+report_checks -path_delay max -scenes slow -group_path_count 4 -endpoint_path_count 1 -sort_by_slack \
   -fields {fanout capacitance slew} -digits 3
 
 puts "==== worst hold paths, fast corner"

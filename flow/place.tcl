@@ -1,0 +1,17 @@
+# ==============================================================================
+# place.tcl  -  setup repair after detailed placement
+# ==============================================================================
+
+source $::env(FLOW_SETUP_TCL)
+
+# The stage's own repair fixes only slew and load, and leaves small buffers on
+# long nets. Setup is repaired here, on placement parasitics; hold waits for
+# the clock tree.
+estimate_parasitics -placement
+repair_timing_helper -setup -skip_last_gasp
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
