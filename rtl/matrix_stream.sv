@@ -259,7 +259,16 @@ module matrix_stream
 
   assign advance     = !skid_valid;
   assign output_load = !mat_valid || mat_ready;
-  assign matrix_sent = mat_valid && mat_ready && output_last;
+
+  // The count of sent matrices follows a cycle late, so that mat_ready meets
+  // only register enables.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matrix_sent <= 1'b0;
+    end else begin
+      matrix_sent <= mat_valid && mat_ready && output_last;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
