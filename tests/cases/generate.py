@@ -873,6 +873,8 @@ def case_control() -> Case:
     held = (XF_RANGE_MAT, 0xFFFF << 16)
     case.write(1, 5, 0x4000_1234, refused=True, moving=held)
     case.write(0, 22 + 3, 0x1234_5678_9ABC, refused=True, moving=held)
+    # A read right after a refusal must report itself as done
+    case.read(0, 22 + 3, moving=held)
     case.apply(case.frame(base=[30, 200, 0, 0]), moving=held)
     case.write(1, 128 + 5, 0x4000_0001, moving=held)
     case.write(1, 64 + 50, 0x4000_0002, moving=held)
