@@ -39,11 +39,11 @@ CELL_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_
 # hash of the inputs and is rewritten only when that hash changes, so its date
 # moves only then. A stage also follows the database of the stage before it,
 # which is only rewritten when that stage is redone.
-RTL_FILES       = $(wildcard $(RTL_DIR)/*.sv)
-SYNTH_INPUTS    = $(RTL_FILES) flow/config.mk constraints/func.sdc
-FLOORPLAN_INPUTS = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
-                  flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
-                  flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
+RTL_FILES           = $(wildcard $(RTL_DIR)/*.sv)
+SYNTH_INPUTS        = $(RTL_FILES) flow/config.mk constraints/func.sdc
+FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
+                      flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
+                      flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl
 
@@ -91,7 +91,7 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_2_yosys.v flow/netlist.tcl
 # Cell counts by kind, for runs/
 .PHONY: cells
 cells: $(RESULTS)/1_synth.v
-	$(PYTHON_EXE) scripts/cell_count.py --liberty $(CELL_LIB) --rst runs/cells.rst $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	$(PYTHON_EXE) scripts/cell_count.py --liberty $(CELL_LIB) --rst runs/cells.rst $(RESULTS)/1_2_yosys.v
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -148,11 +148,11 @@ check-floorplan-selftest:
 	@if $(PYTHON_EXE) scripts/check_floorplan.py --case $(BAD_CASE) > $(BUILD)/floorplan_selftest.log 2>&1; then \
 	  cat $(BUILD)/floorplan_selftest.log; echo "check_floorplan passed $(BAD_CASE)"; exit 1; \
 	fi
-	@for name in $$(cat $(BAD_CASE)/expected_failures); do \
+	@for name in $$(grep -v "^#" $(BAD_CASE)/expected_failures); do \
 	  grep -q "^FAIL $$name:" $(BUILD)/floorplan_selftest.log || \
 	    { cat $(BUILD)/floorplan_selftest.log; echo "check_floorplan missed $$name on $(BAD_CASE)"; exit 1; }; \
 	done
-	@echo "check_floorplan failed $(BAD_CASE) on: $$(tr '\n' ' ' < $(BAD_CASE)/expected_failures)"
+	@echo "check_floorplan failed $(BAD_CASE) on: $$(grep -v "^#" $(BAD_CASE)/expected_failures | tr "\n" " ")"
 
 ci-flow:
 	NUM_CORES=$(NUM_CORES) bash scripts/ci_flow.sh
@@ -164,13 +164,43 @@ ci-flow:
 .PHONY: picture
 picture: runs/place.png
 
-runs/place.png: $(RESULTS)/3_place.odb scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -threads $(NUM_CORES) -no_splash -gui -exit scripts/picture.tcl \
-	  -log $(BUILD)/picture.log >/dev/null 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+runs/place.png: $(RESULTS)/3_place.odb scripts/picture.py
+	mkdir -p $(BUILD)/picture
+	printf 'read_db %s\nwrite_def %s\n' $< $(BUILD)/picture/place.def > $(BUILD)/picture/write_def.tcl
+	$(OPENROAD) $(BUILD)/picture/write_def.tcl > $(BUILD)/picture/write_def.log
+	klayout -zz -r scripts/picture.py -rd placed_def=$(BUILD)/picture/place.def -rd output=$@ \
+	  > $(BUILD)/picture/klayout.log 2>&1
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Bench, model and sign-off
 # ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/flinders_cov.toml
+
+# Model-written cases; the check fails when the committed ones differ
+.PHONY: cases check-cases model bench lanes2 signoff-function ci
+cases:
+	python3 tests/cases/generate.py
+
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
+
+model:
+	python3 -m pytest -q model
+
+bench:
+	scripts/run_bench.sh
+
+lanes2:
+	scripts/run_lanes2.sh
+
+# Lock, design, bench, coverage and mutants, on the RTL
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The test command of continuous integration
+ci: check-cases model lanes2 signoff-function ci-flow
 
 # ------------------------------------------------------------------------------
 # Cleaning

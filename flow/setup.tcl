@@ -1,5 +1,5 @@
 # ==============================================================================
-# setup.tcl  -  shared names and queries of the flow
+# setup.tcl  -  common names and queries of the flow
 # ==============================================================================
 
 # Macro masters

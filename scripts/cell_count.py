@@ -107,11 +107,10 @@ def main():
         ]
         for kind, number, um2 in rows:
             lines.append(f"{kind:<{width}}  {number:>8}  {um2:>11.0f}")
-        lines.append(rule)
         lines.append(f"{'all cells':<{width}}  {cells:>8}  {'':>11}")
         lines.append(f"{'without buffers':<{width}}  {unbuffered:>8}  {'':>11}")
         lines.append(rule)
-        Path(args.rst).write_text("\n".join(lines) + "\n")
+        Path(args.rst).write_text("\n".join(line.rstrip() for line in lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -29,17 +29,48 @@ result [expr {![llength $problems]}] "$mode/sdc-read" \
 estimate_parasitics -placement
 
 utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
 set setup [string trim [utl::teeStringEnd]]
 result [expr {$setup eq ""}] "$mode/check-setup" \
-  [expr {$setup eq "" ? "no unconstrained endpoint, unclocked register, loop or clock conflict" : [string range $setup 0 400]}]
+  [expr {$setup eq "" ? "no unclocked register, loop or clock conflict" : [string range $setup 0 400]}]
 
+# Until the chains are stitched, the scan inputs of the flip-flops are tied
+# off and have no timing. They are left out then, and only then.
+set config [read [open [file dirname [info script]]/../flow/config.mk]]
+set stitched [expr {[regexp -line {^\s*export\s+SCAN_STITCHED\s*=\s*1\s*$} $config]}]
 utl::teeStringBegin
-report_checks -unconstrained -path_delay max -group_path_count 5 -format end
-set unconstrained [utl::teeStringEnd]
-set unconstrained_paths [regexp -all -line {\(unconstrained\)|unconstrained} $unconstrained]
-result [expr {$unconstrained_paths == 0}] "$mode/unconstrained-paths" \
-  [expr {$unconstrained_paths ? "$unconstrained_paths unconstrained paths reported" : "every path has a constraint"}]
+check_setup -verbose -unconstrained_endpoints
+set endpoints [regexp -all -inline -line {^\s+(\S+/\S+)\s*$} [utl::teeStringEnd]]
+set unstitched 0
+set unconstrained {}
+foreach {line pin} $endpoints {
+  if {!$stitched && [regexp {/SC[DE]$} $pin]
+      && [regexp {^sg13g2_sdf} [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+    incr unstitched
+  } else {
+    lappend unconstrained $pin
+  }
+}
+if {$unstitched} {
+  puts "NOTE $mode/unstitched-scan: $unstitched scan data and enable pins not yet stitched, left out"
+}
+result [expr {![llength $unconstrained]}] "$mode/unconstrained-endpoints" \
+  [expr {[llength $unconstrained] ? "[llength $unconstrained] endpoints, e.g. [lrange $unconstrained 0 4]" : "every endpoint is constrained"}]
+
+# Every port has a budget, except the asynchronous resets, which are bounded
+# by set_max_delay in func mode, and the ports held by case analysis there
+set exempt [dict create func {rst_n ring_rst_n test_mode} shift {}]
+utl::teeStringBegin
+check_setup -verbose -no_input_delay -no_output_delay
+set listed [regexp -all -inline -line {^\s+(\S+)\s*$} [utl::teeStringEnd]]
+set unbudgeted {}
+foreach {line port} $listed {
+  if {$port ni [dict get $exempt $mode] && [get_ports -quiet $port] ne ""} {
+    lappend unbudgeted $port
+  }
+}
+result [expr {![llength $unbudgeted]}] "$mode/port-delays" \
+  [expr {[llength $unbudgeted] ? "without a delay: [lrange $unbudgeted 0 9]" : "every port has its delay"}]
 
 # ------------------------------------------------------------------------------
 # Macros

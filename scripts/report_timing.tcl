@@ -9,6 +9,7 @@ estimate_parasitics -placement
 
 # Summary by corner, in ns
 puts "==== summary"
+report_design_area
 foreach name {slow fast} {
   set scene [sta::find_scene $name]
   puts [format "%-5s setup WNS %8.3f  TNS %10.3f  hold WNS %8.3f  TNS %10.3f" $name \

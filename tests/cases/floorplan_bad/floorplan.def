@@ -1,3 +1,7 @@
+# ==============================================================================
+# floorplan.def  -  outline with a rotated and a flipped macro
+# ==============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

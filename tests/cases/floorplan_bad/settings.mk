@@ -1,3 +1,7 @@
+# ==============================================================================
+# settings.mk  -  flow settings with signals allowed on TopMetal2
+# ==============================================================================
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal2
 export MACRO_HALO        = 5

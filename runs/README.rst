@@ -1,0 +1,72 @@
+================================
+flinders_cov implementation runs
+================================
+
+The block is implemented flat on IHP SG13G2 with the flow of ``flow/``. Each
+run below took the RTL of its day from synthesis through placement, and each
+has a record beside this file with the tool's lines, the cause found and the
+change that followed. The placement picture of the latest run is
+``place.png``, with flip-flops coloured by unit.
+
+1 Run table
+===========
+
+Timing is setup at the slow corner (1.08 V, 125 C) and hold at both corners,
+in mode ``func`` with 5% derate and 220 ps of setup uncertainty, on
+placement parasitics with ideal clocks. Hold is repaired only after the clock
+tree, so its figures here are for information. The placement of r02 ran on
+the floorplan of r01 and its figures do not count. Overflow is the placer's
+routing estimate, as the share of overflowing tiles. No run has been routed
+yet, so there is no DRC count.
+
+====== =================== ======== ========= ============ ========== ====== ==============================
+Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow   DRC    Area (um2, with macros)
+====== =================== ======== ========= ============ ========== ====== ==============================
+r01    detailed placement  -3.131   -469.283  -0.606       not kept   none   not kept
+r02    detailed placement  stale    stale     stale        stale      none   stale
+r03    detailed placement  -0.762   -7.993    -0.590       1.09%      none   1,908,144 (55%)
+r04    setup repair        -0.787   -3.729    -0.616       1.31%      none   not kept
+r05    setup repair        -1.094   -10.976   -0.616       1.31%      none   not kept
+r06    setup repair        +0.029   0.000     -0.591       1.22%      none   1,904,676 (54.6%)
+====== =================== ======== ========= ============ ========== ====== ==============================
+
+The runs decided the following.
+
+====== ========================================================= ===============================
+Run    Decision                                                  Record
+====== ========================================================= ===============================
+r01    ABC's target set to 5 ns, below the period                ``r01_first_place.rst``
+r02    each stage also follows the previous stage's database     ``r02_stale_floorplan.rst``
+r03    setup repair after detailed placement                     ``r03_abc_target.rst``
+r04    chains of repair buffers taken out after repair           ``r04_setup_repair.rst``
+r05    only local chains taken out, repeaters kept               ``r05_chain_removal.rst``
+r06    placement target met                                      ``r06_local_chains.rst``
+====== ========================================================= ===============================
+
+2 Cells
+=======
+
+``cells.rst`` lists the synthesized cells by kind (``make cells``). The
+placed design of r06 holds the cells below.
+
+======================= ========
+Kind                    Cells
+======================= ========
+Scan flip-flops         11,357
+Clock gates             103
+Tie cells               6,121
+Buffers                 7,303
+Other logic             36,814
+SRAM macros             8
+======================= ========
+
+The tie cells are one for each tied input, most of them the SRAMs' test and
+mask inputs.
+
+3 Not yet run or checked
+========================
+
+The clock tree, routing, hold repair, scan stitching, antenna repair, fill
+and the drop analysis have not been run. Timing after placement rests on
+estimated wires and ideal clocks. The slow and fast SRAM views are the kit's,
+so no figure here rests on a typical-only model.
