@@ -46,7 +46,8 @@ list (design.json), and flow runs as in runs/README.rst.
      - Serious
      - Last-hit products of a final snapshot write the raw buffer, so the
        next period starts on the next beat.
-     - Bench run ``single`` (one context at length 16 for 20 periods, 26.0).
+     - Bench run ``workload``, second part (one context at length 16 for 20
+       periods with ``snap_valid`` held high, 26.0).
    * - DR-3
      - Snapshot beats lose their order after a core reset in mid-snapshot.
      - Serious
@@ -59,8 +60,8 @@ list (design.json), and flow runs as in runs/README.rst.
      - Serious
      - The update registers have no reset; a ring reset clears only the
        request and the ring's state.
-     - Bench run ``ring_reset`` (reset swept over the handshake); crossing
-       check.
+     - Bench run ``ring_reset`` (reset swept over 48 core cycles of the
+       handshake); crossing check (not yet run).
    * - DR-5
      - After a core reset alone nothing reloads the configuration, and
        read-back shows the ring's values.
@@ -79,13 +80,15 @@ list (design.json), and flow runs as in runs/README.rst.
      - A fixed 64-word schedule slice can't hold an unbalanced configuration.
      - Moderate
      - Base word and beat count (1 to 78) per configuration in the ring.
-     - Bench run ``tables`` (78-beat configuration beside a full one).
+     - Bench run ``control`` (78-beat configuration across word 255, packed
+       beside a full one).
    * - DR-8
      - A table write to a configuration in use mixes old and new entries.
      - Moderate
      - ``in_use`` in status; a write to a configuration in use is refused
        with ``err_refused``.
-     - Bench run ``tables`` (write refused while the readout is held).
+     - Bench run ``control`` (writes refused while the readout is held by
+       ``mat_ready``).
    * - DR-9
      - The first ring access after a ring reset was undefined.
      - Moderate
@@ -97,33 +100,37 @@ list (design.json), and flow runs as in runs/README.rst.
      - Moderate
      - Status reaches the ring through a core holding register copied by the
        handshake.
-     - Bench run ``errors`` (capture while counters move); crossing check.
+     - Bench run ``control`` (status copies while counters move); crossing
+       check (not yet run).
    * - DR-11
      - Aligned period ends of many contexts pace the input at 39 cycles per
        snapshot.
      - Moderate
      - Starting snapshot count per context; period ends spaced at least 12
        snapshots apart on average.
-     - Bench runs ``workload`` (staggered) and ``aligned``.
+     - Bench run ``workload``: 26.0 staggered, 41.0 aligned.
    * - DR-12
      - Write skip counted products while bypass counted cycles, losing a sum
        when empty cycles lay between two products on one word.
      - Moderate
      - Every compare, skip and bypass rule counts cycles; empty cycles carry
        a valid bit of zero.
-     - Bench run ``samelag`` (same word 1 to 5 cycles apart).
+     - Bench run ``same_lag`` (grouped configuration in every bank, and the
+       same word 1 to 5 cycles apart).
    * - DR-13
      - The bank channels and the east half were over-full.
      - Moderate
      - Halos of 5 um or less on pin edges, 120 um channels, matrix store at
        the centre of the north edge, outline from the scan netlist.
-     - Floorplan and placement runs (runs/), density per region.
+     - Placement runs r03 to r06 (runs/); density per region is not yet
+       reported.
    * - DR-14
      - The cell estimate left out 5,500 to 10,000 placed cells.
      - Moderate
      - ``LANES`` stays at 3, the placed count is itemized at about 40,000,
        and the planned size is corrected if the count differs.
-     - Trial synthesis and placement with cell counts by kind (runs/).
+     - Synthesis and placement run r06 with cells by kind (runs/): 61,698
+       placed cells, and the specification's size corrected.
    * - DR-15
      - IR-drop budget not split with the chip.
      - Moderate
@@ -131,7 +138,8 @@ list (design.json), and flow runs as in runs/README.rst.
        The source model is stated (where the chip's TopMetal2 straps cross
        the block's TopMetal1 straps), and the macros' supply pins are
        connected by name.
-     - Power-grid analysis with those sources; supply check in CI.
+     - Supply check in CI; the drop analysis with those sources waits for
+       the routed layout.
 
 3 Found sound
 =============

@@ -341,19 +341,25 @@ counts cycles, and an empty cycle carries a valid bit of zero.
 7 Size
 ======
 
-The estimate below is checked at the first synthesis and at placement.
+The plan estimated 40,000 placed cells. The first synthesis and placement
+(run r06 of the run records) gave the counts below, and the outline follows
+from them. The logic is larger than planned mainly in the scaler, the matrix
+stream and the prefix adders that the bank loop needs, and the tie count
+follows from the macros' constant inputs and the registers without reset.
 
-.. table:: Size estimate
+.. table:: Cells, planned and placed
 
-   ===============================================  ========
-   Item                                             Cells
-   ===============================================  ========
-   Flip-flops                                       10,600
-   Other logic                                      22,000
-   Macro ties, reset and scan-enable buffers        4,500
-   Clock tree, hold pads and repair                 3,000
-   Placed total                                     40,000
-   ===============================================  ========
+   ===============================================  ========  ========
+   Item                                             Planned   Placed
+   ===============================================  ========  ========
+   Flip-flops (all scan)                            10,600    11,357
+   Other logic                                      22,000    36,814
+   Clock gates                                      --        103
+   Tie cells                                        4,500     6,121
+   Buffers                                          3,000     7,303
+   Total                                            40,000    61,698
+   ===============================================  ========  ========
 
-At 63.5 um2 for a scan flip-flop and about 11 um2 for other cells, the
-standard cells take about 0.95 mm2 and the macros 0.72 mm2.
+The core is 2,359.20 x 1,477.98 um (1.6:1), at 52.9% utilization of the
+synthesized cells after scan replacement and the eight macros, whose area is
+0.72 mm2. The clock tree and hold repair are not yet counted.
