@@ -44,8 +44,12 @@ SYNTH_INPUTS        = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
                       flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
                       flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl
+CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/route.tcl
+DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
+FINAL_INPUTS        = $(STAMPS)/detail_route.sha
 
 define write_hash
 	@mkdir -p $(STAMPS)
@@ -70,6 +74,18 @@ $(STAMPS)/global_place.sha: FORCE $(STAMPS)/floorplan.sha $(RESULTS)/2_floorplan
 
 $(STAMPS)/detail_place.sha: FORCE $(STAMPS)/global_place.sha
 	$(call write_hash,$(DETAIL_PLACE_INPUTS))
+
+$(STAMPS)/cts.sha: FORCE $(STAMPS)/detail_place.sha
+	$(call write_hash,$(CTS_INPUTS))
+
+$(STAMPS)/global_route.sha: FORCE $(STAMPS)/cts.sha
+	$(call write_hash,$(GLOBAL_ROUTE_INPUTS))
+
+$(STAMPS)/detail_route.sha: FORCE $(STAMPS)/global_route.sha
+	$(call write_hash,$(DETAIL_ROUTE_INPUTS))
+
+$(STAMPS)/final.sha: FORCE $(STAMPS)/detail_route.sha
+	$(call write_hash,$(FINAL_INPUTS))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -129,6 +145,54 @@ $(REPORTS)/3_place_timing.rpt: $(RESULTS)/3_place.odb constraints/func.sdc scrip
 	TIMING_ODB=$< TIMING_SDC=constraints/func.sdc $(OPENROAD) scripts/report_timing.tcl \
 	  -log $(LOGS)/3_place_timing.log > $@.tmp
 	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+.PHONY: cts clock-report
+cts: $(RESULTS)/4_cts.odb
+clock-report: $(REPORTS)/4_clock.rpt
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+# Insertion delay and skew, at the port registers and over all sinks
+$(REPORTS)/4_clock.rpt: $(RESULTS)/4_cts.odb constraints/func.sdc scripts/clock_report.tcl
+	CLOCK_ODB=$< CLOCK_SDC=constraints/func.sdc $(OPENROAD) scripts/clock_report.tcl \
+	  -log $(LOGS)/4_clock.log > $@.tmp
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+.PHONY: global-route route
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha $(RESULTS)/4_cts.odb
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+
+# Detailed routing, then fill cells
+$(RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+.PHONY: final gds
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sha $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 # Checks

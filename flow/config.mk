@@ -87,10 +87,11 @@ export CHIP_STRAP_PITCH    = 150
 # ------------------------------------------------------------------------------
 
 # Chains 0 to 6 hold core_clk registers and chain 7 the ring_clk registers.
-# They are stitched after placement in a later stage; until then the checks
-# report them as not yet stitched.
+# They are stitched by location once the cells have a first place, so that
+# the later placement sees the chains' nets.
 export SCAN_CHAINS   = 8
-export SCAN_STITCHED = 0
+export SCAN_STITCHED = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -105,14 +106,21 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# The kit's fanout limit of 8 binds the tree too, at its leaves and its root.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# Timing is repaired in cts.tcl, once the port budgets follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
 # ------------------------------------------------------------------------------
+
+# Antennas are repaired in route.tcl with a margin on the ratio
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

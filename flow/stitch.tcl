@@ -1,0 +1,139 @@
+# ==============================================================================
+# stitch.tcl  -  scan chains stitched by location
+# ==============================================================================
+
+source $::env(FLOW_SETUP_TCL)
+
+set block [ord::get_db_block]
+
+# Clock port behind a register's clock pin, through gates and buffers
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_\d+$} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Registers by clock domain
+set scan_enable [[$block findBTerm scan_en] getNet]
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $port]} {
+    utl::error FLW 930 "[$inst getName] is clocked from '$port', not clk or ring_clk"
+  }
+  dict lappend domains $port $inst
+  [$inst findITerm SCE] connect $scan_enable
+}
+
+# Location order of a set of registers: columns of 20 um, walked in the given
+# direction, alternately upward and downward, so that each step is short.
+proc serpentine {insts direction} {
+  set column_width [to_dbu 20]
+  set columns [dict create]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    dict lappend columns [expr {$x / $column_width}] [list $y $inst]
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  if {$direction eq "west"} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set upward 1
+  foreach key $keys {
+    set column [lsort -integer -index 0 [dict get $columns $key]]
+    if {!$upward} {
+      set column [lreverse $column]
+    }
+    foreach item $column {
+      lappend order [lindex $item 1]
+    }
+    set upward [expr {!$upward}]
+  }
+  return $order
+}
+
+proc by_y {a b} {
+  return [expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}]
+}
+
+# A chain runs east along the upper half of its stripe and back west along the
+# lower half, so that both of its ends lie at the west edge with the scan pins.
+proc chain_order {insts} {
+  set sorted [lsort -command by_y $insts]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lrange $sorted 0 [expr {$half - 1}]]
+  set upper [lrange $sorted $half end]
+  return [concat [serpentine $upper east] [serpentine $lower west]]
+}
+
+# First stages of the synchronizers; none may end a chain, where its output
+# would leave the block as a scan output.
+proc first_stage {inst} {
+  return [regexp {(^|\.)(u_\w*sync\w*|u_\w*reset\w*)\.stage1\M} [$inst getName]]
+}
+
+# Core registers in seven horizontal stripes of equal count, ring registers
+# in one chain
+set core_regs [lsort -command by_y [dict get $domains clk]]
+set core_chains [expr {$::env(SCAN_CHAINS) - 1}]
+set chains {}
+set count [llength $core_regs]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last  [expr {($chain + 1) * $count / $core_chains - 1}]
+  lappend chains [chain_order [lrange $core_regs $first $last]]
+}
+lappend chains [chain_order [dict get $domains ring_clk]]
+
+# Stitching
+set chain 0
+foreach order $chains {
+  if {[first_stage [lindex $order end]]} {
+    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+  }
+
+  [[lindex $order 0] findITerm SCD] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set previous [lindex $order [expr {$index - 1}]]
+    [[lindex $order $index] findITerm SCD] connect [[$previous findITerm Q] getNet]
+  }
+
+  # The RTL ties the scan output low; the tie gives way to the chain's end
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$port getNet]
+  foreach iterm [$old_net getITerms] {
+    set tie [$iterm getInst]
+    if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      utl::error FLW 931 "scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $tie
+  }
+  $port connect [[[lindex $order end] findITerm Q] getNet]
+  odb::dbNet_destroy $old_net
+
+  puts "Scan chain $chain: [llength $order] registers, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  incr chain
+}
