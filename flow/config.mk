@@ -87,11 +87,12 @@ export CHIP_STRAP_PITCH    = 150
 # ------------------------------------------------------------------------------
 
 # Chains 0 to 6 hold core_clk registers and chain 7 the ring_clk registers.
-# They are stitched by location once the cells have a first place, so that
-# the later placement sees the chains' nets.
+# They are stitched by location at the end of global placement. The stage
+# before it (without pins) is skipped, because the floorplan places the pins,
+# so cells have no location there yet.
 export SCAN_CHAINS   = 8
 export SCAN_STITCHED = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -107,8 +108,16 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 # ------------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the tree too, at its leaves and its root.
+# CTS_ARGS replaces the flow's own arguments, so these are repeated there.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# The 103 clock gates would otherwise leave their branches a level or more
+# short of the free registers' branches.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -balance_levels
 
 # Timing is repaired in cts.tcl, once the port budgets follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

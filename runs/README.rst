@@ -41,6 +41,7 @@ r03    setup repair after detailed placement                     ``r03_abc_targe
 r04    chains of repair buffers taken out after repair           ``r04_setup_repair.rst``
 r05    only local chains taken out, repeaters kept               ``r05_chain_removal.rst``
 r06    placement target met                                      ``r06_local_chains.rst``
+f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 ====== ========================================================= ===============================
 
 2 Cells

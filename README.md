@@ -20,12 +20,12 @@ figure, with the commit and run that gave it.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0 | 2ce244c, `signoff --only bench` |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 2ce244c, `scripts/run_lanes2.sh` |
-| Matrix stream | 312 cycles | 312 | 2ce244c, `signoff --only bench` |
-| Bench on RTL | bit-exact, every run | 6 of 6 runs pass | 2ce244c, `signoff --only bench` |
-| Coverage, lines and branches | 90% | passed | 2ce244c, `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 control | passed, 3 survivors | 2ce244c, `signoff --only mutants` |
+| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0 | 3cb1da6, run f01 |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 3cb1da6, `make lanes2` in the f01 clone |
+| Matrix stream | 312 cycles | 312 | 3cb1da6, run f01 |
+| Bench on RTL | bit-exact, every run | 6 of 6 runs pass | 3cb1da6, run f01 |
+| Coverage, lines and branches | 90% | 99.8% lines, 97.0% branches | 3cb1da6, run f01 |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 3cb1da6, run f01 |
 | Core clock, setup at slow, placed | 7.272 ns, WNS at least -0.36 ns at placement | WNS +0.029 ns, ideal clocks | dd239c0, run r06 |
 | Setup and hold at slow and fast, routed | met | not yet measured | |
 | Starting utilization | 53%, 1.6:1 | 52.9%, core 2359.20 x 1477.98 um | dd239c0, run r06 |
