@@ -48,3 +48,39 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# ------------------------------------------------------------------------------
+# Crossings between core_clk and ring_clk
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "outside resets, each released through its domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "test_mode bypasses the reset synchronizers in scan"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.req"]
+reason = "update request of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.ack"]
+reason = "acknowledge of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.update_access", "u_ring.update_control", "u_ring.update_configuration", "u_ring.update_context"]
+reason = "update registers: loaded only while the handshake is idle, read by the core only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.hold_status", "u_control.hold_access", "u_control.applied_configuration", "u_control.applied_context"]
+reason = "changed only during a handshake; the ring captures them only while the handshake is idle"
