@@ -189,10 +189,14 @@ module core_control
       write_refused_held <= 1'b0;
       cfg_refused_held   <= 1'b0;
     end else begin
-      commit             <= applying;
-      in_use_held        <= in_use;
-      write_refused_held <= write_refused;
-      cfg_refused_held   <= cfg_refused;
+      commit <= applying;
+      // Taken only while the request is seen, when the update registers
+      // are stable
+      if (applying) begin
+        in_use_held        <= in_use;
+        write_refused_held <= write_refused;
+        cfg_refused_held   <= cfg_refused;
+      end
     end
   end
 
