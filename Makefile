@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc 
                       flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl
-CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl
+CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/route.tcl
 DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
 FINAL_INPUTS        = $(STAMPS)/detail_route.sha
@@ -262,6 +262,15 @@ lanes2:
 # Lock, design, bench, coverage and mutants, on the RTL
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# Project checks of the stitched netlist: every chain shifts, and no control
+# output is unknown after reset
+.PHONY: scan-shift four-state
+scan-shift:
+	scripts/scan_shift.sh
+
+four-state:
+	scripts/four_state.sh
 
 # The test command of continuous integration
 ci: check-cases model lanes2 signoff-function ci-flow

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_SETUP_TCL)
+source [file dirname [info script]]/chains.tcl
 
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now: read the SDC again before repair so that the repair sees them.
@@ -10,7 +11,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, so that local chains of repair buffers can be taken out before
+# hold repair and legalization. Left in, legalization spread one such chain
+# of 47 buffers across the bank and cost 7 ns.
+repair_timing_helper -setup
+remove_local_chains
+estimate_parasitics -placement
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose

@@ -46,10 +46,11 @@ foreach inst [$block getInsts] {
   [$inst findITerm SCE] connect $scan_enable
 }
 
-# Location order of a set of registers: columns of 20 um, walked in the given
-# direction, alternately upward and downward, so that each step is short.
-proc serpentine {insts direction} {
-  set column_width [to_dbu 20]
+# Location order of a set of cells: columns (20 um unless given), walked in
+# the given direction, alternately upward and downward, so that each step is
+# short.
+proc serpentine {insts direction {width 20}} {
+  set column_width [to_dbu $width]
   set columns [dict create]
   foreach inst $insts {
     lassign [$inst getLocation] x y
@@ -137,3 +138,64 @@ foreach order $chains {
   puts "Scan chain $chain: [llength $order] registers, [[lindex $order 0] getName] to [[lindex $order end] getName]"
   incr chain
 }
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+
+# Function mode holds scan_en by case analysis, so neither the port buffers nor
+# repair_design touch its net, and 11,000 loads on one wire break every slew
+# limit. It gets a tree of its own: loads are grouped by eight in location
+# order, each group behind a buffer at its centre, level by level.
+set core_area [expr {[to_dbu 2000] * [to_dbu 1500]}]
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  lappend loads $iterm
+}
+set level 0
+set made 0
+while {[llength $loads] > 8} {
+  incr level
+  set master [[ord::get_db] findMaster [expr {$level == 1 ? "sg13g2_buf_2" : ($level == 2 ? "sg13g2_buf_4" : "sg13g2_buf_8")}]]
+
+  # Columns about as wide as a group's share of the core
+  set width [expr {max(20.0, sqrt(double($core_area) * 8 / [llength $loads]) / [to_dbu 1])}]
+  set by_cell [dict create]
+  set cells {}
+  foreach iterm $loads {
+    set cell [$iterm getInst]
+    dict set by_cell [$cell getName] $iterm
+    lappend cells $cell
+  }
+  set ordered [serpentine $cells east $width]
+
+  set parents {}
+  for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+    set group [lrange $ordered $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach cell $group {
+      lassign [$cell getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$made"]
+    set net [odb::dbNet_create $block "scan_enable_$made"]
+    incr made
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    foreach cell $group {
+      set iterm [dict get $by_cell [$cell getName]]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    lappend parents [$buffer findITerm A]
+  }
+  set loads $parents
+}
+foreach iterm $loads {
+  $iterm connect $scan_enable
+}
+global_connect
+puts "Scan enable tree: $made buffers in $level levels"

@@ -15,9 +15,11 @@ Timing is setup at the slow corner (1.08 V, 125 C) and hold at both corners,
 in mode ``func`` with 5% derate and 220 ps of setup uncertainty, on
 placement parasitics with ideal clocks. Hold is repaired only after the clock
 tree, so its figures here are for information. The placement of r02 ran on
-the floorplan of r01 and its figures do not count. Overflow is the placer's
-routing estimate, as the share of overflowing tiles. No run has been routed
-yet, so there is no DRC count.
+the floorplan of r01 and its figures do not count. From r08 on, the figures
+are those after the stage reached, with the clock tree propagated once it is
+built, and the area is the one at the start of that stage's repair. Overflow
+is the placer's routing estimate, as the share of overflowing tiles. No run
+has been routed yet, so there is no DRC count.
 
 ====== =================== ======== ========= ============ ========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow   DRC    Area (um2, with macros)
@@ -28,6 +30,9 @@ r03    detailed placement  -0.762   -7.993    -0.590       1.09%      none   1,9
 r04    setup repair        -0.787   -3.729    -0.616       1.31%      none   not kept
 r05    setup repair        -1.094   -10.976   -0.616       1.31%      none   not kept
 r06    setup repair        +0.029   0.000     -0.591       1.22%      none   1,904,676 (54.6%)
+r07    setup repair        -14.752  -29.216   -0.524       1.22%      none   1,905,397 (55%)
+r08    clock tree          -7.534   -94.296   +0.023       1.22%      none   2,114,949 (61%)
+r09    global route fails  -2.034   -62.061   +0.015       1.22%      none   2,114,949 (61%)
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -41,6 +46,9 @@ r03    setup repair after detailed placement                     ``r03_abc_targe
 r04    chains of repair buffers taken out after repair           ``r04_setup_repair.rst``
 r05    only local chains taken out, repeaters kept               ``r05_chain_removal.rst``
 r06    placement target met                                      ``r06_local_chains.rst``
+r07    a buffer tree of its own for ``scan_en`` after stitching   ``r07_scan_enable.rst``
+r08    local chains also taken out after repair on the tree      ``r08_clock_tree.rst``
+r09    bank 1 skew and the clocks' routing rule to be fixed      ``r09_global_route.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 ====== ========================================================= ===============================
 
@@ -67,7 +75,9 @@ mask inputs.
 3 Not yet run or checked
 ========================
 
-The clock tree, routing, hold repair, scan stitching, antenna repair, fill
-and the drop analysis have not been run. Timing after placement rests on
-estimated wires and ideal clocks. The slow and fast SRAM views are the kit's,
+Detailed routing, antenna repair, fill, the layout stream and the drop
+analysis have not been run. The clock tree and its hold repair have run
+(r08, r09), but setup after the tree is 2 ns short and global routing
+overflows. Timing rests on placement parasitics. The scan chains are traced
+by the floorplan check, and no scan-shift simulation has been run. The slow and fast SRAM views are the kit's,
 so no figure here rests on a typical-only model.

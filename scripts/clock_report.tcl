@@ -17,12 +17,13 @@ foreach port [get_ports -quiet *] {
   }
 }
 set port_cells {}
-foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
-  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+  dict set port_cells [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]] 1
 }
-foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-  if {[get_property $pin direction] ne "input" || ![get_property $pin is_port]} {
-    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {![get_property $start is_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $start]] 1
   }
 }
 
