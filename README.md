@@ -10,8 +10,10 @@ block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 ![Placement of run r06: macros dark, flip-flops coloured by unit](runs/place.png)
 
 The block is not signed off. The design is placed with setup met at the slow
-corner; the clock tree, routing and the layout checks have not been run yet,
-and `signoff/pending` lists every check that waits for them.
+corner, its eight scan chains are stitched and shift, and a first clock tree
+is built, after which setup misses by 2.03 ns. Routing and the layout checks
+have not been run yet, and `signoff/pending` lists every check that waits
+for them.
 
 ## Targets and results
 
@@ -27,7 +29,11 @@ figure, with the commit and run that gave it.
 | Coverage, lines and branches | 90% | 99.8% lines, 97.0% branches | 3cb1da6, run f01 |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 3cb1da6, run f01 |
 | Core clock, setup at slow, placed | 7.272 ns, WNS at least -0.36 ns at placement | WNS +0.029 ns, ideal clocks | dd239c0, run r06 |
-| Setup and hold at slow and fast, routed | met | not yet measured | |
+| Setup after the clock tree, slow | met | WNS -2.034 ns, TNS -62.06 ns | f049096, run r09 |
+| Hold after the clock tree, slow and fast | met | +0.048 ns, +0.015 ns | f049096, run r09 |
+| Setup and hold, routed | met | not yet routed | |
+| Scan chains shift | 8 chains | 8 of 8 (1,533 to 1,534 core, 622 ring) | b3486f7, `make scan-shift` on 4_cts |
+| No control output unknown after reset | none | none, but `scan_out` bits 0, 1, 2, 4, 5 unknown | b3486f7, `make four-state` on 4_cts |
 | Starting utilization | 53%, 1.6:1 | 52.9%, core 2359.20 x 1477.98 um | dd239c0, run r06 |
 | Placed cells | about 33,000 planned (66,000 limit on synthesis) | 48,276 synthesized, 61,698 placed | dd239c0, run r06 |
 | Macros | eight, 720,000 um2 | eight, 720,269 um2 | dd239c0, run r06 |
@@ -55,8 +61,15 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- Clock tree, hold repair, scan stitching, routing, GDS and the whole
-  `signoff run` are not yet done; `signoff/pending` lists the checks.
+- Routing, GDS and the whole `signoff run` are not yet done;
+  `signoff/pending` lists the checks. The first global route (r09) did not
+  converge beside the bank 1 SRAM, where a clock net's non-default rule took
+  the tracks.
+- After the clock tree, bank 1's gated branch is 8 to 9 levels deep against 5
+  to 6 for the other banks, and its accumulate loop misses setup by 2.03 ns.
+- Five scan chains end on registers without reset, so their `scan_out` is
+  unknown in functional mode; the four-state check fails on it and stays in
+  as a listed miss.
 - Three of the drawn mutants survive, and the bars are met. In each case no
   difference was seen at the ports, and none was proved equal: a core reset
   synchronizer that releases one edge early, an extra schedule read whose
