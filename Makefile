@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc 
                       flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
                       flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
-DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl
+DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
 CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/route.tcl
 DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
@@ -263,6 +263,24 @@ lanes2:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
+# No asynchronous reset reaches a table macro's inputs. The check must also
+# fail on a small design whose schedule side has one.
+.PHONY: table-reset table-reset-selftest
+table-reset:
+	python3 scripts/table_reset.py
+
+table-reset-selftest:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/table_reset.py --top table_reset_bad --out $(BUILD)/table_reset_bad \
+	  --add tests/cases/table_reset_bad/table_reset_bad.sv > $(BUILD)/table_reset_selftest.log 2>&1; then \
+	  cat $(BUILD)/table_reset_selftest.log; echo "table_reset passed the bad case"; exit 1; \
+	fi
+	@grep -q "^FAIL u_sched.u_ram: .*sched_read" $(BUILD)/table_reset_selftest.log || \
+	  { cat $(BUILD)/table_reset_selftest.log; echo "table_reset missed sched_read"; exit 1; }
+	@! grep -q "^FAIL u_weight" $(BUILD)/table_reset_selftest.log || \
+	  { cat $(BUILD)/table_reset_selftest.log; echo "table_reset flagged the weight side"; exit 1; }
+	@echo "table_reset failed the bad case on its schedule side only"
+
 # Project checks of the stitched netlist: every chain shifts, and no control
 # output is unknown after reset
 .PHONY: scan-shift four-state
@@ -273,7 +291,7 @@ four-state:
 	scripts/four_state.sh
 
 # The test command of continuous integration
-ci: check-cases model lanes2 signoff-function ci-flow
+ci: check-cases model table-reset table-reset-selftest lanes2 signoff-function ci-flow
 
 # ------------------------------------------------------------------------------
 # Cleaning

@@ -66,8 +66,8 @@ set_output_delay {*}$core_outside -min 0.0 $stream_outputs
 # core_clk: reset
 # ------------------------------------------------------------------------------
 
-# rst_n is asynchronous and only reaches the reset synchronizer, so it gets a
-# bound on its wiring in place of a clocked budget. The bound is the core
+# rst_n is asynchronous and only reaches the core's two reset synchronizers,
+# so it gets a bound on its wiring in place of a clocked budget. The bound is the core
 # period, the shortest in the block.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal at the synchronizer is covered by its two-flop release

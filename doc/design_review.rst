@@ -13,7 +13,9 @@ The architecture plan was reviewed before any design work, from the
 requirements and the plan alone. The review worked concrete cases through the
 plan (ordinary operation, limits, errors and mode changes, and budgets) and
 kept only faults that it could show with a failing case. The plan was then
-fixed, and the specification carries the fixes.
+fixed, and the specification carries the fixes. A second review of the plan
+against the requirements gave DR-16 to DR-18, which were each tested on the
+design as it then stood.
 
 2 Findings
 ==========
@@ -140,6 +142,17 @@ list (design.json), and flow runs as in runs/README.rst.
        connected by name.
      - Supply check in CI; the drop analysis with those sources waits for
        the routed layout.
+   * - DR-16
+     - An asynchronous core reset cleared the registers behind the schedule
+       table's address and enable at any moment, so these inputs could
+       change inside the macro's setup and hold window and disturb table
+       words, which the engine reuses after the reset.
+     - Serious
+     - The registers that feed the table macros take a core reset whose
+       assertion is synchronized as well as its release, and the minimum
+       core reset length is 3 rising edges of ``clk``.
+     - Structural check ``make table-reset`` (fails on the earlier RTL with
+       nine registers), bench run ``resets`` at the new length.
 
 3 Found sound
 =============

@@ -113,7 +113,7 @@ behaviour of each reset alone is given in the table below.
    ========================  ==============================================  ==============================================
    Item                      Core reset (``rst_n``)                          Ring reset (``ring_rst_n``)
    ========================  ==============================================  ==============================================
-   Minimum length            2 rising edges of ``clk``                       2 rising edges of ``ring_clk``
+   Minimum length            3 rising edges of ``clk``                       2 rising edges of ``ring_clk``
    Cleared at once           snapshot buffer, issue sequencer, context       ring shift registers (``ring_so`` low),
                              states, product and bank pipelines, raw          handshake request, ``lost``
                              buffer, matrix store and streamer, counters,
@@ -133,6 +133,21 @@ A core reset alone therefore leaves the engine disabled until the host's next
 update, and the next status copy reports ``reset_seen``. The applied
 configuration has no reset, so a read-back after a core reset shows what the
 core still holds, and the enable bit in status shows that it is off.
+
+The registers that drive the schedule and weight tables, and the table
+inputs' own control registers (the sequencer's table address and enables and
+its update grant, the weight table's read issue and configuration, and the
+core's update commit and refusal), take the core reset through a second
+synchronizer that samples its assertion as well as its release. They are
+cleared synchronously, so a table input changes only after a clock edge and
+never inside the macro's setup and hold window, and a core reset can't
+disturb the stored words, which it keeps. That synchronizer needs the third
+rising edge of ``clk`` within the reset, which sets the minimum length, and
+``clk`` must run while ``rst_n`` is low. The two core reset synchronizers can
+release one cycle apart, which no table access can see, because the engine
+is disabled and an update's handshake takes more than three cycles. The
+bank macros take no such care, because every word that a period reads is
+written by that period's first snapshot first.
 
 The update registers have no reset, so a ring reset never changes what the
 core copies. If the ring reset falls while the core copies an update, the core

@@ -9,6 +9,7 @@ module accumulation
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            table_rst_n,
   input  logic                            scan_en,
 
   input  logic                            snap_valid,
@@ -106,6 +107,7 @@ module accumulation
   ) u_issue (
     .clk            (clk),
     .rst_n          (rst_n),
+    .table_rst_n    (table_rst_n),
     .scan_en        (scan_en),
     .cfg_base       (cfg_base),
     .cfg_count      (cfg_count),

@@ -9,6 +9,7 @@ module core_control
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               table_rst_n,
 
   input  logic                               req,
   output logic                               ack,
@@ -184,18 +185,27 @@ module core_control
   // Decision of the cycle before the grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      commit             <= 1'b0;
-      in_use_held        <= '0;
-      write_refused_held <= 1'b0;
-      cfg_refused_held   <= 1'b0;
+      in_use_held      <= '0;
+      cfg_refused_held <= 1'b0;
     end else begin
-      commit <= applying;
       // Taken only while the request is seen, when the update registers
       // are stable
       if (applying) begin
-        in_use_held        <= in_use;
+        in_use_held      <= in_use;
+        cfg_refused_held <= cfg_refused;
+      end
+    end
+  end
+
+  // Weight table inputs, on the table reset
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      commit             <= 1'b0;
+      write_refused_held <= 1'b0;
+    end else begin
+      commit <= applying;
+      if (applying) begin
         write_refused_held <= write_refused;
-        cfg_refused_held   <= cfg_refused;
       end
     end
   end

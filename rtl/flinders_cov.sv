@@ -54,6 +54,21 @@ module flinders_cov
     .rst_n_out (core_rst_n)
   );
 
+  // Registers that drive the schedule and weight tables see the core reset
+  // only at clock edges. An asynchronous clear of their address or enable
+  // could change a macro input inside its setup and hold window and disturb
+  // table words, which outlive the reset.
+  logic table_rst_n;
+
+  reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_table_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (table_rst_n)
+  );
+
   reset_sync u_ring_reset (
     .clk       (ring_clk),
     .rst_n_in  (ring_rst_n),
@@ -142,6 +157,7 @@ module flinders_cov
   ) u_accumulation (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .table_rst_n     (table_rst_n),
     .scan_en         (scan_en),
     .snap_valid      (snap_valid),
     .snap_ready      (snap_ready),
@@ -187,6 +203,7 @@ module flinders_cov
   ) u_readout (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .table_rst_n    (table_rst_n),
     .scan_en        (scan_en),
     .raw_write      (raw_write),
     .raw_slot       (raw_slot),
@@ -250,6 +267,7 @@ module flinders_cov
   ) u_control (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .table_rst_n           (table_rst_n),
     .req                   (req),
     .ack                   (ack),
     .update_access         (update_access),

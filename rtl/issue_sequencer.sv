@@ -9,6 +9,7 @@ module issue_sequencer
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            table_rst_n,
   input  logic                            scan_en,
 
   input  logic [3:0][7:0]                 cfg_base,
@@ -183,26 +184,36 @@ module issue_sequencer
       current_first <= 1'b0;
       current_final <= 1'b0;
       current_half  <= 1'b0;
-      apply_grant   <= 1'b0;
-      memory_addr   <= 8'd0;
-      memory_read   <= 1'b0;
-      memory_write  <= 1'b0;
     end else begin
-      busy         <= start | (busy & ~last_word);
-      apply_grant  <= grant_next;
-      memory_read  <= start | (busy & ~last_word) | (grant_next & sched_access & ~sched_write);
-      memory_write <= grant_next & sched_access & sched_write;
+      busy <= start | (busy & ~last_word);
       if (start) begin
         remaining     <= head_remaining;
         current_ctx   <= head_ctx_q;
         current_first <= head_first;
         current_final <= head_final;
         current_half  <= head_half;
-        memory_addr   <= head_base;
+      end else if (!grant_next && busy) begin
+        remaining <= remaining - 7'd1;
+      end
+    end
+  end
+
+  // Schedule and weight table inputs, on the table reset
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      apply_grant  <= 1'b0;
+      memory_addr  <= 8'd0;
+      memory_read  <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      apply_grant  <= grant_next;
+      memory_read  <= start | (busy & ~last_word) | (grant_next & sched_access & ~sched_write);
+      memory_write <= grant_next & sched_access & sched_write;
+      if (start) begin
+        memory_addr <= head_base;
       end else if (grant_next) begin
         memory_addr <= sched_addr;
       end else if (busy) begin
-        remaining   <= remaining - 7'd1;
         memory_addr <= memory_addr + 8'd1;
       end
     end

@@ -9,6 +9,7 @@ module readout
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   table_rst_n,
   input  logic                   scan_en,
 
   input  logic [LANES-1:0]       raw_write,
@@ -112,13 +113,11 @@ module readout
       raw_busy    <= 1'b0;
       raw_drained <= 1'b0;
       period_ctx  <= '0;
-      period_cfg  <= '0;
       period_len  <= '0;
     end else begin
       if (final_issue) begin
         raw_busy   <= 1'b1;
         period_ctx <= final_ctx;
-        period_cfg <= final_cfg;
         period_len <= final_len;
       end else if (scale_done) begin
         raw_busy <= 1'b0;
@@ -128,6 +127,15 @@ module readout
       end else if (scale_start) begin
         raw_drained <= 1'b0;
       end
+    end
+  end
+
+  // The configuration addresses the weight table, so it takes the table reset
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
+      period_cfg <= '0;
+    end else if (final_issue) begin
+      period_cfg <= final_cfg;
     end
   end
 
@@ -186,6 +194,7 @@ module readout
   ) u_scaler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .table_rst_n    (table_rst_n),
     .start          (scale_start),
     .cfg            (period_cfg),
     .len            (period_len),

@@ -9,6 +9,7 @@ module scaler
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        table_rst_n,
 
   input  logic        start,
   input  logic [1:0]  cfg,
@@ -172,8 +173,10 @@ module scaler
 
   assign done = (phase == PASS2) && !hole_found && pipeline_empty;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The issue registers address the weight table, so they take the table
+  // reset, which acts only at clock edges
+  always_ff @(posedge clk) begin
+    if (!table_rst_n) begin
       phase       <= IDLE;
       next_lag    <= '0;
       issue_valid <= 1'b0;

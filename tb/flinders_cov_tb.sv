@@ -18,7 +18,8 @@ module flinders_cov_tb;
   localparam int IMAGES_MAX = 2048;
   localparam int REPORT_MAX = 12;
 
-  localparam real RING_PERIOD = 50.0;
+  localparam real RING_PERIOD      = 50.0;
+  localparam int  CORE_RESET_EDGES = 3;
 
   // Operations
   localparam int OP_END          = 8'h00;
@@ -523,7 +524,7 @@ module flinders_cov_tb;
             rst_n        = 1'b0;
             stored_count = 0;
             matrix_count = 0;
-            repeat (2) @(posedge clk);
+            repeat (CORE_RESET_EDGES) @(posedge clk);
             @(negedge clk);
             rst_n = 1'b1;
           end
@@ -556,7 +557,7 @@ module flinders_cov_tb;
     if (op[224 + CR_CORE]) begin
       core_reset_assert(op);
       fork
-        core_reset_release(2);
+        core_reset_release(CORE_RESET_EDGES);
       join_none
     end
     repeat (2) @(posedge ring_clk);

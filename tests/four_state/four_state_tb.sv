@@ -110,14 +110,14 @@ module four_state_tb;
   bit core_released = 1'b0;
   bit ring_released = 1'b0;
 
-  // Resets for their minimum length of two rising edges each
+  // Resets for their minimum lengths: 3 rising edges of clk, 2 of ring_clk
   initial begin
     #1;
     {snap_valid, snap_first, snap_ctx, snap_data, mat_ready} = '0;
     {ring_capture, ring_shift, ring_update, ring_si} = '0;
     {test_mode, scan_en, scan_in} = '0;
     rst_n = 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     core_released = 1'b1;
