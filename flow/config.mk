@@ -113,11 +113,14 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 
 # The 103 clock gates would otherwise leave their branches a level or more
-# short of the free registers' branches.
+# short of the free registers' branches. The clock nets take no wider rule:
+# with one, a tree net beside the bank 1 macro took most of a global-route
+# column's tracks (run r09).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                                -balance_levels
+                                -balance_levels \
+                                -apply_ndr none
 
 # Timing is repaired in cts.tcl, once the port budgets follow the built tree
 export SKIP_CTS_REPAIR_TIMING = 1

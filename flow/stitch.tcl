@@ -92,7 +92,32 @@ proc chain_order {insts} {
 # First stages of the synchronizers; none may end a chain, where its output
 # would leave the block as a scan output.
 proc first_stage {inst} {
-  return [regexp {(^|\.)(u_\w*sync\w*|u_\w*reset\w*)\.stage1\M} [$inst getName]]
+  return [regexp {(^|\.)(u_\w*sync\w*|u_\w*reset\w*)\.(gen_\w+\.)?stage1\M} [$inst getName]]
+}
+
+# A register whose reset pin is tied has no reset, so its output is unknown
+# until the first load. A chain ends on a register with a reset, so that
+# scan_out is known in function mode from the reset on.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return 1
+}
+
+proc chain_end {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {[has_reset $inst] && ![first_stage $inst]} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  utl::error FLW 932 "no register with a reset to end a chain of [llength $order]"
 }
 
 # Core registers in seven horizontal stripes of equal count, ring registers
@@ -111,9 +136,7 @@ lappend chains [chain_order [dict get $domains ring_clk]]
 # Stitching
 set chain 0
 foreach order $chains {
-  if {[first_stage [lindex $order end]]} {
-    set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
-  }
+  set order [chain_end $order]
 
   [[lindex $order 0] findITerm SCD] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
   for {set index 1} {$index < [llength $order]} {incr index} {

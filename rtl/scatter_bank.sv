@@ -159,6 +159,36 @@ module scatter_bank (
     end
   end
 
+  // The low 25 bits are added by a Kogge-Stone prefix network written out
+  // here, because the synthesized adder came out about 35 gates deep and
+  // missed the loop's cycle by 2 ns at the slow corner.
+  function automatic logic [25:0] prefix_add(input logic [24:0] left,
+                                             input logic [24:0] right);
+    logic [24:0] generate_bits;
+    logic [24:0] propagate_bits;
+    logic [24:0] carry;
+    logic [24:0] group;
+    logic [25:0] total;
+
+    generate_bits  = left & right;
+    propagate_bits = left ^ right;
+    carry          = generate_bits;
+    group          = propagate_bits;
+
+    // Each level uses the previous level's lower entries, so it runs downward
+    for (int span = 1; span < 25; span = span * 2) begin
+      for (int bit_index = 24; bit_index >= span; bit_index--) begin
+        carry[bit_index] = carry[bit_index] | (group[bit_index] & carry[bit_index - span]);
+        group[bit_index] = group[bit_index] & group[bit_index - span];
+      end
+    end
+
+    total[0]     = propagate_bits[0];
+    total[24:1]  = propagate_bits[24:1] ^ carry[23:0];
+    total[25]    = carry[24];
+    return total;
+  endfunction
+
   // The one-hot select keeps the loop from sum back to sum one AND-OR deep
   // ahead of the adder. Zero selects the product alone for a clear. Only the
   // low 25 bits need a carry chain, because the product's upper bits are its
@@ -191,7 +221,7 @@ module scatter_bank (
     at_top    = ~negative & (high == 7'h3f);
     at_bottom = negative & (high == 7'h40);
 
-    low = {1'b0, operand[24:0]} + {1'b0, product};
+    low = prefix_add(operand[24:0], product);
 
     if (low[25] & at_top) begin
       total = 32'h7fff_ffff;

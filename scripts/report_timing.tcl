@@ -4,6 +4,10 @@
 
 source [file dirname [info script]]/read_layout.tcl
 read_layout $::env(TIMING_ODB)
+# After the tree, the SDC propagates the clocks and counts port budgets from it
+if {[info exists ::env(TIMING_TREE)] && $::env(TIMING_TREE)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TIMING_SDC)
 estimate_parasitics -placement
 
