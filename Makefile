@@ -48,7 +48,7 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
 CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/route.tcl
-DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
+DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha flow/fill.tcl
 FINAL_INPUTS        = $(STAMPS)/detail_route.sha
 
 define write_hash
@@ -289,6 +289,23 @@ scan-shift:
 
 four-state:
 	scripts/four_state.sh
+
+# Feed points of the chip's straps, copied from the floorplan stage
+.PHONY: power-sources
+power-sources: $(RESULTS)/2_floorplan.odb
+	cp $(RESULTS)/power_sources.toml signoff/power_sources.toml
+
+# Every result from the checkout to the layout stream, then the sign-off
+# command and the project's own checks. Each is run even if one before it
+# fails, and the target fails if any did.
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	scripts/scan_shift.sh || status=1; \
+	scripts/four_state.sh || status=1; \
+	python3 scripts/table_reset.py || status=1; \
+	exit $$status
 
 # The test command of continuous integration
 ci: check-cases model table-reset table-reset-selftest lanes2 signoff-function ci-flow

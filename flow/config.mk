@@ -136,3 +136,4 @@ export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl

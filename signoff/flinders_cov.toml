@@ -2,7 +2,9 @@
 # flinders_cov.toml  -  sign-off configuration of the covariance engine
 # ==============================================================================
 
-include = "signoff/flinders_cov.limits.toml"
+# The feed points are written by the floorplan stage (flow/power_sources.tcl)
+# and copied here by make power-sources; the rebuilt check compares the two.
+include = ["signoff/flinders_cov.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -13,6 +15,19 @@ design  = "design.json"
 synth = "build/flow/results/ihp-sg13g2/flinders_cov/base/1_synth.v"
 odb   = "build/flow/results/ihp-sg13g2/flinders_cov/base/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/flinders_cov/base/6_final.gds"
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built     = "build/flow/results/ihp-sg13g2/flinders_cov/base/power_sources.toml"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Activity over the workload's steady state, which the bench marks
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
 
 # ------------------------------------------------------------------------------
 # Modes
