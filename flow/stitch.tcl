@@ -110,14 +110,8 @@ proc has_reset {inst} {
   return 1
 }
 
-proc chain_end {order} {
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $order $index]
-    if {[has_reset $inst] && ![first_stage $inst]} {
-      return [concat [lreplace $order $index $index] [list $inst]]
-    }
-  }
-  utl::error FLW 932 "no register with a reset to end a chain of [llength $order]"
+proc end_candidate {inst} {
+  return [expr {[has_reset $inst] && ![first_stage $inst]}]
 }
 
 # Core registers in seven horizontal stripes of equal count, ring registers
@@ -133,10 +127,68 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [chain_order [dict get $domains ring_clk]]
 
+# Chain ends. A chain whose own registers all lack a reset (a stripe of
+# data stores) takes the nearest suitable register of another chain.
+set missing {}
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order [lindex $chains $chain]
+  set found -1
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[end_candidate [lindex $order $index]]} {
+      set found $index
+      break
+    }
+  }
+  if {$found < 0} {
+    lappend missing $chain
+    continue
+  }
+  set inst [lindex $order $found]
+  lset chains $chain [concat [lreplace $order $found $found] [list $inst]]
+}
+foreach chain $missing {
+  set order [lindex $chains $chain]
+  lassign [[lindex $order end] getLocation] x0 y0
+  set best {}
+  set best_distance -1
+  # Only core chains lend registers, since the ring chain has its own clock
+  set pool {}
+  if {$chain < $core_chains} {
+    for {set other 0} {$other < $core_chains} {incr other} {
+      if {$other != $chain} {
+        lappend pool $other
+      }
+    }
+  }
+  foreach other $pool {
+    set other_order [lindex $chains $other]
+    for {set index 0} {$index < [llength $other_order] - 1} {incr index} {
+      set inst [lindex $other_order $index]
+      if {![end_candidate $inst]} {
+        continue
+      }
+      lassign [$inst getLocation] x1 y1
+      set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best [list $other $index]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 932 "no register with a reset to end scan chain $chain"
+  }
+  lassign $best other index
+  set other_order [lindex $chains $other]
+  set inst [lindex $other_order $index]
+  lset chains $other [lreplace $other_order $index $index]
+  lset chains $chain [concat $order [list $inst]]
+  puts "Scan chain $chain ends on [$inst getName] from chain $other"
+}
+
 # Stitching
 set chain 0
 foreach order $chains {
-  set order [chain_end $order]
 
   [[lindex $order 0] findITerm SCD] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
   for {set index 1} {$index < [llength $order]} {incr index} {
