@@ -153,6 +153,21 @@ list (design.json), and flow runs as in runs/README.rst.
        core reset length is 3 rising edges of ``clk``.
      - Structural check ``make table-reset`` (fails on the earlier RTL with
        nine registers), bench run ``resets`` at the new length.
+   * - DR-17
+     - A context at length 4 with a start of 12 ends its first period after
+       four snapshots, and that period was still read out at ``2^-4``. A true
+       lag average of 1,000 reached the solver as 250 at every enable with
+       staggered starts, and the specification and the model both called
+       this correct.
+     - Serious
+     - A period whose first snapshot comes at a nonzero count is short. Its
+       first snapshot clears the sums as usual, and its last one ends the
+       period without a raw-buffer write, a matrix or a count in
+       ``matrices``. Later periods start at count 0 and are full.
+     - Bench run ``control`` (starts of 12 at length 4, 3 at length 1 and 1
+       at length 0 over stale sums, against start-0 contexts fed the same
+       snapshots); ``workload`` and ``lanes2_mixed`` with their staggered
+       starts; model tests of short periods.
 
 3 Found sound
 =============

@@ -189,7 +189,10 @@ packed into the 256 words.
 
 Each context ``x`` has a configuration number ``cfg[x]``, a length code
 ``len[x]`` and a starting count ``start[x]``. Length codes 0 to 4 give a period
-of ``2^len`` snapshots, and codes 5 to 7 act as 4.
+of ``2^len`` snapshots, and codes 5 to 7 act as 4. The starting count is loaded
+only when the enable rises. A context whose start is not 0 then runs a short
+first period, which sends no matrix, and its later periods start at count 0
+(the specification, section 4.1).
 
 3 Control
 =========
@@ -318,10 +321,11 @@ values read are never torn.
 3.4 Configurations in use
 -------------------------
 
-Configuration ``c`` is in use while a context has a running period with
-configuration ``c``, or while the raw buffer holds a final snapshot of a period
-with configuration ``c`` that the scaler has not finished. The following are
-refused while a configuration is in use, each setting ``err_refused``.
+Configuration ``c`` is in use while a context has a running period, full or
+short, with configuration ``c``, or while the raw buffer holds a final snapshot
+of a period with configuration ``c`` that the scaler has not finished. The
+following are refused while a configuration is in use, each setting
+``err_refused``.
 
 * A schedule write to a word in ``base[c]`` to ``base[c] + max(count[c],1) - 1``
   (modulo 256).
@@ -411,7 +415,8 @@ in with bit 0 first, ``N`` shifts at a time, followed by one update.
    status copy is that of the update.
 4. Enable the engine: once the tables are written, update with ``enable`` at
    1 and the context table set. The counts start at the start values of that
-   update.
+   update, so a context with a nonzero start sends its first matrix at the end
+   of its second period.
 5. After a ring reset, the first capture, shift or update acts at the third
    rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
 6. After a core reset, send any update to enable the engine again. Its status

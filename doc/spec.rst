@@ -76,10 +76,12 @@ The following terms are used throughout.
    bank word           ``ctx * SLOTS + slot``
    configuration       one of four (0 to 3): a schedule range, a beat count and 64
                        weight words
-   period              ``2^L`` consecutive snapshots of one context, summed into one
-                       matrix
+   period              consecutive snapshots of one context summed together,
+                       ``2^L`` of them in a full period
+   short period        the first period after the enable of a context whose start
+                       is not 0, which gives no matrix
    first snapshot      the snapshot that starts a period
-   final snapshot      the snapshot that ends a period
+   final snapshot      the snapshot that ends a full period and leads to its matrix
    update              the copy of the ring's update registers into the core
    ==================  ===========================================================
 
@@ -176,24 +178,36 @@ Stored snapshots are issued in the order in which they were stored. A snapshot
 of context ``x`` reads the schedule words of its period's configuration, one
 word per cycle, and each word sends one product into each lane whose slot
 field is valid. Each context has a snapshot count (0 to 15), a running flag,
-and the configuration and length of its running period. They change as
-follows when a snapshot of context ``x`` is issued.
+and the configuration, length and kind (full or short) of its running period.
+They change as follows when a snapshot of context ``x`` is issued.
 
 1. If no period is running, the snapshot is a first snapshot. The period
-   takes ``cfg[x]`` and ``len[x]`` at this moment.
-2. The snapshot is a final snapshot if ``count + 1 >= 2^L``, where ``L`` is the
-   period's length.
-3. A final snapshot sets the count to 0 and ends the period. Any other sets the
-   count to ``count + 1`` and leaves the period running.
+   takes ``cfg[x]`` and ``len[x]`` at this moment. It is full if the count is
+   0 and short otherwise.
+2. The snapshot ends the period if ``count + 1 >= 2^L``, where ``L`` is the
+   period's length. The snapshot that ends a full period is its final
+   snapshot. A short period has no final snapshot.
+3. A snapshot that ends the period sets the count to 0 and clears the running
+   flag. Any other sets the count to ``count + 1``.
+
+A first snapshot clears the sums of its period, whatever the count at which it
+is issued (section 4.2), and only a final snapshot writes the raw buffer and
+leads to a matrix. Every matrix therefore holds the sum of exactly ``2^L``
+snapshots, which the readout scales by ``2^-L``.
 
 When an update turns the engine's enable from 0 to 1, every context's count is
-set to its ``start`` and no period is running. A context with a nonzero start
-therefore has a short first period, which is still scaled by ``2^-L``. Software
-uses the start counts to space the period ends of many contexts.
+set to its ``start`` and no period is running. A context whose start is not 0
+then begins with a short period of ``2^L - start`` snapshots, or of one
+snapshot when the start is ``2^L`` or more. Its snapshots are summed into the
+banks but send no matrix, and the ``matrices`` counter does not count it. Every
+later period starts at count 0, not at the start count, and is full. Software
+uses the start counts to space the period ends of many contexts. A short
+period is a running period, so its configuration is in use until its last
+snapshot has been issued.
 
 A final snapshot is issued only while the raw buffer is free. Its issue waits
 otherwise, and ``snap_ready`` falls once both halves of the snapshot buffer are
-full.
+full. The snapshot that ends a short period never waits for the raw buffer.
 
 4.2 Accumulation
 ----------------
@@ -215,8 +229,9 @@ same as with this order of single operations, whatever the spacing of the
 products on one bank word, including same-word products on consecutive
 cycles. Words that no product touches keep their values. The banks have no reset,
 so a configuration must give every slot that it uses a first product, and a
-period's first snapshot then clears each word before it is read. The raw
-buffer holds
+period's first snapshot then clears each word before it is read. This holds
+for a short period too, so the sums of a period that a restart dropped never
+reach a matrix. The raw buffer holds
 ``SLOTS`` entries per bank, and an entry that no last product of the final
 snapshot writes keeps its earlier value (zero after a core reset).
 

@@ -411,6 +411,7 @@ class Engine:
         # context states
         self.ctx_count = [0] * self.nctx
         self.ctx_running = [False] * self.nctx
+        self.ctx_short = [False] * self.nctx
         self.ctx_period_cfg = [0] * self.nctx
         self.ctx_period_len = [0] * self.nctx
 
@@ -591,12 +592,14 @@ class Engine:
         is_first = not self.ctx_running[ctx]
         if is_first:
             self.ctx_running[ctx] = True
+            self.ctx_short[ctx] = self.ctx_count[ctx] != 0
             self.ctx_period_cfg[ctx] = self.ctx_cfg[ctx]
             self.ctx_period_len[ctx] = period_length(self.ctx_len[ctx])
         cfg = self.ctx_period_cfg[ctx]
         length = self.ctx_period_len[ctx]
-        is_final = self.ctx_count[ctx] + 1 >= (1 << length)
-        if is_final:
+        is_end = self.ctx_count[ctx] + 1 >= (1 << length)
+        is_final = is_end and not self.ctx_short[ctx]
+        if is_end:
             self.ctx_count[ctx] = 0
             self.ctx_running[ctx] = False
         else:

@@ -430,20 +430,108 @@ def test_orders_give_same_matrix():
 # Periods
 # ------------------------------------------------------------------------------
 
-def test_start_count_shortens_first_period():
+def one_lag_engine(starts, lengths):
+    """Lag 0 of every context is e0 * conj(e0), read at a gain of one."""
     engine = Engine()
-    program(engine, [schedule_lane(1, 0, 0, 0, 1, 1)], [weight_present(0x8000, 0, 0)],
-            length=2, start=3)
-    send(engine, 0, elements_with(e0=(40, 0)))
+    program(engine, [schedule_lane(1, 0, 0, 0, 1, 1)], [weight_present(0x8000, 0, 0)])
+    control(engine, enable=0)
+    control(engine, enable=1, ctx_len=lengths + [0] * (16 - len(lengths)),
+            ctx_start=starts + [0] * (16 - len(starts)))
+    return engine
+
+
+def matrices_of(engine, ctx):
+    return [(u_i, u_q) for x, u_i, u_q in engine.matrix_log if x == ctx]
+
+
+def test_short_first_period_sends_no_matrix():
+    engine = one_lag_engine([12], [4])
+    for _ in range(4):
+        send(engine, 0, elements_with(e0=(20, 0)))
+    assert (engine.matrices, engine.ctx_count[0], engine.ctx_running[0]) == (0, 0, False)
+    assert engine.raw_i[0][0] == 0 and engine.take_beats() == []
+    for _ in range(15):
+        send(engine, 0, elements_with(e0=(30, 10)))
+    assert engine.matrices == 0
+    send(engine, 0, elements_with(e0=(30, 10)))
     assert engine.matrices == 1
-    _, u_i, _ = engine.matrix_log[-1]
-    assert u_i[0] == 400
+    assert engine.matrix_log[-1][1][0] == 1000
+
+
+def test_short_period_matches_start_zero():
+    rng = random.Random(5)
+    engine = one_lag_engine([12, 0], [4, 4])
+    for _ in range(4):
+        send(engine, 0, [(rng.randint(-99, 99), rng.randint(-99, 99)) for _ in range(12)])
+    for _ in range(16):
+        elements = [(rng.randint(-99, 99), rng.randint(-99, 99)) for _ in range(12)]
+        send(engine, 0, elements)
+        send(engine, 1, elements)
+    assert len(matrices_of(engine, 0)) == len(matrices_of(engine, 1)) == 1
+    assert matrices_of(engine, 0) == matrices_of(engine, 1)
+
+
+@pytest.mark.parametrize("start, length", [(3, 1), (1, 0), (15, 0), (4, 2), (15, 4)])
+def test_start_at_or_above_period(start, length):
+    engine = one_lag_engine([start], [length])
+    send(engine, 0, elements_with(e0=(50, 0)))
+    assert (engine.matrices, engine.ctx_running[0], engine.ctx_count[0]) == (0, False, 0)
+    for _ in range(1 << length):
+        send(engine, 0, elements_with(e0=(7, 0)))
+    assert engine.matrices == 1
+    assert engine.matrix_log[-1][1][0] == 49
+
+
+def test_short_period_clears_stale_sums():
+    engine = one_lag_engine([0], [2])
     for _ in range(3):
-        send(engine, 0, elements_with(e0=(40, 0)))
-    assert engine.matrices == 1
-    send(engine, 0, elements_with(e0=(40, 0)))
+        send(engine, 0, elements_with(e0=(100, 0)))
+    assert engine.bank_i[0][0] == 30000 and engine.ctx_running[0]
+
+    # the restart drops the running period, and the short one clears its sums
+    control(engine, enable=0)
+    control(engine, enable=1, ctx_start=[2] + [0] * 15)
+    send(engine, 0, elements_with(e0=(3, 0)))
+    assert engine.bank_i[0][0] == 9 and engine.ctx_short[0]
+    send(engine, 0, elements_with(e0=(3, 0)))
+    assert engine.bank_i[0][0] == 18 and engine.matrices == 0
+    for _ in range(4):
+        send(engine, 0, elements_with(e0=(4, 0)))
+    assert engine.bank_i[0][0] == 64 and engine.matrices == 1
+    assert engine.matrix_log[-1][1][0] == 16
+
+
+def test_later_periods_start_from_zero():
+    engine = one_lag_engine([6], [3])
+    counts = []
+    for _ in range(2 + 8 + 8):
+        send(engine, 0, elements_with(e0=(1, 0)))
+        counts.append(engine.ctx_count[0])
+    assert counts == [7, 0] + list(range(1, 8)) + [0] + list(range(1, 8)) + [0]
     assert engine.matrices == 2
-    assert engine.matrix_log[-1][1][0] == 1600
+
+    # each enable that rises loads the start again
+    control(engine, enable=0)
+    control(engine, enable=1)
+    assert engine.ctx_count[0] == 6
+    for _ in range(2):
+        send(engine, 0, elements_with(e0=(1, 0)))
+    assert engine.matrices == 2
+
+
+def test_short_period_in_use():
+    engine = one_lag_engine([2], [2])
+    send(engine, 0, elements_with(e0=(5, 0)))
+    assert engine.in_use == 0b0001
+    access(engine, 1, 1, 0, weight_present(0x8000, 0, 0))
+    assert captured(engine)["command"] == 2 and engine.err_refused == 1
+
+    # the end of the short period frees the configuration at once
+    control(engine, clear_errors=1)
+    send(engine, 0, elements_with(e0=(5, 0)))
+    assert (engine.in_use, engine.matrices, engine.err_refused) == (0, 0, 0)
+    access(engine, 1, 1, 0, weight_present(0x8000, 0, 0))
+    assert captured(engine)["command"] == 1
 
 
 def test_length_codes_above_four():

@@ -67,6 +67,7 @@ module issue_sequencer
 
   logic [NCTX-1:0][3:0] period_count;
   logic [NCTX-1:0]      period_running;
+  logic [NCTX-1:0]      period_short;
   logic [NCTX-1:0][1:0] period_cfg;
   logic [NCTX-1:0][2:0] period_len;
 
@@ -79,10 +80,16 @@ module issue_sequencer
   // cycle. A restart is folded in so that a start can follow two cycles after
   // the grant. Every context and configuration is evaluated in parallel, so
   // the context number only drives the final selects.
+  //
+  // A period whose first snapshot comes at a nonzero count is short. Its last
+  // snapshot ends it like any other but is not final, so it sends no matrix,
+  // writes no raw entry and never waits for the raw buffer.
   logic [NCTX-1:0]      next_running;
   logic [NCTX-1:0][3:0] next_count;
   logic [NCTX-1:0][1:0] next_cfg;
   logic [NCTX-1:0][2:0] next_len;
+  logic [NCTX-1:0]      next_short;
+  logic [NCTX-1:0]      next_end;
   logic [NCTX-1:0]      next_final;
   logic [3:0][6:0]      cfg_remaining;
 
@@ -96,7 +103,9 @@ module issue_sequencer
       next_len[x]     = next_running[x] ? period_len[x] : ctx_len[x];
       length          = (next_len[x] > 3'd4) ? 3'd4 : next_len[x];
       mask            = 4'((5'd1 << length) - 5'd1);
-      next_final[x]   = (next_count[x] >= mask);
+      next_short[x]   = next_running[x] ? period_short[x] : (next_count[x] != 4'd0);
+      next_end[x]     = (next_count[x] >= mask);
+      next_final[x]   = next_end[x] & ~next_short[x];
     end
     for (int c = 0; c < CONFIGS; c++) begin
       cfg_remaining[c] = (cfg_count[c] == 7'd0) ? 7'd0 : cfg_count[c] - 7'd1;
@@ -108,6 +117,8 @@ module issue_sequencer
   logic       head_first;
   logic [1:0] head_cfg;
   logic [2:0] head_len;
+  logic       head_short;
+  logic       head_end;
   logic       head_final;
   logic [3:0] head_count_next;
   logic [7:0] head_base;
@@ -125,6 +136,8 @@ module issue_sequencer
       head_first      <= 1'b0;
       head_cfg        <= 2'd0;
       head_len        <= 3'd0;
+      head_short      <= 1'b0;
+      head_end        <= 1'b0;
       head_final      <= 1'b0;
       head_count_next <= 4'd0;
       head_base       <= 8'd0;
@@ -135,8 +148,10 @@ module issue_sequencer
       head_first      <= ~next_running[head_ctx];
       head_cfg        <= lookup_cfg;
       head_len        <= next_len[head_ctx];
+      head_short      <= next_short[head_ctx];
+      head_end        <= next_end[head_ctx];
       head_final      <= next_final[head_ctx];
-      head_count_next <= next_final[head_ctx] ? 4'd0 : next_count[head_ctx] + 4'd1;
+      head_count_next <= next_end[head_ctx] ? 4'd0 : next_count[head_ctx] + 4'd1;
       head_base       <= cfg_base[lookup_cfg];
       head_remaining  <= cfg_remaining[lookup_cfg];
     end
@@ -227,6 +242,7 @@ module issue_sequencer
     if (!rst_n) begin
       period_count   <= '0;
       period_running <= '0;
+      period_short   <= '0;
       period_cfg     <= '0;
       period_len     <= '0;
     end else begin
@@ -236,7 +252,8 @@ module issue_sequencer
           period_running[x] <= 1'b0;
         end else if (start && (head_ctx_q == 4'(x))) begin
           period_count[x]   <= head_count_next;
-          period_running[x] <= ~head_final;
+          period_running[x] <= ~head_end;
+          period_short[x]   <= head_short;
           period_cfg[x]     <= head_cfg;
           period_len[x]     <= head_len;
         end

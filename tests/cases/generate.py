@@ -508,7 +508,8 @@ def case_workload() -> Case:
     balanced(case)
     case.enable(ctx_cfg=[0] * 16, ctx_len=[4] * 16, ctx_start=staggered_starts(16, 4))
 
-    # Sixteen contexts of length 16 with staggered starts
+    # Sixteen contexts of length 16 with staggered starts. The first period
+    # of every context but 0 is short and sends no matrix.
     total = 512
     window = (32, 480)
     last_beats = [case.snapshot(k % 16, amplitude=150) for k in range(total)]
@@ -824,9 +825,93 @@ def errors(case: Case, config, base: int) -> None:
     case.status()
 
 
+def short_periods(case: Case, config) -> None:
+    """Short first periods after the enable, on contexts whose banks hold
+    stale sums, checked against start-0 contexts fed the same snapshots."""
+    engine = case.engine
+    long_short, long_full = 2, 9
+    pair_short, pair_full = 3, 10
+    single_short = 11
+    contexts = (long_short, long_full, pair_short, pair_full, single_short)
+
+    # Stale sums, with the periods of the short contexts left partial for
+    # the restart to drop
+    for ctx in contexts:
+        case.snapshot(ctx)
+        case.snapshot(ctx)
+    for ctx in (long_short, pair_short):
+        while not engine.ctx_running[ctx]:
+            case.snapshot(ctx)
+    settle(case)
+    for ctx in contexts:
+        stale = [engine.bank_i[lane][ctx * engine.slots + slot]
+                 for lane, slot in config.lag_place.values()]
+        assert all(stale), f"context {ctx} holds zero sums"
+
+    ctx_cfg = list(case.template.ctx_cfg)
+    ctx_len = list(case.template.ctx_len)
+    ctx_start = [0] * 16
+    for ctx, length, start in ((long_short, 4, 12), (long_full, 4, 0), (pair_short, 1, 3),
+                               (pair_full, 1, 0), (single_short, 0, 1)):
+        ctx_cfg[ctx] = 0
+        ctx_len[ctx] = length
+        ctx_start[ctx] = start
+    case.disable()
+    case.enable(ctx_cfg=ctx_cfg, ctx_len=ctx_len, ctx_start=ctx_start)
+    logged = len(engine.matrix_log)
+    matrices = engine.matrices
+
+    # Start 12 at length 4: four snapshots and no matrix. The configuration
+    # is in use while the short period runs.
+    for _ in range(2):
+        case.snapshot(long_short)
+    settle(case)
+    case.write(1, 5, config.weight[5], refused=True)
+
+    # Start 3 at length 1 and start 1 at length 0: one snapshot each. The
+    # rest of the long short period is interleaved with full periods of two
+    # other contexts, so that a short and a full period each reach the head
+    # of the queue just after the other.
+    pair = [case.elements() for _ in range(4)]
+    case.snapshot(pair_short)
+    case.snapshot(single_short)
+    for k in range(2):
+        case.snapshot(pair_short, elements=pair[k])
+        case.snapshot(long_short)
+        case.snapshot(pair_full, elements=pair[k])
+    settle(case)
+    case.write(1, 5, config.weight[5], clear_errors=1)
+    case.status()
+    assert engine.matrices == matrices + 2 and engine.in_use == 0
+
+    # Full periods, the long short context fed the same snapshots as the
+    # start-0 one
+    for k in range(16):
+        elements = case.elements()
+        case.snapshot(long_short, elements=elements)
+        case.snapshot(long_full, elements=elements)
+        if k < 2:
+            case.snapshot(pair_short, elements=pair[k + 2])
+        if k == 8:
+            case.snapshot(single_short)
+    settle(case)
+
+    section = engine.matrix_log[logged:]
+
+    def matrices_of(ctx: int) -> list:
+        return [(u_i, u_q) for x, u_i, u_q in section if x == ctx]
+
+    counts = {ctx: len(matrices_of(ctx)) for ctx in contexts}
+    assert counts == {long_short: 1, long_full: 1, pair_short: 2, pair_full: 1,
+                      single_short: 1}, counts
+    assert matrices_of(long_short) == matrices_of(long_full)
+    assert matrices_of(pair_short)[0] == matrices_of(pair_full)[0]
+    assert engine.matrices == matrices + 6
+
+
 def case_control() -> Case:
     """Packing, read-back, updates in traffic, refused writes, back-pressure,
-    sticky errors and status."""
+    short first periods, sticky errors and status."""
     case = Case("control", seed=16)
     full = configgen.make_configuration(configgen.ARRAY_FULL)
     wide = configgen.make_configuration(configgen.ARRAY_UNIFORM, banks=1)
@@ -905,6 +990,7 @@ def case_control() -> Case:
     settle(case)
     case.mat_ready(READY_HIGH)
     case.status()
+    short_periods(case, full)
     errors(case, full, 22)
     return case
 
