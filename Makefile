@@ -317,3 +317,5 @@ ci: check-cases model table-reset table-reset-selftest lanes2 signoff-function c
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+include handoff.mk

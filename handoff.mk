@@ -1,0 +1,150 @@
+# ==============================================================================
+# handoff.mk  -  views of the block for chip integration
+# ==============================================================================
+
+HANDOFF_ODB        ?= 6_final.odb
+HANDOFF_GDS        ?= $(RESULTS)/6_final.gds
+HANDOFF_DIR        ?= build/handoff
+HANDOFF_EXTRACTION ?= rcx
+
+HANDOFF_LOGS     := $(HANDOFF_DIR)/logs
+HANDOFF_OPENROAD := openroad -threads 4 -no_splash -exit
+
+# The views follow the database and the stream by their absolute paths, so
+# that make sees no rule for them and never runs the flow from here
+HANDOFF_DATABASE := $(abspath $(if $(findstring /,$(HANDOFF_ODB)),$(HANDOFF_ODB),$(RESULTS)/$(HANDOFF_ODB)))
+HANDOFF_STREAM   := $(abspath $(HANDOFF_GDS))
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+HANDOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+# The SRAM views name their fast corner after -55 C, the cells after -40 C
+HANDOFF_LIBERTY_slow := $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+HANDOFF_LIBERTY_fast := $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# The kit's extraction rules hold one model (index 0) and no minimum or
+# maximum variant of it, so both corners are extracted with that model
+HANDOFF_RCX_MODEL_slow := 0
+HANDOFF_RCX_MODEL_fast := 0
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Parasitics come before the models and constraints that read them, and the
+# stream, a later step of the flow than the database, comes last
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/flinders_cov,.lef .v _pins.csv \
+                   _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
+
+.PHONY: handoff handoff-check handoff-check-selftest
+handoff: $(HANDOFF_VIEWS)
+
+# One OpenROAD session at a time, to keep within four threads
+.NOTPARALLEL: handoff
+
+$(HANDOFF_DIR)/flinders_cov.gds: $(HANDOFF_STREAM)
+	@mkdir -p $(@D)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF_DIR)/flinders_cov.lef: $(HANDOFF_DATABASE) scripts/handoff_lef.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl \
+	  > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_DIR)/flinders_cov.v: $(HANDOFF_DATABASE) scripts/write_netlist.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	NETLIST_ODB=$< NETLIST_FILE=$@.tmp $(HANDOFF_OPENROAD) scripts/write_netlist.tcl \
+	  > $(HANDOFF_LOGS)/netlist.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_DIR)/flinders_cov_pins.csv: $(HANDOFF_DATABASE) scripts/handoff_pins.tcl flow/setup.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_pins.tcl \
+	  > $(HANDOFF_LOGS)/pins.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/pins.log; exit 1; }
+	mv $@.tmp $@
+
+# Placement estimates stand in for extraction only in tests of a database
+# without routing, and never in the views themselves
+$(HANDOFF_DIR)/flinders_cov_%.spef: $(HANDOFF_DATABASE) scripts/handoff_spef.tcl
+	@case "$(HANDOFF_EXTRACTION)" in \
+	  rcx) ;; \
+	  placement) test "$(abspath $(HANDOFF_DIR))" != "$(abspath build/handoff)" || \
+	    { echo "placement parasitics are for tests, not for $(HANDOFF_DIR)"; exit 1; } ;; \
+	  *) echo "HANDOFF_EXTRACTION is rcx or placement, not $(HANDOFF_EXTRACTION)"; exit 1 ;; \
+	esac
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp HANDOFF_CORNER=$* HANDOFF_EXTRACTION=$(HANDOFF_EXTRACTION) \
+	  HANDOFF_RCX_MODEL=$(HANDOFF_RCX_MODEL_$*) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" \
+	  $(HANDOFF_OPENROAD) scripts/handoff_spef.tcl \
+	  > $(HANDOFF_LOGS)/spef_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/spef_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_DIR)/flinders_cov_%.lib: $(HANDOFF_DIR)/flinders_cov_%.spef $(HANDOFF_DATABASE) \
+                                   scripts/handoff_liberty.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_OUT=$@.tmp HANDOFF_CORNER=$* HANDOFF_SPEF=$< \
+	  HANDOFF_SDC=constraints/func.sdc HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" \
+	  $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl \
+	  > $(HANDOFF_LOGS)/liberty_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/liberty_$*.log; exit 1; }
+	mv $@.tmp $@
+
+# Each mode is written on both corners, then read back alone in a fresh
+# session without the project's SDC procedures
+$(HANDOFF_DIR)/flinders_cov_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/flinders_cov_slow.spef \
+                                   $(HANDOFF_DIR)/flinders_cov_fast.spef $(HANDOFF_DATABASE) \
+                                   scripts/handoff_sdc.tcl scripts/handoff_read_sdc.tcl scripts/read_layout.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_OUT=$@.tmp HANDOFF_SDC=$< \
+	  HANDOFF_SPEF_SLOW=$(HANDOFF_DIR)/flinders_cov_slow.spef HANDOFF_SPEF_FAST=$(HANDOFF_DIR)/flinders_cov_fast.spef \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_SDC=$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_read_sdc.tcl \
+	  > $(HANDOFF_LOGS)/sdc_$*_read.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/sdc_$*_read.log; exit 1; }
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Every view is present, the Liberty pair was written one corner at a time,
+# the LEF, netlist and pin order name the same ports, and the plain SDC of
+# each mode reads back
+handoff-check:
+	@mkdir -p $(HANDOFF_LOGS); status=0; \
+	python3 scripts/handoff_check.py $(HANDOFF_DIR) || status=1; \
+	for mode in func shift; do \
+	  HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_SDC=$(HANDOFF_DIR)/flinders_cov_$$mode.sdc \
+	    $(HANDOFF_OPENROAD) scripts/handoff_read_sdc.tcl > $(HANDOFF_LOGS)/read_$$mode.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(HANDOFF_LOGS)/read_$$mode.log || \
+	    { echo "FAIL flinders_cov_$$mode.sdc: no read-back, see $(HANDOFF_LOGS)/read_$$mode.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# The check must fail on a view set whose fast Liberty is the slow one, and on
+# one whose LEF has lost a pin
+HANDOFF_BAD := build/handoff_test/bad
+
+handoff-check-selftest:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef
+	@for view in $(notdir $(HANDOFF_VIEWS)); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "no $(HANDOFF_DIR)/$$view to start from"; exit 1; }; \
+	  cp $(HANDOFF_DIR)/$$view $(HANDOFF_BAD)/liberty/; cp $(HANDOFF_DIR)/$$view $(HANDOFF_BAD)/lef/; \
+	done
+	@cp $(HANDOFF_BAD)/liberty/flinders_cov_slow.lib $(HANDOFF_BAD)/liberty/flinders_cov_fast.lib
+	@awk '/^  PIN / && !dropped { skip = 1; dropped = 1 } !skip { print } skip && /^  END / { skip = 0 }' \
+	  $(HANDOFF_DIR)/flinders_cov.lef > $(HANDOFF_BAD)/lef/flinders_cov.lef
+	@for case in liberty:liberty_corners_apart lef:lef_pin_count; do \
+	  folder=$(HANDOFF_BAD)/$${case%%:*}; name=$${case#*:}; \
+	  if python3 scripts/handoff_check.py $$folder > $$folder.log 2>&1; then \
+	    cat $$folder.log; echo "handoff_check passed $$folder"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$name:" $$folder.log || { cat $$folder.log; echo "handoff_check missed $$name"; exit 1; }; \
+	  echo "handoff_check failed $$folder on $$name"; \
+	done
