@@ -78,17 +78,21 @@ module readout
     end
   end
 
-  // Scaler read, zero outside the banks and slots
-  logic [1:0]  raw_bank;
-  logic [4:0]  raw_index;
-  logic [63:0] raw_word;
+  // Scaler read: each section's word is registered beside it, zero outside
+  // the slots
+  logic [4:0]             raw_index;
+  logic [LANES-1:0][63:0] section_words;
 
-  always_comb begin
-    raw_word = '0;
-    for (int b = 0; b < LANES; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if ((raw_bank == 2'(b)) && (raw_index == 5'(s))) begin
-          raw_word = raw[b][s];
+  for (genvar b = 0; b < LANES; b++) begin : section_read
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        section_words[b] <= '0;
+      end else begin
+        section_words[b] <= '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (raw_index == 5'(slot)) begin
+            section_words[b] <= raw[b][slot];
+          end
         end
       end
     end
@@ -203,9 +207,8 @@ module readout
     .weight_read    (scaler_read),
     .weight_addr    (scaler_addr),
     .weight_word    (weight_word),
-    .raw_bank       (raw_bank),
     .raw_index      (raw_index),
-    .raw_word       (raw_word),
+    .section_words  (section_words),
     .store_write    (store_write),
     .store_lag      (store_lag),
     .store_data     (store_data),

@@ -21,9 +21,8 @@ module scaler
   output logic [7:0]  weight_addr,
   input  logic [31:0] weight_word,
 
-  output logic [1:0]  raw_bank,
   output logic [4:0]  raw_index,
-  input  logic [63:0] raw_word,
+  input  logic [LANES-1:0][63:0] section_words,
 
   output logic        store_write,
   output logic [5:0]  store_lag,
@@ -65,14 +64,25 @@ module scaler
   logic        decode_valid;
   logic [5:0]  decode_lag;
 
-  // Stage 3 operands
+  // Stage 3 holds the raw-buffer section words and the store values. Each
+  // section's word is selected and registered beside that section, so only
+  // three words cross the die to the final select.
+  logic        select_valid;
+  logic [5:0]  select_lag;
+  logic        select_hole;
+  logic        select_present;
+  logic [1:0]  select_bank;
+  logic [15:0] select_factor;
+  logic [63:0] select_store;
+
+  // Stage 4 operands
   logic        operand_valid;
   logic [5:0]  operand_lag;
   logic        operand_hole;
   logic [63:0] operand;
   logic [15:0] operand_factor;
 
-  // Stage 4 multiplier inputs
+  // Stage 5 multiplier inputs
   logic        product_valid;
   logic [5:0]  product_lag;
   logic [2:0]  product_shift;
@@ -82,7 +92,7 @@ module scaler
   logic [24:0] addend_i;
   logic [24:0] addend_q;
 
-  // Stages 5 and 6 inside the multipliers
+  // Stages 6 and 7 inside the multipliers
   logic        sum_valid;
   logic [5:0]  sum_lag;
   logic [2:0]  sum_shift;
@@ -96,6 +106,7 @@ module scaler
 
   logic [1:0] kind;
   logic       present;
+  logic [1:0] raw_bank;
   logic       in_range;
   logic [5:0] lag_lo;
   logic [5:0] lag_hi;
@@ -119,10 +130,13 @@ module scaler
 
   assign err_slot = decode_valid && (phase == PASS1) && present && !in_range;
 
-  // A hole whose end is still being computed in stages 3 to 6 is dropped
+  // A hole whose end is still being computed in stages 3 to 7 is dropped
   // and issued again, together with the holes issued after it.
   always_comb begin
     conflict = 1'b0;
+    if (select_valid && ((select_lag == lag_lo) || (select_lag == lag_hi))) begin
+      conflict = 1'b1;
+    end
     if (operand_valid && ((operand_lag == lag_lo) || (operand_lag == lag_hi))) begin
       conflict = 1'b1;
     end
@@ -169,7 +183,7 @@ module scaler
   end
 
   assign pass1_drained  = (next_lag == 7'(LAGS)) && !issue_valid && !access_valid && !decode_valid;
-  assign pipeline_empty = !issue_valid && !access_valid && !decode_valid && !operand_valid && !product_valid && !sum_valid && !total_valid;
+  assign pipeline_empty = !issue_valid && !access_valid && !decode_valid && !select_valid && !operand_valid && !product_valid && !sum_valid && !total_valid;
 
   assign done = (phase == PASS2) && !hole_found && pipeline_empty;
 
@@ -246,8 +260,19 @@ module scaler
   end
 
   // --------------------------------------------------------------------------
-  // Stages 1 to 3
+  // Stages 1 to 4
   // --------------------------------------------------------------------------
+
+  logic [63:0] section_word;
+
+  always_comb begin
+    section_word = '0;
+    for (int b = 0; b < LANES; b++) begin
+      if (select_bank == 2'(b)) begin
+        section_word = section_words[b];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,31 +280,50 @@ module scaler
       access_lag     <= '0;
       decode_valid   <= 1'b0;
       decode_lag     <= '0;
+      select_valid   <= 1'b0;
+      select_lag     <= '0;
+      select_hole    <= 1'b0;
+      select_present <= 1'b0;
+      select_bank    <= '0;
+      select_factor  <= '0;
+      select_store   <= '0;
       operand_valid  <= 1'b0;
       operand_lag    <= '0;
       operand_hole   <= 1'b0;
       operand        <= '0;
       operand_factor <= '0;
     end else begin
-      access_valid  <= issue_fire && !squash;
-      access_lag    <= issue_lag;
-      decode_valid  <= access_valid && !squash;
-      decode_lag    <= access_lag;
-      operand_valid <= decode_valid && !squash;
-      operand_lag   <= decode_lag;
-      operand_hole  <= (phase == PASS2);
+      access_valid   <= issue_fire && !squash;
+      access_lag     <= issue_lag;
+      decode_valid   <= access_valid && !squash;
+      decode_lag     <= access_lag;
+      select_valid   <= decode_valid && !squash;
+      select_lag     <= decode_lag;
+      select_hole    <= (phase == PASS2);
+      select_present <= present && in_range;
+      select_bank    <= raw_bank;
+      select_store   <= {store_value_hi, store_value_lo};
       if (phase == PASS2) begin
-        operand        <= {store_value_hi, store_value_lo};
-        operand_factor <= {8'd0, weight_word[19:12]};
+        select_factor <= {8'd0, weight_word[19:12]};
       end else begin
-        operand        <= present ? raw_word : '0;
-        operand_factor <= weight_word[15:0];
+        select_factor <= weight_word[15:0];
+      end
+      operand_valid  <= select_valid;
+      operand_lag    <= select_lag;
+      operand_hole   <= select_hole;
+      operand_factor <= select_factor;
+      if (select_hole) begin
+        operand <= select_store;
+      end else if (select_present) begin
+        operand <= section_word;
+      end else begin
+        operand <= '0;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3 operand preparation
+  // Stage 4 operand preparation
   // --------------------------------------------------------------------------
 
   // Pass 1 scales S_I and -S_Q, with -S_Q * r taken as ~S_Q * r + r. Pass 2
