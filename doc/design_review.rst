@@ -168,6 +168,21 @@ list (design.json), and flow runs as in runs/README.rst.
        at length 0 over stale sums, against start-0 contexts fed the same
        snapshots); ``workload`` and ``lanes2_mixed`` with their staggered
        starts; model tests of short periods.
+   * - DR-18
+     - Status reached the ring only through the update handshake. After a
+       core reset alone, a host polling with capture and shift read the
+       status of the last update (``reset_seen`` 0, enabled 1), saw no reason
+       to update, and left the FFT stage stalled. An update sent only to
+       refresh status enabled the engine again before the reset could be
+       seen, and sticky errors raised since the last update stayed hidden.
+     - Serious
+     - A second four-phase handshake, independent of updates, copies status
+       into a ring-side register every six ring cycles. A capture reads it
+       at any time, no older than 9 ring cycles, and ``status_valid`` marks a
+       copy.
+     - Bench run ``resets``: polling without an update after a core reset,
+       after a sticky error, and at the 3rd and 6th ring edge after a ring
+       reset. Each of these captures fails on the RTL without the handshake.
 
 3 Found sound
 =============

@@ -118,8 +118,8 @@ this order of precedence.
    ================  ===================================================================
    ``ring_capture``  ``RING`` is loaded with status and read-back values (section 3.2)
    ``ring_shift``    ``RING <= {ring_si, RING[N-1:1]}``
-   ``ring_update``   the update registers load ``RING`` and a handshake starts, if the
-                     handshake is idle; otherwise nothing is loaded and ``lost`` is set
+   ``ring_update``   the update registers load ``RING`` and an update handshake starts,
+                     if it is idle; otherwise nothing is loaded and ``lost`` is set
    none              nothing
    ================  ===================================================================
 
@@ -230,11 +230,13 @@ The fields of each segment are given below, counted from the segment's bit 0.
    34       ``err_slot``        sticky: slot or bank out of range
    35       ``err_refused``     sticky: table write or update refused
    36       ``reset_seen``      a core reset has occurred since the last update
-   40:37    ``in_use``          configurations in use (section 3.4)
+   40:37    ``in_use``          configurations in use (section 3.5)
    41       ``enabled``         the engine's enable
-   45:42    --                  zero
+   42       ``status_valid``    1 in every status copy, 0 before the ring's first
+                                copy after a ring reset
+   45:43    --                  zero
    46       ``lost``            an update arrived while busy (ring domain)
-   47       ``busy``            the handshake is busy (ring domain)
+   47       ``busy``            the update handshake is busy (ring domain)
    =======  ==================  ===============================================
 
 .. table:: Access segment
@@ -272,20 +274,22 @@ The configuration segment holds ``base[c]`` in bits ``15c+7:15c`` and
 3.2 Capture
 -----------
 
-Capture loads every segment from status and read-back values. While the
-handshake is busy, capture loads ``busy`` and ``lost`` and zero everywhere
-else. Otherwise it loads the following.
+Capture loads every segment from status and read-back values. Status comes
+from the ring's status register at every capture. The read-back segments are
+loaded only while the update handshake is idle, and hold zero while it is
+busy. The sources are given below.
 
 .. table:: Capture sources
 
    =============  ===============================================================
    Segment        Loaded from
    =============  ===============================================================
-   status         bits 41:0 from the status holding register; ``lost``, ``busy``
-   access         the last access, from the status holding register
+   status         bits 42:0 from the ring's status register (section 3.4);
+                  ``lost``, ``busy``
+   access         the last access, while the update handshake is idle
    control        zero
-   configuration  the applied configuration
-   context        the applied context table
+   configuration  the applied configuration, while the update handshake is idle
+   context        the applied context table, while the update handshake is idle
    =============  ===============================================================
 
 A capture clears ``lost`` after loading it.
@@ -294,31 +298,70 @@ A capture clears ``lost`` after loading it.
 ------------------------
 
 An update crosses into the core by a four-phase request and acknowledge
-handshake with two-flop synchronizers. ``busy`` is high from the update until
-the ring has seen the acknowledge fall. The core handles a request as follows.
+handshake with two-flop synchronizers, the update handshake. ``busy`` is high
+from the update until the ring has seen the acknowledge fall. The core
+handles a request as follows.
 
 1. It waits for a boundary between two snapshot issues, and holds the next
    issue there for two cycles.
 2. In the first of these cycles it performs the table access of the update,
-   copies status and the last access into the status holding register, and
-   applies the control, configuration and context fields, all at once.
+   records it as the last access, and applies the control, configuration and
+   context fields, all at once.
 3. It raises the acknowledge, and lowers it once the request has fallen.
 
-The status copied is that of the moment before the update takes effect, so
-``reset_seen`` and the sticky errors cleared by this update are still seen in
-its copy. The access fields show this update's own access. An update whose
-command is none leaves the last access as it was. A sticky error set by the
-update itself, or by an event in its cycle, stays set even when the update
-clears the errors. An enable that rises takes the start counts of the same
-update. An enable that falls stops only the input: stored snapshots are still
-issued, and running periods stay running. If a ring reset withdraws the
-request before the core has applied it, nothing of the update is applied and
-no acknowledge is raised. An update applies
-to every snapshot issued after it, and to no snapshot before it. The host can
-read status and read-back only through an update followed by a capture, so the
-values read are never torn.
+The access fields show this update's own access. An update whose command is
+none leaves the last access as it was. A sticky error set by the update
+itself (a refused write), or by an event in its cycle, stays set even when
+the update clears the errors, and shows in the status copies that follow. An
+enable that rises takes the start counts of the same update. An enable that
+falls stops only the input: stored snapshots are still issued, and running
+periods stay running. If a ring reset withdraws the request before the core
+has applied it, nothing of the update is applied and no acknowledge is
+raised. An update applies to every snapshot issued after it, and to no
+snapshot before it. The host can read the read-back segments only through an
+update followed by a capture, so the values read are never torn.
 
-3.4 Configurations in use
+3.4 Status copy
+---------------
+
+Status reaches the ring's status register by a status copy of its own, a
+second four-phase handshake that repeats every six cycles of ``ring_clk``
+without any action of the host (the specification, section 3.3). The host
+can therefore poll status with capture and shift alone. A copy is never torn,
+and ``status_valid`` is 1 in every copy. The status that a capture reads is
+given below.
+
+.. list-table:: Status read by a capture
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Capture
+     - Status read
+   * - In steady operation
+     - That of a core clock edge no more than 9 cycles of ``ring_clk`` before
+       the capture edge.
+   * - At the 3rd to 5th rising edge of ``ring_clk`` after ``ring_rst_n``
+       rises
+     - Zero, with ``status_valid`` 0.
+   * - At the 6th to 11th edge after ``ring_rst_n`` rises
+     - A whole copy, which can be older than the ring reset.
+   * - From the 12th edge after ``ring_rst_n`` rises
+     - As in steady operation.
+   * - 13 cycles of ``ring_clk`` (650 ns) or more after ``rst_n`` rises
+     - ``reset_seen`` 1 and ``enabled`` 0, unless an update has been applied
+       since.
+
+A change that an update makes to status, such as the enable, ``reset_seen``
+or a cleared error, is therefore seen by every capture 9 ring cycles or more
+after the update has applied. A copy taken in the clock cycle in which
+``rst_n`` falls can mix values from before and after that reset, and the
+next copy is whole.
+
+Reading the sticky errors and clearing them are two operations, so a sticky
+error set after the capture that the host read and before the update that
+clears the errors is cleared without being seen.
+
+3.5 Configurations in use
 -------------------------
 
 Configuration ``c`` is in use while a context has a running period, full or
@@ -373,16 +416,23 @@ same outputs.
    * - A table write, or a change of base or count, to a configuration in use
      - Refused, with ``err_refused`` set. The table and the fields keep their
        values, and the other fields of the update apply.
-   * - ``ring_update`` while the handshake is busy
+   * - ``ring_update`` while the update handshake is busy
      - Ignored, and ``lost`` is set.
-   * - ``ring_capture`` while the handshake is busy
-     - Loads ``busy`` and ``lost``, and zero in every other field.
+   * - ``ring_capture`` while the update handshake is busy
+     - Loads status, ``busy`` and ``lost``, and zero in every read-back
+       segment.
    * - ``ring_capture``, ``ring_shift`` and ``ring_update`` at one edge
      - Capture takes precedence over shift, and shift over update.
    * - A core reset against a pending update
      - The update is applied after the reset ends.
    * - A ring reset against a pending update
      - The core copies the whole update or none of it.
+   * - A core reset against a status copy
+     - A copy taken in the clock cycle in which ``rst_n`` falls can mix
+       values from before and after the reset. The next copy is whole.
+   * - A ring reset against a status copy
+     - Status reads zero, with ``status_valid`` 0, until the ring's first
+       copy, which can hold status from before the ring reset.
    * - A core reset against a partly received snapshot
      - The partial snapshot is discarded. After the engine is enabled again,
        beats are dropped until a first beat arrives.
@@ -395,8 +445,9 @@ same outputs.
      - The partial snapshot is discarded, ``err_beat`` is set, and the beat
        starts a new snapshot.
    * - A status copy against a moving counter
-     - The copy holds the count at one cycle of the update, and is never
-       torn. The count seen may lag the sender's own count by one snapshot.
+     - The copy holds the count at one core cycle, and is never torn. The
+       count seen lies between the sender's own count 9 ring cycles before
+       the capture, less one snapshot, and its count at the capture.
 
 5 Host sequences
 ================
@@ -407,17 +458,19 @@ in with bit 0 first, ``N`` shifts at a time, followed by one update.
 1. Write a table word: set the access segment to command 1, the table, the
    address and the data, keep every other writable field at the value that
    the host wants applied, shift the frame in and update.
-2. Wait until the handshake is idle: capture, shift ``N`` bits out, and check
-   ``busy``. A handshake takes about 20 cycles of ``ring_clk`` and at most
-   one snapshot issue of the core.
-3. Read status or a table word: update with command 0 (or command 2 for a
-   table read), wait for the handshake, then capture and shift out. The
-   status copy is that of the update.
-4. Enable the engine: once the tables are written, update with ``enable`` at
+2. Wait until the update handshake is idle: capture, shift ``N`` bits out,
+   and check ``busy``. A handshake takes about 20 cycles of ``ring_clk`` and
+   at most one snapshot issue of the core.
+3. Read status: capture and shift ``N`` bits out. No update is needed.
+4. Read a table word: update with command 2, wait for the update handshake,
+   then capture and shift out.
+5. Enable the engine: once the tables are written, update with ``enable`` at
    1 and the context table set. The counts start at the start values of that
    update, so a context with a nonzero start sends its first matrix at the end
    of its second period.
-5. After a ring reset, the first capture, shift or update acts at the third
-   rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
-6. After a core reset, send any update to enable the engine again. Its status
-   copy shows ``reset_seen``.
+6. After a ring reset, the first capture, shift or update acts at the third
+   rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Status read before
+   the 12th edge can be zero or older than the ring reset.
+7. A core reset shows in polled status as ``reset_seen`` 1 and ``enabled`` 0.
+   An update with ``enable`` at 1 enables the engine again and clears
+   ``reset_seen``.

@@ -51,7 +51,8 @@ The data flow runs one way through the die::
     snap_* pins -> snapshot buffer -> element select -> product lanes -> scatter-add banks
     schedule table -> issue sequencer -> element select, bank word, first and last flags
     banks (last hits) -> raw buffer -> scaler + weight table -> matrix store -> streamer -> mat_* pins
-    ring_* pins -> control ring -> handshake -> applied configuration, table access, status
+    ring_* pins -> control ring -> update handshake -> applied configuration, table access
+    status -> status handshake -> control ring -> ring_* pins
 
 Element positions of the virtual array span 0 to 47, so lags run from 0 to 47.
 The hardware never sees positions. A configuration, written by software into
@@ -83,6 +84,7 @@ The following terms are used throughout.
    first snapshot      the snapshot that starts a period
    final snapshot      the snapshot that ends a full period and leads to its matrix
    update              the copy of the ring's update registers into the core
+   status copy         the copy of the core's status into the ring's status register
    ==================  ===========================================================
 
 3 Clocks, resets and modes
@@ -117,24 +119,26 @@ behaviour of each reset alone is given in the table below.
    ========================  ==============================================  ==============================================
    Minimum length            3 rising edges of ``clk``                       2 rising edges of ``ring_clk``
    Cleared at once           snapshot buffer, issue sequencer, context       ring shift registers (``ring_so`` low),
-                             states, product and bank pipelines, raw          handshake request, ``lost``
-                             buffer, matrix store and streamer, counters,
-                             sticky errors, engine enable, core side of the
-                             handshake; ``snap_ready`` and ``mat_valid``
-                             low; ``reset_seen`` set
-   Kept                      applied configuration, status holding           update registers, the acknowledge
-                             register, schedule and weight tables             synchronizer
+                             states, product and bank pipelines, raw         update request, ``lost``, status
+                             buffer, matrix store and streamer, counters,    acknowledge, ring side status register
+                             sticky errors, engine enable, core side of the  (status reads zero)
+                             update handshake; ``snap_ready`` and
+                             ``mat_valid`` low; ``reset_seen`` set; status
+                             request raised
+   Kept                      applied configuration, last access, status      update registers, the update acknowledge
+                             holding register, schedule and weight tables    synchronizer
    Ports after release       internal reset ends at the 2nd rising edge;     capture, shift and update act from the
-                             the engine stays disabled, with ``snap_ready``   3rd rising edge of ``ring_clk`` after
-                             low, until an update is applied                  ``ring_rst_n`` rises
+                             the engine stays disabled, with ``snap_ready``  3rd rising edge of ``ring_clk`` after
+                             low, until an update is applied                 ``ring_rst_n`` rises
    Other domain              the ring keeps running; an update that was      the core keeps running on its applied
-                             pending is applied after the release             configuration
+                             pending is applied after the release            configuration
    ========================  ==============================================  ==============================================
 
 A core reset alone therefore leaves the engine disabled until the host's next
-update, and the next status copy reports ``reset_seen``. The applied
+update. Status reports ``reset_seen`` and the enable off without any update
+(section 3.3), so a host that only polls learns of the reset. The applied
 configuration has no reset, so a read-back after a core reset shows what the
-core still holds, and the enable bit in status shows that it is off.
+core still holds.
 
 The registers that drive the schedule and weight tables, and the table
 inputs' own control registers (the sequencer's table address and enables and
@@ -153,8 +157,8 @@ written by that period's first snapshot first.
 
 The update registers have no reset, so a ring reset never changes what the
 core copies. If the ring reset falls while the core copies an update, the core
-copies either the whole update or none of it. The acknowledge synchronizer in
-the ring domain has no reset either, so that after a ring reset the ring reads
+copies either the whole update or none of it. The update acknowledge
+synchronizer in the ring domain has no reset either, so that after a ring reset the ring reads
 the core's acknowledge correctly at its first access. Both resets together
 behave as each alone. The release of each is independent of the other's clock.
 
@@ -167,6 +171,104 @@ ends on the first stage of a synchronizer. The clock gates are
 ``sg13g2_slgcp_1`` cells, each inside the clock-gate wrapper, with ``scan_en``
 on the test enable. The macros are disabled while ``scan_en`` is high. Their
 BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+3.3 Status copy
+---------------
+
+Status crosses from the core to the ring by a four-phase handshake of its
+own, which repeats without any action of the host and is independent of the
+update handshake. Its registers are listed below.
+
+.. table:: Status copy registers
+
+   =====================  ======  ======  ===============  ================================================
+   Register               Bits    Clock   Reset            Function
+   =====================  ======  ======  ===============  ================================================
+   ``status_req``         1       core    core, to 1       request
+   ``u_status_ack_sync``  2       core    core             two-flop synchronizer of ``status_ack``
+   ``status_hold``        43      core    none             status bits 41:0, and ``status_valid`` (1)
+   ``u_status_sync``      2       ring    ring             two-flop synchronizer of ``status_req``
+   ``status_ack``         1       ring    ring             acknowledge
+   ``status_copy``        43      ring    ring, to 0       status as a capture loads it
+   =====================  ======  ======  ===============  ================================================
+
+The core side has two states. In the request state it holds ``status_req``
+high until it sees the acknowledge high, and then lowers it. In the drop
+state it holds ``status_req`` low until it sees the acknowledge low, and at
+that edge it loads ``status_hold`` from the live status and raises the
+request again. The ring copies ``status_hold`` into ``status_copy`` and raises
+``status_ack`` at an edge where it sees the request high and its acknowledge
+low, and lowers ``status_ack`` at an edge where it sees the request low.
+``status_hold`` therefore changes only while both the request and the
+acknowledge are low, and the ring copies it in a single edge while it is
+held, so a copy is never torn.
+
+A core reset puts the core side in the request state without loading
+``status_hold``, so that a copy the ring may be taking at that moment reads
+stable data. The first copy after a core reset can therefore hold status from
+before it, or after power-up whatever ``status_hold`` powered up with. A copy
+taken in the clock cycle in which ``rst_n`` falls can mix values from before
+and after that reset, because the reset clears the live status
+asynchronously while ``status_hold`` may be loading. The next copy is whole.
+A ring reset clears ``status_copy``, so a capture reads zero status, with
+``status_valid`` low, until the ring's first copy.
+
+The refresh interval follows from the synchronizer latencies. A two-flop
+synchronizer passes a level to its domain's logic at the third rising edge
+after the level arrives, or at the fourth when the first flop resolves late.
+The paths between the clocks are bounded to one core period by the
+constraints. With ``Tc`` = 7.272 ns and ``Tr`` = 50 ns, one round from a copy
+at ring edge ``C`` runs as follows.
+
+.. table:: One round of the status copy
+
+   ====  ===============================================  ===============================================
+   Step  Event                                            Time
+   ====  ===============================================  ===============================================
+   1     ring copies and raises ``status_ack``            edge ``C``
+   2     core lowers ``status_req``                       ``C`` + 2 ``Tc`` to ``C`` + 5 ``Tc`` (36.4 ns)
+   3     ring lowers ``status_ack``                       edge ``C`` + 3
+   4     core loads ``status_hold``, raises the request   edge ``C`` + 3, plus 2 ``Tc`` to 5 ``Tc``
+   5     ring copies again                                edge ``C`` + 6
+   ====  ===============================================  ===============================================
+
+After a ring edge that changes the acknowledge, the core's answer reaches the
+ring's synchronizer within 6 ``Tc`` = 43.6 ns: one core period on each path
+and four core edges in the synchronizer. That is less than one ring period,
+so the answer arrives before the next ring edge with 6.4 ns to spare, and the
+ring side never resolves late. A round is exactly six ring cycles (300 ns)
+whatever the phase of the two clocks, as long as six core periods fit in one
+ring period.
+
+A copy holds the status of a core edge between 3 ``Tr`` - 5 ``Tc`` (113.6 ns)
+and 3 ``Tr`` - 2 ``Tc`` (135.5 ns) before it. A capture at a ring edge loads
+the last copy taken before that edge, which is at most six ring cycles back.
+The status that a capture reads is therefore that of a core edge at most
+9 ``Tr`` - 2 ``Tc`` = 435.5 ns (60 core cycles) before the capture edge, and
+the host may rely on a capture reading status no older than 9 ring cycles.
+
+The bound holds in steady operation. Around the resets it holds as follows.
+
+* Ring reset. The internal ring reset ends at the 2nd rising edge of
+  ``ring_clk`` after ``ring_rst_n`` rises, at least three ring cycles after
+  the reset fell. By then the core has answered the cleared acknowledge and
+  holds its request high, so the synchronizer takes it at edges 3 and 4 and
+  the first copy is taken at edge 5. Captures at
+  edges 3 to 5 read zero status. The first copy holds ``status_hold`` as the
+  core last loaded it, which can be older than the ring reset, since the
+  core waits in the request state for as long as the ring is held. The copy
+  at edge 11 is fresh, and the bound holds for every capture from edge 12 on.
+* Core reset. The request rises with the reset, and the ring's logic sees it
+  within 4 ``Tr`` and copies the old ``status_hold`` at most once. Once its
+  reset has ended, the core sees that acknowledge within 5 ``Tc`` and lowers
+  the request. The ring sees the low request within ``Tc`` + 4 ``Tr``, since
+  here the core's timing follows the reset and its phase to the ring clock is
+  free. The status from after the reset is copied three ring cycles later, as
+  in a round, and read by a capture one ring cycle after that. The worst case
+  is the shortest reset, where the old copy can come after the release, and
+  the sum is 12 ``Tr`` + 6 ``Tc`` = 643.6 ns. Every capture 13 ring cycles
+  (650 ns) or more after ``rst_n`` rises therefore reads ``reset_seen`` 1 and
+  the enable 0, unless an update has been applied since.
 
 4 Function
 ==========

@@ -6,7 +6,10 @@
 The model applies snapshots, updates and captures one at a time. Every stored
 snapshot is issued, and its matrix read out, before the next call, so the
 outputs do not depend on timing. The caller must keep the block quiescent
-around each update and capture in the same way.
+around each update in the same way. A capture reads the live status, which
+the block copies to the ring a little later, so the caller must also keep
+status still for the copy's refresh bound before a capture, or range the
+fields that move.
 """
 
 from __future__ import annotations
@@ -26,6 +29,7 @@ CONFIGS = 4
 TABLE_WORDS = 256
 
 STATUS_LSB = 0
+STATUS_VALID = 42
 ACCESS_LSB = 48
 CONTROL_LSB = 123
 CONFIG_LSB = 131
@@ -303,7 +307,8 @@ def decode_capture(image: int, lanes: int) -> dict:
         "reset_seen": status >> 36 & 1,
         "in_use": status >> 37 & 15,
         "enabled": status >> 41 & 1,
-        "status_spare": status >> 42 & 15,
+        "status_valid": status >> STATUS_VALID & 1,
+        "status_spare": status >> 43 & 7,
         "lost": status >> 46 & 1,
         "busy": status >> 47 & 1,
         "command": access & 3,
@@ -348,9 +353,9 @@ def ring_shift_in(image: int, lanes: int) -> list[int]:
 class Engine:
     """The core and the ring's capture path, at quiescent points.
 
-    The tables, the banks, the applied configuration and the status holding
-    register power up as zero here, where the macros and registers without
-    reset are unknown. Construction ends in a core reset.
+    The tables, the banks, the applied configuration and the last access
+    power up as zero here, where the macros and registers without reset are
+    unknown. Construction ends in a core reset.
     """
 
     def __init__(self, lanes: int = 3):
@@ -370,8 +375,7 @@ class Engine:
         self.ctx_len = [0] * self.nctx
         self.ctx_start = [0] * self.nctx
 
-        # status holding register, no reset
-        self.hold_status = 0
+        # last access as the ring reads it back, no reset
         self.hold_access = 0
 
         # bank macros, no reset
@@ -432,7 +436,7 @@ class Engine:
         return mask
 
     def status_word(self) -> int:
-        """Live status bits 41:0."""
+        """Live status bits 41:0, without status_valid."""
         return (self.snapshots & 0xFFFF
                 | (self.matrices & 0xFFFF) << 16
                 | self.err_beat << 32
@@ -464,7 +468,6 @@ class Engine:
         """Apply the update registers loaded from a RING image."""
         fields = decode_capture(image, self.lanes)
         in_use = self.in_use
-        status_before = self.status_word()
         refused = False
 
         # table access
@@ -490,8 +493,7 @@ class Engine:
             self.access_address = address
             self.access_data = data
 
-        # status copy
-        self.hold_status = status_before
+        # last access for read-back
         self.hold_access = self.access_word()
 
         # configuration
@@ -533,11 +535,18 @@ class Engine:
                 return True
         return False
 
-    def capture(self, busy: bool = False, lost: bool = False) -> int:
-        """The RING image that a capture loads."""
-        flags = int(bool(lost)) << 46 | int(bool(busy)) << 47
+    def capture(self, busy: bool = False, lost: bool = False, copied: bool = True) -> int:
+        """The RING image that a capture loads.
+
+        Status is the live status with status_valid set, or zero while the
+        ring holds no copy (``copied`` false, after a ring reset). The
+        read-back segments are zero while the update handshake is busy.
+        """
+        status = int(bool(lost)) << 46 | int(bool(busy)) << 47
+        if copied:
+            status |= self.status_word() | 1 << STATUS_VALID
         if busy:
-            return flags
+            return status
         configuration = 0
         for c in range(CONFIGS):
             configuration |= self.base[c] << (15 * c) | self.count[c] << (15 * c + 8)
@@ -545,7 +554,7 @@ class Engine:
         for x in range(self.nctx):
             context |= (self.ctx_cfg[x] | self.ctx_len[x] << 2
                         | self.ctx_start[x] << 5) << (9 * x)
-        return (self.hold_status | flags
+        return (status
                 | self.hold_access << ACCESS_LSB
                 | configuration << CONFIG_LSB
                 | context << CONTEXT_LSB)

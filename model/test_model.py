@@ -586,31 +586,63 @@ def test_frame_bit_positions():
 
 def test_capture_status():
     engine = Engine()
-    assert engine.capture(busy=True) == 1 << 47
-    assert engine.capture(busy=True, lost=True) == 3 << 46
+    fields = captured(engine)
+    assert fields["status_valid"] == 1 and fields["status_spare"] == 0
+    assert fields["reset_seen"] == 1 and fields["enabled"] == 0
+    assert decode_capture(1 << 42, 3)["status_valid"] == 1
 
+    # status is live: the enabling update shows at the next capture
     control(engine, enable=1, ctx_len=[3] * 16, ctx_start=[0, 5] + [0] * 14)
     fields = captured(engine)
-    assert fields["reset_seen"] == 1 and fields["enabled"] == 0
+    assert fields["reset_seen"] == 0 and fields["enabled"] == 1
     assert fields["command"] == 0
     assert fields["len"] == [3] * 16 and fields["start"][1] == 5
     assert fields["enable"] == 0 and fields["clear_errors"] == 0
 
+    # counters need no update
     send(engine, 2, elements_with())
-    control(engine)
     fields = captured(engine)
-    assert fields["reset_seen"] == 0 and fields["enabled"] == 1
     assert fields["snapshots"] == 1 and fields["in_use"] == 0b0001
     assert decode_capture(engine.capture(lost=True), 3)["lost"] == 1
 
-    # core reset keeps the holding register and the applied configuration
+    # a core reset shows without an update, and keeps the applied configuration
     engine.core_reset()
-    assert captured(engine)["snapshots"] == 1
-    assert captured(engine)["len"] == [3] * 16
-    control(engine)
     fields = captured(engine)
     assert fields["reset_seen"] == 1 and fields["enabled"] == 0
     assert fields["snapshots"] == 0 and fields["in_use"] == 0
+    assert fields["len"] == [3] * 16
+
+
+def test_capture_while_busy():
+    engine = Engine()
+    control(engine, enable=1, ctx_len=[2] * 16)
+    send(engine, 0, elements_with())
+    fields = decode_capture(engine.capture(busy=True, lost=True), 3)
+    assert (fields["busy"], fields["lost"], fields["status_valid"]) == (1, 1, 1)
+    assert fields["snapshots"] == 1 and fields["enabled"] == 1
+    assert engine.capture(busy=True) >> 48 == 0
+
+
+def test_capture_before_first_copy():
+    engine = Engine()
+    control(engine, enable=1, ctx_len=[2] * 16)
+    send(engine, 0, elements_with())
+    image = engine.capture(copied=False)
+    assert image & ((1 << 43) - 1) == 0
+    assert image >> 48 == engine.capture() >> 48
+    assert engine.capture(busy=True, copied=False) == 1 << 47
+
+
+def test_sticky_error_without_update():
+    engine = Engine()
+    program(engine, [schedule_lane(1, 0, 0, 0, 1, 1)], [weight_present(0x8000, 0, 0)])
+    engine.beat(0, 0, 0)
+    assert captured(engine)["err_beat"] == 1
+    send(engine, 0, elements_with(e0=(5, 0)))
+    fields = captured(engine)
+    assert (fields["err_beat"], fields["snapshots"], fields["matrices"]) == (1, 1, 1)
+    control(engine, clear_errors=1)
+    assert captured(engine)["err_beat"] == 0
 
 
 def test_table_read_back():
@@ -658,11 +690,8 @@ def test_schedule_write_refusal(address, refused):
     fields = captured(engine)
     assert fields["command"] == (2 if refused else 1)
     assert fields["data"] == 0x55
-    assert fields["err_refused"] == 0
-    assert engine.err_refused == int(refused)
+    assert fields["err_refused"] == int(refused)
     assert engine.schedule[address] == (before if refused else 0x55)
-    control(engine)
-    assert captured(engine)["err_refused"] == int(refused)
 
 
 def test_zero_count_covers_one_word():

@@ -1,5 +1,5 @@
 // ============================================================================
-// control_ring.sv  -  control ring, update registers and request
+// control_ring.sv  -  control ring, update registers and status copy
 // ============================================================================
 
 module control_ring
@@ -25,7 +25,10 @@ module control_ring
   output logic                          req,
   input  logic                          ack,
 
-  input  logic [41:0]                   hold_status,
+  input  logic                          status_req,
+  output logic                          status_ack,
+  input  logic [42:0]                   status_hold,
+
   input  logic [74:0]                   hold_access,
   input  logic [59:0]                   applied_configuration,
   input  logic [9*contexts(LANES)-1:0]  applied_context
@@ -76,19 +79,47 @@ module control_ring
   end
 
   // --------------------------------------------------------------------------
+  // Status copy
+  // --------------------------------------------------------------------------
+
+  logic        status_req_sync;
+  logic [42:0] status_copy;
+
+  sync_2ff u_status_sync (
+    .clk   (ring_clk),
+    .rst_n (rst_n),
+    .d     (status_req),
+    .q     (status_req_sync)
+  );
+
+  always_ff @(posedge ring_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_ack  <= 1'b0;
+      status_copy <= '0;
+    end else if (status_req_sync) begin
+      if (!status_ack) begin
+        status_copy <= status_hold;
+        status_ack  <= 1'b1;
+      end
+    end else begin
+      status_ack <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Shift register
   // --------------------------------------------------------------------------
 
   logic [LENGTH-1:0] ring;
   logic [LENGTH-1:0] capture;
 
-  // Core values are read only while the handshake is idle
+  // Read-back values are read only while the update handshake is idle
   always_comb begin
     capture        = '0;
     capture[47]    = busy;
     capture[46]    = lost;
+    capture[42:0]  = status_copy;
     if (!busy) begin
-      capture[41:0]          = hold_status;
       capture[122:48]        = hold_access;
       capture[190:131]       = applied_configuration;
       capture[LENGTH-1:191]  = applied_context;

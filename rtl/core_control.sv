@@ -1,5 +1,5 @@
 // ============================================================================
-// core_control.sv  -  update handshake, applied configuration and status
+// core_control.sv  -  handshakes, applied configuration and status
 // ============================================================================
 
 module core_control
@@ -17,7 +17,9 @@ module core_control
   input  logic [1:0]                         update_control,
   input  logic [59:0]                        update_configuration,
   input  logic [9*contexts(LANES)-1:0]       update_context,
-  output logic [41:0]                        hold_status,
+  output logic                               status_req,
+  input  logic                               status_ack,
+  output logic [42:0]                        status_hold,
   output logic [74:0]                        hold_access,
   output logic [59:0]                        applied_configuration,
   output logic [9*contexts(LANES)-1:0]       applied_context,
@@ -288,14 +290,48 @@ module core_control
   end
 
   // --------------------------------------------------------------------------
-  // Status holding register
+  // Status handshake
   // --------------------------------------------------------------------------
 
-  // No reset. Status is copied as it stood before the update, and the
-  // access fields keep the last access until a core reset clears them.
+  logic status_ack_sync;
+
+  sync_2ff u_status_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (status_ack),
+    .q     (status_ack_sync)
+  );
+
+  // A core reset raises the request over the copy already held, so that a
+  // copy the ring may be taking at that moment reads stable data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_req <= 1'b1;
+    end else if (status_req) begin
+      if (status_ack_sync) begin
+        status_req <= 1'b0;
+      end
+    end else if (!status_ack_sync) begin
+      status_req <= 1'b1;
+    end
+  end
+
+  // No reset. Loaded only as the request rises, and held while the ring
+  // may copy it.
+  always_ff @(posedge clk) begin
+    if (!status_req && !status_ack_sync) begin
+      status_hold <= {1'b1, enable, in_use, reset_seen, errors, matrices, snapshots};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Last access
+  // --------------------------------------------------------------------------
+
+  // No reset. The access fields keep the last access until the first update
+  // after a core reset clears them.
   always_ff @(posedge clk) begin
     if (apply) begin
-      hold_status <= {enable, in_use_held, reset_seen, errors, matrices, snapshots};
       if (access_write) begin
         hold_access[1:0]   <= write_refused_held ? RESULT_REFUSED : RESULT_DONE;
         hold_access[2]     <= table_weight;

@@ -143,7 +143,9 @@ module flinders_cov
   logic [1:0]              update_control;
   logic [59:0]             update_configuration;
   logic [9*NCTX-1:0]       update_context;
-  logic [41:0]             hold_status;
+  logic                    status_req;
+  logic                    status_ack;
+  logic [42:0]             status_hold;
   logic [74:0]             hold_access;
   logic [59:0]             applied_configuration;
   logic [9*NCTX-1:0]       applied_context;
@@ -274,7 +276,9 @@ module flinders_cov
     .update_control        (update_control),
     .update_configuration  (update_configuration),
     .update_context        (update_context),
-    .hold_status           (hold_status),
+    .status_req            (status_req),
+    .status_ack            (status_ack),
+    .status_hold           (status_hold),
     .hold_access           (hold_access),
     .applied_configuration (applied_configuration),
     .applied_context       (applied_context),
@@ -324,7 +328,9 @@ module flinders_cov
     .update_context        (update_context),
     .req                   (req),
     .ack                   (ack),
-    .hold_status           (hold_status),
+    .status_req            (status_req),
+    .status_ack            (status_ack),
+    .status_hold           (status_hold),
     .hold_access           (hold_access),
     .applied_configuration (applied_configuration),
     .applied_context       (applied_context)

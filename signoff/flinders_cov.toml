@@ -97,5 +97,20 @@ reason = "update registers: loaded only while the handshake is idle, read by the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_control.hold_status", "u_control.hold_access", "u_control.applied_configuration", "u_control.applied_context"]
-reason = "changed only during a handshake; the ring captures them only while the handshake is idle"
+from   = ["u_control.hold_access", "u_control.applied_configuration", "u_control.applied_context"]
+reason = "changed only during an update handshake; the ring captures them only while that handshake is idle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control.status_req"]
+reason = "request of the repeating status handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.status_ack"]
+reason = "acknowledge of the repeating status handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control.status_hold"]
+reason = "loaded only while the status request and its synchronized acknowledge are both low; the ring copies it at the one edge where it sees the request high and its acknowledge low"

@@ -21,6 +21,11 @@ module flinders_cov_tb;
   localparam real RING_PERIOD      = 50.0;
   localparam int  CORE_RESET_EDGES = 3;
 
+  // Refresh bound of the status copy, in ring_clk cycles, and the depth of
+  // the bench's own count history
+  localparam int STATUS_AGE = 9;
+  localparam int HISTORY    = 16;
+
   // Operations
   localparam int OP_END          = 8'h00;
   localparam int OP_SEND         = 8'h01;
@@ -51,6 +56,7 @@ module flinders_cov_tb;
   localparam int XF_SWEEP       = 8;
   localparam int XF_CORE_RESET  = 9;
   localparam int XF_REMEMBERED  = 10;
+  localparam int XF_FIRST_COPY  = 11;
 
   // Core reset flags
   localparam int CR_RELEASE = 0;
@@ -171,13 +177,16 @@ module flinders_cov_tb;
   int  receive_count = 0;
   int unsigned receive_cycle [EXPECT_MAX];
 
-  // Status counters seen by the bench
-  int  stored_count     = 0;
-  int  matrix_count     = 0;
-  int  stored_at_update = 0;
-  int  matrix_at_update = 0;
-  int  stored_settled   = 0;
-  int  matrix_settled   = 0;
+  // Status counters seen by the bench, their values at recent ring edges,
+  // and their range at the last capture
+  int  stored_count   = 0;
+  int  matrix_count   = 0;
+  int  stored_history [HISTORY];
+  int  matrix_history [HISTORY];
+  int  stored_low     = 0;
+  int  stored_high    = 0;
+  int  matrix_low     = 0;
+  int  matrix_high    = 0;
 
   // Matrix ready pattern
   int  ready_mode  = 0;
@@ -365,6 +374,8 @@ module flinders_cov_tb;
       ring_sample();
       ring_clk = 1'b1;
       ring_edges++;
+      stored_history[ring_edges % HISTORY] = stored_count;
+      matrix_history[ring_edges % HISTORY] = matrix_count;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
     end
@@ -374,13 +385,18 @@ module flinders_cov_tb;
   // Ring host
   // ==========================================================================
 
-  task automatic ring_record_update();
-    stored_at_update = stored_count;
-    matrix_at_update = matrix_count;
-  endtask
-
   function automatic bit in_range(input int value, input int low, input int high);
     return ((value - low) & 16'hFFFF) <= ((high - low) & 16'hFFFF);
+  endfunction
+
+  // Counters that move lie between the bench's own counts at the refresh
+  // bound before the capture edge, less one for the counter's latency, and
+  // at the capture edge.
+  function automatic void capture_range();
+    stored_low  = stored_history[(ring_edges - STATUS_AGE) % HISTORY] - 1;
+    matrix_low  = matrix_history[(ring_edges - STATUS_AGE) % HISTORY] - 1;
+    stored_high = stored_history[ring_edges % HISTORY];
+    matrix_high = matrix_history[ring_edges % HISTORY];
   endfunction
 
   function automatic string segment_text(input logic [RING_MAX-1:0] image);
@@ -419,6 +435,17 @@ module flinders_cov_tb;
     if (flags[XF_REMEMBERED])
       expected[122:59] = remembered[expected[50]];
 
+    // Soon after a ring reset the ring may hold no status copy yet, and then
+    // reads zero status with status_valid low.
+    if (flags[XF_FIRST_COPY]) begin
+      if (readout[42] == 1'b0) begin
+        expected[42:0] = '0;
+        $display("NOTE %0t: capture before the first status copy", $realtime);
+      end else begin
+        $display("NOTE %0t: capture of the first status copy", $realtime);
+      end
+    end
+
     if (flags[XF_ALTERNATIVE]) begin
       if (((readout ^ expected) & mask) == '0) begin
         branch = 0;
@@ -446,17 +473,14 @@ module flinders_cov_tb;
     if (readout[49:48] == 2'd1)
       remembered[readout[50]] = readout[122:59];
 
-    // Counters copied while they moved lie between the bench's own counts at
-    // the update edge, less one for the counter's latency, and after the
-    // handshake has settled.
     snapshots = int'(readout[15:0]);
     matrices  = int'(readout[31:16]);
-    if (flags[XF_RANGE_SNAP] && !in_range(snapshots, stored_at_update - 1, stored_settled))
+    if (flags[XF_RANGE_SNAP] && !in_range(snapshots, stored_low, stored_high))
       mismatch($sformatf("status snapshots %0d outside %0d to %0d",
-                         snapshots, stored_at_update - 1, stored_settled));
-    if (flags[XF_RANGE_MAT] && !in_range(matrices, matrix_at_update - 1, matrix_settled))
+                         snapshots, stored_low, stored_high));
+    if (flags[XF_RANGE_MAT] && !in_range(matrices, matrix_low, matrix_high))
       mismatch($sformatf("status matrices %0d outside %0d to %0d",
-                         matrices, matrix_at_update - 1, matrix_settled));
+                         matrices, matrix_low, matrix_high));
   endfunction
 
   task automatic ring_transfer(input logic [255:0] op);
@@ -474,6 +498,7 @@ module flinders_cov_tb;
       ring_capture = 1'b1;
       @(negedge ring_clk);
       ring_capture = 1'b0;
+      capture_range();
     end
 
     // Shift, bit 0 first
@@ -492,7 +517,6 @@ module flinders_cov_tb;
     // Update
     if (flags[XF_UPDATE]) begin
       ring_update = 1'b1;
-      ring_record_update();
       if (frame[ENABLE_BIT])
         engine_off = 1'b0;
       if (flags[XF_SWEEP]) begin
@@ -536,10 +560,6 @@ module flinders_cov_tb;
     end
 
     repeat (int'(op[223:192])) @(negedge ring_clk);
-    if (flags[XF_UPDATE]) begin
-      stored_settled = stored_count;
-      matrix_settled = matrix_count;
-    end
   endtask
 
   // A shift on the 2nd edge after the ring reset must be ignored and one on
@@ -586,14 +606,11 @@ module flinders_cov_tb;
     ring_si    = 1'b0;
 
     ring_update = 1'b1;
-    ring_record_update();
     if (frame[ENABLE_BIT])
       engine_off = 1'b0;
     @(negedge ring_clk);
     ring_update = 1'b0;
     repeat (int'(op[223:192])) @(negedge ring_clk);
-    stored_settled = stored_count;
-    matrix_settled = matrix_count;
   endtask
 
   // Update of the frame already in the ring, without a shift, so that it
@@ -601,14 +618,11 @@ module flinders_cov_tb;
   task automatic ring_update_only(input logic [255:0] op);
     @(negedge ring_clk);
     ring_update = 1'b1;
-    ring_record_update();
     if (frames[op[191:160]][ENABLE_BIT])
       engine_off = 1'b0;
     @(negedge ring_clk);
     ring_update = 1'b0;
     repeat (int'(op[223:192])) @(negedge ring_clk);
-    stored_settled = stored_count;
-    matrix_settled = matrix_count;
   endtask
 
   task automatic ring_pulse(input logic [255:0] op);
@@ -678,6 +692,7 @@ module flinders_cov_tb;
       2:       return "MEASURE single_context_snapshot_cycles";
       3:       return "MEASURE aligned_snapshot_cycles";
       8:       return "MEASURE balanced_snapshot_cycles";
+      9:       return "MEASURE update_snapshot_cycles";
       6:       return "FIGURE workload_start_ns";
       7:       return "FIGURE workload_end_ns";
       default: return "MEASURE value";

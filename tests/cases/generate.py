@@ -82,6 +82,7 @@ XF_RANGE_MAT = 1 << 6
 XF_SWEEP = 1 << 8
 XF_CORE_RESET = 1 << 9
 XF_REMEMBERED = 1 << 10
+XF_FIRST_COPY = 1 << 11
 
 # Core reset flags
 CR_RELEASE = 1 << 0
@@ -101,6 +102,7 @@ FIG_ALIGNED = 3
 FIG_START = 6
 FIG_END = 7
 FIG_BALANCED = 8
+FIG_UPDATE = 9
 
 # Matrix ready modes
 READY_HIGH = 0
@@ -122,6 +124,11 @@ MATRIX_BEATS = 312
 
 COUNTER_BITS = (1 << 32) - 1
 IN_USE_BITS = 0xF << 37
+
+# Ring cycles from an update to the next transfer. The update applies within
+# about two cycles on an idle engine, and the status copy shows it within the
+# refresh bound of nine.
+UPDATE_IDLE = 12
 
 
 def op(code, flags=0, a=0, b=0, c=0, d=0, e=0, f=0, g=0) -> int:
@@ -277,7 +284,7 @@ class Case:
         return encode_frame(frame, self.lanes)
 
     def xfer(self, frame: Frame | None = None, update: bool = True, check: bool | None = None,
-             idle: int = 6, flags: int = 0, expected: int | None = None,
+             idle: int = UPDATE_IDLE, flags: int = 0, expected: int | None = None,
              other: int | None = None, delay_ps: int = 0,
              image: int | None = None, moving: tuple[int, int] = (0, 0)) -> None:
         """Capture, shift a frame in while the capture shifts out, and update.
@@ -311,6 +318,10 @@ class Case:
         """A transfer whose update the model applies at once."""
         self.xfer(frame, **kwargs)
         self.engine.update(frame)
+
+    def hide(self, moving: tuple[int, int]) -> None:
+        """Range flags and hidden bits for the captures up to the next update."""
+        self.capture_flags, self.capture_hidden = moving
 
     def update_edge(self, frame: Frame, idle: int = 10, moving: tuple[int, int] = (0, 0)) -> None:
         """An update of the frame shifted in by the last transfer, on its own."""
@@ -366,7 +377,7 @@ class Case:
         self.time_ns += 500
 
     def first_access(self, frame: Frame, core: bool = False, release: bool = False,
-                     idle: int = 6) -> None:
+                     idle: int = UPDATE_IDLE) -> None:
         """Ring reset of minimum length, alone or with the core reset, then a
         frame shifted from the 3rd ring edge on, with a shift on the 2nd
         edge that must be ignored. Bit 0 of the frame is set so that a lost
@@ -643,14 +654,20 @@ def case_resets() -> Case:
 
     # Core reset between beats 0 and 1, then between beats 1 and 2, of a
     # sender that keeps going, and at a snapshot boundary. Snapshots and
-    # matrices before it are still in flight.
+    # matrices before it are still in flight. The first reset is polled by
+    # capture and shift alone, which must read reset_seen and the engine
+    # disabled without an update, 13 ring cycles after the release.
     for held in (1, 2, 0):
         traffic(7)
         index = held_snapshot(case, 1, held)
         case.send()
         case.wait_sent(index)
         case.core_reset(edges=CORE_RESET_EDGES, release=True)
-        case.wait_cycles(300)
+        if held == 1:
+            case.wait_cycles(90)
+            case.xfer(update=False)
+        else:
+            case.wait_cycles(300)
         case.enable()
         case.complete()
         traffic(8)
@@ -673,6 +690,21 @@ def case_resets() -> Case:
     case.wait_sent(len(case.beats) - 40)
     case.ring_reset(edges=2, idle=3)
     settle(case)
+
+    # A sticky error raised after the last update is seen by polling
+    case.beat(0, 0, case.rng.getrandbits(96))
+    case.quiet()
+    case.xfer(update=False)
+
+    # Captures right after a ring reset, at the 3rd ring edge and at the
+    # 6th, read zero status with status_valid low or a whole copy. The
+    # counters have moved since the last update.
+    traffic(8)
+    case.quiet()
+    for idle in (1, 4):
+        case.ring_reset(edges=2, idle=idle)
+        case.xfer(update=False, flags=XF_FIRST_COPY)
+    case.status(clear_errors=1)
 
     # Ring reset alone, then the first ring access on the 3rd edge
     case.set_template(ctx_len=[2, 1, 0, 3] + [1] * 12)
@@ -783,7 +815,7 @@ def errors(case: Case, config, base: int) -> None:
     case.write(1, 9, config.weight[9])
     case.status()
 
-    # Status copies while the counters move
+    # Status captures while the counters move
     case.set_template(ctx_len=[2, 3, 4, 2, 3, 4, 3, 4] + [0] * 8)
     case.status()
     moving = (XF_RANGE_SNAP | XF_RANGE_MAT, COUNTER_BITS | IN_USE_BITS)
@@ -936,14 +968,17 @@ def case_control() -> Case:
     case.xfer(changed, update=False)
     last_beats = [case.snapshot(8) for _ in range(4)]
     case.engine.update(changed)
-    for _ in range(16):
-        case.snapshot(8)
+    last_beats += [case.snapshot(8) for _ in range(16)]
     case.send()
     case.wait_sent(last_beats[3])
-    case.update_edge(changed, moving=(XF_RANGE_SNAP, 0xFFFF))
+    case.update_edge(changed, moving=(XF_RANGE_SNAP | XF_RANGE_MAT, COUNTER_BITS))
     case.set_template(ctx_cfg=changed.ctx_cfg, ctx_len=changed.ctx_len)
     case.xfer(update=False)
     settle(case)
+
+    # At full rate the update holds the issue for three cycles, once. The
+    # window ends before the new period's 78-beat snapshots pace the input.
+    case.measure(last_beats[3], last_beats[17], 14, FIG_UPDATE, upper=26.3)
 
     # Writes to a configuration in use are refused while a readout waits
     # for mat_ready, and writes to the others are done. The matrix counter
@@ -959,6 +994,7 @@ def case_control() -> Case:
     case.wait_sent(len(case.beats) - 1)
     case.wait_cycles(400)
     held = (XF_RANGE_MAT, 0xFFFF << 16)
+    case.hide(held)
     case.write(1, 5, 0x4000_1234, refused=True, moving=held)
     case.write(0, 22 + 3, 0x1234_5678_9ABC, refused=True, moving=held)
     # A read right after a refusal must report itself as done
