@@ -49,9 +49,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # speed script does not.
 export ABC_AREA              = 1
 # The mapper trades speed for area on any path that meets its target, and it
-# sees no wire, setup, clock-to-output, uncertainty or derate. Those take
-# about 2.3 ns of the 7.272 ns period at the slow corner, so it is given 5 ns.
-export ABC_CLOCK_PERIOD_IN_PS = 5000
+# sees no wire, setup, clock-to-output, uncertainty, skew or derate. At a
+# target of 5 ns the bank's accumulate loop came out about 25 gates deep and
+# missed by 0.27 ns after the clock tree (run r10), so it is given 4.5 ns.
+export ABC_CLOCK_PERIOD_IN_PS = 4500
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # ------------------------------------------------------------------------------
