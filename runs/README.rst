@@ -33,6 +33,7 @@ r06    setup repair        +0.029   0.000     -0.591       1.22%      none   1,9
 r07    setup repair        -14.752  -29.216   -0.524       1.22%      none   1,905,397 (55%)
 r08    clock tree          -7.534   -94.296   +0.023       1.22%      none   2,114,949 (61%)
 r09    global route fails  -2.034   -62.061   +0.015       1.22%      none   2,114,949 (61%)
+r10    global route fails  -0.808   -11.999   +0.049       12 edges   none   2,144,105 (61%)
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -49,7 +50,9 @@ r06    placement target met                                      ``r06_local_cha
 r07    a buffer tree of its own for ``scan_en`` after stitching   ``r07_scan_enable.rst``
 r08    local chains also taken out after repair on the tree      ``r08_clock_tree.rst``
 r09    bank 1 skew and the clocks' routing rule to be fixed      ``r09_global_route.rst``
+r10    raw-buffer select registered per section, mapper at 4.5   ``r10_raw_select.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
+f02    function checks pass after the second review's fixes      ``f02_function.rst``
 ====== ========================================================= ===============================
 
 2 Cells

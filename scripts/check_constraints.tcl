@@ -43,13 +43,21 @@ check_setup -verbose -unconstrained_endpoints
 set endpoints [regexp -all -inline -line {^\s+(\S+/\S+)\s*$} [utl::teeStringEnd]]
 set unstitched 0
 set unconstrained {}
+set bounded {}
 foreach {line pin} $endpoints {
   if {!$stitched && [regexp {/SC[DE]$} $pin]
       && [regexp {^sg13g2_sdf} [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
     incr unstitched
+  } elseif {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+    # check_setup also lists a data pin that only set_max_delay bounds, such
+    # as a synchronizer's first stage behind an asynchronous input
+    lappend bounded $pin
   } else {
     lappend unconstrained $pin
   }
+}
+if {[llength $bounded]} {
+  puts "NOTE $mode/bounded-endpoints: [llength $bounded] data pins bounded only by set_max_delay: [lrange $bounded 0 4]"
 }
 if {$unstitched} {
   puts "NOTE $mode/unstitched-scan: $unstitched scan data and enable pins not yet stitched, left out"
