@@ -344,7 +344,7 @@ module core_control
       end else if (!access_seen) begin
         hold_access <= '0;
       end
-    end else if (copy_first && read_sched) begin
+    end else if (copy_second && read_sched) begin
       hold_access[74:11] <= sched_rdata;
     end else if (copy_second && read_weight) begin
       hold_access[74:11] <= {32'd0, weight_rdata};

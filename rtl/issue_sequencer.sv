@@ -314,8 +314,6 @@ module issue_sequencer
     .read_data  (memory_data)
   );
 
-  assign sched_rdata = memory_data;
-
   // --------------------------------------------------------------------------
   // Word capture
   // --------------------------------------------------------------------------
@@ -328,7 +326,9 @@ module issue_sequencer
   logic       fetch_final;
   logic       fetch_half;
 
-  logic [LANES*16-1:0] word;
+  // The whole word is captured, so that a table read-back also comes from
+  // the capture register
+  logic [63:0]         word;
   logic                word_valid;
   logic [3:0]          word_ctx;
   logic                word_first;
@@ -354,7 +354,7 @@ module issue_sequencer
       fetch_first <= current_first;
       fetch_final <= current_final;
       fetch_half  <= current_half;
-      word        <= memory_data[LANES*16-1:0];
+      word        <= memory_data;
       word_valid  <= fetch_valid;
       word_ctx    <= fetch_ctx;
       word_first  <= fetch_first;
@@ -362,6 +362,8 @@ module issue_sequencer
       word_half   <= fetch_half;
     end
   end
+
+  assign sched_rdata = word;
 
   // --------------------------------------------------------------------------
   // Lane decode

@@ -159,33 +159,26 @@ module scatter_bank (
     end
   end
 
-  // The low 25 bits are added by a Kogge-Stone prefix network written out
-  // here, because the synthesized adder came out about 35 gates deep and
-  // missed the loop's cycle by 2 ns at the slow corner.
-  function automatic logic [25:0] prefix_add(input logic [24:0] left,
-                                             input logic [24:0] right);
-    logic [24:0] generate_bits;
-    logic [24:0] propagate_bits;
-    logic [24:0] carry;
-    logic [24:0] group;
+  // The low 25 bits are added in two halves, with the upper half formed for
+  // both carries and picked by the lower half's carry. The mapper turned a
+  // single 25-bit adder, even one written as a prefix network, into a ripple
+  // chain about 25 gates deep, which missed the loop's cycle (runs r10, r11).
+  function automatic logic [25:0] split_add(input logic [24:0] left,
+                                            input logic [24:0] right);
+    logic [13:0] lower;
+    logic [12:0] upper_zero;
+    logic [12:0] upper_one;
     logic [25:0] total;
 
-    generate_bits  = left & right;
-    propagate_bits = left ^ right;
-    carry          = generate_bits;
-    group          = propagate_bits;
+    lower      = {1'b0, left[12:0]} + {1'b0, right[12:0]};
+    upper_zero = {1'b0, left[24:13]} + {1'b0, right[24:13]};
+    upper_one  = {1'b0, left[24:13]} + {1'b0, right[24:13]} + 13'd1;
 
-    // Each level uses the previous level's lower entries, so it runs downward
-    for (int span = 1; span < 25; span = span * 2) begin
-      for (int bit_index = 24; bit_index >= span; bit_index--) begin
-        carry[bit_index] = carry[bit_index] | (group[bit_index] & carry[bit_index - span]);
-        group[bit_index] = group[bit_index] & group[bit_index - span];
-      end
+    if (lower[13]) begin
+      total = {upper_one, lower[12:0]};
+    end else begin
+      total = {upper_zero, lower[12:0]};
     end
-
-    total[0]     = propagate_bits[0];
-    total[24:1]  = propagate_bits[24:1] ^ carry[23:0];
-    total[25]    = carry[24];
     return total;
   endfunction
 
@@ -221,7 +214,7 @@ module scatter_bank (
     at_top    = ~negative & (high == 7'h3f);
     at_bottom = negative & (high == 7'h40);
 
-    low = prefix_add(operand[24:0], product);
+    low = split_add(operand[24:0], product);
 
     if (low[25] & at_top) begin
       total = 32'h7fff_ffff;
