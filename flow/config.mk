@@ -45,14 +45,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The area script maps for delay on this kit, and meets the clock where the
-# speed script does not.
-export ABC_AREA              = 1
-# The mapper trades speed for area on any path that meets its target, and it
-# sees no wire, setup, clock-to-output, uncertainty, skew or derate. At a
-# target of 5 ns the bank's accumulate loop came out about 25 gates deep and
-# missed by 0.27 ns after the clock tree (run r10), so it is given 4.5 ns.
-export ABC_CLOCK_PERIOD_IN_PS = 4500
+# The speed script maps the bank's accumulate loop to half the depth of the
+# area script (4.6 against 9.2 ns by ABC's own estimate at the slow corner),
+# for 5% more area in the bank. With the area script the loop missed setup
+# after the clock tree in runs r10 to r12. Neither script reads the delay
+# target, so none is set.
+export ABC_AREA              = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # ------------------------------------------------------------------------------
