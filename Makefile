@@ -48,7 +48,7 @@ GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
 CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/route.tcl
-DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha flow/fill.tcl
+DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
 FINAL_INPUTS        = $(STAMPS)/detail_route.sha
 
 define write_hash

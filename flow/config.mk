@@ -134,5 +134,6 @@ export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
 
+# Fill goes in after detailed routing, because the antenna repair that
+# follows the router needs free sites for its diodes (run r11)
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
