@@ -7,6 +7,10 @@
 include = ["signoff/flinders_cov.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# About 62,000 placed cells and eight macros: every tool gets four times its
+# usual time
+patience = 4
+
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
