@@ -130,6 +130,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing and finishing
 # ------------------------------------------------------------------------------
 
+# A few overflows left by the global router go on to the detailed router,
+# which clears them, rather than stopping the run
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -congestion_report_iter_step 10 \
+                                -allow_congestion -verbose
+
 # Antennas are repaired in route.tcl with a margin on the ratio
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl

@@ -1,0 +1,45 @@
+# ==============================================================================
+# layout_picture.py  -  picture of the routed layout stream
+# ==============================================================================
+# Run as: klayout -zz -r scripts/layout_picture.py -rd gds=FINAL.gds -rd output=OUT.png
+
+import pya
+
+# Routing layers of the kit (GDS layer numbers), lowest first, and their
+# colours. Metal1 holds the rails and fill, which would cover the rest.
+LAYERS = [
+    ("Metal2", 10, 0xc04040),
+    ("Metal3", 30, 0x40a040),
+    ("Metal4", 50, 0xc0a030),
+    ("Metal5", 67, 0x9050c0),
+    ("TopMetal1", 126, 0x808080),
+]
+WIDTH = 1000
+
+view = pya.LayoutView()
+view.load_layout(gds, False)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+
+# Only the metals, drawn as their data type 0 shapes
+view.clear_layers()
+layout = view.cellview(0).layout()
+for name, number, colour in LAYERS:
+    index = layout.find_layer(number, 0)
+    if index is None:
+        raise SystemExit(f"layer {name} ({number}/0) is missing from {gds}")
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0@1"
+    properties.name = name
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 5
+    view.insert_layer(view.end_layers(), properties)
+
+view.zoom_fit()
+box = layout.top_cell().dbbox()
+height = int(WIDTH * box.height() / box.width())
+view.save_image(output, WIDTH, height)
+print(f"wrote {output}: {WIDTH} x {height} pixels")
