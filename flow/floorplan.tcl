@@ -88,40 +88,6 @@ foreach master [list $::bank_master $::schedule_master $::weight_master] {
 }
 
 # ------------------------------------------------------------------------------
-# Accumulate loops
-# ------------------------------------------------------------------------------
-
-# Left to the placer, a bank's loop registers spread along its macros' 700 um
-# data edge, so the sums' carry and the one-hot select crossed the whole
-# channel, and the loop missed setup by 0.3 to 1.1 ns after the clock tree
-# (runs r11 to r13). Its registers are kept in a region at the middle of the
-# channel, and the gates between them follow. The capture registers stay free,
-# under the read-data pins.
-set loop_width 330.0
-foreach bank {0 1 2} {
-  set base [expr {$core_y0 + (2 - $bank) * $sandwich_height}]
-  set x0 [expr {$column_x + ($bank_width - $loop_width) / 2}]
-  set y0 [expr {$base + $bank_height + $halo}]
-  set x1 [expr {$x0 + $loop_width}]
-  set y1 [expr {$base + $bank_height + $channel - $halo}]
-  set region [odb::dbRegion_create $block "bank${bank}_loop"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
-  set group [odb::dbGroup_create $region "bank${bank}_loop"]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp "^u_accumulation\\.(\\w+\\.)?u_bank${bank}\\.(sum_|late1_|late2_|source|real2|imag2)" [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members == 0} {
-    utl::error FLW 912 "no loop registers found for bank $bank"
-  }
-  puts [format "Bank %d loop: %d registers in %.1f %.1f %.1f %.1f" $bank $members $x0 $y0 $x1 $y1]
-}
-
-# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
