@@ -18,8 +18,11 @@ tree, so its figures here are for information. The placement of r02 ran on
 the floorplan of r01 and its figures do not count. From r08 on, the figures
 are those after the stage reached, with the clock tree propagated once it is
 built, and the area is the one at the start of that stage's repair. Overflow
-is the placer's routing estimate, as the share of overflowing tiles. No run
-has been routed yet, so there is no DRC count.
+is the placer's routing estimate, as the share of overflowing tiles, and
+from r10 on the global router's count of overflowing edges. The figures of
+r11 are those of the flow's final report on its own extraction, and its DRC
+count is the detailed router's. r14 was stopped during global placement to
+make way for r15.
 
 ====== =================== ======== ========= ============ ========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow   DRC    Area (um2, with macros)
@@ -34,6 +37,10 @@ r07    setup repair        -14.752  -29.216   -0.524       1.22%      none   1,9
 r08    clock tree          -7.534   -94.296   +0.023       1.22%      none   2,114,949 (61%)
 r09    global route fails  -2.034   -62.061   +0.015       1.22%      none   2,114,949 (61%)
 r10    global route fails  -0.808   -11.999   +0.049       12 edges   none   2,144,105 (61%)
+r11    layout stream       -0.44    -12.20    -0.05        0 edges    0      2,200,710 (62%)
+r12    clock tree          -1.130   -16.662   +0.045       not run    none   2,197,680 (62%)
+r13    global route fails  -0.779   -41.596   +0.047       67 edges   none   2,239,201 (62%)
+r15    global place fails  none     none      none         none       none   none
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -51,8 +58,13 @@ r07    a buffer tree of its own for ``scan_en`` after stitching   ``r07_scan_ena
 r08    local chains also taken out after repair on the tree      ``r08_clock_tree.rst``
 r09    bank 1 skew and the clocks' routing rule to be fixed      ``r09_global_route.rst``
 r10    raw-buffer select registered per section, mapper at 4.5   ``r10_raw_select.rst``
+r11    fill after routing, read-back from the capture register   ``r11_first_route.rst``
+r12    the mapper's target does nothing: speed script            ``r12_mapper_script.rst``
+r13    less derate on Metal5 and Metal3 at the channel mouths    ``r13_channel_mouths.rst``
+r15    loop regions taken out after the placer diverged          ``r15_loop_regions.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
+f03    function checks pass on the frozen RTL                    ``f03_function.rst``
 ====== ========================================================= ===============================
 
 2 Cells
@@ -75,12 +87,34 @@ SRAM macros             8
 The tie cells are one for each tied input, most of them the SRAMs' test and
 mask inputs.
 
-3 Not yet run or checked
+3 Outline
+=========
+
+The outline was set at RTL freeze from the synthesized netlist of the frozen
+RTL (run r13, commit e803c74) after scan replacement, with the mapper's
+buffers taken out, plus the eight macros, at a starting utilization of 53%
+and an aspect ratio of 1.6 (``flow/outline.py``). The table below gives it.
+
+============================== =====================
+Item                           Value
+============================== =====================
+Standard-cell area             1,183,162 um2
+Scan flip-flops                11,724
+Other cells, ties included     43,982
+Macro area                     720,269 um2
+Utilization                    52.90%
+Core                           2397.60 x 1500.66 um
+Die                            2417.76 x 1523.34 um
+============================== =====================
+
+4 Not yet run or checked
 ========================
 
-Detailed routing, antenna repair, fill, the layout stream and the drop
-analysis have not been run. The clock tree and its hold repair have run
-(r08, r09), but setup after the tree is 2 ns short and global routing
-overflows. Timing rests on placement parasitics. The scan chains are traced
-by the floorplan check, and no scan-shift simulation has been run. The slow and fast SRAM views are the kit's,
-so no figure here rests on a typical-only model.
+The layout of the frozen RTL (run r16) was started but not finished within
+this round of work, so no whole sign-off run has been made. On the routed
+layout of r11, whose RTL differs from the frozen one in the bank's add and the
+schedule read-back, the sign-off command's placement, macros, grid, routing,
+antenna and LVS checks passed, and its DRC run had not ended after 90 minutes.
+The ECO script (``flow/eco.tcl``) was tried once on r11 and stopped in its
+detailed route. The slow and fast SRAM views are the kit's, so no figure here
+rests on a typical-only model.

@@ -7,41 +7,63 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Placement of run r06: macros dark, flip-flops coloured by unit](runs/place.png)
+![Routed layout of run r11: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
 
-The block is not signed off. The design is placed with setup met at the slow
-corner, its eight scan chains are stitched and shift, and a first clock tree
-is built, after which setup misses by 2.03 ns. Routing and the layout checks
-have not been run yet, and `signoff/pending` lists every check that waits
-for them.
+The block is not signed off. The RTL is frozen, and the outline is set from
+its synthesized netlist. The routed layout of the frozen RTL (run r16) was
+still being built when this state was recorded, so no whole `signoff run`
+has been made yet; `signoff/pending` lists every check that waits for it.
+The earlier routed layout of r11 passed the sign-off command's placement,
+macros, grid, routing, antenna and LVS checks, with setup 0.44 ns short at the
+slow corner on the bank's accumulate loop.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the commit and run that gave it.
+figure, with the commit and run that gave it. Runs rNN are in
+`runs/README.rst`, and f02 and f03 are function runs of the sign-off command.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0 | 3cb1da6, run f01 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 3cb1da6, `make lanes2` in the f01 clone |
-| Matrix stream | 312 cycles | 312 | 3cb1da6, run f01 |
-| Bench on RTL | bit-exact, every run | 6 of 6 runs pass | 3cb1da6, run f01 |
-| Coverage, lines and branches | 90% | 99.8% lines, 97.0% branches | 3cb1da6, run f01 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 3cb1da6, run f01 |
-| Core clock, setup at slow, placed | 7.272 ns, WNS at least -0.36 ns at placement | WNS +0.029 ns, ideal clocks | dd239c0, run r06 |
-| Setup after the clock tree, slow | met | WNS -2.034 ns, TNS -62.06 ns | f049096, run r09 |
-| Hold after the clock tree, slow and fast | met | +0.048 ns, +0.015 ns | f049096, run r09 |
-| Setup and hold, routed | met | not yet routed | |
-| Scan chains shift | 8 chains | 8 of 8 (1,533 to 1,534 core, 622 ring) | b3486f7, `make scan-shift` on 4_cts |
-| No control output unknown after reset | none | none, but `scan_out` bits 0, 1, 2, 4, 5 unknown | b3486f7, `make four-state` on 4_cts |
-| Starting utilization | 53%, 1.6:1 | 52.9%, core 2359.20 x 1477.98 um | dd239c0, run r06 |
-| Placed cells | about 33,000 planned (66,000 limit on synthesis) | 48,276 synthesized, 61,698 placed | dd239c0, run r06 |
-| Macros | eight, 720,000 um2 | eight, 720,269 um2 | dd239c0, run r06 |
+| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0 | b204a59, run f03 |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 80e9b4b, `make lanes2` |
+| Matrix stream | 312 cycles | 312 | b204a59, run f03 |
+| Bench on RTL | bit-exact, every run | 6 of 6 runs pass | b204a59, run f03 |
+| Coverage, lines and branches | 90% | 99.8% lines, 97.7% branches | b204a59, run f03 |
+| Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | b204a59, run f03 |
+| Table inputs without asynchronous reset | none | none (9 on the RTL before) | 23c9bd9, `make table-reset` |
+| Core clock, setup at slow, routed | 7.272 ns | WNS -0.44 ns, TNS -12.20 ns, flow's extraction | 03c5fd8, run r11 |
+| Hold, routed | met at slow and fast | -0.05 ns at fast, ring update path | 03c5fd8, run r11 |
+| Setup after the clock tree, frozen RTL | met | R16_CTS | b204a59, run r16 |
+| Scan chains shift | 8 chains | 8 of 8 (1,533 to 1,534 core, 622 ring) | b3486f7, `make scan-shift` on an earlier tree |
+| No control output unknown after reset | none | `scan_out` bits unknown on that tree; chains now end on reset registers, not yet rerun | b3486f7, `make four-state` |
+| Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, run r13 |
+| Placed cells | about 33,000 planned (66,000 limit on synthesis) | 37,827 logic, 6,155 ties and 11,724 scan flip-flops synthesized | e803c74, run r13 |
+| Macros | eight, 720,000 um2 | eight, 720,269 um2 | e803c74, run r13 |
+| Global route | no overflow | 0 overflows | 03c5fd8, run r11 |
+| Detailed route | clean | 0 violations, antennas clean | 03c5fd8, run r11 |
+| LVS | clean | pass | 03c5fd8, run r11 |
+| DRC | clean | not finished | 03c5fd8, run r11 |
 | Static IR drop | 3% per rail | not yet measured | |
-| DRC, LVS, antennas | clean | not yet routed | |
 
 Flat timing across a hierarchy does not apply, because the block is the only
 level.
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 80e9b4b (files under `rtl/`). From here, an RTL
+change needs a reason from a report, a review or a failing test. The outline
+comes from the synthesized netlist of that RTL after scan replacement, with
+the mapper's buffers taken out, plus the eight macros, at 53% and 1.6:1
+(run r13):
+
+| Item | Value |
+|---|---|
+| Standard-cell area | 1,183,162 um2 |
+| Macro area | 720,269 um2 |
+| Core | 2397.60 x 1500.66 um |
+| Die | 2417.76 x 1523.34 um |
+| Utilization | 52.90% |
 
 ## Use
 
@@ -50,6 +72,10 @@ level.
 | `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the early sign-off, constraint and floorplan checks |
 | `make bench` | the bench on the RTL with Verilator, every run |
 | `make place` | synthesis, floorplan and placement, with timing in `build/flow/reports` |
+| `make gds` | the flow to the routed database and its layout stream |
+| `make signoff` | everything from the checkout to the layout stream, then `signoff run` in full and the project's scan-shift, four-state and table-reset checks |
+| `make handoff`, `make handoff-check` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC and pin order in `build/handoff`, and their check |
+| `make table-reset` | no asynchronous reset reaches a table macro's inputs |
 | `make picture` | the placement picture in `runs/` |
 
 `build/` holds every built file. The documents are in `doc/` (specification,
