@@ -492,6 +492,9 @@ follows from the macros' constant inputs and the registers without reset.
    Total                                            40,000    61,698
    ===============================================  ========  ========
 
-The core is 2,359.20 x 1,477.98 um (1.6:1), at 52.9% utilization of the
-synthesized cells after scan replacement and the eight macros, whose area is
-0.72 mm2. The clock tree and hold repair are not yet counted.
+At RTL freeze the synthesized netlist after scan replacement holds 11,724
+flip-flops, 37,827 other cells and 6,155 ties, with 1,183,162 um2 of cell
+area. With the eight macros (0.72 mm2) at 53% and 1.6:1, this sets the core
+at 2,397.60 x 1,500.66 um (52.90%) and the die at 2,417.76 x 1,523.34 um.
+The placed count above is that of the earlier placement, before the clock
+tree and hold repair.

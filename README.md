@@ -87,21 +87,23 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- Routing, GDS and the whole `signoff run` are not yet done;
-  `signoff/pending` lists the checks. The first global route (r09) did not
-  converge beside the bank 1 SRAM, where a clock net's non-default rule took
-  the tracks.
-- After the clock tree, bank 1's gated branch is 8 to 9 levels deep against 5
-  to 6 for the other banks, and its accumulate loop misses setup by 2.03 ns.
-- Five scan chains end on registers without reset, so their `scan_out` is
-  unknown in functional mode; the four-state check fails on it and stays in
-  as a listed miss.
-- Three of the drawn mutants survive, and the bars are met. In each case no
-  difference was seen at the ports, and none was proved equal: a core reset
-  synchronizer that releases one edge early, an extra schedule read whose
-  data is never used, and a read whose access fields take the branch of an
-  access that is never seen (its data field is written again a cycle later).
-  The bench reads back a word straight after a refused write because of the
-  last one.
-- The RTL's cell count is about 1.5 times the planned 33,000; the
-  specification's size section gives the figures.
+- Setup at the slow corner. The bank's accumulate loop (select, 25-bit add,
+  saturation, back to its register) misses after the clock tree: -0.31 ns in
+  r11 with the area script, -0.78 ns (r13) and -0.94 ns (r16) with the speed
+  script. Its registers spread along the 700 um data edge of the bank's
+  macros, so the select and the carry cross the channel. Holding them in a
+  region made the placer diverge (r15). The ECO script sizes cells on the
+  routed database but its detailed route stopped on run r11 (DRT-1010).
+- The whole `signoff run` waits for the routed layout of the frozen RTL;
+  `signoff/pending` lists each check with what is known of it. DRC of the
+  r11 stream had not ended after 90 minutes.
+- The scan-shift and four-state checks have not been rerun on a netlist of
+  the frozen RTL. The chains now end on registers with a reset.
+- Three of the drawn mutants survive, and the bars are met (runs/f03): the
+  schedule read enable held on, which costs only power, and two changes to
+  the read data field of the last access, which is written again before any
+  capture can read it. No test was found that sees them at the ports, and
+  none was proved equal.
+- The RTL's cell count is about 1.5 times the planned 33,000 (49,551
+  flip-flops and logic cells synthesized); the specification's size section
+  gives the figures.
