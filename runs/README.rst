@@ -41,6 +41,7 @@ r11    layout stream       -0.44    -12.20    -0.05        0 edges    0      2,2
 r12    clock tree          -1.130   -16.662   +0.045       not run    none   2,197,680 (62%)
 r13    global route fails  -0.779   -41.596   +0.047       67 edges   none   2,239,201 (62%)
 r15    global place fails  none     none      none         none       none   none
+r16    global route        -0.818   -61.5     +0.050       1 edge     none   2,210,944 (61%)
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -62,6 +63,7 @@ r11    fill after routing, read-back from the capture register   ``r11_first_rou
 r12    the mapper's target does nothing: speed script            ``r12_mapper_script.rst``
 r13    less derate on Metal5 and Metal3 at the channel mouths    ``r13_channel_mouths.rst``
 r15    loop regions taken out after the placer diverged          ``r15_loop_regions.rst``
+r16    lower derates clear the mouths; the loop still misses     ``r16_frozen_layout.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``

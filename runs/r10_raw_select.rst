@@ -1,5 +1,5 @@
 r10: raw-buffer select and accumulate loop after the tree, 12 overflows
-======================================================================
+=======================================================================
 
 This run took commit 234371f, with ``flow/stitch.tcl`` of 0165baf, from
 synthesis through global routing. It had the prefix adder in the bank loop,
