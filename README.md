@@ -33,8 +33,8 @@ figure, with the commit and run that gave it. Runs rNN are in
 | Mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | b204a59, run f03 |
 | Table inputs without asynchronous reset | none | none (9 on the RTL before) | 23c9bd9, `make table-reset` |
 | Core clock, setup at slow, routed | 7.272 ns | WNS -0.44 ns, TNS -12.20 ns, flow's extraction | 03c5fd8, run r11 |
-| Hold, routed | met at slow and fast | -0.05 ns at fast, ring update path | 03c5fd8, run r11 |
-| Setup after the clock tree, frozen RTL | met | R16_CTS | b204a59, run r16 |
+| Hold, routed | met at slow and fast | WNS -0.05 ns, a ring update path | 03c5fd8, run r11 |
+| Setup after the clock tree, frozen RTL | met | WNS -0.942 ns, TNS -67.34 ns; -0.818 ns after repair at global route | b204a59, run r16 |
 | Scan chains shift | 8 chains | 8 of 8 (1,533 to 1,534 core, 622 ring) | b3486f7, `make scan-shift` on an earlier tree |
 | No control output unknown after reset | none | `scan_out` bits unknown on that tree; chains now end on reset registers, not yet rerun | b3486f7, `make four-state` |
 | Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, run r13 |
