@@ -127,44 +127,27 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [chain_order [dict get $domains ring_clk]]
 
-# Chain ends. A chain whose own registers all lack a reset (a stripe of
-# data stores) takes the nearest suitable register of another chain.
-set missing {}
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  set order [lindex $chains $chain]
-  set found -1
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {[end_candidate [lindex $order $index]]} {
-      set found $index
-      break
-    }
-  }
-  if {$found < 0} {
-    lappend missing $chain
-    continue
-  }
-  set inst [lindex $order $found]
-  lset chains $chain [concat [lreplace $order $found $found] [list $inst]]
+# Chain ends. In function mode scan_out shows a chain's last register, so
+# that register must be known from the reset on. A register with a reset can
+# still load unknown data at its first edge (a datapath stage did in run r16),
+# so each core chain ends on a bit of the status counters, which count only
+# known events. The nearest free bit is moved there from whichever core chain
+# holds it. The ring chain ends on its own last register with a reset.
+proc end_register {inst} {
+  return [regexp {^u_control\.(snapshots|matrices)\\?\[} [$inst getName]]
 }
-foreach chain $missing {
+
+set taken {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
   set order [lindex $chains $chain]
   lassign [[lindex $order end] getLocation] x0 y0
   set best {}
   set best_distance -1
-  # Only core chains lend registers, since the ring chain has its own clock
-  set pool {}
-  if {$chain < $core_chains} {
-    for {set other 0} {$other < $core_chains} {incr other} {
-      if {$other != $chain} {
-        lappend pool $other
-      }
-    }
-  }
-  foreach other $pool {
+  for {set other 0} {$other < $core_chains} {incr other} {
     set other_order [lindex $chains $other]
-    for {set index 0} {$index < [llength $other_order] - 1} {incr index} {
+    for {set index 0} {$index < [llength $other_order]} {incr index} {
       set inst [lindex $other_order $index]
-      if {![end_candidate $inst]} {
+      if {![end_register $inst] || [$inst getName] in $taken} {
         continue
       }
       lassign [$inst getLocation] x1 y1
@@ -176,15 +159,29 @@ foreach chain $missing {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 932 "no register with a reset to end scan chain $chain"
+    utl::error FLW 932 "no status counter bit left to end scan chain $chain"
   }
   lassign $best other index
-  set other_order [lindex $chains $other]
-  set inst [lindex $other_order $index]
-  lset chains $other [lreplace $other_order $index $index]
-  lset chains $chain [concat $order [list $inst]]
+  set inst [lindex $chains $other $index]
+  lset chains $other [lreplace [lindex $chains $other] $index $index]
+  lset chains $chain [concat [lindex $chains $chain] [list $inst]]
+  lappend taken [$inst getName]
   puts "Scan chain $chain ends on [$inst getName] from chain $other"
 }
+
+set ring_chain [lindex $chains $core_chains]
+set found -1
+for {set index [expr {[llength $ring_chain] - 1}]} {$index >= 0} {incr index -1} {
+  if {[end_candidate [lindex $ring_chain $index]]} {
+    set found $index
+    break
+  }
+}
+if {$found < 0} {
+  utl::error FLW 933 "no register with a reset to end the ring chain"
+}
+set inst [lindex $ring_chain $found]
+lset chains $core_chains [concat [lreplace $ring_chain $found $found] [list $inst]]
 
 # Stitching
 set chain 0
