@@ -42,6 +42,7 @@ r12    clock tree          -1.130   -16.662   +0.045       not run    none   2,1
 r13    global route fails  -0.779   -41.596   +0.047       67 edges   none   2,239,201 (62%)
 r15    global place fails  none     none      none         none       none   none
 r16    global route        -0.818   -61.5     +0.050       1 edge     none   2,210,944 (61%)
+r17    detailed placement  not kept not kept  none         not kept   none   not kept
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -64,6 +65,7 @@ r12    the mapper's target does nothing: speed script            ``r12_mapper_sc
 r13    less derate on Metal5 and Metal3 at the channel mouths    ``r13_channel_mouths.rst``
 r15    loop regions taken out after the placer diverged          ``r15_loop_regions.rst``
 r16    lower derates clear the mouths; the loop still misses     ``r16_frozen_layout.rst``
+r17    chains end on status counters: four-state check passes    ``r17_chain_ends.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``

@@ -35,8 +35,8 @@ figure, with the commit and run that gave it. Runs rNN are in
 | Core clock, setup at slow, routed | 7.272 ns | WNS -0.44 ns, TNS -12.20 ns, flow's extraction | 03c5fd8, run r11 |
 | Hold, routed | met at slow and fast | WNS -0.05 ns, a ring update path | 03c5fd8, run r11 |
 | Setup after the clock tree, frozen RTL | met | WNS -0.942 ns, TNS -67.34 ns; -0.818 ns after repair at global route | b204a59, run r16 |
-| Scan chains shift | 8 chains | 8 of 8 (1,579 to 1,580 core, 667 ring), all 11,724 scan flip-flops on them | b204a59, `make scan-shift` on the clock tree of r16 |
-| No control output unknown after reset | none | `scan_out` bits 0, 3, 4 and 5 unknown, every other control output known | b204a59, `make four-state` on the clock tree of r16 |
+| Scan chains shift | 8 chains | 8 of 8 (1,573 to 1,581 core, 667 ring), all 11,724 scan flip-flops on them | 34771f2, `make scan-shift` on the placement of r17 |
+| No control output unknown after reset | none | all known (on r16's tree `scan_out` bits 0, 3, 4 and 5 were unknown) | 34771f2, `make four-state` on the placement of r17 |
 | Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, run r13 |
 | Placed cells | about 33,000 planned (66,000 limit on synthesis) | 37,827 logic, 6,155 ties and 11,724 scan flip-flops synthesized | e803c74, run r13 |
 | Macros | eight, 720,000 um2 | eight, 720,269 um2 | e803c74, run r13 |
@@ -97,10 +97,10 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 - The whole `signoff run` waits for the routed layout of the frozen RTL;
   `signoff/pending` lists each check with what is known of it. DRC of the
   r11 stream had not ended after 90 minutes.
-- The four-state check fails on the clock tree of r16: four chains ended on
-  datapath registers that have a reset but load unknown data at their first
-  edge. Core chains now end on bits of the status counters; that stitching
-  has not yet been through the four-state check.
+- The four-state and scan-shift checks pass on the placement of r17, but
+  have not run on a final netlist. On r16's tree four chains ended on
+  datapath registers that load unknown data at their first edge; core chains
+  now end on bits of the status counters.
 - Three of the drawn mutants survive, and the bars are met (runs/f03): the
   schedule read enable held on, which costs only power, and two changes to
   the read data field of the last access, which is written again before any
