@@ -116,9 +116,13 @@ cells: $(RESULTS)/1_synth.v
 .PHONY: floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
+# The outline was fixed at RTL freeze from the cell area of that netlist after
+# scan replacement (run r13), so later mapping changes leave it as it is
+FROZEN_CELL_AREA := 1183162.3
+
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(PYTHON_EXE) flow/outline.py --netlist $(RESULTS)/1_2_yosys.v --liberty $(CELL_LIB) \
-	  --lef $(SRAM_LEFS) --out $(BUILD)/outline
+	  --lef $(SRAM_LEFS) --cell-area $(FROZEN_CELL_AREA) --out $(BUILD)/outline
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 

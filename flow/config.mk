@@ -53,6 +53,15 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA              = 0
 export SYNTH_MEMORY_MAX_BITS = 8192
 
+# The bank is mapped on its own. Mapped with the whole design, whose longest
+# paths are far deeper, the mapper traded the loop's adder down to a ripple
+# of about 20 gates (7.8 ns unplaced against 3.8 ns for the bank alone), and
+# the loop missed setup by 0.9 to 1.1 ns after the tree (runs r16, r18).
+# The front end names each instance's module after its path.
+export SYNTH_KEEP_MODULES    = scatter_bank$$flinders_cov.u_accumulation.u_bank0 \
+                               scatter_bank$$flinders_cov.u_accumulation.u_bank1 \
+                               scatter_bank$$flinders_cov.u_accumulation.gen_lane2.u_bank2
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------

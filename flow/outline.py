@@ -51,22 +51,40 @@ def lef_sizes(paths):
     return sizes
 
 
-def read_netlist(path, top):
-    """Instances of the top module as (master, {pin: net})."""
-    text = Path(path).read_text()
-    start = re.search(r"^module\s+%s\b" % re.escape(top), text, re.M)
+def read_module(text, name):
+    start = re.search(r"^module\s+%s\s*\(" % re.escape(name), text, re.M)
     if not start:
-        sys.exit(f"outline: module {top} not found in {path}")
+        sys.exit(f"outline: module {name} not found")
     body = text[start.end():text.index("endmodule", start.end())]
     instances = []
-    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+    pattern = re.compile(r"^\s*(\w+|\\\S+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
     for master, _name, ports in pattern.findall(body):
         if master in ("module", "input", "output", "inout", "wire", "assign"):
             continue
         pins = {}
         for pin, nets in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", ports):
             pins[pin] = [net.strip() for net in nets.strip("{} ").split(",") if net.strip()]
-        instances.append((master, pins))
+        instances.append((master.lstrip("\\"), pins))
+    return instances
+
+
+def read_netlist(path, top):
+    """Leaf instances under the top module as (master, {pin: net}).
+
+    Modules that synthesis kept are opened in place. Their nets are counted
+    apart from the parent's, which only matters for tie loads, and a tie
+    inside a kept module serves that module alone."""
+    text = Path(path).read_text()
+    defined = set(name.lstrip("\\") for name in re.findall(r"^module\s+(\\\S+|\w+)", text, re.M))
+    instances = []
+    stack = [(top, "")]
+    while stack:
+        module, prefix = stack.pop()
+        for master, pins in read_module(text, module if module == top else "\\" + module):
+            if master in defined:
+                stack.append((master, prefix + master + "/"))
+            else:
+                instances.append((master, {pin: [prefix + net for net in nets] for pin, nets in pins.items()}))
     return instances
 
 
@@ -89,6 +107,8 @@ def main():
     parser.add_argument("--aspect", type=float, default=1.6)
     parser.add_argument("--margin", type=float, default=10.0,
                         help="least space between core and die, rounded up to sites and rows")
+    parser.add_argument("--cell-area", type=float,
+                        help="standard-cell area that sizes the core in place of the netlist's")
     parser.add_argument("--tie-cells", nargs="+", default=["sg13g2_tiehi", "sg13g2_tielo"])
     parser.add_argument("--out", required=True, help="folder for outline.mk and outline.json")
     args = parser.parse_args()
@@ -138,6 +158,9 @@ def main():
         masters[master] += 1
 
     # Core at the starting utilization, long edges north and south
+    netlist_cell_area = cell_area
+    if args.cell_area:
+        cell_area = args.cell_area
     core_area = (cell_area + macro_area) / (args.utilization / 100.0)
     width = math.sqrt(core_area * args.aspect)
     height = width / args.aspect
@@ -154,6 +177,7 @@ def main():
     figures = {
         "netlist": str(args.netlist),
         "cell_area_um2": round(cell_area, 1),
+        "netlist_cell_area_um2": round(netlist_cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
         "core_um": [round(value, 3) for value in core],
         "die_um": [round(value, 3) for value in die],
@@ -171,8 +195,8 @@ def main():
         "export DIE_AREA  = %s\n"
         "export CORE_AREA = %s\n"
         % (args.netlist, " ".join("%.3f" % v for v in die), " ".join("%.3f" % v for v in core)))
-    print("outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.2f%%"
-          % (cell_area, macro_area, width, height, utilization))
+    print("outline: cells %.0f um2 (netlist %.0f um2), macros %.0f um2, core %.2f x %.2f um, %.2f%%"
+          % (cell_area, netlist_cell_area, macro_area, width, height, utilization))
 
 
 if __name__ == "__main__":

@@ -180,8 +180,8 @@ def check_outline(floorplan, placed, outline):
         planned = json.loads(Path(outline).read_text())["core_um"]
         actual = [floorplan.um(value) for value in floorplan.core]
         check(all(abs(a - b) < 0.01 for a, b in zip(actual, planned)), "outline-derived",
-              "core is the one derived from the netlist",
-              f"core {actual} differs from the derived {planned}")
+              "core is the one of the outline stage",
+              f"core {actual} differs from the outline stage's {planned}")
 
     if placed is not floorplan:
         px0, py0, px1, py1 = placed.core
