@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc 
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
 CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
-GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/route.tcl
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/channels.tcl flow/route.tcl
 DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
 FINAL_INPUTS        = $(STAMPS)/detail_route.sha
 
@@ -303,7 +303,7 @@ power-sources: $(RESULTS)/2_floorplan.odb
 # command and the project's own checks. Each is run even if one before it
 # fails, and the target fails if any did.
 .PHONY: signoff
-signoff: gds
+signoff: gds $(RESULTS)/1_synth.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	scripts/scan_shift.sh || status=1; \

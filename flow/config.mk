@@ -144,6 +144,8 @@ export HOLD_SLACK_MARGIN      = 0.05
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -congestion_report_iter_step 10 \
                                 -allow_congestion -verbose
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/channels.tcl
+
 # Antennas are repaired in route.tcl with a margin on the ratio
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route.tcl
