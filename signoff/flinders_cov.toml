@@ -34,6 +34,15 @@ from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's main rules only, as a release of this size runs them. With the
+# extra rules the deck had not ended after 90 minutes on the stream of r11.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
