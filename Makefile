@@ -199,6 +199,36 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Last setup and hold repair on the routed database, as its own flow variant,
+# whose final report and layout stream the flow then writes
+ECO_RESULTS := $(BUILD)/results/ihp-sg13g2/flinders_cov/eco
+ECO_WORK    := $(BUILD)/eco
+config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+# It reads the sign-off command's parasitics of the routed database
+SIGNOFF_PARASITICS := build/signoff/flinders_cov/parasitics
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/channels.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || { echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
+	ECO_IN=$< ECO_OUT=$@.tmp ECO_PARASITICS=$(SIGNOFF_PARASITICS) ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_GUIDES=$(RESULTS)/route.guide \
+	  ECO_WORK=$(ECO_WORK) PROJECT_DIR=$(CURDIR) FLOW_SETUP_TCL=flow/setup.tcl FUNC_SDC_FILE=constraints/func.sdc \
+	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(call config_value,FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	  $(OPENROAD) flow/eco.tcl -log $(ECO_WORK)/eco.log > /dev/null
+	mv $@.tmp $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -239,6 +269,24 @@ runs/place.png: $(RESULTS)/3_place.odb scripts/picture.py
 	klayout -zz -r scripts/picture.py -rd placed_def=$(BUILD)/picture/place.def -rd output=$@ \
 	  > $(BUILD)/picture/klayout.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+# Routed layout, from the stream of record
+SIGNOFF_GDS := $(RESULTS)/6_final.gds
+
+.PHONY: layout-picture
+layout-picture: runs/layout.png
+
+runs/layout.png: $(SIGNOFF_GDS) scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(SIGNOFF_GDS) -rd output=$@ > $(BUILD)/layout_picture.log 2>&1
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+# Worst setup and hold paths of the last whole sign-off run, for runs/
+SIGNOFF_OUT := build/signoff/flinders_cov
+RUN         ?= rNN
+
+.PHONY: paths
+paths:
+	python3 scripts/path_excerpts.py $(SIGNOFF_OUT) --run $(RUN) --out runs/$(RUN)_paths.rst
 
 # ------------------------------------------------------------------------------
 # Bench, model and sign-off

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl  -  timing repair on the routed database
+# eco.tcl  -  last timing repair on the routed database
 # ==============================================================================
 
 source $::env(FLOW_SETUP_TCL)
@@ -9,69 +9,103 @@ read_layout $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
-# Parasitics of the routed wires, one extraction for both corners, since the
-# kit's rules hold a single model
-set spef $::env(ECO_WORK)/eco_in.spef
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The sign-off command's own parasitics of the routed database, so that the
+# repair sees the slack that it judges. The ORFS extraction read the bank loop
+# 0.6 ns better than the command did (run r18).
+proc read_signoff_parasitics {folder} {
+  read_spef -corner slow $folder/slow_1p08V_125C.spef
+  read_spef -corner fast $folder/fast_1p32V_m40C.spef
+}
 
-# Repair by sizing and pin swaps only, under incremental global routing, so
-# that only the nets it touches lose their wires. With buffering allowed,
-# repair stopped on the routed database, unable to build a net's tree from
-# its global routes (RSZ-0074, run r11).
+# Estimate after the repair, one extraction for both corners
+define_process_corner -ext_model_index 0 routed
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "ECO %s %-4s setup WNS %.3f TNS %.3f hold WNS %.3f TNS %.3f" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+read_signoff_parasitics $::env(ECO_PARASITICS)
+report_slack before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source [file dirname [info script]]/channels.tcl
 read_guides $::env(ECO_GUIDES)
 
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  lassign [$inst getLocation] x y
-  dict set where [$inst getName] "$x $y"
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 global_route -start_incremental
-repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.05 -hold_margin 0.05 -repair_tns 100 -verbose
-detailed_placement
-check_placement -verbose
 
-# Nets on a new, resized or moved cell lose their wires and are routed again
-set touched [dict create]
+# Setup by sizing and pin swaps only: with buffering, repair stopped on the
+# routed database, unable to build a net's tree from its global routes
+# (RSZ-0074, run r11). Hold by delay cells, as in the flow.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+
+# Only new and resized cells move in legalization
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  lassign [$inst getLocation] x y
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-      && [dict get $where $name] eq "$x $y"} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-dict for {name net} $touched {
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every signal net is routed again on its guides. Kept wires stopped the
+# router at wires that it had drawn off the grid at macro pins (DRT-1010,
+# runs r11 and r18).
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr touched
   }
 }
-puts "ECO: [dict size $touched] nets routed again"
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "ECO: $added cells added, $touched nets routed again"
 global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
 
 set route_args [list -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rule again
-if {[repair_antennas]} {
+if {[repair_antennas -ratio_margin 30]} {
   detailed_route {*}$route_args
 }
 check_antennas
@@ -80,13 +114,7 @@ global_connect
 check_placement -verbose
 
 write_db $::env(ECO_OUT)
-write_sdc $::env(ECO_OUT_SDC)
+write_sdc -no_timestamp $::env(ECO_OUT_SDC)
 
-# Slack after the repair, on fresh parasitics
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $::env(ECO_WORK)/eco_out.spef
-read_spef -corner slow $::env(ECO_WORK)/eco_out.spef
-read_spef -corner fast $::env(ECO_WORK)/eco_out.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_routed $::env(ECO_WORK)/eco_out.spef
+report_slack after
