@@ -22,7 +22,11 @@ is the placer's routing estimate, as the share of overflowing tiles, and
 from r10 on the global router's count of overflowing edges. The figures of
 r11 are those of the flow's final report on its own extraction, and its DRC
 count is the detailed router's. r14 was stopped during global placement to
-make way for r15.
+make way for r15. The figures of r18 and r22 are those of the sign-off command's
+whole run, and their DRC count is the command's deck. r19 was judged after
+design repair alone, and r21, r23 and r25 stopped before any timing was
+reported. r26 and r27 share their placement; r27 is the tree of r26 with
+the locked legalization.
 
 ====== =================== ======== ========= ============ ========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow   DRC    Area (um2, with macros)
@@ -43,6 +47,16 @@ r13    global route fails  -0.779   -41.596   +0.047       67 edges   none   2,2
 r15    global place fails  none     none      none         none       none   none
 r16    global route        -0.818   -61.5     +0.050       1 edge     none   2,210,944 (61%)
 r17    detailed placement  not kept not kept  none         not kept   none   not kept
+r18    layout stream       -1.639   -148.2    -0.085       0 edges    0      2,208,024 (61%)
+r19    detailed placement  -8.769   -1498.8   none         none       none   not kept
+r20    global route        -0.144   -2.361    +0.043       60 edges   none   not kept
+r21    global route        none     none      none         160 edges  none   not kept
+r22    layout stream       -1.050   -75.26    -0.027       0 edges    0      2,258,580 (63%)
+r23    global place fails  none     none      none         none       none   none
+r24    global route        -0.595   -20.018   +0.025       160 edges  none   not kept
+r25    global route fails  none     none      none         80 edges   none   not kept
+r26    clock tree          -3.129   -122.452  +0.053       none       none   not kept
+r27    global route        -0.810   -22.971   +0.078       80 edges   none   not kept
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -66,6 +80,15 @@ r13    less derate on Metal5 and Metal3 at the channel mouths    ``r13_channel_m
 r15    loop regions taken out after the placer diverged          ``r15_loop_regions.rst``
 r16    lower derates clear the mouths; the loop still misses     ``r16_frozen_layout.rst``
 r17    chains end on status counters: four-state check passes    ``r17_chain_ends.rst``
+r18    sign-off reads the flow's parasitics as too light          ``r18_frozen_route.rst``
+r19    loop placed by script: worse, dropped                     ``r19_loop_placement.rst``
+r20    each bank mapped on its own: loop -1.09 to -0.14 ns        ``r20_banks_apart.rst``
+r21    region derates add to the layer's: dropped                ``r21_channel_derates.rst``
+r22    router's own layer derates: no overflow, layout of record ``r22_router_layers.rst``
+r23    a port's net is removed with its terminals                ``r23_scan_out_buffer.rst``
+r24    capture registers moved after placement: overflow         ``r24_sign_off_parasitics.rst``
+r25    more Metal3 does not clear it                             ``r25_channel_metal3.rst``
+r26    delay cells legalized alone; channels still overflow      ``r26_capture_in_floorplan.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``
