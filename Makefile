@@ -211,13 +211,19 @@ config_value = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-# It reads the sign-off command's parasitics of the routed database
-SIGNOFF_PARASITICS := build/signoff/flinders_cov/parasitics
+# It reads the sign-off command's parasitics of the routed database. That
+# timing run fails while the ECO has work left, so only its parasitics are
+# required of it.
+SIGNOFF_ROUTE      := build/signoff_route
+SIGNOFF_PARASITICS := $(SIGNOFF_ROUTE)/parasitics
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/eco.tcl flow/channels.tcl
+$(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -D variant=base --only timing --out $(SIGNOFF_ROUTE) || true
+	test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef && test -f $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/channels.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef || { echo "no sign-off parasitics in $(SIGNOFF_PARASITICS)"; exit 1; }
 	ECO_IN=$< ECO_OUT=$@.tmp ECO_PARASITICS=$(SIGNOFF_PARASITICS) ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_GUIDES=$(RESULTS)/route.guide \
 	  ECO_WORK=$(ECO_WORK) PROJECT_DIR=$(CURDIR) FLOW_SETUP_TCL=flow/setup.tcl FUNC_SDC_FILE=constraints/func.sdc \
 	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(call config_value,FILL_CELLS)" \
@@ -271,7 +277,7 @@ runs/place.png: $(RESULTS)/3_place.odb scripts/picture.py
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
 # Routed layout, from the stream of record
-SIGNOFF_GDS := $(RESULTS)/6_final.gds
+SIGNOFF_GDS := $(ECO_RESULTS)/6_final.gds
 
 .PHONY: layout-picture
 layout-picture: runs/layout.png
@@ -347,11 +353,11 @@ four-state:
 power-sources: $(RESULTS)/2_floorplan.odb
 	cp $(RESULTS)/power_sources.toml signoff/power_sources.toml
 
-# Every result from the checkout to the layout stream, then the sign-off
-# command and the project's own checks. Each is run even if one before it
-# fails, and the target fails if any did.
+# Every result from the checkout to the ECO's layout stream, then the
+# sign-off command and the project's own checks. Each is run even if one
+# before it fails, and the target fails if any did.
 .PHONY: signoff
-signoff: gds $(RESULTS)/1_synth.v
+signoff: eco $(RESULTS)/1_synth.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	scripts/scan_shift.sh || status=1; \

@@ -2,8 +2,8 @@
 # handoff.mk  -  views of the block for chip integration
 # ==============================================================================
 
-HANDOFF_ODB        ?= 6_final.odb
-HANDOFF_GDS        ?= $(RESULTS)/6_final.gds
+HANDOFF_ODB        ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_EXTRACTION ?= rcx
 

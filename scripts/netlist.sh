@@ -10,11 +10,11 @@ netlist_of_record() {
   local results=build/flow/results/ihp-sg13g2/flinders_cov/base
   local candidates=()
   local stage
-  for stage in 6_final 5_route 4_cts 3_place; do
+  for stage in ../eco/6_final 6_final 5_route 4_cts 3_place; do
     [[ -f $results/$stage.odb ]] && candidates+=("$results/$stage.odb")
   done
   if (( ${#candidates[@]} == 0 )); then
-    echo "no database among 6_final, 5_route, 4_cts, 3_place in $results" >&2
+    echo "no database among eco/6_final, 6_final, 5_route, 4_cts, 3_place in $results" >&2
     return 1
   fi
 

@@ -15,10 +15,16 @@ patience = 4
 # Built files
 # ------------------------------------------------------------------------------
 
+# The layout of record is the ECO's. make signoff first runs the timing
+# checks on the routed database (variant = "base") for the parasitics that
+# the ECO reads.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/flinders_cov/base/1_synth.v"
-odb   = "build/flow/results/ihp-sg13g2/flinders_cov/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/flinders_cov/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/flinders_cov/${variant}/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/flinders_cov/${variant}/6_final.gds"
 
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
