@@ -57,34 +57,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Each scan_out port gets a buffer of its own. The chains' last registers
-# drove scan_out[0] and scan_out[7] straight from their outputs (sign-off of
-# run r22, port_buffers).
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-foreach port [$block getBTerms] {
-  if {![string match {scan_out*} [$port getName]]} continue
-  set net [$port getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match {sg13g2_buf*} [[[$driver getInst] getMaster] getName]]} continue
-  set index [regsub -all {[^0-9]} [$port getName] {}]
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
-  set box [$port getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  $port connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
-}
-global_connect
-
-# Slew and capacitance against the command's parasitics. On the flow's own
-# estimate, 34 SRAM read-data pins stayed over their 64 fF limit and 15
-# write-data pins over their slew limit (run e01). Buffers at the read-data
-# pins themselves, 80 to 141 of them, left the ECO's routes congested (runs
-# e02 to e04), so this repair is all that the ECO does for them.
-repair_design -verbose
-
 # Setup by sizing and pin swaps only: with buffering, repair stopped on the
 # routed database, unable to build a net's tree from its global routes
 # (RSZ-0074, run r11). Hold by delay cells, as in the flow.
@@ -123,22 +95,20 @@ foreach net [$block getNets] {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before]}]
 puts "ECO: $added cells added, $touched nets routed again"
-
-# The incremental global route stopped at congestion with 185 new cells on
-# r22, where it had passed with 161 (GRT-0232, runs e01 and e05). As in the
-# flow, the few overflows left go on to the detailed router.
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
 # ------------------------------------------------------------------------------
 
-# One detailed route. A second pass for antenna diodes was refused on the
-# congested guides (DRT-0352, run e03), and diodes placed on the global
-# routes stalled the router (run e04), so antennas are only reported here and
-# judged by the sign-off command.
-detailed_route -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(ECO_WORK)/eco_antennas.log
+set route_args [list -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted nets can break the antenna rule again
+if {[repair_antennas -ratio_margin 30]} {
+  detailed_route {*}$route_args
+}
+check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
