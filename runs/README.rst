@@ -22,8 +22,10 @@ is the placer's routing estimate, as the share of overflowing tiles, and
 from r10 on the global router's count of overflowing edges. The figures of
 r11 are those of the flow's final report on its own extraction, and its DRC
 count is the detailed router's. r14 was stopped during global placement to
-make way for r15. The figures of r18 and r22 are those of the sign-off command's
-whole run, and their DRC count is the command's deck. r19 was judged after
+make way for r15. The figures of r18, r22, r28 and r32 are those of the sign-off command's
+whole run, and their DRC count is the command's deck. Those of r29 to r31
+are from the command's timing run on the routed database, which ``make
+signoff`` makes for the ECO. Runs eNN are ECOs on a routed database. r19 was judged after
 design repair alone, and r21, r23 and r25 stopped before any timing was
 reported. r26 and r27 share their placement; r27 is the tree of r26 with
 the locked legalization.
@@ -57,6 +59,11 @@ r24    global route        -0.595   -20.018   +0.025       160 edges  none   not
 r25    global route fails  none     none      none         80 edges   none   not kept
 r26    clock tree          -3.129   -122.452  +0.053       none       none   not kept
 r27    global route        -0.810   -22.971   +0.078       80 edges   none   not kept
+r28    layout stream       -3.068   -145.2    -0.081       0 edges    0      2,260,170 (63%)
+r29    layout stream       -2.528   -60.73    -0.086       0 edges    none   not kept
+r30    layout stream       -1.405   -64.13    -0.092       0 edges    none   not kept
+r31    layout stream       -1.328   -60.25    -0.114       0 edges    none   not kept
+R32ROW
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -89,6 +96,13 @@ r23    a port's net is removed with its terminals                ``r23_scan_out_
 r24    capture registers moved after placement: overflow         ``r24_sign_off_parasitics.rst``
 r25    more Metal3 does not clear it                             ``r25_channel_metal3.rst``
 r26    delay cells legalized alone; channels still overflow      ``r26_capture_in_floorplan.rst``
+r28    select copies and macro-input buffers: loop 2 ns worse    ``r28_select_copies.rst``
+r29    saturation as the accumulator is read: lanes lead         ``r29_saturation_read.rst``
+r30    lanes mapped apart: flow closes, sign-off misses 1.4 ns   ``r30_lanes_apart.rst``
+r31    macro-input buffers not the cause; r28 to r31 dropped     ``r31_macro_inputs_shared.rst``
+R32DEC
+e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
+e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``
