@@ -8,11 +8,11 @@ flinders_cov,core_area_um2,3.59798e+06
 flinders_cov,die_area_um2,3.68307e+06
 flinders_cov,excepted_endpoints,2722
 flinders_cov,exceptions,16
-flinders_cov,hold_slack_ns,-0.027193
+flinders_cov,hold_slack_ns,0.038618
 flinders_cov,max_delays_ns,7.272
 flinders_cov,period_ns,7.272
 flinders_cov,power_mw,153.605
-flinders_cov,setup_slack_ns,-1.05028
+flinders_cov,setup_slack_ns,-0.828005
 flinders_cov,synth_cells,50114
 flinders_cov,timed_endpoints,62911
 flinders_cov,wire_length_um,4.90273e+06
