@@ -412,6 +412,14 @@ edges. The matrix store and streamer lie at the centre of the north edge, the
 snapshot buffer and element selects west of them, the scaler between the raw
 buffer and the store, and the ring at the west edge.
 
+The channel of a sandwich holds its bank's pipeline from B0 to the write
+(section 6.1). The capture register ``C`` is placed by script in a row in
+front of each macro's read-data pins, and ``W1`` in a row in front of its
+write-data pins. The loop registers (``A``, ``X``, the B3 product and the loop
+select, with copies for each half word where needed) form one compact group
+at the channel's west mouth. They are clocked from one branch of the bank's
+clock gate, so clock pessimism cancels on the loop.
+
 Both data interfaces sit on the north edge, in the order of the radar data
 fabric, west to east: ``snap_valid``, ``snap_ready``, ``snap_first``,
 ``snap_ctx``, then input and output data interleaved in 16-bit groups
@@ -437,38 +445,113 @@ applies to every path. The paths that set the pipeline are listed below.
 
 .. table:: Budgets at the slow corner
 
-   ===============================  ==========================================  ===============================
-   Path                             Estimate                                    Plan
-   ===============================  ==========================================  ===============================
-   macro read to capture register   5.35 x 1.05 + 0.35 setup + 0.22 = 6.2 ns    capture register at the pins
-   accumulate loop                  select 0.4, 32-bit add 2.5, saturate 0.6    one cycle
-   12 x 12 complex product          about 6 ns unpipelined                      two stages
-   32 x 16 scaling                  about 6 ns unpipelined                      three stages
-   macro input hold                 0.89 to 1.02 ns slow, 0.36 to 0.38 fast     delay cells on macro inputs
-   snapshot in, matrix out          3.3 ns in, 2.9 ns out outside               register at the pin
-   ring in and out                  25 ns outside on 50 ns                      register at the pin
-   ===============================  ==========================================  ===============================
+   ===============================  ===============================================  ===============================
+   Path                             Estimate                                         Plan
+   ===============================  ===============================================  ===============================
+   macro read to capture register   5.35 x 1.05 + 0.35 setup + 0.22 = 6.2 ns         capture register at the pins
+   accumulate loop                  2:1 select 0.2, 25-bit add, saturation select,   one cycle, registers grouped
+                                    about 4.6 ns in all
+   12 x 12 complex product          about 6 ns unpipelined                           two stages
+   32 x 16 scaling                  about 6 ns unpipelined                           three stages
+   macro input hold                 0.89 to 1.02 ns slow, 0.36 to 0.38 fast          delay cells on macro inputs
+   snapshot in, matrix out          3.3 ns in, 2.9 ns out outside                    register at the pin
+   ring in and out                  25 ns outside on 50 ns                           register at the pin
+   ===============================  ===============================================  ===============================
 
-The bank's accumulate loop is fixed at one cycle because same-word products
-may come on consecutive cycles, and a product reaches its macro's write port
-within five cycles of entering its bank. The bank pipeline is:
+6.1 Bank pipeline
+-----------------
+
+The bank's accumulate loop takes one cycle, because products on one bank word
+may come on consecutive cycles. A product that enters its bank in cycle
+``t`` must reach its macro's write port within five cycles, and it does so in
+cycle ``t+5``. The loop is kept apart from the macro pins by one register on
+each side. The bank's data registers are listed below for that product. Each
+holds 32 bits of the real and 32 bits of the imaginary half.
+
+.. table:: Bank data registers
+
+   ========  ====  ==========  ==============================================
+   Register  Bits  Loaded      Content
+   ========  ====  ==========  ==============================================
+   ``C``     64    end of t+1  capture register, the macro read data
+   ``X``     64    end of t+2  operand of the loop
+   ``A``     64    end of t+3  accumulator
+   ``W1``    64    end of t+4  write register, ``A`` one cycle later
+   ``W2``    64    end of t+5  ``W1`` delayed by one cycle
+   ``W3``    64    end of t+6  ``W1`` delayed by two cycles
+   ========  ====  ==========  ==============================================
+
+A first hit in a first snapshot is called a clear. A product ``p`` that
+enters the bank in cycle ``t`` is handled as follows.
 
 .. table:: Bank pipeline (product enters at cycle ``t``)
 
-   =====  =====  ====================================================================
-   Cycle  Stage  Action
-   =====  =====  ====================================================================
-   t      B0     address to port A; compare with the products 1, 2 and 3 cycles older
-   t+1    B1     macro read; one-hot source select registered
-   t+2    B2     select, add the sign-extended product, saturate, into ``A``
-   t+3    B3     ``A`` drives port B, written at the end of the cycle
-   =====  =====  ====================================================================
+   =====  ======  ========================================================================
+   Cycle  Stage   Action
+   =====  ======  ========================================================================
+   t      B0      address to port A; word compared with the products 1 to 5 cycles
+                  older; no read on any match or on a clear
+   t+1    B1      macro read; pre-select and loop select registered
+   t+2    B2      ``C``, the newest matching older result, or zero on a clear, into ``X``
+   t+3    B3      loop, ``A = sat32((loop select ? A : X) + p)``
+   t+4    B4      ``A`` copied into ``W1``
+   t+5    W1      ``W1`` drives port B, and the word is written at the end of the cycle;
+                  raw-buffer forward from ``W1``
+   =====  ======  ========================================================================
 
-The newest matching one of ``A``, ``W1`` and ``W2`` (``A`` delayed by one and
-two cycles) replaces the macro data, and no read is issued when one matches,
-so a word is never read in the cycle in which it is written. A write is
-skipped only when the product one cycle younger hits the same word. Every rule
-counts cycles, and an empty cycle carries a valid bit of zero.
+The read whose address is sampled at the end of B0 sees only the writes made
+strictly before that edge. The products 1 to 5 cycles older are therefore not
+yet in the macro, and their results are taken from the pipeline. In B3 the
+result of the product one cycle older stands in ``A``. In B2 the result of the
+product two cycles older stands in ``A``, three older in ``W1``, four older in
+``W2`` and five older in ``W3``. The pre-select names which of ``C``, ``A``,
+``W1``, ``W2`` and ``W3`` holds the newest result for a product 2 to 5 cycles
+older on the same word, and ``C`` when there is none. The loop select is set
+when the product one cycle older hit the same word and the product is not a
+clear. The product five cycles older is written at the very edge at which
+the read address is sampled, and the rule that no read is issued on any match
+keeps the macro from reading a word in the cycle in which it is written.
+
+A clear issues no read and its pre-select selects nothing, so ``X`` is loaded
+with zero. With the loop select low, ``A`` takes the product alone, which
+clears the word for the new period.
+
+The write of a product is skipped only when the product one cycle younger
+hits the same word, because that product's write follows one cycle later and
+carries the newer sum. Every rule counts cycles, and an empty cycle carries a
+valid bit of zero.
+
+The loop is one 2:1 select, the 25-bit add of the low bits, and the
+saturation select, which the flags of the upper bits and the carry of the low
+add decide. Every load of ``A`` outside the loop (``W1`` and the raw-buffer
+forward) is a full-cycle path.
+
+The loop was separated from the pins because of the routed layouts of the
+frozen RTL. There the loop ended on the capture registers at the read-data
+pins and on ``A`` at the write-data pins, so its registers belonged to the
+pin rows, which span about 665 um of the macro's 703 um edge. The worst loop
+path started at the one-hot source register and crossed the channel through
+fanout buffers, and setup was missed by 0.83 ns at the slow corner.
+
+6.2 Raw-buffer forward and readout start
+----------------------------------------
+
+A last hit in a final snapshot also writes its result into the bank's section
+of the raw buffer. The forward is taken from ``W1`` in cycle ``t+5``, together
+with the macro write, and the raw buffer is written at the end of that cycle.
+This is two cycles later than in the pipeline of the frozen RTL.
+
+The readout therefore starts on a token, not on a count of issue cycles. The
+token marks the last schedule word of the final snapshot and travels with it
+through the product lane and down the bank's valid pipeline, whether or not
+that word has a valid product in the lane. When the token reaches the ``W1``
+stage, every raw-buffer write of the final snapshot is made at the end of
+that cycle, and the readout takes the token as its start. The readout reads
+the raw buffer only in later cycles.
+
+The valid, word and flag pipeline from B0 to the write keeps its asynchronous
+core reset, so a core reset in mid-pipeline leaves no write or forward
+pending.
 
 7 Size
 ======
@@ -498,3 +581,14 @@ area. With the eight macros (0.72 mm2) at 53% and 1.6:1, this sets the core
 at 2,397.60 x 1,500.66 um (52.90%) and the die at 2,417.76 x 1,523.34 um.
 The placed count above is that of the earlier placement, before the clock
 tree and hold repair.
+
+The bank pipeline of section 6.1 adds about 200 registers to each bank
+(``X`` and ``W3`` at 64 bits, one more 50-bit product stage, two more word
+stages and the flags). That is about 600 in the block, or about 38,000 um2 of
+scan flip-flops at 63.5 um2 each. The outline stays at its RTL-freeze size.
+To make room, the 6,155 tie cells (7.26 um2 each, one for each constant
+input) are shared up to the Liberty's fanout limit and placed near their loads, which
+wins back about the same area. Utilization inside the fixed outline is
+therefore reported rather than held at the starting 53%. This section keeps
+the table of cells by kind at each stage of the flow for the RTL with this
+pipeline.
