@@ -72,6 +72,8 @@ module accumulation
   logic [LANES-1:0][4:0]  lane_slot;
   logic [LANES-1:0]       lane_clear;
   logic [LANES-1:0]       lane_forward;
+  logic                   lane_last;
+  logic [LANES-1:0]       bank_drained;
 
   snapshot_buffer #(
     .LANES (LANES)
@@ -127,7 +129,6 @@ module accumulation
     .final_ctx      (final_ctx),
     .final_cfg      (final_cfg),
     .final_len      (final_len),
-    .final_drained  (final_drained),
     .head_available (head_available),
     .head_half      (head_half),
     .head_ctx       (head_ctx),
@@ -142,6 +143,7 @@ module accumulation
     .lane_slot      (lane_slot),
     .lane_clear     (lane_clear),
     .lane_forward   (lane_forward),
+    .lane_last      (lane_last),
     .running_cfg    (running_cfg),
     .err_slot       (err_slot)
   );
@@ -155,6 +157,7 @@ module accumulation
   logic [4:0]         product0_slot;
   logic               product0_clear;
   logic               product0_forward;
+  logic               product0_last;
   logic signed [24:0] product0_real;
   logic signed [24:0] product0_imag;
 
@@ -166,6 +169,7 @@ module accumulation
     .in_slot     (lane_slot[0]),
     .in_clear    (lane_clear[0]),
     .in_forward  (lane_forward[0]),
+    .in_last     (lane_last),
     .element_a   (element_a[0]),
     .element_b   (element_b[0]),
     .out_valid   (product0_valid),
@@ -173,6 +177,7 @@ module accumulation
     .out_slot    (product0_slot),
     .out_clear   (product0_clear),
     .out_forward (product0_forward),
+    .out_last    (product0_last),
     .out_real    (product0_real),
     .out_imag    (product0_imag)
   );
@@ -186,6 +191,8 @@ module accumulation
     .in_slot    (product0_slot),
     .in_clear   (product0_clear),
     .in_forward (product0_forward),
+    .in_last    (product0_last),
+    .drained    (bank_drained[0]),
     .in_real    (product0_real),
     .in_imag    (product0_imag),
     .raw_write  (raw_write[0]),
@@ -202,6 +209,7 @@ module accumulation
   logic [4:0]         product1_slot;
   logic               product1_clear;
   logic               product1_forward;
+  logic               product1_last;
   logic signed [24:0] product1_real;
   logic signed [24:0] product1_imag;
 
@@ -213,6 +221,7 @@ module accumulation
     .in_slot     (lane_slot[1]),
     .in_clear    (lane_clear[1]),
     .in_forward  (lane_forward[1]),
+    .in_last     (lane_last),
     .element_a   (element_a[1]),
     .element_b   (element_b[1]),
     .out_valid   (product1_valid),
@@ -220,6 +229,7 @@ module accumulation
     .out_slot    (product1_slot),
     .out_clear   (product1_clear),
     .out_forward (product1_forward),
+    .out_last    (product1_last),
     .out_real    (product1_real),
     .out_imag    (product1_imag)
   );
@@ -233,6 +243,8 @@ module accumulation
     .in_slot    (product1_slot),
     .in_clear   (product1_clear),
     .in_forward (product1_forward),
+    .in_last    (product1_last),
+    .drained    (bank_drained[1]),
     .in_real    (product1_real),
     .in_imag    (product1_imag),
     .raw_write  (raw_write[1]),
@@ -250,6 +262,7 @@ module accumulation
     logic [4:0]         product2_slot;
     logic               product2_clear;
     logic               product2_forward;
+    logic               product2_last;
     logic signed [24:0] product2_real;
     logic signed [24:0] product2_imag;
   
@@ -261,6 +274,7 @@ module accumulation
       .in_slot     (lane_slot[2]),
       .in_clear    (lane_clear[2]),
       .in_forward  (lane_forward[2]),
+      .in_last     (lane_last),
       .element_a   (element_a[2]),
       .element_b   (element_b[2]),
       .out_valid   (product2_valid),
@@ -268,6 +282,7 @@ module accumulation
       .out_slot    (product2_slot),
       .out_clear   (product2_clear),
       .out_forward (product2_forward),
+      .out_last    (product2_last),
       .out_real    (product2_real),
       .out_imag    (product2_imag)
     );
@@ -281,6 +296,8 @@ module accumulation
       .in_slot    (product2_slot),
       .in_clear   (product2_clear),
       .in_forward (product2_forward),
+      .in_last    (product2_last),
+      .drained    (bank_drained[2]),
       .in_real    (product2_real),
       .in_imag    (product2_imag),
       .raw_write  (raw_write[2]),
@@ -288,5 +305,8 @@ module accumulation
       .raw_data   (raw_data[2])
     );
   end
+
+  // Every bank has made its last raw write of the final snapshot
+  assign final_drained = &bank_drained;
 
 endmodule

@@ -32,7 +32,6 @@ module issue_sequencer
   output logic [3:0]                      final_ctx,
   output logic [1:0]                      final_cfg,
   output logic [2:0]                      final_len,
-  output logic                            final_drained,
 
   input  logic                            head_available,
   input  logic                            head_half,
@@ -50,6 +49,7 @@ module issue_sequencer
   output logic [LANES-1:0][4:0]           lane_slot,
   output logic [LANES-1:0]                lane_clear,
   output logic [LANES-1:0]                lane_forward,
+  output logic                            lane_last,
 
   output logic [3:0]                      running_cfg,
   output logic                            err_slot
@@ -57,9 +57,6 @@ module issue_sequencer
 
   localparam int NCTX  = contexts(LANES);
   localparam int SLOTS = slots(LANES);
-
-  // Cycles from the last schedule read to its raw writes being made
-  localparam int DRAIN_DEPTH = 9;
 
   // --------------------------------------------------------------------------
   // Context state
@@ -276,8 +273,6 @@ module issue_sequencer
   // Final snapshot handshake
   // --------------------------------------------------------------------------
 
-  logic [DRAIN_DEPTH-1:0] drain;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running_cfg <= 4'd0;
@@ -285,18 +280,14 @@ module issue_sequencer
       final_ctx   <= 4'd0;
       final_cfg   <= 2'd0;
       final_len   <= 3'd0;
-      drain       <= '0;
     end else begin
       running_cfg <= running_next;
       final_issue <= start & head_final;
       final_ctx   <= head_ctx_q;
       final_cfg   <= head_cfg;
       final_len   <= head_len;
-      drain       <= {drain[DRAIN_DEPTH-2:0], last_word & current_final};
     end
   end
-
-  assign final_drained = drain[DRAIN_DEPTH-1];
 
   // --------------------------------------------------------------------------
   // Schedule table
@@ -325,6 +316,7 @@ module issue_sequencer
   logic       fetch_first;
   logic       fetch_final;
   logic       fetch_half;
+  logic       fetch_last;
 
   // The whole word is captured, so that a table read-back also comes from
   // the capture register
@@ -334,6 +326,7 @@ module issue_sequencer
   logic                word_first;
   logic                word_final;
   logic                word_half;
+  logic                word_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -342,24 +335,28 @@ module issue_sequencer
       fetch_first <= 1'b0;
       fetch_final <= 1'b0;
       fetch_half  <= 1'b0;
+      fetch_last  <= 1'b0;
       word        <= '0;
       word_valid  <= 1'b0;
       word_ctx    <= 4'd0;
       word_first  <= 1'b0;
       word_final  <= 1'b0;
       word_half   <= 1'b0;
+      word_last   <= 1'b0;
     end else begin
       fetch_valid <= busy;
       fetch_ctx   <= current_ctx;
       fetch_first <= current_first;
       fetch_final <= current_final;
       fetch_half  <= current_half;
+      fetch_last  <= last_word & current_final;
       word        <= memory_data;
       word_valid  <= fetch_valid;
       word_ctx    <= fetch_ctx;
       word_first  <= fetch_first;
       word_final  <= fetch_final;
       word_half   <= fetch_half;
+      word_last   <= fetch_last;
     end
   end
 
@@ -392,6 +389,7 @@ module issue_sequencer
       lane_slot    <= '0;
       lane_clear   <= '0;
       lane_forward <= '0;
+      lane_last    <= 1'b0;
       err_slot     <= 1'b0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
@@ -401,7 +399,8 @@ module issue_sequencer
         lane_clear[k]   <= word[16*k+14] & word_first;
         lane_forward[k] <= word[16*k+15] & word_final;
       end
-      err_slot <= |(slot_valid & ~slot_range);
+      lane_last <= word_last;
+      err_slot  <= |(slot_valid & ~slot_range);
     end
   end
 

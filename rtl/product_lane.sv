@@ -11,6 +11,7 @@ module product_lane (
   input  logic [4:0]         in_slot,
   input  logic               in_clear,
   input  logic               in_forward,
+  input  logic               in_last,
   input  logic [23:0]        element_a,
   input  logic [23:0]        element_b,
 
@@ -19,6 +20,7 @@ module product_lane (
   output logic [4:0]         out_slot,
   output logic               out_clear,
   output logic               out_forward,
+  output logic               out_last,
   output logic signed [24:0] out_real,
   output logic signed [24:0] out_imag
 );
@@ -57,6 +59,7 @@ module product_lane (
   logic [4:0]         stage_slot;
   logic               stage_clear;
   logic               stage_forward;
+  logic               stage_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,6 +76,7 @@ module product_lane (
       stage_slot     <= 5'd0;
       stage_clear    <= 1'b0;
       stage_forward  <= 1'b0;
+      stage_last     <= 1'b0;
     end else begin
       real_real_low  <= a_real * b_real_low;
       real_real_high <= a_real * b_real_high;
@@ -87,6 +91,7 @@ module product_lane (
       stage_slot     <= in_slot;
       stage_clear    <= in_clear;
       stage_forward  <= in_forward;
+      stage_last     <= in_last;
     end
   end
 
@@ -111,6 +116,7 @@ module product_lane (
       out_slot    <= 5'd0;
       out_clear   <= 1'b0;
       out_forward <= 1'b0;
+      out_last    <= 1'b0;
     end else begin
       out_real    <= sum_real;
       out_imag    <= sum_imag;
@@ -119,6 +125,7 @@ module product_lane (
       out_slot    <= stage_slot;
       out_clear   <= stage_clear;
       out_forward <= stage_forward;
+      out_last    <= stage_last;
     end
   end
 
