@@ -463,9 +463,9 @@ applies to every path. The paths that set the pipeline are listed below.
 
 The bank's accumulate loop takes one cycle, because products on one bank word
 may come on consecutive cycles. A product that enters its bank in cycle
-``t`` must reach its macro's write port within five cycles, and it does so in
-cycle ``t+5``. The loop is kept apart from the macro pins by one register on
-each side. The bank's data registers are listed below for that product. Each
+``t`` must reach its macro's write port within five cycles. It drives port B
+in cycle ``t+5`` and is written at the edge that ends that cycle. The loop is
+kept apart from the macro pins by one register on each side. The bank's data registers are listed below for that product. Each
 holds 32 bits of the real and 32 bits of the imaginary half.
 
 .. table:: Bank data registers
@@ -523,8 +523,9 @@ valid bit of zero.
 
 The loop is one 2:1 select, the 25-bit add of the low bits, and the
 saturation select, which the flags of the upper bits and the carry of the low
-add decide. Every load of ``A`` outside the loop (``W1`` and the raw-buffer
-forward) is a full-cycle path.
+add decide. ``A`` has two loads outside the loop, ``W1`` and ``X`` (for a
+product two cycles older), and each is a full-cycle path. The raw-buffer
+forward is taken from ``W1``, never from ``A``.
 
 The loop was separated from the pins because of the routed layouts of the
 frozen RTL. There the loop ended on the capture registers at the read-data
@@ -539,7 +540,10 @@ fanout buffers, and setup was missed by 0.83 ns at the slow corner.
 A last hit in a final snapshot also writes its result into the bank's section
 of the raw buffer. The forward is taken from ``W1`` in cycle ``t+5``, together
 with the macro write, and the raw buffer is written at the end of that cycle.
-This is two cycles later than in the pipeline of the frozen RTL.
+This is two cycles later than in the pipeline of the frozen RTL. The write
+skip gates only the macro write. A last hit whose write is skipped, because
+the next period's clear follows it on the same word one cycle later, still
+makes its forward.
 
 The readout therefore starts on a token, not on a count of issue cycles. The
 token marks the last schedule word of the final snapshot and travels with it
@@ -547,11 +551,16 @@ through the product lane and down the bank's valid pipeline, whether or not
 that word has a valid product in the lane. When the token reaches the ``W1``
 stage, every raw-buffer write of the final snapshot is made at the end of
 that cycle, and the readout takes the token as its start. The readout reads
-the raw buffer only in later cycles.
+the raw buffer only in later cycles. The raw buffer is not written again
+until the scaler has read it, because the next final snapshot is issued
+only while the raw buffer is free (section 4.1).
 
 The valid, word and flag pipeline from B0 to the write keeps its asynchronous
 core reset, so a core reset in mid-pipeline leaves no write or forward
-pending.
+pending. A reset that falls inside the macro's setup window at the write port
+can corrupt the word being written. This is harmless, because a core reset
+ends every running period, so every word is cleared by the first hit of the
+next period before it is read (section 4.1).
 
 7 Size
 ======
