@@ -62,7 +62,9 @@
       "+test=resets",
       "+test=ring_reset",
       "+test=control",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=bank_spacing",
+      "+test=bank_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1130,6 +1130,163 @@ def case_lanes2() -> Case:
     return case
 
 
+# ------------------------------------------------------------------------------
+# Bank pipeline hazards
+# ------------------------------------------------------------------------------
+
+def layout_configuration(count: int, lanes: list[dict[int, int]]) -> Custom:
+    """Lane slots from a beat-to-slot map per lane, beats missing from a map
+    left invalid. Every slot of every bank is a present lag, with lag
+    3 * slot + bank, so slot 0 of each bank is read first by the scaler."""
+    custom = Custom(count)
+    for lane, layout in enumerate(lanes):
+        for beat, slot in layout.items():
+            custom.put(lane, beat, (3 * beat + 5 * lane + slot) % 12,
+                       (7 * beat + lane + 2 * slot + 1) % 12, slot)
+    for lag in range(48):
+        custom.weight[lag] = weight_present(0x0800 + 0x18 * lag, lag % 3, lag // 3)
+    return custom
+
+
+def spacing_configuration() -> Custom:
+    """Slot 3 in a run of six, then 2 to 7 beats apart with empty beats
+    between. Slots 0 to 2 open and close the snapshot, so that one snapshot
+    ends 1, 3 and 5 cycles before the next one hits the same words."""
+    layout = {0: 0, 1: 1, 2: 2, 36: 2, 37: 1, 38: 0}
+    for beat in [3, 4, 5, 6, 7, 8, 10, 13, 17, 22, 28, 35]:
+        layout[beat] = 3
+    return layout_configuration(39, [layout] * 3)
+
+
+def other_word_configuration() -> Custom:
+    """Slots 7 to 13 in descending runs of one to seven, so that each comes
+    back 2 to 7 beats later with other words between. Slots 4 to 6 end a
+    snapshot 2, 3 and 4 cycles before the next one hits them."""
+    layout = {0: 4, 1: 5, 2: 6, 31: 5, 32: 4, 33: 6}
+    beat = 3
+    for run in range(1, 8):
+        for slot in range(6 + run, 6, -1):
+            layout[beat] = slot
+            beat += 1
+    return layout_configuration(34, [layout] * 3)
+
+
+def last_word_configuration() -> Custom:
+    """Six beats whose last word holds the last hit of slot 0 in every bank,
+    alone in lane 0, one beat after another hit in lane 1 and three beats
+    after one in lane 2."""
+    return layout_configuration(6, [
+        {0: 14, 1: 15, 2: 14, 3: 15, 4: 14, 5: 0},
+        {0: 14, 1: 15, 2: 14, 3: 15, 4: 0, 5: 0},
+        {0: 14, 1: 15, 2: 0, 3: 14, 4: 15, 5: 0},
+    ])
+
+
+def switch_schedule(case: Case, base: int, count: int, **fields) -> None:
+    """Configuration 0 onto another schedule range. The enable restart ends
+    every running period first, since a change of base or count to a
+    configuration in use is refused."""
+    case.disable()
+    case.enable(**fields)
+    case.set_template(base=[base, 0, 0, 0], count=[count, 0, 0, 0])
+    case.apply(case.frame())
+
+
+def case_bank_spacing() -> Case:
+    """Same-word products 1 to 7 cycles apart in every bank, within a
+    snapshot and across period boundaries, and raw forwards on the last
+    schedule word just ahead of the readout."""
+    case = Case("bank_spacing", seed=21)
+    spacing = spacing_configuration()
+    other = other_word_configuration()
+    last_word = last_word_configuration()
+    ranges = {"spacing": (0, 39), "other": (40, 34), "last_word": (250, 6)}
+    for config, (base, count) in ((other, ranges["other"]), (last_word, ranges["last_word"])):
+        for k, word in enumerate(config.schedule):
+            case.write(0, base + k, word)
+    case.program(0, spacing, ranges["spacing"][0])
+    case.enable(ctx_cfg=[0] * 16, ctx_len=[1, 2, 0, 1] + [0] * 12, ctx_start=[0] * 16)
+
+    # Runs of one context give back-to-back snapshots on the same words. A
+    # final snapshot waits for the raw buffer, and the first snapshot of the
+    # next period follows it at once.
+    for name in ("spacing", "other"):
+        if name != "spacing":
+            switch_schedule(case, *ranges[name], ctx_len=[1, 2, 0, 1] + [0] * 12)
+        for ctx in [0] * 8 + [1] * 8 + [2, 2, 3, 3, 3, 3]:
+            case.snapshot(ctx, amplitude=100)
+        for _ in range(24):
+            case.snapshot(case.rng.randrange(4), amplitude=100)
+        settle(case)
+
+    # Final snapshots close together: of one context with a period of one
+    # snapshot, of different contexts, and a final followed by a first
+    switch_schedule(case, *ranges["last_word"], ctx_len=[0, 0, 1, 1, 0] + [0] * 11)
+    for group in ([0, 0], [2, 3, 2, 3], [0, 1, 4], [2, 2, 3, 3], [0, 2, 2, 1, 3, 3, 4]):
+        for ctx in group:
+            case.snapshot(ctx, amplitude=100)
+        case.quiet(idle=200)
+    for _ in range(40):
+        case.snapshot(case.rng.randrange(5), amplitude=100)
+    settle(case)
+
+    # A slow sender leaves 0 to 8 idle issue cycles between snapshots
+    for gap in list(range(9)) * 3:
+        case.snapshot(case.rng.choice([2, 3]), amplitude=100, gap=gap)
+    settle(case)
+    case.status()
+    return case
+
+
+def reset_configurations() -> tuple[Custom, Custom]:
+    """Two eight-beat schedules on disjoint slots, every lane valid in every
+    beat. A matrix of one reads the other's raw entries, which must be zero
+    after a core reset."""
+    low = {beat: slot for beat, slot in enumerate([0, 1, 0, 2, 1, 3, 2, 3])}
+    high = {beat: slot + 8 for beat, slot in enumerate([0, 0, 1, 2, 1, 3, 2, 3])}
+    return layout_configuration(8, [low] * 3), layout_configuration(8, [high] * 3)
+
+
+def case_bank_reset() -> Case:
+    """Core resets 0 to 8 cycles after the last beat of a snapshot, while its
+    products pass through the bank pipeline, each followed by the host's
+    enable and bit-exact matrices."""
+    case = Case("bank_reset", seed=22)
+    low, high = reset_configurations()
+    ranges = [(0, 8), (100, 8)]
+    for k, word in enumerate(high.schedule):
+        case.write(0, ranges[1][0] + k, word)
+    case.program(0, low, ranges[0][0])
+    lengths = [0, 1, 0] + [0] * 13
+    case.enable(ctx_cfg=[0] * 16, ctx_len=lengths, ctx_start=[0] * 16)
+    for ctx in [0, 1, 1, 2, 0, 1, 1]:
+        case.snapshot(ctx, amplitude=100)
+    settle(case)
+
+    # One final snapshot alone, or a first and a final back to back. The
+    # engine stays disabled after the reset until the enable, which also
+    # moves configuration 0 to the other schedule.
+    side = 0
+    for burst in ([0], [1, 1]):
+        for offset in range(9):
+            for ctx in burst:
+                last = case.snapshot(ctx, amplitude=100)
+            case.send()
+            case.wait_sent(last + 1)
+            case.wait_cycles(offset)
+            case.core_reset()
+            case.wait_cycles(300)
+            side = 1 - side
+            case.set_template(base=[ranges[side][0], 0, 0, 0], count=[8, 0, 0, 0])
+            case.enable()
+            for ctx in [0, 1, 1, 2]:
+                case.snapshot(ctx, amplitude=100)
+            case.quiet(idle=200)
+    settle(case)
+    case.status()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "same_lag": case_same_lag,
@@ -1137,6 +1294,8 @@ CASES = {
     "ring_reset": case_ring_reset,
     "control": case_control,
     "saturation": case_saturation,
+    "bank_spacing": case_bank_spacing,
+    "bank_reset": case_bank_reset,
     "lanes2_mixed": case_lanes2,
 }
 
