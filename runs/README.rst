@@ -106,6 +106,7 @@ e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``
+b01    bank pipeline cases and mutants, one not observable       ``b01_bank_cases.rst``
 ====== ========================================================= ===============================
 
 2 Cells
