@@ -107,6 +107,7 @@ f01    function checks on the RTL pass, three survivors read     ``f01_function.
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``
 b01    bank pipeline cases and mutants, one not observable       ``b01_bank_cases.rst``
+b02    revised bank passes; early drain tokens not observable    ``b02_bank_revised.rst``
 ====== ========================================================= ===============================
 
 2 Cells
