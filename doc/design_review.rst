@@ -15,7 +15,13 @@ plan (ordinary operation, limits, errors and mode changes, and budgets) and
 kept only faults that it could show with a failing case. The plan was then
 fixed, and the specification carries the fixes. A second review of the plan
 against the requirements gave DR-16 to DR-18, which were each tested on the
-design as it then stood.
+design as it then stood. The bank pipeline was revised after the first routed
+layouts (DR-19 to DR-21), and the revised sections of the specification were
+reviewed again by one reviewer who had no part in them and got only the
+requirements and those sections. That review worked same-word spacings of 1
+to 7, mixed spacings, clears over products in flight, saturation, the drain
+token, a core reset and the budgets, partly on a cycle model outside the
+repository, and gave DR-22 to DR-29.
 
 2 Findings
 ==========
@@ -183,6 +189,98 @@ list (design.json), and flow runs as in runs/README.rst.
      - Bench run ``resets``: polling without an update after a core reset,
        after a sticky error, and at the 3rd and 6th ring edge after a ring
        reset. Each of these captures fails on the RTL without the handshake.
+   * - DR-19
+     - The raw-buffer forward moves two cycles later in the revised bank
+       pipeline (from ``W1``, not ``A``). A readout started on the old count
+       of issue cycles reads the only last hit of a slot, made in the final
+       schedule word, before it is written, and gets the previous period's
+       sum on the diagonal and redundant lags.
+     - Serious
+     - The forward is taken from ``W1`` in cycle ``t+5``, and the readout
+       starts on a token that travels with the last schedule word of the
+       final snapshot down each bank's valid pipeline to the ``W1`` stage.
+     - Bench run ``bank_spacing`` (the last schedule word holds the only last
+       hit of slot 0 in every bank; final snapshots back to back); run b02.
+   * - DR-20
+     - "Writes that ended at or before the edge that starts it" can be read as
+       the product five cycles older being visible, so a bypass stopped at
+       four would read and write one word on one edge.
+     - Minor
+     - The read sees only writes made strictly before the edge at which its
+       address is sampled, so the bypass covers the products one to five
+       cycles older.
+     - Bench run ``bank_spacing`` (same word 1 to 7 cycles apart with the
+       lane empty between, in every bank); run b02 (the compare with the
+       product five cycles older removed fails it).
+   * - DR-21
+     - The revised bank's register count was low by half: ``X`` and ``W3`` at
+       64 bits, one more product stage and two more word stages make about
+       200 registers a bank, 600 in the block, about 38,000 um2.
+     - Minor
+     - Count corrected. The outline stays at its RTL-freeze size, and the
+       tie cells are shared up to the Liberty's fanout limit to win back
+       about the same area.
+     - Cell table by kind at each stage in the specification's size section;
+       utilization inside the fixed outline from the floorplan check.
+   * - DR-22
+     - The revised pipeline listed the raw-buffer forward among the loads of
+       ``A`` in one place and took it from ``W1`` in another. Wired from
+       ``A``, the loop register drives 64 more loads out of the channel.
+     - Moderate
+     - ``A`` has two loads outside the loop (``W1``, and ``X`` for a product
+       two cycles older), and the forward is taken from ``W1`` only.
+     - RTL structure; bench run ``bank_spacing``.
+   * - DR-23
+     - The size section's table still gave the counts of an early placement,
+       not those of the frozen or the revised RTL.
+     - Minor
+     - The size section keeps the cell table by kind at each stage of the
+       run of record.
+     - Cell tables of the run of record.
+   * - DR-24
+     - A last hit whose write is skipped, because the next period's clear
+       follows it on the same word one cycle later, would lose its raw-buffer
+       forward if the skip also gated the forward.
+     - Moderate
+     - The skip gates only the macro write.
+     - Bench run ``bank_spacing`` (a final snapshot hits a word one cycle
+       before the next period's clear).
+   * - DR-25
+     - The sections did not say how long the raw buffer stays unchanged after
+       the readout's start token.
+     - Moderate
+     - A final snapshot is issued only while the raw buffer is free, so the
+       raw buffer is not written again until the scaler has read it.
+     - Bench run ``bank_spacing`` (final snapshots back to back, of one
+       context and of different contexts).
+   * - DR-26
+     - A clear is a first hit in a first snapshot. A configuration changed in
+       mid-period would add a new lag's first hit to an old sum.
+     - Minor
+     - No change: a context's period takes its configuration when its first
+       snapshot is issued, so an update changes it from its next period on.
+     - Bench run ``control``.
+   * - DR-27
+     - "Within five cycles" of the write port could be counted to the write
+       edge, which is the sixth.
+     - Minor
+     - The product drives port B in cycle ``t+5`` and is written at the edge
+       that ends that cycle.
+     - Specification text.
+   * - DR-28
+     - A core reset inside the macro's setup window at the write port can
+       corrupt the word being written.
+     - Minor
+     - No change: a core reset ends every running period, and the next
+       period's first snapshot clears every word before it is read.
+     - Bench run ``bank_reset`` (core reset 0 to 8 cycles after the last beat
+       of a final snapshot, then bit-exact matrices).
+   * - DR-29
+     - The loop estimate did not say whether derate and uncertainty were in
+       it.
+     - Minor
+     - No change: with them, 4.6 x 1.05 + 0.22 = 5.05 ns against 7.272 ns.
+     - Setup at slow in the run of record.
 
 3 Found sound
 =============
