@@ -46,7 +46,7 @@ FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc 
                       flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
-CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
+CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/clock.tcl flow/cts.tcl flow/chains.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/channels.tcl flow/route.tcl
 DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
 FINAL_INPUTS        = $(STAMPS)/detail_route.sha
@@ -162,11 +162,24 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
-# Insertion delay and skew, at the port registers and over all sinks
+# Insertion delay and skew by group of sinks, and delay cells by what they
+# drive. The report fails on a database without a tree or without sinks.
 $(REPORTS)/4_clock.rpt: $(RESULTS)/4_cts.odb constraints/func.sdc scripts/clock_report.tcl
 	CLOCK_ODB=$< CLOCK_SDC=constraints/func.sdc $(OPENROAD) scripts/clock_report.tcl \
 	  -log $(LOGS)/4_clock.log > $@.tmp
 	mv $@.tmp $@
+
+# The report must fail on the placed database, which has no tree yet
+.PHONY: clock-report-selftest
+clock-report-selftest: $(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)
+	@if CLOCK_ODB=$< CLOCK_SDC=constraints/func.sdc $(OPENROAD) scripts/clock_report.tcl \
+	  > $(BUILD)/clock_report_selftest.log 2>&1; then \
+	  cat $(BUILD)/clock_report_selftest.log; echo "clock_report passed a database without a tree"; exit 1; \
+	fi
+	@grep -q "^FAIL: no clock tree buffer" $(BUILD)/clock_report_selftest.log || \
+	  { cat $(BUILD)/clock_report_selftest.log; echo "clock_report failed for another reason"; exit 1; }
+	@echo "clock_report failed the placed database: no clock tree buffer"
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -130,10 +130,19 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -balance_levels \
                                 -apply_ndr none
 
-# Timing is repaired in cts.tcl, once the port budgets follow the built tree
+# The SRAM clock pins leave the tree before it is built and hang on early
+# taps after it, 1 ns at the slow corner ahead of the registers' mean, which
+# covers their 0.9 to 1 ns of input hold.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock.tcl
+export SRAM_CLOCK_ADVANCE     = 1.0
+export SRAM_TAP_BUFFER        = sg13g2_buf_8
+
+# Timing is repaired in cts.tcl, once the port budgets follow the built tree.
+# Sign-off read hold up to 0.08 ns worse than the flow's last repair (run r22
+# at the fast corner), so the margin covers that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.10
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
