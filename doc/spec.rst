@@ -270,6 +270,90 @@ The bound holds in steady operation. Around the resets it holds as follows.
   (650 ns) or more after ``rst_n`` rises therefore reads ``reset_seen`` 1 and
   the enable 0, unless an update has been applied since.
 
+3.4 Clock tree
+--------------
+
+``core_clk`` enters at ``clk`` on the west edge. It reaches about 11,100
+registers, directly or through 102 clock gates, and the 14 clock pins of the
+eight SRAMs, twelve of which lie in the bank column on the east edge. The
+registers and the clock gates form one balanced tree. The SRAMs are taken
+out of that balance and clocked from early taps, so that their inputs meet
+hold with few delay cells and their read paths gain the same time.
+``ring_clk`` has a tree of its own over the ring's registers at the west
+edge.
+
+The root buffer is placed at the port, and the trunk runs east to the middle
+of the sinks, from where an H-tree of ``sg13g2_buf_16`` spreads to the leaf
+clusters. Trunk buffers are at most 100 um apart. No buffer drives more than
+8 loads, which is the kit's fanout limit, and leaf clusters hold at most 8
+sinks. A register's clock thus passes 15 or 16 buffers. A spacing of
+200 um shortens the register tree by about 0.3 ns at the slow
+corner, but it leaves no buffer early enough within reach of bank 2, so the
+spacing stays at 100 um (run c01 of the run records).
+
+The placer puts each clock gate among its registers. The gates are sinks of
+the ungated tree, each gated branch has its own tree, and the ungated tree is
+balanced so that the registers behind a gate see the arrival of the free
+registers.
+
+The SRAM clock pins are left off the tree while it is built. After it, the
+four pins of each bank, and the pin of each table, hang on a pair of
+``sg13g2_buf_8``: one beside a buffer of the ungated tree drives the wire to
+one beside the pins. The tree buffer is chosen so that the pins' arrival at
+the slow corner lies 1.0 ns ahead of the registers' mean arrival. A tap more
+than 0.25 ns from that target is an error of the flow.
+
+The advance follows from the SRAM input hold, as given below. Clock to
+output is that of the scan flip-flop with the early derate, and the margin is
+that of hold repair.
+
+.. table:: SRAM input hold against the early clock
+
+   ================================  ==========  ==========
+   Item                              Slow (ns)   Fast (ns)
+   ================================  ==========  ==========
+   SRAM input hold, Liberty          1.02        0.38
+   Hold uncertainty                  0.05        0.05
+   Register clock to output          -0.32       -0.17
+   Repair margin                     0.10        0.10
+   Advance needed                    0.85        0.36
+   Advance planned                   1.00        about 0.45
+   ================================  ==========  ==========
+
+The taps' buffers and wire scale with the corner as the tree does, so the
+advance at the fast corner is about half that at the slow corner. An SRAM
+input then needs a delay cell only where its register is clocked early
+within the register tree.
+
+The advance costs the paths into the SRAMs and pays the read paths. The
+SRAM's setup at the slow corner is negative (-0.20 ns at the worst slews of
+its Liberty tables), so a path into an SRAM input has 7.272 - 0.22 - 1.0 +
+0.20 = 6.25 ns for its clock to output and logic. Write data, address and
+enables come from registers through a select, well within that. A read path
+takes 5.35 x 1.05 + 0.35 setup + 0.22 = 6.19 ns, which leaves 1.08 ns of the
+period at equal arrival and 2.08 ns with the advance.
+
+The expected insertion delay and skew of each group of sinks, with
+placement parasitics, are listed below. Skew is the spread of the group's
+arrivals.
+
+.. table:: Insertion delay and skew of ``core_clk``
+
+   ======================  ==================  ============  ==================  ============
+   Group                   Insertion, slow     Skew, slow    Insertion, fast     Skew, fast
+   ======================  ==================  ============  ==================  ============
+   Registers               2.6 to 3.0 ns       0.5 ns        1.3 to 1.6 ns       0.3 ns
+   Bank loop registers     within the above    0.3 ns        within the above    0.2 ns
+   SRAMs                   1.0 +- 0.25 ns      0.25 ns       0.35 to 0.55 ns     0.15 ns
+                           before the mean                   before the mean
+   ======================  ==================  ============  ==================  ============
+
+No delay cell drives an SRAM input pin. Its slow edge breaks the pin's
+0.595 ns slew limit, so where hold repair leaves one there, a buffer is put
+between the delay cell and the pin, and the flow stops if one remains. Hold
+is repaired with a margin of 0.10 ns, because sign-off has read hold up to
+0.08 ns worse than the flow's repair at a margin of 0.05 ns.
+
 4 Function
 ==========
 
