@@ -317,19 +317,20 @@ that of hold repair.
    Register clock to output          -0.32       -0.17
    Repair margin                     0.10        0.10
    Advance needed                    0.85        0.36
-   Advance planned                   1.00        about 0.45
+   Advance planned                   1.00        about 0.4
    ================================  ==========  ==========
 
 The taps' buffers and wire scale with the corner as the tree does, so the
-advance at the fast corner is about half that at the slow corner. An SRAM
+advance at the fast corner is 0.4 to 0.5 of that at the slow corner. An SRAM
 input then needs a delay cell only where its register is clocked early
 within the register tree.
 
 The advance costs the paths into the SRAMs and pays the read paths. The
-SRAM's setup at the slow corner is negative (-0.20 ns at the worst slews of
-its Liberty tables), so a path into an SRAM input has 7.272 - 0.22 - 1.0 +
-0.20 = 6.25 ns for its clock to output and logic. Write data, address and
-enables come from registers through a select, well within that. A read path
+SRAM's input setup at the slow corner is at most 1.2 ns, at the largest
+slews of its Liberty tables, so a path into an SRAM input has at least
+7.272 - 0.22 - 1.0 - 1.2 = 4.85 ns for its clock to output and logic. Write
+data, address and enables come from registers through a select, well within
+that. A read path
 takes 5.35 x 1.05 + 0.35 setup + 0.22 = 6.19 ns, which leaves 1.08 ns of the
 period at equal arrival and 2.08 ns with the advance.
 
@@ -342,9 +343,9 @@ arrivals.
    ======================  ==================  ============  ==================  ============
    Group                   Insertion, slow     Skew, slow    Insertion, fast     Skew, fast
    ======================  ==================  ============  ==================  ============
-   Registers               2.6 to 3.0 ns       0.5 ns        1.3 to 1.6 ns       0.3 ns
+   Registers               2.4 to 3.0 ns       0.5 ns        1.25 to 1.6 ns      0.3 ns
    Bank loop registers     within the above    0.3 ns        within the above    0.2 ns
-   SRAMs                   1.0 +- 0.25 ns      0.25 ns       0.35 to 0.55 ns     0.15 ns
+   SRAMs                   1.0 +- 0.25 ns      0.25 ns       0.3 to 0.5 ns       0.15 ns
                            before the mean                   before the mean
    ======================  ==================  ============  ==================  ============
 
