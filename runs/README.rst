@@ -25,7 +25,7 @@ count is the detailed router's. r14 was stopped during global placement to
 make way for r15. The figures of r18, r22, r28 and r32 are those of the sign-off command's
 whole run, and their DRC count is the command's deck. Those of r29 to r31
 are from the command's timing run on the routed database, which ``make
-signoff`` makes for the ECO. Runs eNN are ECOs on a routed database. r19 was judged after
+signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN clock tree stages on the placement of the unchanged flow. r19 was judged after
 design repair alone, and r21, r23 and r25 stopped before any timing was
 reported. r26 and r27 share their placement; r27 is the tree of r26 with
 the locked legalization.
@@ -64,6 +64,7 @@ r29    layout stream       -2.528   -60.73    -0.086       0 edges    none   not
 r30    layout stream       -1.405   -64.13    -0.092       0 edges    none   not kept
 r31    layout stream       -1.328   -60.25    -0.114       0 edges    none   not kept
 r32    ECO layout stream   -0.828   -34.98    +0.039       0 edges    0      2,261,366 (63%)
+c01    clock tree          -0.274   -2.436    +0.098       none       none   not kept
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -102,6 +103,7 @@ r30    lanes mapped apart: flow closes, sign-off misses 1.4 ns   ``r30_lanes_apa
 r31    macro-input buffers not the cause; r28 to r31 dropped     ``r31_macro_inputs_shared.rst``
 r32    clean make signoff with the ECO: layout of record         ``r32_make_signoff.rst``
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
+c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
