@@ -163,7 +163,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 # Insertion delay and skew by group of sinks, and delay cells by what they
-# drive. The report fails on a database without a tree or without sinks.
+# drive. The report fails on a database without a tree or without sinks, and
+# on a delay cell that drives an SRAM input.
 $(REPORTS)/4_clock.rpt: $(RESULTS)/4_cts.odb constraints/func.sdc scripts/clock_report.tcl
 	CLOCK_ODB=$< CLOCK_SDC=constraints/func.sdc $(OPENROAD) scripts/clock_report.tcl \
 	  -log $(LOGS)/4_clock.log > $@.tmp

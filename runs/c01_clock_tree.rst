@@ -128,5 +128,8 @@ pins, which the sign-off command limits to 150 ps at the typical corner, was
 not measured, since only the slow and fast views were loaded. The trunk of
 200 um was not taken further than the failed tap of c01b. The clock report
 failed, as it must, on the placed database (``FAIL: no clock tree buffer``),
-on a missing database and on a file that is not a database. The readout
+on a missing database, on a file that is not a database, and on the stock
+tree (``FAIL: 122 SRAM input pins are driven by a delay cell``). It passed
+c01a. The stage's own stop on a delay cell left at an SRAM input after the
+buffers are put in front (``FLW-0915``) has not been seen to fire. The readout
 path above was not repaired.

@@ -181,3 +181,9 @@ puts [format "%-40s %6d" "all" [tcl::mathop::+ {*}[dict values $delay_cells]]]
 puts "==== clock skew report"
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
+
+# A delay cell at an SRAM input breaks the pin's slew limit
+if {$sram_pins} {
+  puts "FAIL: $sram_pins SRAM input pins are driven by a delay cell"
+  exit 1
+}
