@@ -130,6 +130,10 @@ not measured, since only the slow and fast views were loaded. The trunk of
 failed, as it must, on the placed database (``FAIL: no clock tree buffer``),
 on a missing database, on a file that is not a database, and on the stock
 tree (``FAIL: 122 SRAM input pins are driven by a delay cell``). It passed
-c01a. The stage's own stop on a delay cell left at an SRAM input after the
-buffers are put in front (``FLW-0915``) has not been seen to fire. The readout
+c01a. The stage's own check, run alone on the stock tree, stopped as it
+must, and its buffering step, run before it on the same database, moved
+all 108 delay cells back and let the check pass::
+
+    [ERROR FLW-0915] 122 SRAM input pins are still driven by a delay cell
+    Delay cells at SRAM inputs moved back by a buffer: 108 The readout
 path above was not repaired.
