@@ -126,7 +126,8 @@ command's judgement of this tree are open, as is the question whether the
 margin of 0.10 ns leaves hold met at sign-off. The slew at the SRAM clock
 pins, which the sign-off command limits to 150 ps at the typical corner, was
 not measured, since only the slow and fast views were loaded. The trunk of
-200 um was not taken further than the failed tap of c01b. The clock report
+200 um was not taken further than the failed tap of c01b, and the readout
+path above was not repaired. The clock report
 failed, as it must, on the placed database (``FAIL: no clock tree buffer``),
 on a missing database, on a file that is not a database, and on the stock
 tree (``FAIL: 122 SRAM input pins are driven by a delay cell``). It passed
@@ -135,5 +136,4 @@ must, and its buffering step, run before it on the same database, moved
 all 108 delay cells back and let the check pass::
 
     [ERROR FLW-0915] 122 SRAM input pins are still driven by a delay cell
-    Delay cells at SRAM inputs moved back by a buffer: 108 The readout
-path above was not repaired.
+    Delay cells at SRAM inputs moved back by a buffer: 108
