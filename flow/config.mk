@@ -138,11 +138,12 @@ export SRAM_CLOCK_ADVANCE     = 1.0
 export SRAM_TAP_BUFFER        = sg13g2_buf_8
 
 # Timing is repaired in cts.tcl, once the port budgets follow the built tree.
-# Sign-off read hold up to 0.08 ns worse than the flow's last repair (run r22
-# at the fast corner), so the margin covers that.
+# Sign-off read hold up to 0.077 ns worse than the flow's last repair (run
+# r22 at the fast corner), so the margin covers that. A margin of 0.10 cost
+# about 1,200 more delay cells and 0.05 ns on the bank loop (run c01).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.10
+export HOLD_SLACK_MARGIN      = 0.08
 
 # ------------------------------------------------------------------------------
 # Routing and finishing
