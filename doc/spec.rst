@@ -315,8 +315,8 @@ that of hold repair.
    SRAM input hold, Liberty          1.02        0.38
    Hold uncertainty                  0.05        0.05
    Register clock to output          -0.32       -0.17
-   Repair margin                     0.10        0.10
-   Advance needed                    0.85        0.36
+   Repair margin                     0.08        0.08
+   Advance needed                    0.83        0.34
    Advance planned                   1.00        about 0.4
    ================================  ==========  ==========
 
@@ -352,8 +352,8 @@ arrivals.
 No delay cell drives an SRAM input pin. Its slow edge breaks the pin's
 0.595 ns slew limit, so where hold repair leaves one there, a buffer is put
 between the delay cell and the pin, and the flow stops if one remains. Hold
-is repaired with a margin of 0.10 ns, because sign-off has read hold up to
-0.08 ns worse than the flow's repair at a margin of 0.05 ns.
+is repaired with a margin of 0.08 ns, because sign-off has read hold up to
+0.077 ns worse than the flow's repair at a margin of 0.05 ns.
 
 4 Function
 ==========
