@@ -36,15 +36,15 @@ e01 on the sign-off command's parasitics. Its figures come from the whole
 | Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 80e9b4b, `make lanes2` |
 | Matrix stream | 312 cycles | 312 | 0c04595, run r32 |
 | Bench on RTL and netlists | bit-exact, every run | 6 of 6 runs pass on RTL, synthesized and final netlists, same-lag and workload included | 0c04595, run r32 |
-| 0c04595, run r32overage, lines and branches | 90% | 99.8% lines, 97.7% branches | 0c04595, run r32 |
+| Coverage, lines and branches | 90% | 99.8% lines, 97.7% branches | 0c04595, run r32 |
 | Mutants | 85% of 30, 70% of 20 control | 93.3%, 95.0% | 0c04595, run r32 |
 | Table inputs without asynchronous reset | none | none (9 on the RTL before) | 0c04595, run r32, `make signoff` |
-| 0c04595, run r32ore clock, setup at slow | 7.272 ns, met | -0.828 ns, TNS -34.98 ns, 143 endpoints (bank loop) | 0c04595, run r32 |
+| Core clock, setup at slow | 7.272 ns, met | -0.828 ns, TNS -34.98 ns, 143 endpoints (bank loop) | 0c04595, run r32 |
 | Setup at typical and fast | met | +1.557 ns, +2.356 ns | 0c04595, run r32 |
 | Hold, every corner | met | +0.101 ns at slow, +0.090 ns at typical, +0.039 ns at fast | 0c04595, run r32 |
 | Shift mode, setup at slow | met | +1.466 ns | 0c04595, run r32 |
 | Slew and capacitance | within Liberty | 34 SRAM outputs over 64 fF, 15 SRAM inputs over 0.595 ns | 0c04595, run r32 |
-| 0c04595, run r32lock skew at port registers | within 3% of the period | 0.452 ns, passes | 0c04595, run r32 |
+| Clock skew at port registers | within 3% of the period | 0.452 ns, passes | 0c04595, run r32 |
 | Scan chains shift | 8 chains | 8 of 8, all 11,760 scan flip-flops on them | 0c04595, run r32, `make signoff` on the ECO's netlist |
 | No control output unknown after reset | none | all known | 0c04595, run r32, `make signoff` on the ECO's netlist |
 | Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, run r13 |
