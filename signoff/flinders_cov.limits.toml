@@ -105,3 +105,9 @@ max    = 26.0
 [[goal]]
 figure = "bench_matrix_cycles"
 max    = 312
+
+# Outline fixed at RTL freeze: 53% of the scan netlist's cells and the eight
+# macros, at 1.6:1 (die 2417.76 x 1523.34 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 3683071
