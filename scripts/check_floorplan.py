@@ -8,6 +8,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 try:
@@ -20,10 +21,10 @@ except ImportError:
 # Targets
 # ------------------------------------------------------------------------------
 
-UTILIZATION_PCT = 53.0
-UTILIZATION_TOLERANCE_PCT = 0.5
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.02
+# Outline fixed at RTL freeze, as x0 y0 x1 y1
+FROZEN_DIE_UM = (0.0, 0.0, 2417.76, 1523.34)
+FROZEN_CORE_UM = (10.08, 11.34, 2407.68, 1512.00)
+DIE_AREA_GOAL = "die_area_um2"
 MAX_HALO_UM = 5.0
 BANK_CHANNEL_UM = (110.0, 130.0)
 MIN_NORTH_STRIP_UM = 100.0
@@ -162,27 +163,42 @@ def cell_area(layout):
     return area
 
 
-def check_outline(floorplan, placed, outline):
-    x0, y0, x1, y1 = floorplan.core
-    core_area = (x1 - x0) * (y1 - y0)
-    utilization = 100.0 * cell_area(floorplan) / core_area if core_area else 0.0
-    check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, "utilization",
-          f"{utilization:.2f}% of the core after scan replacement",
-          f"{utilization:.2f}% after scan replacement, target {UTILIZATION_PCT}%")
+def locked_die_area(path):
+    """Upper bound of the die area among the goals of the locked limits."""
+    goals = tomllib.loads(Path(path).read_text()).get("goal", [])
+    bounds = [goal["max"] for goal in goals if goal.get("figure") == DIE_AREA_GOAL and "max" in goal]
+    if len(bounds) != 1:
+        raise ValueError(f"{path} holds {len(bounds)} goals with a maximum of {DIE_AREA_GOAL}, not one")
+    return float(bounds[0])
 
-    width, height = floorplan.um(x1 - x0), floorplan.um(y1 - y0)
-    aspect = width / height if height else 0.0
-    check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE and width > height, "outline",
-          f"core {width:.2f} x {height:.2f} um, {aspect:.3f}:1 with long edges north and south",
-          f"core {width:.2f} x {height:.2f} um, {aspect:.3f}:1, target {ASPECT}:1 wider than high")
+
+def check_outline(floorplan, placed, outline, limits):
+    die = [floorplan.um(value) for value in floorplan.die]
+    core = [floorplan.um(value) for value in floorplan.core]
+    wrong = []
+    if any(round(value * floorplan.dbu) != round(frozen * floorplan.dbu) for value, frozen in zip(die, FROZEN_DIE_UM)):
+        wrong.append(f"die {die} is not the frozen {list(FROZEN_DIE_UM)}")
+    if any(round(value * floorplan.dbu) != round(frozen * floorplan.dbu) for value, frozen in zip(core, FROZEN_CORE_UM)):
+        wrong.append(f"core {core} is not the frozen {list(FROZEN_CORE_UM)}")
+    width, height = core[2] - core[0], core[3] - core[1]
+    check(not wrong, "outline", f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um and core "
+          f"{width:.2f} x {height:.2f} um as frozen", "; ".join(wrong))
+
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    goal = locked_die_area(limits)
+    check(die_area <= goal, "die-area", f"{die_area:,.0f} um2, goal at most {goal:,.0f} um2",
+          f"{die_area:,.0f} um2 over the goal of {goal:,.0f} um2")
 
     if outline:
         planned = json.loads(Path(outline).read_text())["core_um"]
-        actual = [floorplan.um(value) for value in floorplan.core]
-        check(all(abs(a - b) < 0.01 for a, b in zip(actual, planned)), "outline-derived",
+        check(all(abs(a - b) < 0.01 for a, b in zip(core, planned)), "outline-derived",
               "core is the one of the outline stage",
-              f"core {actual} differs from the outline stage's {planned}")
+              f"core {core} differs from the outline stage's {planned}")
 
+    # Utilization is reported only, since the RTL may grow inside the frozen outline
+    x0, y0, x1, y1 = floorplan.core
+    report("NOTE", "utilization", f"{100.0 * cell_area(floorplan) / ((x1 - x0) * (y1 - y0)):.2f}% of the core "
+           "after scan replacement")
     if placed is not floorplan:
         px0, py0, px1, py1 = placed.core
         placed_utilization = 100.0 * cell_area(placed) / ((px1 - px0) * (py1 - py0))
@@ -475,6 +491,12 @@ def check_scan(layout, settings):
             if len(loads) == 1 and BUFFER.fullmatch(loads[0].getInst().getMaster().getName()):
                 net = loads[0].getInst().findITerm("X").getNet()
                 continue
+            port_buffers = [iterm for iterm in loads if BUFFER.fullmatch(iterm.getInst().getMaster().getName())
+                            and any(bterm.getName() == f"scan_out[{chain}]"
+                                    for bterm in iterm.getInst().findITerm("X").getNet().getBTerms())]
+            if port_buffers and not scan_loads:
+                net = port_buffers[0].getInst().findITerm("X").getNet()
+                continue
             if len(scan_loads) != 1:
                 problems.append(f"chain {chain} breaks after {length} flops")
                 net = None
@@ -505,6 +527,7 @@ def main():
     parser.add_argument("--placed", help="database after placement")
     parser.add_argument("--outline", help="outline.json of flow/outline.py")
     parser.add_argument("--config", default="flow/config.mk", help="flow settings")
+    parser.add_argument("--limits", default="signoff/flinders_cov.limits.toml", help="locked limits with the die area goal")
     parser.add_argument("--case", help="folder with floorplan.def and settings.mk, in place of the databases")
     args = parser.parse_args()
 
@@ -520,7 +543,7 @@ def main():
         placed = Layout(load_odb(args.placed))
         settings = read_settings(args.config)
 
-    check_outline(floorplan, placed, args.outline)
+    check_outline(floorplan, placed, args.outline, args.limits)
     check_macros(placed)
     check_keepouts(placed, settings)
     check_macro_supplies(placed)
