@@ -184,6 +184,7 @@ set inst [lindex $ring_chain $found]
 lset chains $core_chains [concat [lreplace $ring_chain $found $found] [list $inst]]
 
 # Stitching
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set chain 0
 foreach order $chains {
 
@@ -193,19 +194,30 @@ foreach order $chains {
     [[lindex $order $index] findITerm SCD] connect [[$previous findITerm Q] getNet]
   }
 
-  # The RTL ties the scan output low; the tie gives way to the chain's end
+  # The RTL ties the scan output low. The port leaves the tie for a buffer
+  # beside it, driven by the chain's end. It joins the buffer's net before
+  # the tie's net may go, because destroying a net also removes its ports
+  # (run r23).
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$port getNet]
-  foreach iterm [$old_net getITerms] {
-    set tie [$iterm getInst]
-    if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
-      utl::error FLW 931 "scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
-    }
-    $iterm disconnect
+  set tie [$old_net getFirstOutput]
+  if {$tie eq "NULL" || ![string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} {
+    utl::error FLW 931 "scan_out\[$chain\] is not driven by a tie cell"
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_out_buffer_$chain"]
+  $port connect $net
+  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect [[[lindex $order end] findITerm Q] getNet]
+  set pin [lindex [$port getBPins] 0]
+  set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  $buffer setLocation [[$block getCoreArea] xMin] [expr {$pin_y - [$port_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  if {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set tie [$tie getInst]
+    odb::dbNet_destroy $old_net
     odb::dbInst_destroy $tie
   }
-  $port connect [[[lindex $order end] findITerm Q] getNet]
-  odb::dbNet_destroy $old_net
 
   puts "Scan chain $chain: [llength $order] registers, [[lindex $order 0] getName] to [[lindex $order end] getName]"
   incr chain
