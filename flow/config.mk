@@ -83,6 +83,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/power_sources.tcl
 
+# Tie cells are shared after global placement (ties.tcl), where their loads
+# have a place. The flow's repair would give every load a tie of its own.
+export SKIP_REPAIR_TIE_FANOUT = 1
+
 # Halo of the macros on every edge, in um
 export MACRO_HALO          = 5
 export MACRO_PLACE_HALO    = 5 5
@@ -100,7 +104,9 @@ export CHIP_STRAP_PITCH    = 150
 # so cells have no location there yet.
 export SCAN_CHAINS   = 8
 export SCAN_STITCHED = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/stitch.tcl
+
+# Chains stitched, then ties shared
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -4,10 +4,11 @@
 # ==============================================================================
 """Size the core for the netlist as it will stand after scan replacement.
 
-The floorplan stage removes the synthesis buffers, gives every tie load a
-tie cell of its own and swaps each flip-flop for its scan twin. The area is
-counted here as it will be after those steps, the eight macros are added,
-and the core is set to the starting utilization at the given aspect ratio.
+The floorplan stage removes the synthesis buffers and swaps each flip-flop
+for its scan twin, and global placement shares each tie cell among as many
+loads as its Liberty fanout limit allows. The area is counted here as it will
+be after those steps, the eight macros are added, and the core is set to the
+starting utilization at the given aspect ratio.
 """
 
 import argparse
@@ -35,6 +36,27 @@ def liberty_areas(paths):
             if found and cell and cell not in areas:
                 areas[cell] = float(found.group(1))
     return areas
+
+
+def liberty_fanouts(paths):
+    """Fanout limit of each cell: its own max_fanout, else the library default."""
+    limits = {}
+    for path in paths:
+        default = None
+        cell = None
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"\s*default_max_fanout\s*:\s*([\d.]+)", line)
+            if found:
+                default = float(found.group(1))
+            found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+            if found:
+                cell = found.group(1)
+                limits.setdefault(cell, default)
+                continue
+            found = re.match(r"\s*max_fanout\s*:\s*([\d.]+)", line)
+            if found and cell:
+                limits[cell] = float(found.group(1))
+    return limits
 
 
 def lef_sizes(paths):
@@ -114,18 +136,31 @@ def main():
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
+    fanouts = liberty_fanouts(args.liberty)
     sizes = lef_sizes(args.lef)
     instances = read_netlist(args.netlist, args.top)
 
-    # Loads of every net
+    # Loads of every net, and the nets behind the buffers that the floorplan
+    # removes
     loads = Counter()
+    buffered = {}
     for master, pins in instances:
         for nets in pins.values():
             for net in nets:
                 loads[net] += 1
+        if re.match(r"sg13g2_buf_\d+$", master):
+            buffered.setdefault(pins["A"][0], []).append(pins["X"][0])
+
+    def sinks(net):
+        """Cell inputs on a net once the buffers are gone; ports count none."""
+        count = loads[net] - 1
+        for output in buffered.get(net, []):
+            count += sinks(output) - 1
+        return count
 
     kinds = Counter()
     masters = Counter()
+    tie_loads = Counter()
     cell_area = 0.0
     macro_area = 0.0
     for master, pins in instances:
@@ -140,12 +175,8 @@ def main():
             kinds["removed buffer"] += 1
             continue
         if master in args.tie_cells:
-            # One tie cell for each load after repair_tie_fanout
             net = next(iter(pins.values()))[0]
-            count = max(1, loads[net] - 1)
-            cell_area += count * areas[master]
-            kinds["tie"] += count
-            masters[master] += count
+            tie_loads[master] += sinks(net)
             continue
         twin = scan_twin(master, areas)
         if twin:
@@ -156,6 +187,15 @@ def main():
         cell_area += areas[master]
         kinds["other"] += 1
         masters[master] += 1
+
+    # Ties shared up to the fanout limit, as placement leaves them
+    for master, count in tie_loads.items():
+        if not fanouts.get(master):
+            sys.exit(f"outline: no fanout limit for {master}")
+        ties = math.ceil(count / fanouts[master])
+        cell_area += ties * areas[master]
+        kinds["tie"] += ties
+        masters[master] += ties
 
     # Core at the starting utilization, long edges north and south
     netlist_cell_area = cell_area
@@ -187,6 +227,7 @@ def main():
         "target_utilization_pct": args.utilization,
         "aspect": args.aspect,
         "instances": dict(kinds),
+        "tie_loads": dict(sorted(tie_loads.items())),
         "masters": dict(sorted(masters.items())),
     }
     (out / "outline.json").write_text(json.dumps(figures, indent=2) + "\n")
@@ -197,6 +238,7 @@ def main():
         % (args.netlist, " ".join("%.3f" % v for v in die), " ".join("%.3f" % v for v in core)))
     print("outline: cells %.0f um2 (netlist %.0f um2), macros %.0f um2, core %.2f x %.2f um, %.2f%%"
           % (cell_area, netlist_cell_area, macro_area, width, height, utilization))
+    print("outline: %d tie cells shared by %d tie loads" % (kinds["tie"], sum(tie_loads.values())))
 
 
 if __name__ == "__main__":
