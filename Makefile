@@ -44,7 +44,7 @@ SYNTH_INPUTS        = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
                       flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
                       flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/global_place.tcl flow/stitch.tcl flow/ties.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/global_place.tcl flow/bank.tcl flow/stitch.tcl flow/ties.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
 CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/channels.tcl flow/route.tcl
@@ -148,6 +148,15 @@ timing: $(REPORTS)/3_place_timing.rpt
 $(REPORTS)/3_place_timing.rpt: $(RESULTS)/3_place.odb constraints/func.sdc scripts/report_timing.tcl
 	TIMING_ODB=$< TIMING_SDC=constraints/func.sdc $(OPENROAD) scripts/report_timing.tcl \
 	  -log $(LOGS)/3_place_timing.log > $@.tmp
+	mv $@.tmp $@
+
+# Bank registers against their macro pins, and the loop's box
+.PHONY: bank-report
+bank-report: $(REPORTS)/3_bank.rpt
+
+$(REPORTS)/3_bank.rpt: $(RESULTS)/3_place.odb flow/setup.tcl scripts/bank_report.tcl
+	BANK_ODB=$< FLOW_SETUP_TCL=flow/setup.tcl BANK_GROUPS="$(call config_value,BANK_GROUPS)" \
+	  $(OPENROAD) scripts/bank_report.tcl -log $(LOGS)/3_bank.log > $@.tmp
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------

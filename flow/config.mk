@@ -105,7 +105,7 @@ export CHIP_STRAP_PITCH    = 150
 export SCAN_CHAINS   = 8
 export SCAN_STITCHED = 1
 
-# Chains stitched, then ties shared
+# Bank registers placed, chains stitched and ties shared, in that order
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # ------------------------------------------------------------------------------
@@ -116,6 +116,11 @@ export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+
+# Register groups of each bank that bank.tcl places: capture registers at the
+# read-data pins, write registers at the write-data pins, and the accumulate
+# loop at the channel's west mouth
+export BANK_GROUPS = capture
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -1,8 +1,10 @@
 # ==============================================================================
-# global_place.tcl  -  scan chains and shared ties
+# global_place.tcl  -  bank registers, scan chains and shared ties
 # ==============================================================================
 
-# Ties are shared once the scan outputs have left their tie
+# Chains are stitched on the bank registers' new places, and ties are shared
+# once the scan outputs have left their tie.
 set flow_dir [file dirname [info script]]
+source $flow_dir/bank.tcl
 source $flow_dir/stitch.tcl
 source $flow_dir/ties.tcl

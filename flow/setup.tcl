@@ -63,3 +63,28 @@ proc die_box {} {
   set die [[ord::get_db_block] getDieArea]
   return [list [to_um [$die xMin]] [to_um [$die yMin]] [to_um [$die xMax]] [to_um [$die yMax]]]
 }
+
+# Registers of a bank by RTL name, as {bit instance} pairs in bit order (bit
+# 0 for a single register). A name that matches nothing stops the flow.
+proc bank_registers {bank name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "bank_?${bank}/${name}(\\\\?\\\[(\\d+)\\\\?\\\])?\\$" [$inst getName] -> index bit]} {
+      lappend found [list [expr {$bit eq "" ? 0 : $bit}] $inst]
+    }
+  }
+  if {![llength $found]} {
+    utl::error FLW 902 "no register $name in bank $bank"
+  }
+  return [lsort -integer -index 0 $found]
+}
+
+# Centre of a macro pin, in dbu
+proc macro_pin {macro pin} {
+  set iterm [$macro findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 903 "[$macro getName] has no pin $pin"
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
