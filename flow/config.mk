@@ -120,7 +120,7 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 # Register groups of each bank that bank.tcl places: capture registers at the
 # read-data pins, write registers at the write-data pins, and the accumulate
 # loop at the channel's west mouth
-export BANK_GROUPS = capture
+export BANK_GROUPS = capture write loop
 
 # ------------------------------------------------------------------------------
 # Clock tree
