@@ -235,6 +235,52 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # ------------------------------------------------------------------------------
+# Parasitic correlation
+# ------------------------------------------------------------------------------
+
+# Layer RC of the flow's estimates, fitted to the sign-off command's
+# extraction of a routed run. RC_RESULTS is that run's results folder and
+# RC_PARASITICS its sign-off parasitics. The estimates are made with the
+# platform's values, against which the fit is reported.
+RC_RESULTS    ?= $(RESULTS)
+RC_PARASITICS ?= $(SIGNOFF_PARASITICS)
+RC_RUN        ?= x01
+RC_WORK       := build/rc_fit
+RC_ENV         = RC_RESULTS=$(abspath $(RC_RESULTS)) RC_SIGNOFF=$(abspath $(RC_PARASITICS)) RC_WORK=$(CURDIR)/$(RC_WORK) \
+                 FUNC_SDC_FILE=constraints/func.sdc FASTROUTE_TCL=flow/fastroute.tcl \
+                 MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER)
+
+.PHONY: rc-fit rc-fit-selftest
+rc-fit:
+	mkdir -p $(RC_WORK)
+	$(RC_ENV) RC_STAGE=global $(OPENROAD) scripts/rc_fit.tcl -log $(RC_WORK)/global.log > /dev/null
+	openroad -python -no_splash -exit scripts/rc_layers.py $(RC_RESULTS)/6_final.odb $(RC_WORK)/global.guide \
+	  $(RC_WORK)/nets.csv > $(RC_WORK)/layers.log
+	$(RC_ENV) RC_STAGE=routed $(OPENROAD) scripts/rc_fit.tcl -log $(RC_WORK)/routed.log > /dev/null
+	$(PYTHON_EXE) scripts/rc_fit.py --work $(RC_WORK) --signoff $(RC_PARASITICS) --run $(RC_RUN) \
+	  --write flow/rc.tcl | tee $(RC_WORK)/rc_fit.rpt
+
+# The fit must refuse a run without its inputs, and one whose layers carry
+# too few nets
+RC_BAD_CASE := tests/cases/rc_fit_few
+
+rc-fit-selftest:
+	@mkdir -p $(BUILD)/rc_fit_empty
+	@if $(PYTHON_EXE) scripts/rc_fit.py --work $(BUILD)/rc_fit_empty --signoff $(BUILD)/rc_fit_empty --run none \
+	  > $(BUILD)/rc_fit_selftest.log 2>&1; then \
+	  cat $(BUILD)/rc_fit_selftest.log; echo "rc_fit passed without inputs"; exit 1; \
+	fi
+	@grep -q "^rc_fit: missing input" $(BUILD)/rc_fit_selftest.log || \
+	  { cat $(BUILD)/rc_fit_selftest.log; echo "rc_fit did not name the missing input"; exit 1; }
+	@if $(PYTHON_EXE) scripts/rc_fit.py --work $(RC_BAD_CASE)/work --signoff $(RC_BAD_CASE)/signoff --run none \
+	  > $(BUILD)/rc_fit_selftest.log 2>&1; then \
+	  cat $(BUILD)/rc_fit_selftest.log; echo "rc_fit passed $(RC_BAD_CASE)"; exit 1; \
+	fi
+	@grep -q "^rc_fit: Metal2 carries .* fewer than" $(BUILD)/rc_fit_selftest.log || \
+	  { cat $(BUILD)/rc_fit_selftest.log; echo "rc_fit missed the short layer in $(RC_BAD_CASE)"; exit 1; }
+	@echo "rc_fit failed without inputs and on $(RC_BAD_CASE)"
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -366,7 +412,7 @@ signoff: eco $(RESULTS)/1_synth.v
 	exit $$status
 
 # The test command of continuous integration
-ci: check-cases model table-reset table-reset-selftest lanes2 signoff-function ci-flow
+ci: check-cases model table-reset table-reset-selftest rc-fit-selftest lanes2 signoff-function ci-flow
 
 # ------------------------------------------------------------------------------
 # Cleaning
