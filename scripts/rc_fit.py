@@ -143,15 +143,34 @@ def read_flow_rc(set_rc, tech_lef):
     return layers, cuts, wires
 
 
-def read_nets(path):
-    nets = {}
+# Global route length per layer, as the router reports it
+def read_global(path):
+    found, columns = {}, None
+    with open(need(path)) as text:
+        for line in text:
+            words = line.split()
+            if words[:2] == ["tool", "net"]:
+                columns = [word[:-3] for word in words[5:]]
+            elif words and words[0] == "grt:":
+                if columns is None or len(words) != len(columns) + 5:
+                    fail(f"unparsed line in {path}: {line.strip()}")
+                lengths = dict(zip(columns, (float(word) for word in words[5:])))
+                found[plain(words[1])] = np.array([lengths.get(name, 0.0) for name in LAYERS])
+    if not found:
+        fail(f"no global route in {path}")
+    return found
+
+
+def read_nets(path, global_path):
+    nets, routes = {}, read_global(global_path)
     with open(need(path)) as text:
         for row in csv.DictReader(text):
-            nets[plain(row["net"])] = {
+            name = plain(row["net"])
+            nets[name] = {
                 "macro": row["macro"] == "1", "clock": row["clock"] == "1", "channel": row["channel"],
-                "routed": np.array([float(row[name]) for name in LAYERS]),
-                "global": np.array([float(row["global_" + name]) for name in LAYERS]),
-                "cuts": np.array([float(row[name]) for name in CUTS])}
+                "routed": np.array([float(row[layer]) for layer in LAYERS]),
+                "global": routes.get(name, np.zeros(len(LAYERS))),
+                "cuts": np.array([float(row[cut]) for cut in CUTS])}
     if not nets:
         fail(f"no net in {path}")
     return nets
@@ -199,7 +218,7 @@ def main():
     platform = os.path.join(options.flow_home, "platforms", "ihp-sg13g2")
     flow_layers, flow_cuts, flow_wires = read_flow_rc(options.base or os.path.join(platform, "setRC.tcl"),
                                                       os.path.join(platform, "lef", "sg13g2_tech.lef"))
-    nets = read_nets(os.path.join(options.work, "nets.csv"))
+    nets = read_nets(os.path.join(options.work, "nets.csv"), os.path.join(options.work, "global_length.rpt"))
     signoff, slow_unit = read_spef(os.path.join(options.signoff, "slow_1p08V_125C.spef"))
     fast_unit = read_spef_unit(os.path.join(options.signoff, "fast_1p32V_m40C.spef"))
     sources = {name: read_spef(os.path.join(options.work, f"{name}_slow.spef" if name != "rcx" else "rcx.spef"))[0]

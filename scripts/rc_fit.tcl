@@ -51,14 +51,10 @@ if {$stage eq "global"} {
   source $::env(FASTROUTE_TCL)
   source [file dirname $::env(FASTROUTE_TCL)]/channels.tcl
   global_route -congestion_iterations 50 -allow_congestion
-  write_guides $work/global.guide
   estimate_parasitics -global_routing -spef_file $work/global.spef
   dump_slack $work/global_slack.rpt
 
-  # Length per layer from the router, where it can give it for every net
-  if {[catch {report_wire_length -net [get_nets *] -global_route -verbose -file $work/global_length.csv} message]} {
-    puts "report_wire_length: $message"
-  }
+  report_wire_length -net [get_nets *] -global_route -verbose -file $work/global_length.rpt
   exit
 }
 

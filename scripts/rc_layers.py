@@ -2,7 +2,7 @@
 # rc_layers.py  -  routed length per layer of each signal net
 # ==============================================================================
 #
-# Run as: openroad -python -exit scripts/rc_layers.py DATABASE GUIDES OUTPUT.csv
+# Run as: openroad -python -exit scripts/rc_layers.py DATABASE OUTPUT.csv
 
 import csv
 import re
@@ -14,7 +14,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1"]
 BANK_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-database_path, guide_path, output_path = sys.argv[1:4]
+database_path, output_path = sys.argv[1:3]
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
 block = database.getChip().getBlock()
@@ -96,43 +96,7 @@ def in_channel(box):
     return ""
 
 
-# Global routes: each guide box is one gcell wide and spans its segment's
-# gcells, so its length is the long side less the short side
-def read_guides(path):
-    found, net, boxes = {}, None, []
-    with open(path) as guides:
-        for line in guides:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "(":
-                boxes = []
-            elif words[0] == ")":
-                found[net] = boxes
-            elif len(words) == 1:
-                net = words[0]
-            elif len(words) == 5:
-                boxes.append((words[4], [int(word) for word in words[:4]]))
-            else:
-                sys.exit(f"unreadable guide line: {line.strip()}")
-    if not found:
-        sys.exit(f"no guide in {path}")
-    return found
-
-
-guides = read_guides(guide_path)
-
-
-def global_lengths(name):
-    lengths = dict.fromkeys(LAYERS, 0.0)
-    for layer, (x0, y0, x1, y1) in guides.get(name, []):
-        if layer in lengths:
-            width, height = x1 - x0, y1 - y0
-            lengths[layer] += (max(width, height) - min(width, height)) / scale
-    return lengths
-
-
-rows, routed, mismatch, unguided = [], 0, 0, 0
+rows, routed, mismatch = [], 0, 0
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -146,12 +110,8 @@ for net in block.getNets():
     routed += 1
     macro = any(term.getInst().getMaster().isBlock() for term in net.getITerms())
     clock = net.getSigType() == "CLOCK" or net.getName().startswith("clknet")
-    if net.getName() not in guides:
-        unguided += 1
-    routes = global_lengths(net.getName())
     rows.append([net.getName(), int(macro), int(clock), in_channel(box), len(net.getITerms()) + len(net.getBTerms())]
-                + [f"{lengths[name]:.3f}" for name in LAYERS] + [cuts[name] for name in CUTS]
-                + [f"{routes[name]:.3f}" for name in LAYERS])
+                + [f"{lengths[name]:.3f}" for name in LAYERS] + [cuts[name] for name in CUTS])
 
 if routed == 0:
     sys.exit("no routed signal net")
@@ -161,7 +121,6 @@ if mismatch > 0.01 * routed:
 
 with open(output_path, "w", newline="") as output:
     writer = csv.writer(output)
-    writer.writerow(["net", "macro", "clock", "channel", "pins"] + LAYERS + CUTS + ["global_" + name for name in LAYERS])
+    writer.writerow(["net", "macro", "clock", "channel", "pins"] + LAYERS + CUTS)
     writer.writerows(rows)
-print(f"{routed} routed nets, {mismatch} with a length mismatch, {unguided} without a global route")
-print(f"global route length {sum(sum(global_lengths(name).values()) for name in guides):.0f} um")
+print(f"{routed} routed nets, {mismatch} with a length mismatch")

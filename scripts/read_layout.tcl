@@ -2,6 +2,8 @@
 # read_layout.tcl  -  libraries and database for a check session
 # ==============================================================================
 
+set ::layout_rc [file normalize [file dirname [info script]]/../flow/rc.tcl]
+
 proc read_layout {database} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -16,7 +18,7 @@ proc read_layout {database} {
   }
 
   read_db $database
-  source $platform/setRC.tcl
+  source $::layout_rc
 }
 
 # Read an SDC and return its warnings and errors, which the caller treats as
