@@ -44,7 +44,7 @@ SYNTH_INPUTS        = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
                       flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
                       flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/stitch.tcl flow/rc.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
 CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/cts.tcl flow/chains.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/channels.tcl flow/route.tcl
@@ -254,9 +254,10 @@ RC_ENV         = RC_RESULTS=$(abspath $(RC_RESULTS)) RC_SIGNOFF=$(abspath $(RC_P
 rc-fit:
 	mkdir -p $(RC_WORK)
 	$(RC_ENV) RC_STAGE=global $(OPENROAD) scripts/rc_fit.tcl -log $(RC_WORK)/global.log > /dev/null
-	openroad -python -no_splash -exit scripts/rc_layers.py $(RC_RESULTS)/6_final.odb $(RC_WORK)/global.guide \
+	openroad -python -no_splash -exit scripts/rc_layers.py $(RC_RESULTS)/6_final.odb \
 	  $(RC_WORK)/nets.csv > $(RC_WORK)/layers.log
 	$(RC_ENV) RC_STAGE=routed $(OPENROAD) scripts/rc_fit.tcl -log $(RC_WORK)/routed.log > /dev/null
+	$(RC_ENV) RC_STAGE=signoff $(OPENROAD) scripts/rc_fit.tcl -log $(RC_WORK)/signoff.log > /dev/null
 	$(PYTHON_EXE) scripts/rc_fit.py --work $(RC_WORK) --signoff $(RC_PARASITICS) --run $(RC_RUN) \
 	  --write flow/rc.tcl | tee $(RC_WORK)/rc_fit.rpt
 

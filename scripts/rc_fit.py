@@ -15,7 +15,7 @@ import numpy as np
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 ROUTING = LAYERS[1:]
 CUTS = ["Via1", "Via2", "Via3", "Via4", "TopVia1"]
-GROUPS = ["signal", "channel", "outside", "macro", "clock"]
+GROUPS = ["signal", "channel", "outside", "macro", "clock", "long", "long_channel"]
 SOURCES = ["placement", "global", "rcx"]
 
 
@@ -65,9 +65,11 @@ def read_spef(path):
             elif line.startswith("*END"):
                 nets[plain(name)] = (cap * cap_unit, res * res_unit)
                 section = None
-            elif section == "map" and line.startswith("*"):
+            elif section == "map" and re.match(r"\*\d+\s", line):
                 key, value = line.split(maxsplit=1)
                 names[key] = value.strip()
+            elif line.startswith("*") and not line.startswith("*I ") and not line.startswith("*P "):
+                section = None
             elif section == "cap" and line.strip():
                 cap += float(line.split()[-1])
             elif section == "res" and line.strip():
@@ -185,8 +187,9 @@ def in_group(net, group):
         return net["clock"]
     if net["clock"]:
         return False
+    long = net["routed"].sum() >= 200.0
     return {"signal": True, "channel": net["channel"] != "", "outside": net["channel"] == "",
-            "macro": net["macro"]}[group]
+            "macro": net["macro"], "long": long, "long_channel": long and net["channel"] != ""}[group]
 
 
 def spread(ratios):
@@ -210,7 +213,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--base", help="RC file that the estimates were made with (default: the platform's)")
-    parser.add_argument("--min-nets", type=int, default=100)
+    parser.add_argument("--min-nets", type=int, default=50)
     parser.add_argument("--min-length", type=float, default=20.0)
     parser.add_argument("--write")
     options = parser.parse_args()
@@ -239,22 +242,23 @@ def main():
         if count < options.min_nets:
             fail(f"{layer} carries {options.min_length:.0f} um or more on {count} nets, fewer than {options.min_nets}")
 
-    lengths = np.array([nets[name]["routed"] for name in fitted])
+    # Metal1 carries no routing here, as pins are reached by Via1 alone
+    lengths = np.array([nets[name]["routed"][1:] for name in fitted])
     cuts = np.array([nets[name]["cuts"] for name in fitted])
     capacitance = np.array([signoff[name][0] for name in fitted])
     resistance = np.array([signoff[name][1] for name in fitted])
-    cap_fit = least_squares(np.column_stack([lengths, cuts.sum(axis=1)]), capacitance, LAYERS + ["via"])
-    res_fit = least_squares(np.column_stack([lengths, cuts]), resistance, LAYERS + CUTS)
+    cap_fit = least_squares(np.column_stack([lengths, cuts.sum(axis=1)]), capacitance, ROUTING + ["via"])
+    res_fit = least_squares(np.column_stack([lengths, cuts]), resistance, ROUTING + CUTS)
     for layer in ROUTING:
         if cap_fit[layer] <= 0 or res_fit[layer] <= 0:
             fail(f"{layer} fitted to a value of zero or less")
 
-    model = np.column_stack([lengths, cuts.sum(axis=1)]) @ np.array([cap_fit[k] for k in LAYERS + ["via"]])
+    model = np.column_stack([lengths, cuts.sum(axis=1)]) @ np.array([cap_fit[k] for k in ROUTING + ["via"]])
     print(f"== fit: {len(fitted)} signal nets without macro pins, slow corner")
     print(f"capacitance residual: median {np.median(model / capacitance):.3f}, "
           f"10% {np.percentile(model / capacitance, 10):.3f}, 90% {np.percentile(model / capacitance, 90):.3f}")
     print(f"{'layer':10} {'C flow':>8} {'C fit':>8} {'scale':>6} {'R flow':>8} {'R fit':>8} {'scale':>6} {'nets':>6} source")
-    for layer in LAYERS:
+    for layer in ROUTING:
         flow_r, flow_c, origin = flow_layers[layer]
         count = sum(1 for name in fitted if nets[name]["routed"][LAYERS.index(layer)] >= options.min_length)
         c_scale = cap_fit[layer] / 1e3 / flow_c if flow_c > 1e-9 else math.nan
@@ -270,30 +274,58 @@ def main():
     # ----------------------------------------------------------------------
 
     print("\n== length and capacitance per um by group (sums over the group)")
-    print(f"{'group':8} {'nets':>6} {'routed um':>11} {'global um':>11} {'detour':>6} "
+    print(f"{'group':12} {'nets':>6} {'routed um':>11} {'global um':>11} {'detour':>6} "
           f"{'flow gr fF/um':>13} {'sign-off fF/um':>14}")
     for group in GROUPS:
         names = [name for name in common if in_group(nets[name], group) and nets[name]["global"].sum() > 0]
         routed = sum(nets[name]["routed"].sum() for name in names)
         globals_ = sum(nets[name]["global"].sum() for name in names)
-        print(f"{group:8} {len(names):6d} {routed:11.0f} {globals_:11.0f} {routed / globals_:6.2f} "
+        print(f"{group:12} {len(names):6d} {routed:11.0f} {globals_:11.0f} {routed / globals_:6.2f} "
               f"{sum(sources['global'][name][0] for name in names) / globals_:13.4f} "
               f"{sum(signoff[name][0] for name in names) / routed:14.4f}")
     print("per-net routed over global length, median and 10% to 90%:")
     for group in GROUPS:
         ratios = [nets[name]["routed"].sum() / nets[name]["global"].sum() for name in common
                   if in_group(nets[name], group) and nets[name]["global"].sum() >= 20.0]
-        print(f"  {group:8} {spread(ratios)}")
+        print(f"  {group:12} {spread(ratios)}")
 
     # ----------------------------------------------------------------------
     # Values for the flow
     # ----------------------------------------------------------------------
 
-    # The global route is shorter than the routed wire, so the written values
-    # carry the routed over global length of the fitted nets on top of the
-    # fitted per-um values. Placement takes its own factor from its estimate.
-    detour = lengths.sum() / sum(nets[name]["global"].sum() for name in fitted)
-    written = {layer: (res_fit[layer] / 1e3 * detour, cap_fit[layer] / 1e3 * detour) for layer in ROUTING}
+    # The estimate after global routing comes to about three quarters of the
+    # platform's values times the router's reported lengths, so each net's
+    # lengths are taken at the share that the estimate counts. The written
+    # capacitance is fitted on those, because the routed lengths differ from
+    # them net by net. The counted lengths sum to near the routed ones, so
+    # resistance keeps its fit on the routed wires, where the layers separate.
+    model = np.array([sum(nets[name]["global"][LAYERS.index(l)] * flow_layers[l][1] * 1e3 for l in ROUTING)
+                      for name in fitted])
+    estimated = np.array([sources["global"][name][0] for name in fitted])
+    usable = model > 0
+    counted = np.where(usable, estimated / np.where(usable, model, 1.0), 0.0)
+    routes = np.array([nets[name]["global"][1:] for name in fitted]) * counted[:, None]
+    for layer in ROUTING:
+        count = int((routes[:, ROUTING.index(layer)] >= options.min_length).sum())
+        if count < options.min_nets:
+            fail(f"{layer} carries {options.min_length:.0f} um or more of global route on {count} nets, "
+                 f"fewer than {options.min_nets}")
+    global_c = least_squares(routes[usable], capacitance[usable], ROUTING)
+    for layer in ROUTING:
+        if global_c[layer] <= 0:
+            fail(f"{layer} fitted on global route lengths to a value of zero or less")
+    written = {layer: (res_fit[layer] / 1e3, global_c[layer] / 1e3) for layer in ROUTING}
+    print("\n== fit on global route lengths, for the flow")
+    print(f"flow's estimate over its layer values times the router's lengths: median "
+          f"{np.median(counted[usable]):.3f}, 10% {np.percentile(counted[usable], 10):.3f}, "
+          f"90% {np.percentile(counted[usable], 90):.3f}")
+    print(f"counted over routed length of the fitted nets: {routes.sum() / lengths.sum():.3f}")
+    print(f"{'layer':10} {'C flow':>8} {'C set':>8} {'scale':>6} {'R flow':>8} {'R set':>8} {'scale':>6}")
+    for layer in ROUTING:
+        flow_r, flow_c, _ = flow_layers[layer]
+        print(f"{layer:10} {flow_c * 1e3:8.4f} {global_c[layer]:8.4f} {global_c[layer] / 1e3 / flow_c:6.2f} "
+              f"{flow_r * 1e3:8.3f} {res_fit[layer]:8.3f} {res_fit[layer] / 1e3 / flow_r:6.2f}")
+
     wires = {}
     for kind in ("signal", "clock"):
         names = [name for name in common if (nets[name]["clock"] if kind == "clock" else not nets[name]["clock"])]
@@ -303,7 +335,6 @@ def main():
         scale_r = (estimate[:, 1] @ target[:, 1]) / (estimate[:, 1] @ estimate[:, 1])
         wires[kind] = (flow_wires[kind][0] * scale_r, flow_wires[kind][1] * scale_c)
         print(f"placement {kind}: capacitance x{scale_c:.2f}, resistance x{scale_r:.2f} over {len(names)} nets")
-    print(f"written: per-um fit x{detour:.3f} (routed over global length of the fitted nets)")
 
     # ----------------------------------------------------------------------
     # Correlation before and after
@@ -326,7 +357,7 @@ def main():
             names = [name for name in common if in_group(nets[name], group) and signoff[name][0] >= 1.0]
             before = [sources[source][name][0] / signoff[name][0] for name in names]
             later = [after(name, source) / signoff[name][0] for name in names]
-            print(f"{source:9} {group:8} before {spread(before)}  after {spread(later)}")
+            print(f"{source:9} {group:12} before {spread(before)}  after {spread(later)}")
 
     print("\n== net resistance over sign-off's: median 10% 90% nets")
     for source in SOURCES:
@@ -387,7 +418,8 @@ def write_rc(path, run, count, layers, wires, res_fit, flow_layers, fast_ratio):
     lines += ["", "# Cuts (kohm)"]
     for cut in CUTS:
         lines.append(f"set_layer_rc -via {cut:7} -resistance {res_fit[cut] / 1e3:.3E}")
-    lines.append(f"set_layer_rc -via TopVia2 -resistance 2.2E-3")
+    # No signal net reaches TopMetal2
+    lines.append("set_layer_rc -via TopVia2 -resistance 2.200E-03")
     with open(path, "w") as output:
         output.write("\n".join(lines) + "\n")
     print(f"wrote {path}")

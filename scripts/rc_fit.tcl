@@ -62,30 +62,37 @@ if {$stage eq "global"} {
 # Flow extraction and sign-off parasitics on the routed database
 # ------------------------------------------------------------------------------
 
-if {$stage ne "routed"} {
-  error "RC_STAGE must be global or routed, not $stage"
+if {$stage ni {routed signoff}} {
+  error "RC_STAGE must be global, routed or signoff, not $stage"
 }
-set signoff $::env(RC_SIGNOFF)
-require $results/6_final.odb
-require $signoff/slow_1p08V_125C.spef
-require $signoff/fast_1p32V_m40C.spef
-
-read_layout $results/6_final.odb
+# Sign-off's parasitics go on the command's own flat copy of the database.
+# On the flow's database, whose bank modules are kept, the reader misses the
+# clock buffers whose names hold a slash (STA-1648).
+set layout $results/6_final.odb
+if {$stage eq "signoff"} {
+  set layout [file dirname $::env(RC_SIGNOFF)]/layout/final.odb
+}
+require $layout
+read_layout $layout
 read_rc
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
 # As the flow's final report does, with the database's cut resistances
-define_process_corner -ext_model_index 0 routed
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $work/rcx.spef
-read_spef -corner slow $work/rcx.spef
-read_spef -corner fast $work/rcx.spef
-dump_slack $work/rcx_slack.rpt
+if {$stage eq "routed"} {
+  define_process_corner -ext_model_index 0 routed
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $work/rcx.spef
+  read_spef -corner slow $work/rcx.spef
+  read_spef -corner fast $work/rcx.spef
+  dump_slack $work/rcx_slack.rpt
+  exit
+}
 
 # The command writes "|" as its divider, because the flat names hold slashes
 foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  set spef $signoff/$name.spef
+  set spef $::env(RC_SIGNOFF)/$name.spef
+  require $spef
   sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   read_spef -corner $corner $spef
   sta::set_path_divider /
