@@ -78,6 +78,11 @@ export IO_PLACER_H         = Metal3
 export IO_PLACER_V         = Metal2
 
 export FLOW_SETUP_TCL      = $(FLOW_DIR)/setup.tcl
+
+# Layer RC of every estimate, fitted to the sign-off command's extraction by
+# scripts/rc_fit.py (make rc-fit), in place of the platform's setRC.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl

@@ -4,6 +4,10 @@
 
 source $::env(FLOW_SETUP_TCL)
 
+# The stage reads the platform's setRC.tcl again after loading the design,
+# over the flow's own values, so these are read once more here
+source $::env(LAYER_PARASITICS_FILE)
+
 # The stage's own repair fixes only slew and load, and leaves small buffers on
 # long nets. Setup is repaired here, on placement parasitics; hold waits for
 # the clock tree.
