@@ -18,12 +18,9 @@ proc dump_slack {file} {
 }
 
 # Estimates with the values under test, the platform's unless named
-proc read_rc {} {
-  set values $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  if {[info exists ::env(RC_BASE)]} {
-    set values $::env(RC_BASE)
-  }
-  source $values
+set ::layout_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {[info exists ::env(RC_BASE)]} {
+  set ::layout_rc $::env(RC_BASE)
 }
 
 proc require {path} {
@@ -39,7 +36,6 @@ proc require {path} {
 if {$stage eq "global"} {
   require $results/5_1_grt.odb
   read_layout $results/5_1_grt.odb
-  read_rc
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC_FILE)
 
@@ -74,7 +70,6 @@ if {$stage eq "signoff"} {
 }
 require $layout
 read_layout $layout
-read_rc
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
