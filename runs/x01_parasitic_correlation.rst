@@ -194,7 +194,8 @@ so the next run must watch global-route overflow at the channels' mouths.
 Global routing is not repeatable to the last track here: the second route,
 made for section 5, was 0.3% shorter than the first. Fitted again on that
 route with the set values as the base, the capacitances moved by 2% or less
-on every layer, and the placement resistance scale fell from 0.76 to 0.70.
+on every layer, and the placement estimate's signal resistance fell from 0.76
+to 0.70 of the platform's value.
 
 The least-squares fits weigh long nets most. The routed fit reads short nets
 high (median model over sign-off 1.19), and TopMetal1 rests on 104 nets, 87
