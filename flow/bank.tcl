@@ -74,10 +74,12 @@ foreach group $::env(BANK_GROUPS) {
 # in the upper half next to the real macro, imaginary part in the lower half.
 # The loop select serves both parts and goes with the real part. The two rows
 # next to each keep-out are left to the pin registers. Columns hold the
-# registers bit by bit, at 60% of the columns' width.
+# registers bit by bit, at 40% of the columns' width. At 60%, the clock
+# tree's legalization found no site for two of bank 2's operand registers
+# (run r33).
 set loop_names [dict create real {sum_real operand_real product_real loop_select} \
                             imag {sum_imag operand_imag product_imag}]
-set loop_density 0.6
+set loop_density 0.4
 
 if {"loop" in $::env(BANK_GROUPS)} {
   foreach bank {0 1 2} {
