@@ -189,6 +189,15 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha $(RESULTS)/4_cts.odb
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
+# Global-route usage of each bank channel, layer by layer
+.PHONY: channel-usage
+channel-usage: $(REPORTS)/5_channel_usage.rpt
+
+$(REPORTS)/5_channel_usage.rpt: $(RESULTS)/5_1_grt.odb flow/setup.tcl scripts/channel_usage.tcl
+	USAGE_ODB=$< FLOW_SETUP_TCL=flow/setup.tcl $(OPENROAD) scripts/channel_usage.tcl \
+	  -log $(LOGS)/5_channel_usage.log > $@.tmp
+	mv $@.tmp $@
+
 # Detailed routing, then fill cells
 $(RESULTS)/5_route.odb: $(STAMPS)/detail_route.sha $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
