@@ -64,6 +64,7 @@ r29    layout stream       -2.528   -60.73    -0.086       0 edges    none   not
 r30    layout stream       -1.405   -64.13    -0.092       0 edges    none   not kept
 r31    layout stream       -1.328   -60.25    -0.114       0 edges    none   not kept
 r32    ECO layout stream   -0.828   -34.98    +0.039       0 edges    0      2,261,366 (63%)
+r33    clock tree fails    -0.051   -0.321    -0.659       none       none   2,010,325 (56%)
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -101,6 +102,8 @@ r29    saturation as the accumulator is read: lanes lead         ``r29_saturatio
 r30    lanes mapped apart: flow closes, sign-off misses 1.4 ns   ``r30_lanes_apart.rst``
 r31    macro-input buffers not the cause; r28 to r31 dropped     ``r31_macro_inputs_shared.rst``
 r32    clean make signoff with the ECO: layout of record         ``r32_make_signoff.rst``
+r33    shared ties and port buffers kept; the loop box overfills ``r33_bank_placement.rst``
+       the channel mouth at the clock tree
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
