@@ -116,9 +116,15 @@ In r33c the seven cells without a site were readout registers at
 x = 1923 to 1940 um and y = 166 to 200 um, inside bank 2's channel and its
 loop box, where the cells cover 119% of the area around them. The loop
 registers are moved into the channel after global placement, and the cells
-already there are not moved out of it. The next step is to let the other
-cells give way, by an incremental global placement with the loop registers
-held, or by an exclusive region at the mouth.
+already there are not moved out of it. A trial that held the bank registers
+and called an incremental global placement changed nothing, because the
+placer skips incremental mode when every cell already has a place::
+
+    [INFO GPL-0156] Identified all instances as placed. Skipping incremental mode
+
+It was stopped during design repair and is not kept. The other cells still
+have to give way, by a global placement with the bank registers held or by
+an exclusive region at the mouth.
 
 Not run
 -------
