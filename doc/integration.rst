@@ -13,79 +13,430 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The views handed to the chip are described in section 6.
+The block is not signed off. In run r32, the latest full sign-off run, setup
+at the slow corner misses by 0.828 ns on the banks' accumulate loop, and 34
+SRAM read-data pins are over their capacitance limit (section 9). Figures
+below are marked as planned where they come from the specification, and as
+measured, with their run, where they come from a layout.
 
-2 Placement in the chip
-=======================
+2 Ports
+=======
 
-The outline is 2,379.36 x 1,500.66 um, with its long edges north and south.
-The north edge faces the radar data fabric. It carries the snapshot input and
-the matrix output in the fabric's order, west to east, with input and output
-data interleaved in 16-bit groups. The west edge carries the clocks, the
-resets, the control ring and the scan ports.
+The ports are listed by interface in the table below. The flinders-cov
+interface document gives their function.
 
-The block routes signals on Metal1 to TopMetal1 and leaves TopMetal2 to the
-chip. Its supply pins are TopMetal1 straps at a pitch of 75.6 um. The chip's
-TopMetal2 straps are expected to cross them east to west, at most 150 um
-apart for each net, with vias at every crossing. The block's static drop is
-judged with sources at those crossings, and the 3% limit per rail is the
-block's own.
+.. table:: Ports
+
+   ==========================================  ===  =====  ===========  =================================
+   Port                                        Dir  Width  Clock        Function
+   ==========================================  ===  =====  ===========  =================================
+   ``clk``                                     in   1      --           core clock
+   ``rst_n``                                   in   1      --           core reset, low active
+   ``snap_valid``, ``snap_first``              in   1      core_clk     snapshot beat valid, first beat
+   ``snap_ctx``                                in   4      core_clk     snapshot context
+   ``snap_data``                               in   96     core_clk     four snapshot elements
+   ``snap_ready``                              out  1      core_clk     snapshot beat accepted
+   ``mat_valid``                               out  1      core_clk     matrix beat valid
+   ``mat_ready``                               in   1      core_clk     matrix beat accepted
+   ``mat_data``                                out  128    core_clk     four complex matrix entries
+   ``mat_row``                                 out  6      core_clk     row of the beat
+   ``mat_colgrp``, ``mat_ctx``, ``mat_mask``   out  4      core_clk     column group, context, mask
+   ``ring_clk``                                in   1      --           control ring clock
+   ``ring_rst_n``                              in   1      --           ring reset, low active
+   ``ring_si``                                 in   1      ring_clk     ring serial input
+   ``ring_so``                                 out  1      ring_clk     ring serial output
+   ``ring_capture``                            in   1      ring_clk     capture status and read-back
+   ``ring_shift``                              in   1      ring_clk     shift the ring by one bit
+   ``ring_update``                             in   1      ring_clk     apply the ring's contents
+   ``test_mode``                               in   1      --           0 in function, 1 in scan
+   ``scan_en``                                 in   1      --           scan shift enable
+   ``scan_in``                                 in   8      section 6    scan chain inputs
+   ``scan_out``                                out  8      section 6    scan chain outputs
+   ==========================================  ===  =====  ===========  =================================
+
+Every data input meets a register through at most one gate, and every data
+output comes from a flip-flop. As the flow now builds the block, each
+``scan_out`` port is driven by a buffer of its own (section 6).
 
 3 Clocks and resets
 ===================
 
-The clocks and resets are connected as follows.
+3.1 Clocks
+----------
 
-.. table:: Clock and reset connection
+The clocks are defined in the constraints as given below. ``core_clk`` and
+``ring_clk`` need no phase relation in function.
 
-   ================  ===================================================
-   Port              Connection
-   ================  ===================================================
-   ``clk``           core clock, 137.5 MHz
-   ``ring_clk``      control ring clock from the host, 20 MHz
-   ``rst_n``         core reset, low active, at least 2 ``clk`` cycles
-   ``ring_rst_n``    ring reset, low active, at least 2 ``ring_clk`` cycles
-   ``test_mode``     0 in function; 1 in scan, which bypasses the reset
-                     synchronizers
-   ``scan_en``       scan shift enable, 0 in function
-   ================  ===================================================
+.. table:: Clocks
 
-Both resets may be asserted asynchronously. Each is released inside the block
-through its own two-flop synchronizer, so the chip needs no reset sequencing
-between the two domains.
+   ============  ============  ===================  =============
+   Clock         Port          Function             Scan shift
+   ============  ============  ===================  =============
+   ``core_clk``  ``clk``       7.272 ns, 137.5 MHz  40 ns, 25 MHz
+   ``ring_clk``  ``ring_clk``  50 ns, 20 MHz        40 ns, 25 MHz
+   ============  ============  ===================  =============
+
+Uncertainty is 0.22 ns for setup and 0.05 ns for hold in both modes, and a
+derate of 0.95 (early) and 1.05 (late) applies to every cell and net. The
+status copy between the clocks repeats every six ring cycles only while six
+core periods fit in one ring period (specification, section "Status copy").
+``ring_clk`` is constrained at 20 MHz and must not run faster.
+
+Each clock has its own tree inside the block, and the core clock's root
+buffer is placed at its port. The port budgets of section 4 count from the mean clock arrival at the
+block's registers, not from the edge at the port. The specification plans
+that arrival at 2.4 to 3.0 ns at the slow corner and 1.25 to 1.6 ns at the
+fast corner (section "Clock tree"). Measured in run r32, the register that
+the budgets were referred to was clocked 1.946 ns after the edge at ``clk``
+at the typical corner and 1.337 ns after it at the fast corner. The run's
+records hold no slow-corner figure for it. The spread of the registers on
+port paths was 0.452 ns in the same run. The current flow's tree, with the
+SRAM clocks on early taps, gave a mean register arrival of 2.752 ns at the
+slow corner and 1.433 ns at the fast corner on placement parasitics (run
+c01).
+
+3.2 Resets
+----------
+
+Each reset may be asserted asynchronously, and is released inside the block
+through a two-flop synchronizer of its own domain. Both resets together
+behave as each alone, and the release of each is independent of the other's
+clock, so the chip needs no reset sequencing between the domains. The
+figures below are from the specification, section "Resets", and the
+interface document, section "Host sequences".
+
+.. table:: Resets
+
+   ================  ===============================  ================================================
+   Reset             Minimum length                   First accepted transfer after release
+   ================  ===============================  ================================================
+   ``rst_n``         3 rising edges of ``clk``, with  The internal reset ends at the 2nd rising edge
+                     ``clk`` running throughout       of ``clk``. The engine stays disabled, with
+                                                      ``snap_ready`` low, until the host has applied
+                                                      an update with ``enable`` at 1. Beats are then
+                                                      discarded until one with ``snap_first`` high.
+   ``ring_rst_n``    2 rising edges of ``ring_clk``   The first capture, shift or update acts at the
+                                                      3rd rising edge of ``ring_clk`` after
+                                                      ``ring_rst_n`` rises. Status read before the
+                                                      12th edge can be zero or older than the reset.
+   ================  ===============================  ================================================
+
+The third rising edge of ``clk`` inside the core reset is needed by the
+synchronizer that clears the table macros' control registers at a clock
+edge, which sets the minimum length. A core reset keeps the schedule and
+weight tables and the applied configuration. A capture 13 ring cycles
+(650 ns) or more after ``rst_n`` rises reads ``reset_seen`` at 1 and the
+enable at 0, so a host that only polls learns of the reset.
+
+In scan, ``test_mode`` at 1 bypasses the synchronizers, and both resets act
+directly from their ports.
 
 4 Port budgets
 ==============
 
-The ports are timed against the mean clock arrival at the block's registers,
-with a ``sg13g2_buf_4`` driver and a 10 fF load on every port. The budgets
-outside the block are listed below.
+The constraints drive every input from an ``sg13g2_buf_4`` (pin ``X``) and
+load every port with 10 fF, in both modes. Once the clock tree is built, each
+budget counts from the clock pin of the register nearest the mean clock
+arrival (``-reference_pin``). Every minimum delay is 0 ns. The budgets of the
+functional mode, with ``test_mode`` and ``scan_en`` held at 0 by case
+analysis, are listed below.
 
-.. table:: Budgets outside the block
+.. list-table:: Functional mode (func)
+   :header-rows: 1
+   :widths: 46 12 20 22
 
-   ===================  ========================  =========================
-   Ports                Input delay               Output delay
-   ===================  ========================  =========================
-   ``snap_*``           3.3 ns (FFT stage)        2.9 ns
-   ``mat_*``            3.3 ns                    2.9 ns (solver)
-   ``ring_*``           25 ns on ``ring_clk``     25 ns on ``ring_clk``
-   ``scan_*``           25% of the clock period   25% of the clock period
-   ===================  ========================  =========================
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``snap_valid``, ``snap_first``, ``snap_ctx``, ``snap_data``,
+       ``mat_ready``
+     - ``core_clk``
+     - 3.3 ns
+     - --
+   * - ``snap_ready``, ``mat_valid``, ``mat_data``, ``mat_row``,
+       ``mat_colgrp``, ``mat_ctx``, ``mat_mask``
+     - ``core_clk``
+     - --
+     - 2.9 ns
+   * - ``ring_si``, ``ring_capture``, ``ring_shift``, ``ring_update``
+     - ``ring_clk``
+     - 25 ns
+     - --
+   * - ``ring_so``
+     - ``ring_clk``
+     - --
+     - 25 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 1.818 ns
+     - 1.818 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 12.5 ns
+     - 12.5 ns
+   * - ``scan_en``
+     - both
+     - 1.818 ns on ``core_clk``, 12.5 ns on ``ring_clk``
+     - --
 
-5 Programming
-=============
+The scan budgets are a quarter of their clock's period. ``rst_n`` and
+``ring_rst_n`` have no clocked budget. Their wiring inside the block is
+bounded to 7.272 ns from the port, without clock latency, and they have no
+hold check, because each reaches only its domain's reset synchronizers.
 
-The host programs the engine through the control ring, as the interface
-document describes in its section on host sequences. After a core reset the
-engine stays disabled until the host's next update.
+In scan shift every port is held to a quarter of the 40 ns period, as
+listed below, with ``test_mode`` and ``scan_en`` held at 1 by case analysis.
 
-6 Views
-=======
+.. list-table:: Scan shift mode (shift)
+   :header-rows: 1
+   :widths: 46 12 20 22
 
-The views are written by ``make handoff`` into ``build/handoff`` from the
-flow's final database, ``6_final.odb``, and its layout stream. No view has
-been written from that database so far, because the block has not been
-routed. The files are listed below.
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``rst_n``, ``snap_valid``, ``snap_first``, ``snap_ctx``,
+       ``snap_data``, ``mat_ready``, ``scan_in[6:0]``
+     - ``core_clk``
+     - 10 ns
+     - --
+   * - ``snap_ready``, ``mat_valid``, ``mat_data``, ``mat_row``,
+       ``mat_colgrp``, ``mat_ctx``, ``mat_mask``, ``scan_out[6:0]``
+     - ``core_clk``
+     - --
+     - 10 ns
+   * - ``ring_rst_n``, ``ring_si``, ``ring_capture``, ``ring_shift``,
+       ``ring_update``, ``scan_in[7]``
+     - ``ring_clk``
+     - 10 ns
+     - --
+   * - ``ring_so``, ``scan_out[7]``
+     - ``ring_clk``
+     - --
+     - 10 ns
+   * - ``test_mode``, ``scan_en``
+     - both
+     - 10 ns on each
+     - --
+
+Paths between the two clocks are bounded to 7.272 ns without clock latency in
+both modes and have no hold check. They stay inside the block.
+
+5 Control ring
+==============
+
+The host programs the engine through the control ring. The ring is one shift
+register of 335 bits (``LANES`` = 3) between ``ring_si`` and ``ring_so``,
+clocked by the rising edge of ``ring_clk``. It behaves like the data register
+of IEEE 1149.1 in its capture, shift and update states (JTAG technical
+overview, Boundary Scan and Test Access Port Controller), but the three
+operations are selected by level inputs instead of a state machine. At each
+rising edge outside ring reset exactly one of them acts, in the order of
+precedence below.
+
+.. table:: Ring operations
+
+   ================  ==========================================================
+   Input high        Action at the rising edge of ``ring_clk``
+   ================  ==========================================================
+   ``ring_capture``  the ring loads status and read-back values
+   ``ring_shift``    the ring shifts by one bit, ``ring_si`` in at the top and
+                     bit 0 out at ``ring_so``
+   ``ring_update``   the update registers load the ring and the update
+                     handshake starts if it is idle, and ``lost`` is set if not
+   none              nothing
+   ================  ==========================================================
+
+A write is one frame. It is shifted in by 335 edges with ``ring_shift``
+high, bit 0 first, and applied by one edge with ``ring_update`` high. A read is one
+capture followed by 335 shifts, and the bits that leave ``ring_so`` are the
+captured values, bit 0 first. An update's handshake takes about 20 cycles of
+``ring_clk``, and the host checks ``busy`` by a capture before its next
+update. ``ring_so`` is launched on the rising edge, and the host samples it
+within the 25 ns output budget. The frames and host sequences are given in
+the interface document, sections "Control ring" and "Host sequences".
+
+6 Scan
+======
+
+Every register is a scan flip-flop. The flow builds eight chains after
+placement, as listed below. Each chain holds the registers of one clock, and
+none ends on the first stage of a synchronizer.
+
+.. table:: Scan chains
+
+   =====  ============  =================  ===================================
+   Chain  Clock         Ports              Registers
+   =====  ============  =================  ===================================
+   0-6    ``core_clk``  ``scan_in[k]``,    one seventh of the core registers
+                        ``scan_out[k]``    each, in horizontal stripes from the
+                                           south, each ending on a status
+                                           counter bit
+   7      ``ring_clk``  ``scan_in[7]``,    every ring register, ending on one
+                        ``scan_out[7]``    with a reset
+   =====  ============  =================  ===================================
+
+Measured in run r32, 11,760 flip-flops lie on the eight chains, and all
+eight shift. The ring's RTL is unchanged since run r17, whose chain 7 held
+667 registers, which leaves about 1,585 for each core chain. The revised bank
+pipeline adds about 600 core registers by the specification's estimate,
+about 85 for each core chain, and has not been stitched in a recorded run.
+
+Each ``scan_out[k]`` is driven by an ``sg13g2_buf_2`` placed at the core's
+west edge level with its port and fed by the chain's last register. The RTL
+ties ``scan_out`` low, and the flow replaces the tie by this buffer. Run r32
+was built before this step, and its ``scan_out[0]`` and ``scan_out[7]`` met
+their chains' last registers without a buffer.
+
+The two pins are held as listed below in each mode of the constraints.
+
+.. table:: Test pins by mode
+
+   ==============  =============  ===========  =============================================
+   Mode            ``test_mode``  ``scan_en``  Effect
+   ==============  =============  ===========  =============================================
+   func            0              0            resets through their synchronizers, flops
+                                               take their data inputs, clock gates their
+                                               enables, macros enabled
+   shift           1              1            resets from the ports, flops take their scan
+                                               inputs, every clock gate open, macros
+                                               disabled
+   ==============  =============  ===========  =============================================
+
+``scan_en`` is the test enable of every clock gate (``sg13g2_slgcp_1``). The
+macros are disabled while ``scan_en`` is high, because each macro enable is
+gated by it in the SRAM wrappers. The macros' other test inputs are tied as
+listed below.
+
+.. table:: Tied macro inputs
+
+   ==============================  =======
+   Inputs                          Tied to
+   ==============================  =======
+   ``A_BIST_*``, ``B_BIST_*``      0
+   ``A_DLY``, ``B_DLY``            1
+   ==============================  =======
+
+Every BIST input is thus inactive. On the two-port bank macros, port A only
+reads and port B only writes, with every bit of ``B_BM`` set. The
+single-port table macros have every bit of ``A_BM`` set.
+
+7 Placement and pins
+====================
+
+The die is 2,417.76 x 1,523.34 um and the core 2,397.60 x 1,500.66 um, with
+the long edges north and south. The outline is fixed at RTL freeze. The bank
+macros form a column at the east edge, and the two table macros sit at the
+south-west corner.
+
+The north edge faces the radar data fabric. It carries 251 pins on Metal2,
+0.20 x 1.00 um each, spread evenly at a pitch of 9.12 um and centred on the
+core. West to east they are ``snap_valid``, ``snap_ready``, ``snap_first``,
+``snap_ctx``, then input and output data interleaved in 16-bit groups
+(``snap_data[15:0]``, ``mat_data[15:0]``, up to ``snap_data[95:80]``,
+``mat_data[95:80]``), then ``mat_data[127:96]``, ``mat_valid``,
+``mat_ready``, ``mat_row``, ``mat_colgrp``, ``mat_ctx`` and ``mat_mask``, each
+bus with its least significant bit west.
+
+The west edge carries 27 pins on Metal3, 1.00 x 0.20 um each, at a pitch of
+8.40 um in three groups 50.40 um apart, centred on the core. North to south
+they are listed below.
+
+.. table:: West pins, north to south
+
+   =====  ===========================================================
+   Group  Pins
+   =====  ===========================================================
+   ring   ``ring_clk``, ``ring_rst_n``, ``ring_capture``,
+          ``ring_shift``, ``ring_update``, ``ring_si``, ``ring_so``
+   core   ``clk``, ``rst_n``
+   test   ``test_mode``, ``scan_en``, then ``scan_in[k]``,
+          ``scan_out[k]`` for k = 0 to 7
+   =====  ===========================================================
+
+The pin order file of section 10 gives the exact position of every pin. The
+south and east edges carry no pins.
+
+8 Supplies
+==========
+
+The block has one supply pair. The SRAM pins ``VDD!`` and ``VDDARRAY!``
+join ``VDD`` inside the block, and ``VSS!`` joins ``VSS``. The grid has
+Metal1 rails, Metal5 straps over the macros and TopMetal1 straps over the
+whole core. The TopMetal1 straps are the block's supply pins, and TopMetal2
+is left to the chip.
+
+.. table:: Supply pins
+
+   =======  =========  ======  ==========  ==========  ===============  ======
+   Net      Layer      Run     Width (um)  Pitch (um)  First strap x    Count
+                                                       (um, die)
+   =======  =========  ======  ==========  ==========  ===============  ======
+   ``VSS``  TopMetal1  N to S  3.20        75.60       23.68            32
+   ``VDD``  TopMetal1  N to S  3.20        75.60       61.48            32
+   =======  =========  ======  ==========  ==========  ===============  ======
+
+The chip's TopMetal2 straps are expected to cross the block east to west, at
+most 150 um apart for each net, with a via at every crossing with a strap of
+the same net. Static drop is judged with feed points at those crossings,
+taking ``VDD`` straps at y = 48.84 um and ``VSS`` straps at y = 123.84 um
+from the die's south edge, each every 150 um. That gives 320 feed points for
+each net.
+
+The limit of 3% static drop per rail is the block's own, because the block
+is the only level. The figures measured on the layout of run r32 are listed
+below.
+
+.. table:: Supply figures
+
+   ===================================  =====================  ===================
+   Figure                               Value                  Source
+   ===================================  =====================  ===================
+   Static drop                          0.13% (1.57 mV)        measured, run r32
+   Static drop limit, per rail          3% (36 mV)             specification
+   Power, bench workload steady state   153.6 mW               measured, run r32
+   ===================================  =====================  ===================
+
+The power is averaged over the steady state of the bench's workload. At
+1.2 V it is a supply current of about 128 mA.
+
+9 Layout status
+===============
+
+Run r32 is the latest full sign-off run, made by ``make signoff`` on the ECO's
+layout. It was built from the flow and RTL of run r22 with the ECO of run e01.
+The current flow and RTL differ from it in the revised bank pipeline, the
+SRAM clock taps, the ``scan_out`` buffers and one tie cell for up to eight
+loads, and no full run of them has been recorded. The figures of run r32 are
+listed below.
+
+.. table:: Sign-off figures of run r32 (measured)
+
+   ====================================  ===========================================
+   Figure                                Value
+   ====================================  ===========================================
+   Setup, func, slow                     -0.828 ns on bank 0's accumulate loop,
+                                         143 endpoints, TNS -34.98 ns
+   Setup, func, typical and fast         +1.557 ns, +2.356 ns
+   Hold, every corner                    met, worst +0.039 ns at fast
+   Setup, shift, slow                    +1.466 ns
+   SRAM read-data pins over 64 fF        34, worst 99.7 fF
+   SRAM inputs over 0.595 ns slew        15, worst 0.726 ns
+   Scan outputs without a buffer         2 (``scan_out[0]``, ``scan_out[7]``)
+   Port register clock spread            0.452 ns
+   DRC (main rules), LVS, antennas       pass
+   ====================================  ===========================================
+
+10 Views
+========
+
+``make handoff`` writes the views into ``build/handoff``. It takes the ECO
+variant's final database, ``6_final.odb``, and its layout stream from
+``build/flow/results/ihp-sg13g2/flinders_cov/eco``, and never runs the flow
+itself. The scripts have been tested only on a database with a clock tree
+and placement parasitics, and no hand-off from a routed layout has been
+recorded. The files are listed below.
 
 .. table:: Hand-off views
 
@@ -108,10 +459,10 @@ routed. The files are listed below.
 
 ``HANDOFF_ODB`` names another database of the results folder and
 ``HANDOFF_DIR`` another output folder. ``make handoff-check`` holds the views
-to the rules of section 6.3.
+to the rules of section 10.3.
 
-6.1 Corners
------------
+10.1 Corners
+------------
 
 The two corners are built from the libraries below.
 
@@ -128,13 +479,13 @@ The kit's extraction rules hold a single model with no minimum or maximum
 variant of it. Both parasitic files are therefore extracted with that model,
 and they differ only in their header.
 
-6.2 How the views are written
------------------------------
+10.2 How the views are written
+------------------------------
 
 The abstract is written with ``-bloat_occupied_layers``. It shows the
 outline, the 251 signal pins on Metal2 along the north edge, the 27 signal
 pins on Metal3 along the west edge, and ``VDD`` and ``VSS`` as the TopMetal1
-straps of section 2. Every layer from Metal1 to TopMetal1 carries one
+straps of section 8. Every layer from Metal1 to TopMetal1 carries one
 obstruction over the whole area that the block uses, pins included. The SRAMs
 block Metal1 to Metal4 and the block's own wiring reaches TopMetal1, so the
 chip can route across the block on TopMetal2 only. TopMetal2 carries neither
@@ -144,7 +495,7 @@ Each timing model is written in an OpenROAD session of its own, which reads
 only that corner's cell and SRAM Liberty, that corner's parasitics and the
 functional constraints with the clock tree marked as built. With both corners
 loaded in one session, the fast model takes a clock-to-output near that of
-the slow model. The constraints give every input a ``sg13g2_buf_4`` driving
+the slow model. The constraints give every input an ``sg13g2_buf_4`` driving
 cell, whose delay would enter every arc of the model and the clock insertion
 too. OpenSTA can neither remove a driving cell nor replace it by an input
 transition, so ``set_driving_cell`` is set aside while the constraints are
@@ -161,8 +512,8 @@ The pin order lists every signal pin by edge, in the order north, south,
 east, west, and along the edge from west to east or from south to north. The
 position is the centre of the pin from the die's south-west corner.
 
-6.3 Checks
-----------
+10.3 Checks
+-----------
 
 ``make handoff-check`` fails on any of the following:
 
@@ -181,18 +532,17 @@ position is the centre of the pin from the die's south-west corner.
 views, one with the slow model in place of the fast model and one with a pin
 taken out of the abstract, and fails unless the check fails on each.
 
-6.4 Use in the chip
--------------------
+10.4 Use of the views
+---------------------
 
 The models hold the block's own delays only. The delay and transition of
 the chip's drivers at the block's inputs are timed at the chip level, and
 setup and hold at the inputs are given for an ideal edge.
 
 The models are written in functional mode, with ``test_mode`` and ``scan_en``
-held at 0, so those two ports carry no arcs. Chains 0 to 6 are clocked by
-``clk`` and chain 7 by ``ring_clk``, and ``scan_in`` and ``scan_out`` carry
-the arcs of their own chain's clock. Scan shift at 25 MHz is timed on the
-netlist with its parasitics and ``flinders_cov_shift.sdc``.
+held at 0, so those two ports carry no arcs. ``scan_in`` and ``scan_out``
+carry the arcs of their own chain's clock. Scan shift at 25 MHz is timed on
+the netlist with its parasitics and ``flinders_cov_shift.sdc``.
 
 The port delays of the plain constraints are referred to the clock pin of a
 register near the mean clock arrival (``-reference_pin``). They apply to the
@@ -200,5 +550,37 @@ netlist with its parasitics and have no meaning for the models.
 
 The models list ``VDD`` and ``VSS`` as input pins without arcs, as
 ``write_timing_model`` writes them. They are the TopMetal1 straps of the
-abstract and are connected from the chip's TopMetal2 straps as section 2
-describes. TopMetal2 over the block is left free for those straps.
+abstract and are connected from the chip's TopMetal2 straps as section 8
+describes.
+
+11 Integration rules
+====================
+
+The chip must meet the following rules.
+
+1. Hold ``test_mode`` and ``scan_en`` at 0 in function. The constraints and
+   the models assume both, and the macros are disabled while ``scan_en`` is
+   high.
+2. Run ``clk`` at 137.5 MHz and ``ring_clk`` at no more than 20 MHz.
+3. Drive ``rst_n`` low for at least 3 rising edges of ``clk`` with ``clk``
+   running, and ``ring_rst_n`` low for at least 2 rising edges of
+   ``ring_clk``. Start no ring operation before the 3rd rising edge of
+   ``ring_clk`` after ``ring_rst_n`` rises.
+4. After every core reset, apply a ring update with ``enable`` at 1 before
+   snapshots are expected to be accepted.
+5. Keep the delays outside the block within the budgets of section 4,
+   counted from the block's mean register clock arrival. That is 3.3 ns in
+   and 2.9 ns out for the snapshot and matrix ports, and 25 ns in and out for
+   the ring ports, with a minimum of 0 ns everywhere.
+6. The budgets hold for an ``sg13g2_buf_4`` driving each input and a load of
+   10 fF on each port. Where the chip's driver is weaker or its load heavier,
+   time the interface again at the chip level with the models.
+7. Connect ``VDD`` and ``VSS`` by TopMetal2 straps running east to west over
+   the block's TopMetal1 pins, at most 150 um apart for each net, with a via
+   at every crossing with a strap of the same net.
+8. Route nothing over the block on Metal1 to TopMetal1. Only TopMetal2 is
+   free over the block.
+9. Connect the north pins to the radar data fabric in the order of section 7,
+   and the west pins to the clocks, resets, host ring and tester.
+10. In scan, hold ``test_mode`` at 1 and shift with ``scan_en`` at 1 at
+    25 MHz on both clocks, within the 10 ns budgets of section 4.
