@@ -123,9 +123,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
 # Register groups of each bank that bank.tcl places: capture registers at the
-# read-data pins, write registers at the write-data pins, and the accumulate
-# loop at the channel's west mouth
-export BANK_GROUPS = capture write loop
+# read-data pins and write registers at the write-data pins. The loop group
+# is left to the placer, because packed at the channel's west mouth it left
+# three of bank 2's accumulator registers without a site when the clock tree
+# was legalized (DPL-0036, runs r33 and r34).
+export BANK_GROUPS = capture write
 
 # ------------------------------------------------------------------------------
 # Clock tree
