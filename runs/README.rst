@@ -66,6 +66,7 @@ r31    layout stream       -1.328   -60.25    -0.114       0 edges    none   not
 r32    ECO layout stream   -0.828   -34.98    +0.039       0 edges    0      2,261,366 (63%)
 c01    clock tree          -0.274   -2.436    +0.098       none       none   not kept
 r33    clock tree fails    -0.051   -0.321    -0.659       none       none   2,010,325 (56%)
+r34    clock tree fails    -0.180   -1.49     --           none       none   2,015,792 (56%)
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -104,6 +105,7 @@ r30    lanes mapped apart: flow closes, sign-off misses 1.4 ns   ``r30_lanes_apa
 r31    macro-input buffers not the cause; r28 to r31 dropped     ``r31_macro_inputs_shared.rst``
 r32    clean make signoff with the ECO: layout of record         ``r32_make_signoff.rst``
 r33    shared ties and port buffers kept; the loop box overfills ``r33_bank_placement.rst``
+r34    loop group left to the placer; pins' registers kept      ``r34_cts_legalization.rst``
        the channel mouth at the clock tree
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``
