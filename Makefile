@@ -104,11 +104,6 @@ $(RESULTS)/1_synth.v: $(RESULTS)/1_2_yosys.v flow/netlist.tcl
 	NETLIST_ODB=$(RESULTS)/1_synth.odb NETLIST_OUT=$@ $(OPENROAD) flow/netlist.tcl -log $(LOGS)/1_3_netlist.log >/dev/null
 	$(PYTHON_EXE) scripts/cell_count.py --liberty $(CELL_LIB) --json $(BUILD)/cells_synth.json $@
 
-# Cell counts by kind, for runs/
-.PHONY: cells
-cells: $(RESULTS)/1_synth.v
-	$(PYTHON_EXE) scripts/cell_count.py --liberty $(CELL_LIB) --rst runs/cells.rst $(RESULTS)/1_2_yosys.v
-
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -341,6 +336,70 @@ ci-flow:
 	NUM_CORES=$(NUM_CORES) bash scripts/ci_flow.sh
 
 # ------------------------------------------------------------------------------
+# Cell table
+# ------------------------------------------------------------------------------
+
+# Cells by kind at every stage of one run, for runs/. The target builds
+# nothing and fails on a missing netlist or database. A run that stopped early
+# names its missing stages in NOT_BUILT (e.g. NOT_BUILT="route eco"), and the
+# table leaves their columns empty. CELL_RESULTS may point at another run's
+# results folder, which is only read.
+CELL_RESULTS     ?= $(RESULTS)
+CELL_ECO_RESULTS ?= $(CELL_RESULTS)/../eco
+CELL_WORK        := $(BUILD)/cells
+NOT_BUILT        ?=
+
+CELL_STAGES          := synth floorplan place cts route eco
+cell_input_synth     := $(CELL_RESULTS)/1_2_yosys.v
+cell_input_floorplan := $(CELL_RESULTS)/2_floorplan.odb
+cell_input_place     := $(CELL_RESULTS)/3_place.odb
+cell_input_cts       := $(CELL_RESULTS)/4_cts.odb
+cell_input_route     := $(CELL_RESULTS)/6_final.odb
+cell_input_eco       := $(CELL_ECO_RESULTS)/6_final.odb
+CELL_BUILT           := $(filter-out $(NOT_BUILT),$(CELL_STAGES))
+CELL_INPUTS          := $(foreach stage,$(CELL_BUILT),$(stage)=$(cell_input_$(stage)))
+CELL_DATABASES       := $(filter-out synth=%,$(CELL_INPUTS))
+
+# The former single-stage table of the synthesized netlist is now the first
+# column of this one
+.PHONY: cell-table cells
+cells: cell-table
+
+cell-table:
+	@unknown="$(filter-out $(CELL_STAGES),$(NOT_BUILT))"; \
+	if [ -n "$$unknown" ]; then echo "cell-table: NOT_BUILT names $$unknown, not one of: $(CELL_STAGES)"; exit 1; fi
+	@missing=0; \
+	for input in $(CELL_INPUTS); do \
+	  if [ ! -f "$${input#*=}" ]; then echo "cell-table: stage $${input%%=*} has no $${input#*=}"; missing=1; fi; \
+	done; \
+	if [ $$missing = 1 ]; then echo "cell-table: build the stages above, or name them in NOT_BUILT"; exit 1; fi
+	rm -rf $(CELL_WORK)
+	mkdir -p $(CELL_WORK)
+	for input in $(CELL_DATABASES); do \
+	  stage=$${input%%=*}; \
+	  CELL_ODB=$${input#*=} CELL_CSV=$(CELL_WORK)/$$stage.csv $(OPENROAD) scripts/cell_count.tcl 2>&1 \
+	    | tee $(CELL_WORK)/$$stage.log; \
+	done
+	$(PYTHON_EXE) scripts/cell_count.py --liberty $(CELL_LIB) --rst runs/cells.rst \
+	  $(if $(filter synth,$(CELL_BUILT)),--stage synth=$(cell_input_synth)) \
+	  $(foreach stage,$(filter-out synth,$(CELL_BUILT)),--stage $(stage)=$(CELL_WORK)/$(stage).csv) \
+	  $(addprefix --absent ,$(sort $(NOT_BUILT)))
+
+# The table must refuse a results folder without its netlist and databases
+.PHONY: cell-table-selftest
+cell-table-selftest:
+	@mkdir -p $(BUILD)/cell_table_empty
+	@if $(MAKE) --no-print-directory cell-table CELL_RESULTS=$(BUILD)/cell_table_empty NOT_BUILT=eco \
+	  > $(BUILD)/cell_table_selftest.log 2>&1; then \
+	  cat $(BUILD)/cell_table_selftest.log; echo "cell-table passed a results folder without databases"; exit 1; \
+	fi
+	@for stage in synth floorplan place cts route; do \
+	  grep -q "^cell-table: stage $$stage has no" $(BUILD)/cell_table_selftest.log || \
+	    { cat $(BUILD)/cell_table_selftest.log; echo "cell-table did not name the missing $$stage input"; exit 1; }; \
+	done
+	@echo "cell-table failed a results folder without databases, naming every stage"
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
@@ -445,7 +504,7 @@ signoff: eco $(RESULTS)/1_synth.v
 	exit $$status
 
 # The test command of continuous integration
-ci: check-cases model table-reset table-reset-selftest rc-fit-selftest lanes2 signoff-function ci-flow
+ci: check-cases model table-reset table-reset-selftest rc-fit-selftest cell-table-selftest lanes2 signoff-function ci-flow
 
 # ------------------------------------------------------------------------------
 # Cleaning

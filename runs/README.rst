@@ -120,8 +120,10 @@ b02    revised bank passes; early drain tokens not observable    ``b02_bank_revi
 2 Cells
 =======
 
-``cells.rst`` lists the synthesized cells by kind (``make cells``). The
-placed design of r06 holds the cells below.
+``cells.rst`` lists the cells of one run by kind at every stage from
+synthesis to the ECO (``make cell-table``, with ``NOT_BUILT`` naming the
+stages of a run that stopped early). The placed design of r06 holds the
+cells below.
 
 ======================= ========
 Kind                    Cells
