@@ -81,6 +81,16 @@ Since run r20 each scatter-add bank is mapped by ABC on its own, a flow
 setting that leaves the RTL as it is. Its 527 extra cells do not move the
 outline, which stays at the size above.
 
+The bank pipeline was revised after freeze, because every failing endpoint
+of the routed layouts lay in a bank's accumulate loop, whose end registers
+belonged to the macros' pin rows. The capture registers now sit at the
+read-data pins, an operand register and a 2:1 select feed the loop, and a
+write register at the write-data pins drives port B, with the bypass over
+the products one to five cycles older (specification section 6.1, review
+findings DR-19 to DR-29). The revision adds about 660 flip-flops. The tie
+cells are shared up to their fanout limit (770 in place of 6,155, 39,082 um2
+less, run r33), and the outline stays at its frozen size.
+
 ## Use
 
 | Command | What it does |
@@ -93,6 +103,10 @@ outline, which stays at the size above.
 | `make handoff`, `make handoff-check` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC and pin order in `build/handoff`, and their check |
 | `make table-reset` | no asynchronous reset reaches a table macro's inputs |
 | `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), written as the flow variant `eco` |
+| `make bank-report`, `make channel-usage` | distance of the bank's capture and write registers to their pins and the loop registers' box, and each bank channel's global-route usage |
+| `make clock-report` | clock arrival and skew by group of sinks at both corners, and delay cells by what they drive |
+| `make cell-table` | cells by kind at each stage, from synthesis to the ECO, in `runs/cells.rst` |
+| `make rc-fit` | the layer RC of `flow/rc.tcl`, fitted net by net to the sign-off command's extraction of a routed run |
 | `make picture`, `make layout-picture` | the placement and routed layout pictures in `runs/` |
 | `make paths RUN=rNN` | the worst setup and hold path of each mode and corner from the last `signoff run`, in `runs/` |
 
