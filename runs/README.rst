@@ -67,6 +67,8 @@ r32    ECO layout stream   -0.828   -34.98    +0.039       0 edges    0      2,2
 c01    clock tree          -0.274   -2.436    +0.098       none       none   not kept
 r33    clock tree fails    -0.051   -0.321    -0.659       none       none   2,010,325 (56%)
 r34    clock tree fails    -0.180   -1.49     --           none       none   2,015,792 (56%)
+r35    global route        -0.710   -6.947    +0.079       206 edges  none   not kept
+r36    global route        -1.168   -9.742    +0.077       239 edges  none   not kept
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -106,6 +108,7 @@ r31    macro-input buffers not the cause; r28 to r31 dropped     ``r31_macro_inp
 r32    clean make signoff with the ECO: layout of record         ``r32_make_signoff.rst``
 r33    shared ties and port buffers kept; the loop box overfills ``r33_bank_placement.rst``
 r34    loop group left to the placer; pins' registers kept      ``r34_cts_legalization.rst``
+r35    a tie of its own at each macro input                      ``r35_macro_ties.rst``
        the channel mouth at the clock tree
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``
