@@ -44,8 +44,9 @@ cell inputs share (``flow/ties.tcl``). That gives 2,389 tie cells, 1,852 of
 them at macro inputs and 537 shared by 4,295 cell inputs, against 6,155
 before sharing and 770 with every load shared (r33). Run r37 carries it.
 
-Both runs were still repeating the incremental global route after repair
-when r36 was stopped to free its cores for r37. The capture registers sat
+Both runs then repeated the incremental global route after design repair
+for over half an hour without converging, and both were stopped (r36 to free
+its cores for r37, r35 later), so neither reached detailed routing. The capture registers sat
 15 to 18 um from their read-data pins on average (worst 31 to 40 um), and
 the write registers 19 to 24 um from their write-data pins (worst 34 to
 41 um), by ``scripts/bank_report.tcl`` on r35. The loop registers, left to
