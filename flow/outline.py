@@ -143,14 +143,11 @@ def main():
     # Loads of every net, and the nets behind the buffers that the floorplan
     # removes
     loads = Counter()
-    macro_pins = Counter()
     buffered = {}
     for master, pins in instances:
         for nets in pins.values():
             for net in nets:
                 loads[net] += 1
-                if master in sizes:
-                    macro_pins[net] += 1
         if re.match(r"sg13g2_buf_\d+$", master):
             buffered.setdefault(pins["A"][0], []).append(pins["X"][0])
 
@@ -164,7 +161,6 @@ def main():
     kinds = Counter()
     masters = Counter()
     tie_loads = Counter()
-    tie_nets = []
     cell_area = 0.0
     macro_area = 0.0
     for master, pins in instances:
@@ -179,14 +175,8 @@ def main():
             kinds["removed buffer"] += 1
             continue
         if master in args.tie_cells:
-            # A macro input keeps a tie of its own
             net = next(iter(pins.values()))[0]
-            tie_loads[master] += sinks(net) - macro_pins[net]
-            own_ties = macro_pins[net]
-            tie_nets.append(net)
-            cell_area += own_ties * areas[master]
-            kinds["tie"] += own_ties
-            masters[master] += own_ties
+            tie_loads[master] += sinks(net)
             continue
         twin = scan_twin(master, areas)
         if twin:
@@ -198,7 +188,7 @@ def main():
         kinds["other"] += 1
         masters[master] += 1
 
-    # Other ties shared up to the fanout limit, as placement leaves them
+    # Ties shared up to the fanout limit, as placement leaves them
     for master, count in tie_loads.items():
         if not fanouts.get(master):
             sys.exit(f"outline: no fanout limit for {master}")
@@ -248,8 +238,7 @@ def main():
         % (args.netlist, " ".join("%.3f" % v for v in die), " ".join("%.3f" % v for v in core)))
     print("outline: cells %.0f um2 (netlist %.0f um2), macros %.0f um2, core %.2f x %.2f um, %.2f%%"
           % (cell_area, netlist_cell_area, macro_area, width, height, utilization))
-    print("outline: %d tie cells, %d of them for macro inputs, the rest shared by %d loads"
-          % (kinds["tie"], sum(macro_pins[net] for net in tie_nets), sum(tie_loads.values())))
+    print("outline: %d tie cells shared by %d tie loads" % (kinds["tie"], sum(tie_loads.values())))
 
 
 if __name__ == "__main__":

@@ -35,12 +35,8 @@ proc liberty_fanout {master} {
 # Loads of the ties
 # ------------------------------------------------------------------------------
 
-# Every tie cell of synthesis gives up its loads, grouped by master. Macro
-# inputs are kept apart, because a shared tie's net runs along the macro's
-# pin row and into the channel mouths, where it overflowed the global route
-# (run r35).
+# Every tie cell of synthesis gives up its loads, grouped by master
 set loads [dict create]
-set macro_loads {}
 set old_ties {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -57,12 +53,7 @@ foreach inst [$block getInsts] {
       utl::error FLW 953 "tie net [$net getName] reaches a port"
     }
     foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
-        continue
-      }
-      if {[[[$load getInst] getMaster] isBlock]} {
-        lappend macro_loads [list $master $load]
-      } else {
+      if {[$load isInputSignal]} {
         dict lappend loads $master $load
       }
     }
@@ -133,26 +124,6 @@ dict for {master master_loads} $loads {
   }
   puts [format "Ties %s: %d loads, fanout limit %d, %d shared ties" $master $count $fanout $ties]
 }
-
-# A tie of its own in front of each macro input
-set macro_ties 0
-foreach item $macro_loads {
-  lassign $item master load
-  set cell [[ord::get_db] findMaster $master]
-  set output [lindex [lmap mterm [$cell getMTerms] {
-    if {[$mterm getIoType] eq "OUTPUT"} { $mterm getName } else { continue }
-  }] 0]
-  set tie [odb::dbInst_create $block $cell "tie_macro_$macro_ties"]
-  set net [odb::dbNet_create $block "tie_macro_$macro_ties"]
-  incr macro_ties
-  $load disconnect
-  $load connect $net
-  [$tie findITerm $output] connect $net
-  set box [$load getBBox]
-  $tie setLocation [expr {([$box xMin] + [$box xMax] - [$cell getWidth]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $tie setPlacementStatus PLACED
-}
-puts "Ties: $macro_ties macro inputs with a tie of their own"
 
 # Old ties and their nets, now without loads
 foreach inst $old_ties {
