@@ -69,7 +69,9 @@ if {![llength $old_ties]} {
 
 # Loads are walked in columns, alternately up and down, and cut into groups of
 # the fanout limit. Each group gets a tie at its centre, which detailed
-# placement legalizes.
+# placement legalizes. A load's place is that of its pin, so that a macro's
+# tied inputs are grouped along its pin row and not all at the macro's
+# centre, which ran their nets through the channel mouths (run r35).
 lassign [list [[$block getCoreArea] dx] [[$block getCoreArea] dy]] core_width core_height
 set made 0
 set total_loads 0
@@ -81,7 +83,7 @@ dict for {master master_loads} $loads {
 
   set columns [dict create]
   foreach load $master_loads {
-    set box [[$load getInst] getBBox]
+    set box [$load getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict lappend columns [expr {$x / $column_width}] [list $y $x $load]
