@@ -238,7 +238,8 @@ def main():
         % (args.netlist, " ".join("%.3f" % v for v in die), " ".join("%.3f" % v for v in core)))
     print("outline: cells %.0f um2 (netlist %.0f um2), macros %.0f um2, core %.2f x %.2f um, %.2f%%"
           % (cell_area, netlist_cell_area, macro_area, width, height, utilization))
-    print("outline: %d tie cells shared by %d tie loads" % (kinds["tie"], sum(tie_loads.values())))
+    # Placement ends a group early where loads are sparse, so this is the least
+    print("outline: at least %d tie cells shared by %d tie loads" % (kinds["tie"], sum(tie_loads.values())))
 
 
 if __name__ == "__main__":

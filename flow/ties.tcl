@@ -73,6 +73,7 @@ if {![llength $old_ties]} {
 # tied inputs are grouped along its pin row and not all at the macro's
 # centre, which ran their nets through the channel mouths (run r35).
 lassign [list [[$block getCoreArea] dx] [[$block getCoreArea] dy]] core_width core_height
+set tie_reach [to_dbu 40]
 set made 0
 set total_loads 0
 dict for {master master_loads} $loads {
@@ -103,9 +104,25 @@ dict for {master master_loads} $loads {
   set output [lindex [lmap mterm [$cell getMTerms] {
     if {[$mterm getIoType] eq "OUTPUT"} { $mterm getName } else { continue }
   }] 0]
+  # A group also ends where the next load lies more than the reach from its
+  # first, so that no tie net runs along a sparse column
+  set groups {}
+  set group {}
+  foreach item $ordered {
+    lassign $item y x
+    if {[llength $group]} {
+      lassign [lindex $group 0] first_y first_x
+      if {[llength $group] == $fanout || abs($x - $first_x) + abs($y - $first_y) > $tie_reach} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $item
+  }
+  lappend groups $group
+
   set ties 0
-  for {set first 0} {$first < $count} {incr first $fanout} {
-    set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+  foreach group $groups {
     set tie [odb::dbInst_create $block $cell "tie_shared_$made"]
     set net [odb::dbNet_create $block "tie_shared_$made"]
     incr made
