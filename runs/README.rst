@@ -69,6 +69,7 @@ r33    clock tree fails    -0.051   -0.321    -0.659       none       none   2,0
 r34    clock tree fails    -0.180   -1.49     --           none       none   2,015,792 (56%)
 r35    global route        -0.710   -6.947    +0.079       206 edges  none   not kept
 r36    global route        -1.168   -9.742    +0.077       239 edges  none   not kept
+r37    global route        -0.762   -9.780    +0.079       1,121 cells none  not kept
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.

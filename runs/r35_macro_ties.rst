@@ -39,10 +39,24 @@ pins along a macro's pin row from a place that legalization chose, and its
 net ran through the channels and their mouths. The unchanged flow gave
 every macro input a tie beside its pin.
 
-Each macro input now keeps a tie of its own in front of its pin, and only
-cell inputs share (``flow/ties.tcl``). That gives 2,389 tie cells, 1,852 of
-them at macro inputs and 537 shared by 4,295 cell inputs, against 6,155
-before sharing and 770 with every load shared (r33). Run r37 carries it.
+Run r37 gave each macro input a tie of its own in front of its pin and
+shared only among cell inputs, 2,389 tie cells in all. It was worse: after
+20 extra iterations 1,121 cells of its global route overflowed, against 169
+for r35, and tie nets still made the largest share of the nets through
+them. The ties were set on their pins after global placement, where the
+capture and write registers already take the rows in front of the pins, so
+legalization piled them up away from their pins. r37 was stopped there and
+its change taken back. Its clock tree stage read -0.762 ns at slow, hold
++0.079 ns at fast.
+
+The grouping itself was at fault in r35: a load's place was that of its
+instance, so all tied inputs of a macro stood at the macro's centre. Ties are
+now grouped by the place of each load's pin, and a group also ends where its
+next load lies more than 40 um from its first. On the base placement that
+gives 2,278 ties, with tie nets of 25 um mean span (worst 83 um), against
+770 ties with 218 um (worst 1,223 um) in r35. Runs r38 and r39 judge it at
+global route, r39 also without the capture and write registers at their
+pins.
 
 Both runs then repeated the incremental global route after design repair
 for over half an hour without converging, and both were stopped (r36 to free
