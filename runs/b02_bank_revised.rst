@@ -5,7 +5,12 @@ The revised scatter-add bank (capture register ``C`` at the read pins,
 operand ``X``, 2:1 loop select, ``W1`` at the write pins, bypass over the
 products one to five cycles older, readout started by a drain token from the
 ``W1`` stage) was run on all eight bench runs with ``make bench``. All pass
-bit-exact against the model.
+bit-exact against the model. An earlier ``make bench`` of the same RTL,
+before the two bank runs were added, printed the throughput of the workload
+unchanged::
+
+    FIGURE snapshot_cycles 26.0
+    FIGURE matrix_cycles 312
 
 ============  ========
 Run           Seconds
