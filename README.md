@@ -9,21 +9,31 @@ block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
 ![Routed layout of run r32 after its ECO: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
 
-The block is not signed off. `make signoff` has run from a clean checkout
-to the ECO's layout stream and through the whole `signoff run` (run r32,
-recorded in `runs/signoff.csv`). Every check passes but two: setup misses
-by 0.83 ns at the slow corner on the banks' accumulate loop, and 34 SRAM
-read-data pins drive more than their 64 fF, with 15 SRAM data inputs over
-their slew limit and two scan outputs without a buffer. `signoff/pending`
-gives both with their figures. Hold is met at every corner. DRC, LVS,
-antennas, the power grid, IR drop, crossings, equivalence and the bench on
-the synthesized and final netlists pass, as do the project's scan-shift,
-four-state and table-reset checks.
+The block is not signed off. The layout of record is still that of run r32,
+`make signoff` from a clean checkout of the frozen RTL at commit 0c04595,
+recorded in `runs/signoff.csv`. Every check of that run passes but two:
+setup misses by 0.83 ns at the slow corner on the banks' accumulate loop,
+and 34 SRAM read-data pins drive more than their 64 fF, with 15 SRAM data
+inputs over their slew limit and two scan outputs without a buffer.
+
+The design has moved on since r32, to fix those misses at their causes. The
+bank pipeline is revised so that the accumulate loop no longer ends on the
+macros' pin rows, the capture and write registers are placed at their pins,
+the SRAM clocks hang on early taps of the tree so that no delay cell drives
+an SRAM input, the tie cells are shared, every scan output has a buffer,
+and the flow's layer RC is fitted to the sign-off command's extraction. The
+revised design passes the bench (eight runs), the CI checks and the early
+sign-off, and has been placed and given its clock tree (runs r33 to r38).
+It has not yet routed. Its global route overflows at the bank channels'
+west mouths (runs r35 to r37), so `make signoff` on this commit does not
+yet reach a routed layout. `signoff/pending` gives the open classes.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure, with the commit and run that gave it. Runs rNN and the ECO runs eNN
+figure, with the commit and run that gave it. Figures of r32 are those of
+the frozen RTL and its layout of record. Figures of the revised design come
+from its bench and from its placement and clock tree, and are marked so. Runs rNN and the ECO runs eNN
 are in `runs/README.rst`, and f03 is a function run of the sign-off command.
 Run r32 is `make signoff` from a clean checkout of commit 0c04595: the flow
 of r22, whose databases it repeats up to the clock tree, and the ECO of run
@@ -33,6 +43,8 @@ e01 on the sign-off command's parasitics. Its figures come from the whole
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on the final netlist | 0c04595, run r32 |
+| Snapshot rate, revised bank | 26 cycles a snapshot | 26.0, matrix 312 cycles (RTL) | a22c41b, run b02 |
+| Bench, revised bank | bit-exact, every run | 8 of 8 runs pass on the RTL, with the bank spacing and bank reset runs | 41b39ce, run b02 |
 | Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 80e9b4b, `make lanes2` |
 | Matrix stream | 312 cycles | 312 | 0c04595, run r32 |
 | Bench on RTL and netlists | bit-exact, every run | 6 of 6 runs pass on RTL, synthesized and final netlists, same-lag and workload included | 0c04595, run r32 |
@@ -42,15 +54,19 @@ e01 on the sign-off command's parasitics. Its figures come from the whole
 | Core clock, setup at slow | 7.272 ns, met | -0.828 ns, TNS -34.98 ns, 143 endpoints (bank loop) | 0c04595, run r32 |
 | Setup at typical and fast | met | +1.557 ns, +2.356 ns | 0c04595, run r32 |
 | Hold, every corner | met | +0.101 ns at slow, +0.090 ns at typical, +0.039 ns at fast | 0c04595, run r32 |
+| Core clock after the tree, revised bank | 7.272 ns, met | -0.710 ns at slow, hold +0.079 ns at fast (placement parasitics) | 039c1c4, run r35 |
+| Delay cells at SRAM inputs, revised clock tree | none | 0 (2,104 elsewhere); SRAM clocks 0.96 to 1.02 ns ahead of the registers at slow | 039c1c4, run r35, `make clock-report` |
 | Shift mode, setup at slow | met | +1.466 ns | 0c04595, run r32 |
 | Slew and capacitance | within Liberty | 34 SRAM outputs over 64 fF, 15 SRAM inputs over 0.595 ns | 0c04595, run r32 |
 | Clock skew at port registers | within 3% of the period | 0.452 ns, passes | 0c04595, run r32 |
 | Scan chains shift | 8 chains | 8 of 8, all 11,760 scan flip-flops on them | 0c04595, run r32, `make signoff` on the ECO's netlist |
 | No control output unknown after reset | none | all known | 0c04595, run r32, `make signoff` on the ECO's netlist |
 | Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, run r13 |
+| Utilization in the frozen outline, revised design | reported | 53.19% after scan, 55.81% after repair | 2f3ff65, run r33c |
 | Placed cells | about 33,000 planned | 74,693 placed (50,114 synthesized, 11,760 flip-flops) | 0c04595, run r32 |
 | Macros | eight, 720,000 um2 | eight, 720,269 um2 | 0c04595, run r32 |
 | Global route | no overflow | 0 overflows | 0c04595, run r32 |
+| Global route, revised design | no overflow | 206 overflows at the channel mouths | 039c1c4, run r35 |
 | Detailed route | clean | 0 violations, also after the ECO | 0c04595, run r32 |
 | DRC (main rules) | clean | 0 markers | 0c04595, run r32 |
 | LVS | clean | pass | 0c04595, run r32 |
@@ -119,39 +135,40 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- Setup at the slow corner, -0.828 ns on the banks' accumulate loop
-  (select, 25-bit add, saturation, back to its register), TNS -34.98 ns, 143
-  endpoints (run r32). Mapping each bank on its own took the loop from
-  -1.088 to -0.144 ns after the tree (r18 against r20), and the ECO's sizing
-  on the command's parasitics took it from -1.050 to -0.828 ns (e01, r32).
-  The rest lies in the bank channels' wires: the flow's estimate after
-  global routing reads them at about half of what the routed wires carry,
-  so repair there leaves single-drive gates on nets of 100 to 220 fF. Runs
-  r28 to r31 tried, on a trial branch that has not landed, the source select
-  in eight copies, saturation applied as the accumulator is read, the
-  product lanes mapped apart, a setup pass after hold repair and a buffer of
-  its own at each macro input. The flow met setup to -0.09 ns after global
-  routing (r31), yet sign-off read -1.33 to -3.07 ns, worse than r22's flow.
-  Runs r23 to r27 had brought the command's parasitic scaling, repair
-  margins and capture registers at their pins into the flow, and none of
-  them routed. The flow and RTL of record are r22's, with the ECO.
-- 34 SRAM read-data pins over 64 fF and 15 SRAM data inputs over their slew
-  limit, because placement draws the capture registers 200 to 360 um from
-  their pins, and `scan_out[0]` and `scan_out[7]` meet their chains' last
-  registers without a buffer. Buffers at the read pins, port buffers and
-  design repair in the ECO each congested its global route (runs e02 to
-  e06), so the ECO does none of them.
-- The ECO only works while its new cells fit the incremental global
-  route's capacity. In r32 it added 161 cells, and its antenna repair after
-  the detailed route (10 nets) routed again cleanly. With 185 cells the
-  global route stopped at congestion (e05).
-- Hold is met only after the ECO. Before it, r32's routed database read
-  exactly as r22's at sign-off, with hold -0.027 ns at fast and -0.017 ns at
-  typical on a raw-buffer scan path.
-- Three of the drawn mutants survive, and the bars are met (runs/f03): the
-  schedule read enable held on, which costs only power, and two changes to
-  the read data field of the last access, which is written again before any
-  capture can read it. No test was found that sees them at the ports, and
-  none was proved equal.
-- The RTL's cell count is about 1.5 times the planned 33,000 (50,114 cells
-  synthesized); the specification's size section gives the figures.
+- The revised design does not yet route. Its global route overflowed at
+  the bank channels' west mouths: 206 overflows with every tie load shared
+  (r35), 239 with the platform's layer RC (r36), and 1,121 overflowed cells
+  with a tie of its own at each macro input (r37). In r35 the shared ties
+  of the macros' tied inputs ran through those cells, because they were
+  grouped at the macro's centre. Ties are now grouped by pin place with a
+  reach of 40 um (2,278 ties). The capture and write registers take the
+  rows in front of the pins, and the raw-buffer sections about 25,000 um2
+  of each channel. Runs r38 and r39 judge the tie grouping, and r39 also
+  the channel without the pin registers, at global route.
+- Setup at the slow corner of the layout of record, -0.828 ns on the banks'
+  accumulate loop, TNS -34.98 ns, 143 endpoints (r32). The revised bank
+  pipeline is the fix at the cause. After its clock tree the flow reads
+  -0.71 ns on placement parasitics with the fitted layer RC (r35), which
+  reads the channel nets near their routed load, where the platform's RC
+  read them at about half (run x01). Sign-off scales the extracted
+  capacitance by 1.12 at slow over the flow's own extraction with the same
+  rules, which no layer RC setting can follow (x01).
+- The loop group is left to the placer. Packed at the channel's west mouth
+  after global placement, it left accumulator registers without a site when
+  the clock tree was legalized (r33, r34). The loop registers then spread
+  over 540 to 1,390 um of each channel (r35).
+- The clock tree's trunk is no shorter: the registers' arrival at slow is
+  2.82 to 3.43 ns (r35). A trunk spacing of 200 um left no tap early enough
+  for bank 2's SRAMs (c01b).
+- Electrical misses of r32 (SRAM read pins over 64 fF, SRAM data inputs over
+  their slew limit, two scan outputs without a buffer) are addressed by the
+  capture registers at 15 to 18 um from their pins, the write registers at
+  19 to 24 um, no delay cell at an SRAM input and a buffer at every scan
+  output (r33, r35). They are not yet checked on a routed layout.
+- Three of the drawn mutants of the frozen RTL survive, and the bars are met
+  (runs/f03). On the revised bank, a write that is never skipped and a drain
+  token up to five cycles early change no output at the ports (runs b01 and
+  b02).
+- The RTL's cell count is about 1.5 times the planned 33,000 (51,109 cells
+  synthesized for the revised bank, 50,114 for the frozen RTL); `make
+  cell-table` gives the counts by kind at each stage.
