@@ -126,7 +126,9 @@ b02    revised bank passes; early drain tokens not observable    ``b02_bank_revi
 
 ``cells.rst`` lists the cells of one run by kind at every stage from
 synthesis to the ECO (``make cell-table``, with ``NOT_BUILT`` naming the
-stages of a run that stopped early). The placed design of r06 holds the
+stages of a run that stopped early). The committed table is that of the
+repeat of r32's flow (frozen RTL) to the routed database that run x01
+measured, which has no ECO stage. The placed design of r06 holds the
 cells below.
 
 ======================= ========
