@@ -122,12 +122,13 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
-# Register groups of each bank that bank.tcl places: capture registers at the
-# read-data pins and write registers at the write-data pins. The loop group
-# is left to the placer, because packed at the channel's west mouth it left
-# three of bank 2's accumulator registers without a site when the clock tree
-# was legalized (DPL-0036, runs r33 and r34).
-export BANK_GROUPS = capture write
+# Register groups of each bank that bank.tcl places (capture, write, loop).
+# None at present. With the capture and write registers set in the rows in
+# front of their pins after global placement, the global route overflowed in
+# and at the bank channels (350 cells after 20 extra iterations, run r38)
+# and setup after the tree read -1.29 ns. Left to the placer, the route ended
+# with no overflow after 5 extra iterations and setup read -0.41 ns (r39).
+export BANK_GROUPS =
 
 # ------------------------------------------------------------------------------
 # Clock tree
