@@ -23,10 +23,11 @@ the SRAM clocks hang on early taps of the tree so that no delay cell drives
 an SRAM input, the tie cells are shared, every scan output has a buffer,
 and the flow's layer RC is fitted to the sign-off command's extraction. The
 revised design passes the bench (eight runs), the CI checks and the early
-sign-off, and has been placed and given its clock tree (runs r33 to r38).
-It has not yet routed. Its global route overflows at the bank channels'
-west mouths (runs r35 to r37), so `make signoff` on this commit does not
-yet reach a routed layout. `signoff/pending` gives the open classes.
+sign-off. Its global route overflowed at and in the bank channels while the
+capture and write registers were set in front of their pins (runs r35 to
+r38). Left to the placer, they let the global route end with no overflow
+(run r39), and that run went on to detailed routing at the end of this
+work. `signoff/pending` gives the open classes.
 
 ## Targets and results
 
@@ -66,7 +67,7 @@ e01 on the sign-off command's parasitics. Its figures come from the whole
 | Placed cells | about 33,000 planned | 74,693 placed (50,114 synthesized, 11,760 flip-flops) | 0c04595, run r32 |
 | Macros | eight, 720,000 um2 | eight, 720,269 um2 | 0c04595, run r32 |
 | Global route | no overflow | 0 overflows | 0c04595, run r32 |
-| Global route, revised design | no overflow | 206 overflows at the channel mouths | 039c1c4, run r35 |
+| Global route, revised design | no overflow | 206 overflows with the pin rows (r35); 0 with the bank registers left to the placer (r39) | 039c1c4, run r35; 7b3e42b with `BANK_GROUPS` empty, run r39 |
 | Detailed route | clean | 0 violations, also after the ECO | 0c04595, run r32 |
 | DRC (main rules) | clean | 0 markers | 0c04595, run r32 |
 | LVS | clean | pass | 0c04595, run r32 |
@@ -135,16 +136,16 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- The revised design does not yet route. Its global route overflowed at
-  the bank channels' west mouths: 206 overflows with every tie load shared
-  (r35), 239 with the platform's layer RC (r36), and 1,121 overflowed cells
-  with a tie of its own at each macro input (r37). In r35 the shared ties
-  of the macros' tied inputs ran through those cells, because they were
-  grouped at the macro's centre. Ties are now grouped by pin place with a
-  reach of 40 um (2,278 ties). The capture and write registers take the
-  rows in front of the pins, and the raw-buffer sections about 25,000 um2
-  of each channel. Runs r38 and r39 judge the tie grouping, and r39 also
-  the channel without the pin registers, at global route.
+- The revised design has not yet been signed off. With the capture and
+  write registers set in front of their pins after global placement, its
+  global route overflowed in and at the bank channels (206 to 350
+  overflowed cells or edges, runs r35 to r38), with the macros' tie nets
+  as the largest share in r35 and r38. With every bank register left to
+  the placer, the global route ended clean after 5 extra iterations and
+  read -0.68 ns at slow on the fitted layer RC (r39), but the capture
+  registers then lie 172 to 371 um from their read-data pins on average,
+  so the SRAM read-pin load is likely to miss again. Setting the pin rows
+  before global placement was not tried.
 - Setup at the slow corner of the layout of record, -0.828 ns on the banks'
   accumulate loop, TNS -34.98 ns, 143 endpoints (r32). The revised bank
   pipeline is the fix at the cause. After its clock tree the flow reads
