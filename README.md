@@ -18,8 +18,8 @@ inputs over their slew limit and two scan outputs without a buffer.
 
 The design has moved on since r32, to fix those misses at their causes. The
 bank pipeline is revised so that the accumulate loop no longer ends on the
-macros' pin rows, the capture and write registers are placed at their pins,
-the SRAM clocks hang on early taps of the tree so that no delay cell drives
+macros' pin rows, the flow can place the capture and write registers at
+their pins (off at present, see below), the SRAM clocks hang on early taps of the tree so that no delay cell drives
 an SRAM input, the tie cells are shared, every scan output has a buffer,
 and the flow's layer RC is fitted to the sign-off command's extraction. The
 revised design passes the bench (eight runs), the CI checks and the early
@@ -162,10 +162,12 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   2.82 to 3.43 ns (r35). A trunk spacing of 200 um left no tap early enough
   for bank 2's SRAMs (c01b).
 - Electrical misses of r32 (SRAM read pins over 64 fF, SRAM data inputs over
-  their slew limit, two scan outputs without a buffer) are addressed by the
-  capture registers at 15 to 18 um from their pins, the write registers at
-  19 to 24 um, no delay cell at an SRAM input and a buffer at every scan
-  output (r33, r35). They are not yet checked on a routed layout.
+  their slew limit, two scan outputs without a buffer). No delay cell drives
+  an SRAM input any more and every scan output has a buffer (r33, r35,
+  r39). The capture registers at their pins (15 to 18 um, r35) would answer
+  the read-pin load, but the pin rows congested the channels, and the flow
+  of record leaves them to the placer. None of this has been checked on a
+  routed layout yet.
 - Three of the drawn mutants of the frozen RTL survive, and the bars are met
   (runs/f03). On the revised bank, a write that is never skipped and a drain
   token up to five cycles early change no output at the ports (runs b01 and
