@@ -124,7 +124,9 @@ dict for {master master_loads} $loads {
   set ties 0
   foreach group $groups {
     set tie [odb::dbInst_create $block $cell "tie_shared_$made"]
-    set net [odb::dbNet_create $block "tie_shared_$made"]
+    # The net must not share the instance's name, because the sign-off
+    # command's extraction then finds no parasitics for it (run r39)
+    set net [odb::dbNet_create $block "tie_shared_net_$made"]
     incr made
     incr ties
     set sum_x 0
