@@ -71,7 +71,7 @@ r35    global route        -0.710   -6.947    +0.079       206 edges  none   not
 r36    global route        -1.168   -9.742    +0.077       239 edges  none   not kept
 r37    global route        -0.762   -9.780    +0.079       1,121 cells none  not kept
 r38    global route        -1.291   -11.572   +0.072       350 cells  none   not kept
-r39    global route        -0.68    -8.55     +0.07        0 edges    none   see r39 record
+r39    routed, timed       -0.608   -1.864    +0.048       0 edges    0      not read
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -112,7 +112,7 @@ r32    clean make signoff with the ECO: layout of record         ``r32_make_sign
 r33    shared ties and port buffers kept; the loop box overfills ``r33_bank_placement.rst``
 r34    loop group left to the placer; pins' registers kept      ``r34_cts_legalization.rst``
 r35    a tie of its own at each macro input                      ``r35_macro_ties.rst``
-r38    bank registers left to the placer: global route clean     ``r38_pin_rows.rst``
+r38    bank registers left to the placer: routes, loop meets     ``r38_pin_rows.rst``
        the channel mouth at the clock tree
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``

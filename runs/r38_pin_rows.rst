@@ -51,7 +51,47 @@ and the write registers 294 to 588 um from their write-data pins, against
 15 to 24 um in r35. The SRAM read-pin load that r32 missed is therefore
 likely to miss again. No delay cell drives an SRAM input in r39 (7 sit in a
 chain to one, 2,053 elsewhere). The flow of record leaves the bank registers
-to the placer, and r39 went on to detailed routing and the sign-off
-command's timing run at fourteen threads. Setting the pin rows before
-global placement, so that the placer spreads the other cells around them,
-was not tried.
+to the placer. Setting the pin rows before global placement, so that the
+placer spreads the other cells around them, was not tried.
+
+Routed and timed
+----------------
+
+r39 went on at fourteen threads (``make`` of the sign-off command's timing
+run on the routed database, the step ahead of the ECO in ``make signoff``).
+Detailed routing ended with no violation in 25.7 minutes, and the flow's
+IR drop read 1.12% at its own sources. The command's timing checks on that
+routed database, before any ECO, read::
+
+    fail setup/func/slow_1p08V_125C: -0.60831 ns (at least 0), u_readout.weight_rdata[4]$_DFF_PN0_/Q to u_readout.u_scaler.select_store[4]$_DFF_PN0_/D; 11 of 25367 endpoints miss, by 1.864 ns in all
+    fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_accumulation.gen_lane2.u_bank2/u_mem_im.u_ram/A_DOUT[1] 74.52 fF (at most 64)
+    fail slew/func/slow_1p08V_125C: 7 pins over; worst place23151/A 2.83 ns (at most 2.507)
+    figures: period_ns=7.272 setup_slack_ns=-0.60831 hold_slack_ns=0.048139
+
+The bank loop meets setup: its worst endpoint is ``u_bank0/sum_real[25]``
+at +0.125 ns, from the loop select. The misses that are left lie in the
+scaler's select of the weight word (``weight_rdata`` to ``select_store``, 7
+endpoints, worst -0.608 ns) and in the product lanes (worst -0.329 ns).
+Hold is met at every corner before any ECO. No SRAM data input is over its
+slew limit and every scan output has its buffer, where r32 failed both.
+Seven SRAM read-data pins stay over 64 fF, because the capture registers
+lie far from their pins.
+
+The same run failed the command's parasitics check: 1,913 of 72,501 loaded
+nets had no parasitics, all of them shared tie nets, whose names were those
+of their tie instances. The tie nets are named apart from their ties since.
+Their loads are constant inputs, so no timed path runs through them, but
+the figures above stand without those nets' load.
+
+=============================  ================  ================
+Figure at sign-off, slow       r32 before ECO    r39 before ECO
+=============================  ================  ================
+Setup WNS (ns)                 -1.050            -0.608
+Failing endpoints              --                11
+Worst bank loop endpoint (ns)  -1.050            +0.125
+Hold WNS (ns)                  -0.027            +0.048
+SRAM read pins over 64 fF      34 (after ECO)    7
+SRAM data inputs over slew     15 (after ECO)    0
+=============================  ================  ================
+
+The ECO and the full sign-off run of ``make signoff`` were not run on r39.
