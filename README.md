@@ -25,9 +25,13 @@ and the flow's layer RC is fitted to the sign-off command's extraction. The
 revised design passes the bench (eight runs), the CI checks and the early
 sign-off. Its global route overflowed at and in the bank channels while the
 capture and write registers were set in front of their pins (runs r35 to
-r38). Left to the placer, they let the global route end with no overflow
-(run r39), and that run went on to detailed routing at the end of this
-work. `signoff/pending` gives the open classes.
+r38).  Left to the placer, they let the global route end with no overflow,
+and that run (r39) routed with no violation. On its routed database, before
+any ECO, the sign-off command's timing reads -0.608 ns at slow on 11
+endpoints in the scaler and the product lanes, with the bank loop met at
++0.125 ns and hold met at every corner. Seven SRAM read-data pins stay over
+64 fF. The ECO and the full sign-off run of `make signoff` have not been
+run on it. `signoff/pending` gives the open classes.
 
 ## Targets and results
 
@@ -55,6 +59,9 @@ e01 on the sign-off command's parasitics. Its figures come from the whole
 | Core clock, setup at slow | 7.272 ns, met | -0.828 ns, TNS -34.98 ns, 143 endpoints (bank loop) | 0c04595, run r32 |
 | Setup at typical and fast | met | +1.557 ns, +2.356 ns | 0c04595, run r32 |
 | Hold, every corner | met | +0.101 ns at slow, +0.090 ns at typical, +0.039 ns at fast | 0c04595, run r32 |
+| Core clock, revised design, routed, before the ECO | 7.272 ns, met | -0.608 ns, TNS -1.864 ns, 11 endpoints (scaler weight select, product lanes); bank loop +0.125 ns | 7b3e42b with `BANK_GROUPS` empty, run r39 |
+| Hold, revised design, routed, before the ECO | met | +0.048 ns | 7b3e42b with `BANK_GROUPS` empty, run r39 |
+| Slew and capacitance, revised design, routed | within Liberty | 7 SRAM read pins over 64 fF (worst 74.5 fF), 7 buffer inputs over slew; no SRAM input over slew | 7b3e42b with `BANK_GROUPS` empty, run r39 |
 | Core clock after the tree, revised bank | 7.272 ns, met | -0.710 ns at slow, hold +0.079 ns at fast (placement parasitics) | 039c1c4, run r35 |
 | Delay cells at SRAM inputs, revised clock tree | none | 0 (2,104 elsewhere); SRAM clocks 0.96 to 1.02 ns ahead of the registers at slow | 039c1c4, run r35, `make clock-report` |
 | Shift mode, setup at slow | met | +1.466 ns | 0c04595, run r32 |
@@ -141,11 +148,14 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   global route overflowed in and at the bank channels (206 to 350
   overflowed cells or edges, runs r35 to r38), with the macros' tie nets
   as the largest share in r35 and r38. With every bank register left to
-  the placer, the global route ended clean after 5 extra iterations and
-  read -0.68 ns at slow on the fitted layer RC (r39), but the capture
+  the placer it routes (r39), and the sign-off command's timing on that
+  routed database reads -0.608 ns at slow before any ECO, on the scaler's
+  weight select and the product lanes, with the bank loop met. The capture
   registers then lie 172 to 371 um from their read-data pins on average,
-  so the SRAM read-pin load is likely to miss again. Setting the pin rows
-  before global placement was not tried.
+  and seven SRAM read pins are over 64 fF. Setting the pin rows before
+  global placement was not tried. r39's extraction found no parasitics for
+  1,913 shared tie nets that were named as their ties; they are named apart
+  since, which no routed run has checked yet.
 - Setup at the slow corner of the layout of record, -0.828 ns on the banks'
   accumulate loop, TNS -34.98 ns, 143 endpoints (r32). The revised bank
   pipeline is the fix at the cause. After its clock tree the flow reads
