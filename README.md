@@ -19,13 +19,13 @@ inputs over their slew limit and two scan outputs without a buffer.
 The design has moved on since r32, to fix those misses at their causes. The
 bank pipeline is revised so that the accumulate loop no longer ends on the
 macros' pin rows, the flow can place the capture and write registers at
-their pins (off at present, see below), the SRAM clocks hang on early taps of the tree so that no delay cell drives
-an SRAM input, the tie cells are shared, every scan output has a buffer,
+their pins (off at present, see below), the SRAM clocks hang on early taps
+of the tree so that no delay cell drives an SRAM input, the tie cells are shared, every scan output has a buffer,
 and the flow's layer RC is fitted to the sign-off command's extraction. The
 revised design passes the bench (eight runs), the CI checks and the early
 sign-off. Its global route overflowed at and in the bank channels while the
 capture and write registers were set in front of their pins (runs r35 to
-r38).  Left to the placer, they let the global route end with no overflow,
+r38). Left to the placer, they let the global route end with no overflow,
 and that run (r39) routed with no violation. On its routed database, before
 any ECO, the sign-off command's timing reads -0.608 ns at slow on 11
 endpoints in the scaler and the product lanes, with the bank loop met at
@@ -38,7 +38,8 @@ run on it. `signoff/pending` gives the open classes.
 The table gives each target of the specification against the latest measured
 figure, with the commit and run that gave it. Figures of r32 are those of
 the frozen RTL and its layout of record. Figures of the revised design come
-from its bench and from its placement and clock tree, and are marked so. Runs rNN and the ECO runs eNN
+from its bench, its placement and clock tree, and the sign-off command's
+timing run on r39's routed database before any ECO, and are marked so. Runs rNN and the ECO runs eNN
 are in `runs/README.rst`, and f03 is a function run of the sign-off command.
 Run r32 is `make signoff` from a clean checkout of commit 0c04595: the flow
 of r22, whose databases it repeats up to the clock tree, and the ECO of run
