@@ -52,11 +52,16 @@ $(HANDOFF_DIR)/flinders_cov.gds: $(HANDOFF_STREAM)
 	cp $< $@.tmp
 	mv $@.tmp $@
 
-$(HANDOFF_DIR)/flinders_cov.lef: $(HANDOFF_DATABASE) scripts/handoff_lef.tcl
+# One script on the database into the target, with its own log
+define handoff_database_script
 	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl \
-	  > $(HANDOFF_LOGS)/lef.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/lef.log; exit 1; }
+	HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_$(1).tcl \
+	  > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
 	mv $@.tmp $@
+endef
+
+$(HANDOFF_DIR)/flinders_cov.lef: $(HANDOFF_DATABASE) scripts/handoff_lef.tcl
+	$(call handoff_database_script,lef)
 
 $(HANDOFF_DIR)/flinders_cov.v: $(HANDOFF_DATABASE) scripts/write_netlist.tcl
 	@mkdir -p $(HANDOFF_LOGS)
@@ -65,10 +70,7 @@ $(HANDOFF_DIR)/flinders_cov.v: $(HANDOFF_DATABASE) scripts/write_netlist.tcl
 	mv $@.tmp $@
 
 $(HANDOFF_DIR)/flinders_cov_pins.csv: $(HANDOFF_DATABASE) scripts/handoff_pins.tcl flow/setup.tcl
-	@mkdir -p $(HANDOFF_LOGS)
-	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_pins.tcl \
-	  > $(HANDOFF_LOGS)/pins.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/pins.log; exit 1; }
-	mv $@.tmp $@
+	$(call handoff_database_script,pins)
 
 # Placement estimates stand in for extraction only in tests of a database
 # without routing, and never in the views themselves
