@@ -115,12 +115,16 @@ $(HANDOFF_DIR)/flinders_cov_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/flinders_cov
 # Checks
 # ------------------------------------------------------------------------------
 
-# Every view is present, the Liberty pair was written one corner at a time,
-# the LEF, netlist and pin order name the same ports, and the plain SDC of
-# each mode reads back
-handoff-check:
-	@mkdir -p $(HANDOFF_LOGS); status=0; \
-	python3 scripts/handoff_check.py $(HANDOFF_DIR) || status=1; \
+# The views are held to each other and to the database's pins and instances,
+# and the plain SDC of each mode must read back
+HANDOFF_LAYOUT := $(HANDOFF_LOGS)/layout.txt
+
+$(HANDOFF_LAYOUT): $(HANDOFF_DATABASE) scripts/handoff_layout.tcl
+	$(call handoff_database_script,layout)
+
+handoff-check: $(HANDOFF_LAYOUT)
+	@status=0; \
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT) || status=1; \
 	for mode in func shift; do \
 	  HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_SDC=$(HANDOFF_DIR)/flinders_cov_$$mode.sdc \
 	    $(HANDOFF_OPENROAD) scripts/handoff_read_sdc.tcl > $(HANDOFF_LOGS)/read_$$mode.log 2>&1 || status=1; \
@@ -133,7 +137,7 @@ handoff-check:
 # one whose LEF has lost a pin
 HANDOFF_BAD := build/handoff_test/bad
 
-handoff-check-selftest:
+handoff-check-selftest: $(HANDOFF_LAYOUT)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef
 	@for view in $(notdir $(HANDOFF_VIEWS)); do \
 	  test -s $(HANDOFF_DIR)/$$view || { echo "no $(HANDOFF_DIR)/$$view to start from"; exit 1; }; \
@@ -144,7 +148,7 @@ handoff-check-selftest:
 	  $(HANDOFF_DIR)/flinders_cov.lef > $(HANDOFF_BAD)/lef/flinders_cov.lef
 	@for case in liberty:liberty_corners_apart lef:lef_pin_count; do \
 	  folder=$(HANDOFF_BAD)/$${case%%:*}; name=$${case#*:}; \
-	  if python3 scripts/handoff_check.py $$folder > $$folder.log 2>&1; then \
+	  if $(PYTHON_EXE) scripts/handoff_check.py $$folder $(HANDOFF_LAYOUT) > $$folder.log 2>&1; then \
 	    cat $$folder.log; echo "handoff_check passed $$folder"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL $$name:" $$folder.log || { cat $$folder.log; echo "handoff_check missed $$name"; exit 1; }; \

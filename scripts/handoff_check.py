@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# handoff_check.py  -  consistency of the hand-off views
+# handoff_check.py  -  hand-off views against each other and the layout
 # ==============================================================================
 
 import argparse
 import csv
-import mmap
+import functools
+import itertools
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 BLOCK = "flinders_cov"
@@ -23,12 +25,26 @@ VIEWS = [
     f"{BLOCK}_func.sdc",
     f"{BLOCK}_shift.sdc",
 ]
+CORNERS = ("slow", "fast")
 CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
+CLOCK_TREE = ("min_clock_tree_path", "max_clock_tree_path")
 EDGES = ("north", "south", "east", "west")
+MACROS = 8
+SUPPLY_LAYER = "TopMetal1"
+BLOCKED_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+
+# Edge and layer of each interface, by port name without its bit
+EDGE_RULE = [
+    (re.compile(r"(snap|mat)_\w+"), "north", "Metal2"),
+    (re.compile(r"ring_\w+|clk|rst_n|test_mode|scan_(en|in|out)"), "west", "Metal3"),
+]
 
 # Clock-to-output of the fast model at the lightest load, as a share of the
 # slow model's at most
 FAST_TO_SLOW_LIMIT = 0.8
+
+# Coordinates are written to the nanometre
+TOLERANCE_UM = 0.0015
 
 results = []
 
@@ -43,8 +59,27 @@ def check(condition, name, passed, failed):
     return condition
 
 
+def check_items(name, failures, passed):
+    for item, message in failures:
+        report("FAIL", name, f"{item}: {message}")
+    if not failures:
+        report("PASS", name, passed)
+
+
+def one_side_only(first, first_name, second, second_name):
+    return [(name, f"in the {first_name} only") for name in sorted(set(first) - set(second))] + \
+           [(name, f"in the {second_name} only") for name in sorted(set(second) - set(first))]
+
+
+def guarded(name, function, *args):
+    try:
+        function(*args)
+    except Exception as error:
+        report("FAIL", name, f"cannot be checked: {type(error).__name__}: {error}")
+
+
 # ------------------------------------------------------------------------------
-# Liberty
+# Readers
 # ------------------------------------------------------------------------------
 
 LIBERTY_TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[A-Za-z_][\w.\[\]]*|-?[\d.]+(?:[eE][-+]?\d+)?|[{}();:,]|\\\n')
@@ -62,6 +97,7 @@ def unquote(text):
     return text[1:-1] if text.startswith('"') else text
 
 
+@functools.lru_cache(maxsize=None)
 def parse_liberty(path):
     text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
     tokens = [token for token in LIBERTY_TOKEN.findall(text) if token != "\\\n"]
@@ -105,21 +141,158 @@ def walk(group, kind):
         yield from walk(child, kind)
 
 
+def liberty_cell(path):
+    cells = [cell for cell in walk(parse_liberty(path), "cell") if cell.args == [BLOCK]]
+    if len(cells) != 1:
+        raise ValueError(f"{path.name} has {len(cells)} cells {BLOCK}")
+    return cells[0]
+
+
+@functools.lru_cache(maxsize=None)
+def read_lef(path):
+    macro = {"size": None, "pins": {}, "obstructions": set()}
+    inside = obstructing = False
+    pin = layer = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        keyword = words[0]
+        if not inside:
+            inside = words[:2] == ["MACRO", BLOCK]
+            continue
+
+        if words == ["END", BLOCK]:
+            break
+        elif keyword == "SIZE":
+            macro["size"] = (float(words[1]), float(words[3]))
+        elif keyword == "ORIGIN" and (float(words[1]), float(words[2])) != (0, 0):
+            raise ValueError(f"{path.name} line {number}: origin away from 0 0")
+        elif keyword == "PIN":
+            pin = words[1]
+            macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": []}
+        elif keyword == "OBS":
+            obstructing = True
+        elif keyword == "LAYER":
+            layer = words[1]
+            if obstructing:
+                macro["obstructions"].add(layer)
+        elif keyword == "END":
+            if words[1:] == [pin]:
+                pin = None
+            elif obstructing:
+                obstructing = False
+        elif pin is not None and keyword in ("DIRECTION", "USE"):
+            macro["pins"][pin][keyword.lower()] = words[1]
+        elif pin is not None and keyword == "RECT":
+            macro["pins"][pin]["shapes"].append((layer, tuple(float(word) for word in words[-4:])))
+        elif pin is not None and keyword in ("POLYGON", "VIA"):
+            raise ValueError(f"{path.name} line {number}: {keyword} in a pin is not read")
+        elif keyword not in ("RECT", "PORT", "FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "SHAPE",
+                             "PROPERTY") and not keyword.startswith("ANTENNA"):
+            raise ValueError(f"{path.name} line {number}: unparsed statement {keyword}")
+
+    if not inside:
+        raise ValueError(f"{path.name} has no MACRO {BLOCK}")
+    if macro["size"] is None:
+        raise ValueError(f"{path.name} gives no SIZE")
+    return macro
+
+
+def lef_pins(path):
+    pins = read_lef(path)["pins"]
+    signal = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    supply = [name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")]
+    return signal, supply
+
+
+@functools.lru_cache(maxsize=None)
+def netlist_module(path):
+    text = Path(path).read_text()
+    module = re.search(rf"^module {BLOCK}\b(.*?)^endmodule", text, flags=re.S | re.M)
+    if not module:
+        raise ValueError(f"{path.name} has no module {BLOCK}")
+    return module.group(1)
+
+
+def netlist_ports(path):
+    ports = {}
+    for direction, first, last, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", netlist_module(path), flags=re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if first:
+                low, high = sorted((int(first), int(last)))
+                ports.update({f"{name}[{bit}]": direction for bit in range(low, high + 1)})
+            else:
+                ports[name] = direction
+    return ports
+
+
+def netlist_masters(path):
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+    instances = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(",
+                           netlist_module(path), flags=re.M)
+    return Counter(master for master in instances if master not in keywords)
+
+
+@functools.lru_cache(maxsize=None)
+def read_layout(path):
+    layout = {"die": None, "pins": {}, "masters": {}, "instances": None}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] == ["die"] and len(words) == 5:
+            layout["die"] = tuple(float(word) for word in words[1:])
+        elif words[:1] == ["pin"] and len(words) == 9:
+            pin = layout["pins"].setdefault(words[1], {"use": words[2], "direction": words[3], "shapes": []})
+            pin["shapes"].append((words[4], tuple(float(word) for word in words[5:])))
+        elif words[:1] == ["master"] and len(words) == 4:
+            layout["masters"][words[1]] = (words[2], int(words[3]))
+        elif words[:1] == ["instances"] and len(words) == 2:
+            layout["instances"] = int(words[1])
+        else:
+            raise ValueError(f"{path.name} line {number}: unparsed line")
+    if layout["die"] is None or layout["instances"] is None:
+        raise ValueError(f"{path.name} lacks the die or the instance count")
+    if layout["die"][:2] != (0, 0):
+        raise ValueError(f"{path.name}: die origin away from 0 0")
+    return layout
+
+
+def pin_order_rows(path):
+    with open(path, newline="") as table:
+        rows = list(csv.DictReader(table))
+    for row in rows:
+        row["position_um"] = float(row["position_um"])
+    return rows
+
+
+def sdc_clock_ports(path):
+    return set(re.findall(r"^create_clock .*\[get_ports \{?([^}\]\s]+)\}?\]", Path(path).read_text(), flags=re.M))
+
+
+def sdc_constant_ports(path):
+    return set(re.findall(r"^set_case_analysis \S+ \[get_ports \{?([^}\]\s]+)\}?\]", Path(path).read_text(),
+                          flags=re.M))
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
 def clock_to_output_arcs(path):
     arcs = {}
-    for cell in walk(parse_liberty(path), "cell"):
-        for pin in walk(cell, "pin"):
-            for timing in pin.groups:
-                if timing.kind != "timing":
-                    continue
-                if timing.attributes.get("timing_type") not in CLOCK_TO_OUTPUT:
-                    continue
-                for table in timing.groups:
-                    if table.kind in ("cell_rise", "cell_fall"):
-                        key = (pin.args[0], timing.attributes.get("related_pin", ""),
-                               timing.attributes["timing_type"], table.kind)
-                        values = table.attributes.get("values", "").replace(",", " ").split()
-                        arcs[key] = [float(value) for value in values]
+    for pin in walk(liberty_cell(path), "pin"):
+        for timing in pin.groups:
+            if timing.kind != "timing":
+                continue
+            if timing.attributes.get("timing_type") not in CLOCK_TO_OUTPUT:
+                continue
+            for table in timing.groups:
+                if table.kind in ("cell_rise", "cell_fall"):
+                    key = (pin.args[0], timing.attributes.get("related_pin", ""),
+                           timing.attributes["timing_type"], table.kind)
+                    values = table.attributes.get("values", "").replace(",", " ").split()
+                    arcs[key] = [float(value) for value in values]
     return arcs
 
 
@@ -144,37 +317,51 @@ def check_liberty_pair(folder):
           f" (both corners written in one session?): {shown}")
 
 
+def check_liberty_ports(folder, corner):
+    pins = {pin.args[0]: pin for pin in walk(liberty_cell(folder / f"{BLOCK}_{corner}.lib"), "pin")}
+    ports = netlist_ports(folder / f"{BLOCK}.v")
+    clocks = sdc_clock_ports(folder / f"{BLOCK}_func.sdc")
+    constants = sdc_constant_ports(folder / f"{BLOCK}_func.sdc")
+
+    failures = []
+    for name, direction in sorted(ports.items()):
+        if name not in pins:
+            failures.append((name, "no pin in the cell"))
+        elif pins[name].attributes.get("direction") != direction:
+            failures.append((name, f"direction {pins[name].attributes.get('direction')}, {direction} in the netlist"))
+    check_items(f"liberty_ports_{corner}", failures, f"all {len(ports)} ports are pins with their direction")
+
+    # The model is written in functional mode, so the ports that its
+    # constraints hold constant have no arcs
+    failures = []
+    for name in sorted(set(ports) - clocks - constants):
+        timings = [group for group in pins.get(name, Group("pin", [])).groups if group.kind == "timing"]
+        if not any(group.attributes.get("timing_type", "combinational") not in CLOCK_TREE for group in timings):
+            failures.append((name, "no timing arc"))
+    check_items(f"liberty_timing_{corner}", failures,
+                f"every port but the clocks and the constant {', '.join(sorted(constants))} has an arc")
+
+    failures = [(name, "clock port not marked as clock") for name in sorted(clocks)
+                if pins.get(name, Group("pin", [])).attributes.get("clock") != "true"]
+    failures += [(name, "marked as clock, but no clock enters there") for name, pin in sorted(pins.items())
+                 if pin.attributes.get("clock") == "true" and name not in clocks]
+    check_items(f"liberty_clocks_{corner}", failures, f"clock pins {', '.join(sorted(clocks))}")
+
+
 # ------------------------------------------------------------------------------
-# Pins: LEF, netlist and pin order
+# Pins: LEF, netlist, pin order and layout
 # ------------------------------------------------------------------------------
 
-def lef_pins(path):
-    signal, supply = [], []
-    text = Path(path).read_text()
-    macro = re.search(rf"^MACRO {BLOCK}\b(.*?)^END {BLOCK}\b", text, flags=re.S | re.M)
-    if not macro:
-        raise ValueError(f"{path} has no MACRO {BLOCK}")
-    for name, body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", macro.group(1), flags=re.S | re.M):
-        use = re.search(r"\bUSE (\w+)", body)
-        (supply if use and use.group(1) in ("POWER", "GROUND") else signal).append(name)
-    return signal, supply
-
-
-def netlist_ports(path):
-    text = Path(path).read_text()
-    module = re.search(rf"^module {BLOCK}\b(.*?)^endmodule", text, flags=re.S | re.M)
-    if not module:
-        raise ValueError(f"{path} has no module {BLOCK}")
-    ports = []
-    for first, last, names in re.findall(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
-                                         module.group(1), flags=re.M):
-        for name in (name.strip() for name in names.split(",")):
-            if first:
-                low, high = sorted((int(first), int(last)))
-                ports += [f"{name}[{bit}]" for bit in range(low, high + 1)]
-            else:
-                ports.append(name)
-    return ports
+def placement(name, shapes, width, height):
+    if len(shapes) != 1:
+        raise ValueError(f"{name} has {len(shapes)} pin shapes, expected one")
+    layer, (west, south, east, north) = shapes[0]
+    touching = [edge for edge, bound, limit in (("north", north, height), ("south", south, 0),
+                                                 ("east", east, width), ("west", west, 0))
+                if abs(bound - limit) < TOLERANCE_UM]
+    edge = touching[0] if len(touching) == 1 else "none"
+    position = (west + east) / 2 if edge in ("north", "south") else (south + north) / 2
+    return edge, layer, position
 
 
 def check_pins(folder):
@@ -183,24 +370,155 @@ def check_pins(folder):
     check(len(signal) == len(ports), "lef_pin_count",
           f"{len(signal)} signal pins in the LEF, {len(ports)} ports in the netlist",
           f"{len(signal)} signal pins in the LEF against {len(ports)} ports in the netlist")
-    check(set(signal) == set(ports), "lef_pin_names", "LEF pins and netlist ports have the same names",
-          f"names on one side only: {sorted(set(signal) ^ set(ports))[:8]}")
+    check_items("lef_pin_names", one_side_only(signal, "LEF", ports, "netlist"),
+                "LEF pins and netlist ports have the same names")
     check(sorted(supply) == ["VDD", "VSS"], "lef_supply_pins", "supply pins VDD and VSS",
           f"supply pins {sorted(supply)}, expected VDD and VSS")
 
-    with open(folder / f"{BLOCK}_pins.csv", newline="") as table:
-        rows = list(csv.DictReader(table))
+    lef = read_lef(folder / f"{BLOCK}.lef")["pins"]
+    failures = [(name, f"{lef[name]['direction']} in the LEF, {ports[name]} in the netlist")
+                for name in sorted(set(signal) & set(ports)) if (lef[name]["direction"] or "").lower() != ports[name]]
+    check_items("lef_pin_directions", failures, "LEF directions are those of the netlist")
+
+    rows = pin_order_rows(folder / f"{BLOCK}_pins.csv")
     names = [row["pin"] for row in rows]
     check(sorted(names) == sorted(ports), "pin_order_ports", f"{len(rows)} rows, one for each port",
           f"{len(rows)} rows against {len(ports)} ports, or other names")
-    keys = [(EDGES.index(row["edge"]) if row["edge"] in EDGES else -1, float(row["position_um"])) for row in rows]
+    keys = [(EDGES.index(row["edge"]) if row["edge"] in EDGES else -1, row["position_um"]) for row in rows]
     check(all(key[0] >= 0 for key in keys) and keys == sorted(keys), "pin_order_sorted",
           "sorted by edge, then west to east or south to north",
           "rows out of order or on an unknown edge")
 
+    failures = []
+    for row in rows:
+        base = re.sub(r"\[\d+\]$", "", row["pin"])
+        rule = [(edge, layer) for pattern, edge, layer in EDGE_RULE if pattern.fullmatch(base)]
+        if not rule:
+            failures.append((row["pin"], "port of no known interface"))
+        elif (row["edge"], row["layer"]) != rule[0]:
+            failures.append((row["pin"], f"{row['edge']} {row['layer']}, the rule is {rule[0][0]} {rule[0][1]}"))
+    check_items("pin_edge_rule", failures, "data interfaces north on Metal2, ring, clocks and test west on Metal3")
+
+
+def check_pins_to_layout(folder, layout_path):
+    lef = read_lef(folder / f"{BLOCK}.lef")
+    width, height = lef["size"]
+    layout = read_layout(layout_path)
+    signal = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+
+    sources = {
+        "LEF": {name: placement(name, pin["shapes"], width, height)
+                for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")},
+        "pin order": {row["pin"]: (row["edge"], row["layer"], row["position_um"])
+                      for row in pin_order_rows(folder / f"{BLOCK}_pins.csv")},
+        "layout": {name: placement(name, pin["shapes"], *layout["die"][2:]) for name, pin in signal.items()},
+    }
+    check(layout["die"][2:] == (width, height), "lef_size", f"SIZE {width} BY {height}, the die of the layout",
+          f"SIZE {width} BY {height} against a die of {layout['die'][2]} by {layout['die'][3]}")
+    check_items("layout_pin_names", one_side_only(sources["LEF"], "LEF", signal, "layout"),
+                f"{len(signal)} signal pins, as in the LEF")
+
+    common = sorted(set.intersection(*(set(pins) for pins in sources.values())))
+    for index, (name, quantity) in enumerate((("pin_edges", "edge"), ("pin_layers", "layer"))):
+        failures = []
+        for pin in common:
+            values = {source: pins[pin][index] for source, pins in sources.items()}
+            if len(set(values.values())) > 1:
+                failures.append((pin, ", ".join(f"{source} {value}" for source, value in values.items())))
+        check_items(name, failures, f"LEF, pin order and layout give every pin the same {quantity}")
+
+    failures = []
+    for pin in common:
+        positions = [pins[pin][2] for pins in sources.values()]
+        if max(positions) - min(positions) > TOLERANCE_UM:
+            failures.append((pin, ", ".join(f"{source} {pins[pin][2]:.3f} um" for source, pins in sources.items())))
+    check_items("pin_positions", failures, "LEF, pin order and layout place every pin alike")
+
+    # The pin order is taken as written, the others by position
+    failures = []
+    for edge in EDGES:
+        orders = {source: [name for name in sorted(pins, key=lambda name: pins[name][2]) if pins[name][0] == edge]
+                  for source, pins in sources.items()}
+        orders["pin order"] = [name for name, value in sources["pin order"].items() if value[0] == edge]
+        places = [place for place, names in enumerate(itertools.zip_longest(*orders.values())) if len(set(names)) > 1]
+        if places:
+            failures.append((edge, f"place {places[0]} is " + ", ".join(
+                f"{source} {order[places[0]] if places[0] < len(order) else 'empty'}" for source, order in orders.items())))
+    check_items("pin_order", failures, "LEF, pin order and layout list each edge in the same order")
+
+
+def check_lef_layers(folder, layout_path):
+    lef = read_lef(folder / f"{BLOCK}.lef")
+    failures = []
+    for name in ("VDD", "VSS"):
+        layers = {layer for layer, box in lef["pins"].get(name, {"shapes": []})["shapes"]}
+        if layers != {SUPPLY_LAYER}:
+            failures.append((name, f"on {', '.join(sorted(layers)) or 'no layer'}, expected {SUPPLY_LAYER} only"))
+    check_items("lef_supply_layer", failures, f"VDD and VSS on {SUPPLY_LAYER}")
+
+    layout = read_layout(layout_path)
+    failures = []
+    for name in ("VDD", "VSS"):
+        shapes = sorted(lef["pins"].get(name, {"shapes": []})["shapes"])
+        expected = sorted(layout["pins"].get(name, {"shapes": []})["shapes"])
+        if shapes != expected:
+            failures.append((name, f"{len(shapes)} shapes in the LEF, {len(expected)} in the layout, or placed apart"))
+    check_items("lef_supply_shapes", failures, "VDD and VSS straps as in the layout")
+
+    failures = [(layer, "no obstruction") for layer in BLOCKED_LAYERS if layer not in lef["obstructions"]]
+    check_items("lef_obstructions", failures, f"obstructions on {', '.join(BLOCKED_LAYERS)}")
+
 
 # ------------------------------------------------------------------------------
-# Layout, parasitics and constraints
+# Instances and stream
+# ------------------------------------------------------------------------------
+
+def layout_macros(layout_path):
+    layout = read_layout(layout_path)
+    return {master: count for master, (kind, count) in layout["masters"].items() if kind == "BLOCK"}
+
+
+def check_instances(folder, layout_path):
+    layout = read_layout(layout_path)
+    macros = layout_macros(layout_path)
+    check(sum(macros.values()) == MACROS, "layout_macros", f"{MACROS} macros in the layout",
+          f"{sum(macros.values())} macros in the layout, expected {MACROS}")
+
+    masters = netlist_masters(folder / f"{BLOCK}.v")
+    total = sum(masters.values())
+    check(total == layout["instances"], "netlist_instances", f"{total} instances, as in the layout",
+          f"{total} instances in the netlist against {layout['instances']} in the layout")
+    failures = [(master, f"{masters.get(master, 0)} in the netlist, {count} in the layout")
+                for master, count in sorted(macros.items()) if masters.get(master, 0) != count]
+    check_items("netlist_macros", failures, ", ".join(f"{count} {master}" for master, count in sorted(macros.items())))
+
+
+def check_gds(folder, layout_path):
+    import klayout.db
+
+    stream = klayout.db.Layout()
+    stream.read(str(folder / f"{BLOCK}.gds"))
+    tops = [cell.name for cell in stream.top_cells()]
+    if not check(tops == [BLOCK], "gds_top", f"one top cell {BLOCK}", f"top cells {tops[:5]}"):
+        return
+    top = stream.cell(BLOCK)
+
+    box = top.dbbox()
+    width, height = read_lef(folder / f"{BLOCK}.lef")["size"]
+    bounds = (box.left, box.bottom, box.right, box.top)
+    check(all(abs(bound - limit) < TOLERANCE_UM for bound, limit in zip(bounds, (0, 0, width, height))),
+          "gds_size", f"bounding box {width} by {height} from the origin, the LEF's SIZE",
+          f"bounding box {bounds} against SIZE {width} BY {height}")
+
+    macros = layout_macros(layout_path)
+    placed = Counter(stream.cell(instance.cell_index).name for instance in top.each_inst())
+    failures = [(master, f"{placed.get(master, 0)} in the stream, {count} in the layout")
+                for master, count in sorted(macros.items()) if placed.get(master, 0) != count]
+    check_items("gds_macros", failures, f"{sum(macros.values())} macros placed in {BLOCK}")
+
+
+# ------------------------------------------------------------------------------
+# Parasitics and constraints
 # ------------------------------------------------------------------------------
 
 def check_files(folder):
@@ -209,18 +527,8 @@ def check_files(folder):
                  f"missing or empty: {', '.join(missing)}")
 
 
-def check_gds(folder):
-    name = BLOCK.encode() + b"\0" * (len(BLOCK) % 2)
-    structure = (4 + len(name)).to_bytes(2, "big") + b"\x06\x06" + name
-    with open(folder / f"{BLOCK}.gds", "rb") as stream, mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
-        header = data[:4] == b"\x00\x06\x00\x02"
-        found = data.find(structure) >= 0
-    check(header and found, "gds_stream", f"stream with a structure {BLOCK}",
-          "not a GDSII stream" if not header else f"no structure {BLOCK} in the stream")
-
-
 def check_spef(folder):
-    for corner in ("slow", "fast"):
+    for corner in CORNERS:
         path = folder / f"{BLOCK}_{corner}.spef"
         with open(path) as spef:
             head = spef.read(4096)
@@ -240,16 +548,23 @@ def check_sdc(folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the hand-off views against each other.")
+    parser = argparse.ArgumentParser(description="Check the hand-off views against each other and the layout.")
     parser.add_argument("folder", type=Path, help="folder holding the views")
-    folder = parser.parse_args().folder
+    parser.add_argument("layout", type=Path, help="pins and instances of the database, from handoff_layout.tcl")
+    arguments = parser.parse_args()
+    folder = arguments.folder
 
     if check_files(folder):
-        check_gds(folder)
-        check_spef(folder)
-        check_sdc(folder)
-        check_liberty_pair(folder)
-        check_pins(folder)
+        guarded("gds", check_gds, folder, arguments.layout)
+        guarded("spef", check_spef, folder)
+        guarded("sdc", check_sdc, folder)
+        guarded("liberty", check_liberty_pair, folder)
+        for corner in CORNERS:
+            guarded(f"liberty_{corner}", check_liberty_ports, folder, corner)
+        guarded("pins", check_pins, folder)
+        guarded("layout_pins", check_pins_to_layout, folder, arguments.layout)
+        guarded("lef", check_lef_layers, folder, arguments.layout)
+        guarded("instances", check_instances, folder, arguments.layout)
 
     failed = [name for status, name in results if status == "FAIL"]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
