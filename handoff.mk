@@ -133,24 +133,8 @@ handoff-check: $(HANDOFF_LAYOUT)
 	done; \
 	exit $$status
 
-# The check must fail on a view set whose fast Liberty is the slow one, and on
-# one whose LEF has lost a pin
+# The check must fail on each damaged copy of the views
 HANDOFF_BAD := build/handoff_test/bad
 
 handoff-check-selftest: $(HANDOFF_LAYOUT)
-	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/liberty $(HANDOFF_BAD)/lef
-	@for view in $(notdir $(HANDOFF_VIEWS)); do \
-	  test -s $(HANDOFF_DIR)/$$view || { echo "no $(HANDOFF_DIR)/$$view to start from"; exit 1; }; \
-	  cp $(HANDOFF_DIR)/$$view $(HANDOFF_BAD)/liberty/; cp $(HANDOFF_DIR)/$$view $(HANDOFF_BAD)/lef/; \
-	done
-	@cp $(HANDOFF_BAD)/liberty/flinders_cov_slow.lib $(HANDOFF_BAD)/liberty/flinders_cov_fast.lib
-	@awk '/^  PIN / && !dropped { skip = 1; dropped = 1 } !skip { print } skip && /^  END / { skip = 0 }' \
-	  $(HANDOFF_DIR)/flinders_cov.lef > $(HANDOFF_BAD)/lef/flinders_cov.lef
-	@for case in liberty:liberty_corners_apart lef:lef_pin_count; do \
-	  folder=$(HANDOFF_BAD)/$${case%%:*}; name=$${case#*:}; \
-	  if $(PYTHON_EXE) scripts/handoff_check.py $$folder $(HANDOFF_LAYOUT) > $$folder.log 2>&1; then \
-	    cat $$folder.log; echo "handoff_check passed $$folder"; exit 1; \
-	  fi; \
-	  grep -q "^FAIL $$name:" $$folder.log || { cat $$folder.log; echo "handoff_check missed $$name"; exit 1; }; \
-	  echo "handoff_check failed $$folder on $$name"; \
-	done
+	$(PYTHON_EXE) scripts/handoff_selftest.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT) $(HANDOFF_BAD)
