@@ -434,9 +434,10 @@ listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the ECO
 variant's final database, ``6_final.odb``, and its layout stream from
 ``build/flow/results/ihp-sg13g2/flinders_cov/eco``, and never runs the flow
-itself. The scripts have been tested only on a database with a clock tree
-and placement parasitics, and no hand-off from a routed layout has been
-recorded. The files are listed below.
+itself. The views have been built and checked from the routed database of
+run r39, before any ECO, with a stream written from that database by the
+flow's GDS step. No hand-off of a layout after the ECO has been recorded. The
+files are listed below.
 
 .. table:: Hand-off views
 
@@ -457,8 +458,9 @@ recorded. The files are listed below.
    ``flinders_cov_shift.sdc``   scan shift constraints, values resolved     ``write_sdc``
    ===========================  ==========================================  ===============================
 
-``HANDOFF_ODB`` names another database of the results folder and
-``HANDOFF_DIR`` another output folder. ``make handoff-check`` holds the views
+``HANDOFF_ODB`` names another database of the results folder or, with a
+path, any database. ``HANDOFF_GDS`` names its stream and ``HANDOFF_DIR``
+another output folder. ``make handoff-check`` holds the views
 to the rules of section 10.3.
 
 10.1 Corners
@@ -515,22 +517,68 @@ position is the centre of the pin from the die's south-west corner.
 10.3 Checks
 -----------
 
-``make handoff-check`` fails on any of the following:
+``make handoff-check`` reads the die, the pins and the instances of the
+database and holds the views to them and to each other. Every failing item
+(a pin, a master, a layer) gets a FAIL line of its own, and a view that
+cannot be read fails every check that uses it. The check fails on any of the
+following:
 
-* a view is missing or empty, or the stream holds no structure
-  ``flinders_cov``
+* a view is missing or empty
+* the stream has a top cell other than ``flinders_cov``, a bounding box other
+  than the abstract's SIZE from the origin, or a count of an SRAM master
+  other than the database's
+* the abstract's SIZE differs from the database's die
+* the abstract's signal pins differ from the netlist's ports or the
+  database's pins in count, name or direction
+* the supply pins of the abstract are not exactly ``VDD`` and ``VSS``, or
+  are not the TopMetal1 straps of the database alone
+* the abstract has no obstruction on one of the layers Metal1 to TopMetal1
+* a signal pin differs in edge, layer or position (beyond 1.5 nm) between
+  the abstract, the pin order and the database, or an edge lists its pins in
+  another order in one of them
+* the pin order lacks a port, is out of order, or puts a pin off the edge
+  and layer of section 7 (``snap_*`` and ``mat_*`` north on Metal2, the
+  ring, clock, reset and test ports west on Metal3)
+* the netlist and the database differ in instance count or in the count of
+  an SRAM master, or the database does not hold eight SRAMs
+* at either corner, a port is not a pin of the model with the netlist's
+  direction, or has no timing arc, or the clock ports of the plain
+  functional SDC (``clk``, ``ring_clk``) are not the pins marked as clocks
 * a clock-to-output table of the fast model reaches 80% of the slow one at
   the lightest load, the sign of a pair written in one session
 * the two models do not have the same clock-to-output arcs
-* the abstract's signal pins differ from the netlist's ports in count or
-  name, or its supply pins are not exactly ``VDD`` and ``VSS``
-* the pin order lacks a port or is out of order
+* a parasitic file lacks the design header or nets
 * a plain SDC sources a file, lacks a clock, or gives a warning when read
   back
 
-``make handoff-check-selftest`` runs the check on two damaged copies of the
-views, one with the slow model in place of the fast model and one with a pin
-taken out of the abstract, and fails unless the check fails on each.
+The clocks need no arc of their own. Neither do the ports that the
+functional SDC holds by case analysis (``test_mode``, ``scan_en``), as
+section 10.4 explains.
+
+``make handoff-check-selftest`` runs the check on damaged copies of the
+views, as listed below, and fails unless the check fails on each with the
+expected item.
+
+.. table:: Damaged views of the self-test
+
+   ==========================================================  =========================
+   Damage                                                      Expected failure
+   ==========================================================  =========================
+   fast model replaced by the slow one                         ``liberty_corners_apart``
+   first pin taken out of the abstract                         ``lef_pin_count``
+   ``snap_valid`` and ``clk`` swapped in the abstract          ``pin_edges``
+   ``snap_valid`` and ``snap_ready`` swapped in the pin order  ``pin_order``
+   ``snap_valid`` put west on Metal3 in the pin order          ``pin_edge_rule``
+   ``VDD`` of the abstract on TopMetal2                        ``lef_supply_layer``
+   obstructions taken out of the abstract                      ``lef_obstructions``
+   abstract 2,500 um wide                                      ``gds_size``
+   one SRAM taken out of the netlist                           ``netlist_macros``
+   one SRAM taken out of the stream                            ``gds_macros``
+   stream cut after 4 KiB                                      ``gds``
+   ``mat_ready`` an output in the fast model                   ``liberty_ports_fast``
+   ``mat_ready`` without arcs in the slow model                ``liberty_timing_slow``
+   ``clk`` not marked as a clock in the fast model             ``liberty_clocks_fast``
+   ==========================================================  =========================
 
 10.4 Use of the views
 ---------------------
