@@ -119,7 +119,7 @@ $(HANDOFF_DIR)/flinders_cov_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/flinders_cov
 # and the plain SDC of each mode must read back
 HANDOFF_LAYOUT := $(HANDOFF_LOGS)/layout.txt
 
-$(HANDOFF_LAYOUT): $(HANDOFF_DATABASE) scripts/handoff_layout.tcl
+$(HANDOFF_LAYOUT): $(HANDOFF_DATABASE) scripts/handoff_layout.tcl flow/setup.tcl
 	$(call handoff_database_script,layout)
 
 handoff-check: $(HANDOFF_LAYOUT)

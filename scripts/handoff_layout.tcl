@@ -3,15 +3,13 @@
 # ==============================================================================
 
 read_db $::env(HANDOFF_ODB)
+source [file dirname [info script]]/../flow/setup.tcl
+
 set block [ord::get_db_block]
 set channel [open $::env(HANDOFF_OUT) w]
 
-proc microns {dbu} {
-  return [format %.3f [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
-}
-
 proc box_microns {box} {
-  return "[microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+  return "[to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]"
 }
 
 # ------------------------------------------------------------------------------
