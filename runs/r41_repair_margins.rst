@@ -77,7 +77,7 @@ Figure at sign-off               r32             r41, first ECO  r41
 Setup, func, slow                -0.828 ns       -0.297 ns       -0.347 ns
 Failing endpoints, TNS           143, -34.98 ns  8, -0.936 ns    8, -1.102 ns
 Hold, worst corner               +0.039 ns       +0.034 ns       +0.026 ns
-Setup, shift, slow               +1.466 ns       --              +1.590 ns
+Setup, shift, slow               +1.466 ns       not kept        +1.590 ns
 SRAM read pins over 64 fF        34              0               0
 SRAM inputs over their slew      15              0               0
 Clock slew at typical            passed          162.1 ps        141.2 ps
