@@ -13,11 +13,12 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is not signed off. In run r32, the latest full sign-off run, setup
-at the slow corner misses by 0.828 ns on the banks' accumulate loop, and 34
-SRAM read-data pins are over their capacitance limit (section 9). Figures
-below are marked as planned where they come from the specification, and as
-measured, with their run, where they come from a layout.
+The block is not signed off. In run r41, the layout of release 1.0, setup at
+the slow corner misses by 0.347 ns on 8 endpoints of the lanes' first
+multiplier stage, and every other check of the sign-off command passes
+(section 9). Figures below are marked as planned where they come from the
+specification, and as measured, with their run, where they come from a
+layout.
 
 2 Ports
 =======
@@ -86,14 +87,12 @@ Each clock has its own tree inside the block, and the core clock's root
 buffer is placed at its port. The port budgets of section 4 count from the mean clock arrival at the
 block's registers, not from the edge at the port. The specification plans
 that arrival at 2.4 to 3.0 ns at the slow corner and 1.25 to 1.6 ns at the
-fast corner (section "Clock tree"). Measured in run r32, the register that
-the budgets were referred to was clocked 1.946 ns after the edge at ``clk``
-at the typical corner and 1.337 ns after it at the fast corner. The run's
-records hold no slow-corner figure for it. The spread of the registers on
-port paths was 0.452 ns in the same run. The current flow's tree, with the
-SRAM clocks on early taps, gave a mean register arrival of 2.752 ns at the
-slow corner and 1.433 ns at the fast corner on placement parasitics (run
-c01).
+fast corner (section "Clock tree"). Measured in run r41, the register that
+the budgets were referred to was clocked 2.801 ns after the edge at ``clk``
+at the slow corner, 1.785 ns at the typical corner and 1.224 ns at the fast
+corner. The spread of the registers on port paths was 0.418 ns in the same
+run. The SRAM clocks hang on early taps of the tree, about 1 ns ahead of
+the registers at slow (run c01).
 
 3.2 Resets
 ----------
@@ -277,17 +276,13 @@ none ends on the first stage of a synchronizer.
                         ``scan_out[7]``    with a reset
    =====  ============  =================  ===================================
 
-Measured in run r32, 11,760 flip-flops lie on the eight chains, and all
-eight shift. The ring's RTL is unchanged since run r17, whose chain 7 held
-667 registers, which leaves about 1,585 for each core chain. The revised bank
-pipeline adds about 600 core registers by the specification's estimate,
-about 85 for each core chain, and has not been stitched in a recorded run.
+Measured in run r41, 12,422 flip-flops lie on the eight chains, and all
+eight shift. Chain 7 holds the 667 ring registers, and the core chains hold
+1,673 to 1,681 each.
 
 Each ``scan_out[k]`` is driven by an ``sg13g2_buf_2`` placed at the core's
 west edge level with its port and fed by the chain's last register. The RTL
-ties ``scan_out`` low, and the flow replaces the tie by this buffer. Run r32
-was built before this step, and its ``scan_out[0]`` and ``scan_out[7]`` met
-their chains' last registers without a buffer.
+ties ``scan_out`` low, and the flow replaces the tie by this buffer.
 
 The two pins are held as listed below in each mode of the constraints.
 
@@ -385,7 +380,7 @@ from the die's south edge, each every 150 um. That gives 320 feed points for
 each net.
 
 The limit of 3% static drop per rail is the block's own, because the block
-is the only level. The figures measured on the layout of run r32 are listed
+is the only level. The figures measured on the layout of run r41 are listed
 below.
 
 .. table:: Supply figures
@@ -393,39 +388,37 @@ below.
    ===================================  =====================  ===================
    Figure                               Value                  Source
    ===================================  =====================  ===================
-   Static drop                          0.13% (1.57 mV)        measured, run r32
+   Static drop                          0.13% (1.55 mV)        measured, run r41
    Static drop limit, per rail          3% (36 mV)             specification
-   Power, bench workload steady state   153.6 mW               measured, run r32
+   Power, bench workload steady state   160.6 mW               measured, run r41
    ===================================  =====================  ===================
 
 The power is averaged over the steady state of the bench's workload. At
-1.2 V it is a supply current of about 128 mA.
+1.2 V it is a supply current of about 134 mA.
 
 9 Layout status
 ===============
 
-Run r32 is the latest full sign-off run, made by ``make signoff`` on the ECO's
-layout. It was built from the flow and RTL of run r22 with the ECO of run e01.
-The current flow and RTL differ from it in the revised bank pipeline, the
-SRAM clock taps, the ``scan_out`` buffers and one tie cell for up to eight
-loads, and no full run of them has been recorded. The figures of run r32 are
-listed below.
+Run r41 is the layout of release 1.0, made by ``make signoff`` with the
+revised bank pipeline and the ECO of commit b43dc47. The sign-off command's
+figures on the ECO's layout are listed below.
 
-.. table:: Sign-off figures of run r32 (measured)
+.. table:: Sign-off figures of run r41 (measured)
 
    ====================================  ===========================================
    Figure                                Value
    ====================================  ===========================================
-   Setup, func, slow                     -0.828 ns on bank 0's accumulate loop,
-                                         143 endpoints, TNS -34.98 ns
-   Setup, func, typical and fast         +1.557 ns, +2.356 ns
-   Hold, every corner                    met, worst +0.039 ns at fast
-   Setup, shift, slow                    +1.466 ns
-   SRAM read-data pins over 64 fF        34, worst 99.7 fF
-   SRAM inputs over 0.595 ns slew        15, worst 0.726 ns
-   Scan outputs without a buffer         2 (``scan_out[0]``, ``scan_out[7]``)
-   Port register clock spread            0.452 ns
+   Setup, func, slow                     -0.347 ns on the lanes' first multiplier
+                                         stage, 8 endpoints, TNS -1.102 ns
+   Setup, func, typical and fast         +1.582 ns, +2.348 ns
+   Hold, every corner                    met, worst +0.026 ns at fast
+   Setup, shift, slow                    +1.590 ns
+   Slew and capacitance                  within every limit, SRAM pins included
+   Clock slew at typical                 141.2 ps
+   Clock latency at slow                 2.80 ns
+   Port register clock spread            0.418 ns
    DRC (main rules), LVS, antennas       pass
+   Static IR drop                        0.13%
    ====================================  ===========================================
 
 10 Views

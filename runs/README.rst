@@ -22,9 +22,9 @@ is the placer's routing estimate, as the share of overflowing tiles, and
 from r10 on the global router's count of overflowing edges. The figures of
 r11 are those of the flow's final report on its own extraction, and its DRC
 count is the detailed router's. r14 was stopped during global placement to
-make way for r15. The figures of r18, r22, r28 and r32 are those of the sign-off command's
+make way for r15. The figures of r18, r22, r28, r32 and r41 are those of the sign-off command's
 whole run, and their DRC count is the command's deck. Those of r29 to r31
-are from the command's timing run on the routed database, which ``make
+and of r39 and r40 are from the command's timing run on the routed database, which ``make
 signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN clock tree stages on the placement of the unchanged flow. r19 was judged after
 design repair alone, and r21, r23 and r25 stopped before any timing was
 reported. r26 and r27 share their placement; r27 is the tree of r26 with
@@ -72,6 +72,8 @@ r36    global route        -1.168   -9.742    +0.077       239 edges  none   not
 r37    global route        -0.762   -9.780    +0.079       1,121 cells none  not kept
 r38    global route        -1.291   -11.572   +0.072       350 cells  none   not kept
 r39    routed, timed       -0.608   -1.864    +0.048       0 edges    0      not read
+r40    ECO, stopped        -0.608   -1.864    +0.048       0 edges    0      not read
+r41    make signoff        -0.347   -1.102    +0.026       0 edges    0      1,559,134 + 720,269 (63.4%)
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -114,6 +116,10 @@ r34    loop group left to the placer; pins' registers kept      ``r34_cts_legali
 r35    a tie of its own at each macro input                      ``r35_macro_ties.rst``
 r38    bank registers left to the placer: routes, loop meets     ``r38_pin_rows.rst``
        the channel mouth at the clock tree
+r40    tie nets renamed; scan output nets named as their         ``r40_make_signoff.rst``
+       buffers still lose parasitics; ECO stops on the lanes
+r41    repair margins clear the SRAM pin loads; ECO renames nets ``r41_repair_margins.rst``
+       and buffers far trunk sinks: layout of release 1.0
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
@@ -129,9 +135,9 @@ b02    revised bank passes; early drain tokens not observable    ``b02_bank_revi
 
 ``cells.rst`` lists the cells of one run by kind at every stage from
 synthesis to the ECO (``make cell-table``, with ``NOT_BUILT`` naming the
-stages of a run that stopped early). The committed table is that of the
-repeat of r32's flow (frozen RTL) to the routed database that run x01
-measured, which has no ECO stage. The placed design of r06 holds the
+stages of a run that stopped early). The committed table is that of run
+r41, the revised design, from synthesis to its ECO. The shared ties number
+2,162 after placement, against 6,147 one-load ties on the frozen RTL. The placed design of r06 holds the
 cells below.
 
 ======================= ========
@@ -171,11 +177,9 @@ Die                            2417.76 x 1523.34 um
 4 Not yet run or checked
 ========================
 
-The layout of the frozen RTL (run r16) was started but not finished within
-this round of work, so no whole sign-off run has been made. On the routed
-layout of r11, whose RTL differs from the frozen one in the bank's add and the
-schedule read-back, the sign-off command's placement, macros, grid, routing,
-antenna and LVS checks passed, and its DRC run had not ended after 90 minutes.
-The ECO script (``flow/eco.tcl``) was tried once on r11 and stopped in its
-detailed route. The slow and fast SRAM views are the kit's, so no figure here
-rests on a typical-only model.
+The whole sign-off runs are r18, r22, r28, r32 and r41, each by ``make
+signoff`` or its stages. The kit's extra DRC rules and the density check are
+left out of the sign-off configuration, and the stricter antenna deck was not
+run on any layout. Repair after detailed routing is made only in the ECO, on
+the sign-off command's parasitics. The slow and fast SRAM views are the
+kit's, so no figure here rests on a typical-only model.
