@@ -427,9 +427,8 @@ figures on the ECO's layout are listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the ECO
 variant's final database, ``6_final.odb``, and its layout stream from
 ``build/flow/results/ihp-sg13g2/flinders_cov/eco``, and never runs the flow
-itself. The views have been built and checked from the routed database of
-run r39, before any ECO, with a stream written from that database by the
-flow's GDS step. No hand-off of a layout after the ECO has been recorded. The
+itself. The views of release 1.0 were built from the ECO's layout of run
+r41, and ``make handoff-check`` passed all 36 of its items on them. The
 files are listed below.
 
 .. table:: Hand-off views

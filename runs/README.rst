@@ -120,6 +120,8 @@ r40    tie nets renamed; scan output nets named as their         ``r40_make_sign
        buffers still lose parasitics; ECO stops on the lanes
 r41    repair margins clear the SRAM pin loads; ECO renames nets ``r41_repair_margins.rst``
        and buffers far trunk sinks: layout of release 1.0
+v1.0   release run on r41: SIGNOFF FAIL on slack alone,          ``r41_release.rst``
+       hand-off views built and checked
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``

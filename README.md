@@ -21,9 +21,12 @@ open item.
 
 ## Release
 
-Release 1.0 is made from the layout of r41. `doc/release_notes.rst` gives
-what is delivered, the release run and every open item, and
-`doc/integration.rst` how to use the views.
+Release 1.0 is made from the layout of r41 and tagged `v1.0`. Its release
+run (`signoff run --release`) gave `SIGNOFF FAIL` with 30 checks passed and
+only `slack` failed, since an open item fails under the release bars, and
+`make handoff-check` passed all 36 items on the views (`runs/r41_release.rst`).
+`doc/release_notes.rst` gives what is delivered, the release run and every
+open item, and `doc/integration.rst` how to use the views.
 
 ## Targets and results
 
