@@ -204,8 +204,10 @@ foreach order $chains {
   if {$tie eq "NULL" || ![string match sg13g2_tie* [[[$tie getInst] getMaster] getName]]} {
     utl::error FLW 931 "scan_out\[$chain\] is not driven by a tie cell"
   }
+  # A net named as an instance loses its parasitics in the sign-off
+  # extraction, whose node names then read as that instance's pins (run r40)
   set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-  set net [odb::dbNet_create $block "scan_out_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_out_net_$chain"]
   $port connect $net
   [$buffer findITerm X] connect $net
   [$buffer findITerm A] connect [[[lindex $order end] findITerm Q] getNet]
