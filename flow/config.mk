@@ -122,6 +122,14 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 
+# Design repair keeps a fifth of each capacitance and slew limit free. The
+# fitted layer RC reads long channel nets at 0.83 of the sign-off extraction
+# at global route, and sign-off scales capacitance by a further 1.12 at slow
+# (run x01), so seven SRAM read pins and a weak gate's five-buffer net passed
+# the flow's repair and missed sign-off's limits (run r39).
+export CAP_MARGIN          = 20
+export SLEW_MARGIN         = 20
+
 # Register groups of each bank that bank.tcl places (capture, write, loop).
 # None at present. With the capture and write registers set in the rows in
 # front of their pins after global placement, the global route overflowed in
