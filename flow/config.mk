@@ -51,6 +51,11 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # after the clock tree in runs r10 to r12. Neither script reads the delay
 # target, so none is set.
 export ABC_AREA              = 0
+
+# Multipliers are Booth encoded. The array form of the lanes' 12 x 7 partial
+# products took about 25 gate levels and missed setup at slow by 0.35 ns
+# after the ECO (runs r40, r41).
+export SYNTH_ARGS            = -booth
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # The bank is mapped on its own. Mapped with the whole design, whose longest
