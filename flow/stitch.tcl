@@ -188,7 +188,18 @@ set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
 set chain 0
 foreach order $chains {
 
-  [[lindex $order 0] findITerm SCD] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # The flow buffers the ports before stitching, when scan_in had no load,
+  # so its buffer is added here and placed at the pin (run r41)
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_in_net_$chain"]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm X] connect $net
+  [[lindex $order 0] findITerm SCD] connect $net
+  set pin [lindex [$port getBPins] 0]
+  set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+  $buffer setLocation [[$block getCoreArea] xMin] [expr {$pin_y - [$port_buffer getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
   for {set index 1} {$index < [llength $order]} {incr index} {
     set previous [lindex $order [expr {$index - 1}]]
     [[lindex $order $index] findITerm SCD] connect [[$previous findITerm Q] getNet]
