@@ -57,6 +57,60 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Nets named as an instance lose their parasitics in the sign-off extraction,
+# and the sign-off netlist declares a wire and a cell of one name, which its
+# readers refuse (the scan output buffers' nets in runs r40 and r41)
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "ECO: $renamed nets renamed apart from instances"
+
+# A register hung straight on a trunk net of the tree, far from its driver,
+# sees that net's slew at its far end (162 ps at typical 720 um away in run
+# r41, over the 150 ps limit), so it gets a clock buffer of its own beside it.
+# Beyond 400 um there were three such registers in r41, and 62 nearer.
+set clock_buffer [lindex [get_lib_cells */sg13g2_buf_16] 0]
+set hung 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_*df* [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[string match sg13g2_buf* [$master getName]]} {
+      incr buffers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$buffers < 2 || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < [ord::microns_to_dbu 400]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "clock_leaf_[incr hung]" -net_name "clock_leaf_net_$hung"
+  }
+}
+puts "ECO: $hung registers on trunk nets given a clock buffer"
+
 # Setup by sizing and pin swaps only: with buffering, repair stopped on the
 # routed database, unable to build a net's tree from its global routes
 # (RSZ-0074, run r11). Hold by delay cells, as in the flow.
@@ -104,8 +158,12 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted nets can break the antenna rule again
-if {[repair_antennas -ratio_margin 30]} {
+# Rerouted nets can break the antenna rule again. One round of diodes left
+# two nets over the rule in run r41, so it is repeated as the flow does.
+for {set round 0} {$round < 3} {incr round} {
+  if {![repair_antennas -ratio_margin 30]} {
+    break
+  }
   detailed_route {*}$route_args
 }
 check_antennas
