@@ -111,6 +111,32 @@ foreach net [$block getNets] {
 }
 puts "ECO: $hung registers on trunk nets given a clock buffer"
 
+# An SRAM output drives its load alone, so sizing cannot help a read-data pin
+# over its 64 fF limit (two pins at 66.6 fF in run r42). A buffer beside the
+# pin takes the load of every pin over 58 fF on the sign-off parasitics.
+set read_buffer [lindex [get_lib_cells */sg13g2_buf_4] 0]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set net [get_nets -of_objects $pin]
+    if {[sta::Net_capacitance $net [sta::find_scene slow] max] < 58e-15} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $read_buffer -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "read_buffer_[incr buffered]" -net_name "read_net_$buffered"
+  }
+}
+puts "ECO: $buffered SRAM outputs over 58 fF given a buffer"
+
 # Setup by sizing and pin swaps only: with buffering, repair stopped on the
 # routed database, unable to build a net's tree from its global routes
 # (RSZ-0074, run r11). Hold by delay cells, as in the flow.
