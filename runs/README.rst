@@ -22,7 +22,7 @@ is the placer's routing estimate, as the share of overflowing tiles, and
 from r10 on the global router's count of overflowing edges. The figures of
 r11 are those of the flow's final report on its own extraction, and its DRC
 count is the detailed router's. r14 was stopped during global placement to
-make way for r15. The figures of r18, r22, r28, r32 and r41 are those of the sign-off command's
+make way for r15. The figures of r18, r22, r28, r32, r41 and r42 are those of the sign-off command's
 whole run, and their DRC count is the command's deck. Those of r29 to r31
 and of r39 and r40 are from the command's timing run on the routed database, which ``make
 signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN clock tree stages on the placement of the unchanged flow. r19 was judged after
@@ -74,6 +74,7 @@ r38    global route        -1.291   -11.572   +0.072       350 cells  none   not
 r39    routed, timed       -0.608   -1.864    +0.048       0 edges    0      not read
 r40    ECO, stopped        -0.608   -1.864    +0.048       0 edges    0      not read
 r41    make signoff        -0.347   -1.102    +0.026       0 edges    0      1,559,134 + 720,269 (63.4%)
+r42    make signoff        -0.698   -1.307    +0.052       0 edges    0      1,548,932 + 720,269 (63.1%)
 ====== =================== ======== ========= ============ ========== ====== ==============================
 
 The runs decided the following.
@@ -122,6 +123,8 @@ r41    repair margins clear the SRAM pin loads; ECO renames nets ``r41_repair_ma
        and buffers far trunk sinks: layout of release 1.0
 v1.0   release run on r41: SIGNOFF FAIL on slack alone,          ``r41_release.rst``
        hand-off views built and checked
+r42    Booth multipliers meet the lanes; the scaler's weight     ``r42_booth_multipliers.rst``
+       select misses after the ECO's routing
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
@@ -179,7 +182,7 @@ Die                            2417.76 x 1523.34 um
 4 Not yet run or checked
 ========================
 
-The whole sign-off runs are r18, r22, r28, r32 and r41, each by ``make
+The whole sign-off runs are r18, r22, r28, r32, r41 and r42, each by ``make
 signoff`` or its stages. The kit's extra DRC rules and the density check are
 left out of the sign-off configuration, and the stricter antenna deck was not
 run on any layout. Repair after detailed routing is made only in the ECO, on

@@ -28,6 +28,15 @@ only `slack` failed, since an open item fails under the release bars, and
 `doc/release_notes.rst` gives what is delivered, the release run and every
 open item, and `doc/integration.rst` how to use the views.
 
+The flow on `main` after the tag is that of run r42. It maps the
+multipliers with Booth encoding, which meets the lanes' first stage, adds a
+buffer at every `scan_in` port and names the scan ports' nets apart from
+their buffers at stitching, and lets the ECO buffer an SRAM read pin over
+58 fF. Its `make signoff` passed every check but setup, which then misses by
+0.698 ns on 7 endpoints of the scaler's weight select, a path whose lag
+decode drives the store lookup across the matrix store
+(`runs/r42_booth_multipliers.rst`). r41 stays the layout of record.
+
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
@@ -133,7 +142,10 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 - Setup at the slow corner, -0.347 ns on 8 endpoints of the lanes' first
   multiplier stage (r41). The path runs from a snapshot element register
   through a 12 x 7 partial product of about 25 gate levels and has no long
-  wire, so sizing in the ECO does not reach it.
+  wire, so sizing in the ECO does not reach it. Booth multipliers meet it in
+  r42, where the scaler's weight select misses by 0.698 ns instead. Its fix
+  at the cause, a registered lag decode beside the matrix store, is not yet
+  made.
 - The loop group is left to the placer, and the capture and write registers
   too: set in front of their pins, they overflowed the channels' global
   route (r35 to r38). Design repair with a margin of a fifth now keeps the
