@@ -455,6 +455,11 @@ bench:
 lanes2:
 	scripts/run_lanes2.sh
 
+# Cycles of one readout for three weight tables, the scaler alone
+.PHONY: scaler-cycles
+scaler-cycles:
+	scripts/scaler_cycles.sh
+
 # Lock, design, bench, coverage and mutants, on the RTL
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants

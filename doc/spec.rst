@@ -454,12 +454,43 @@ from ``u`` as it then stands (a lag of 48 or more reads zero):
 rounding is half up. Q is negated before scaling because the upper triangle
 of ``R = E[x x^H]`` holds ``R[r][c] = conj(r(c - r))`` for ``c >= r``, where
 ``r(l)`` is the lag sum of pairs with ``p_i - p_j = l``. The raw buffer is
-free again once pass 2 has ended. The scaler takes about 56 cycles with
-every lag present and about 106 with 46 holes whose ends are present lags. A
-hole whose end is another hole waits for it, so a chain of 47 such holes takes
-about 291 cycles, still within the 312 cycles of a matrix. The matrix buffer
-that the scaler fills is free again once its contents have moved to the
-buffer that the streamer reads.
+free again once pass 2 has ended. The matrix buffer that the scaler fills is
+free again once its contents have moved to the buffer that the streamer
+reads.
+
+The scaler issues one weight word a cycle through the nine stages below.
+The weight table's capture register lies at the south edge and the matrix
+store at the north edge, so the word's fields are registered in stage 3
+before they address the store and the raw buffer.
+
+.. table:: Scaler pipeline
+
+   =====  ========  ===============================================================
+   Stage  Name      Work
+   =====  ========  ===============================================================
+   0      issue     weight table address
+   1      access    macro read
+   2      decode    capture register, hole mask, slot error, conflict check
+   3      lookup    weight fields registered, store lookup, raw-buffer index
+   4      select    store values and raw-buffer section words registered
+   5      operand   operand selected
+   6      product   multiplier inputs
+   7      sum       partial products added
+   8      total     result rounded and saturated, store written at the stage's end
+   =====  ========  ===============================================================
+
+A hole in stage 2 whose ``lo`` or ``hi`` is the lag of an entry in stages 3
+to 7 is dropped and issued again, together with the holes issued after it.
+An entry in stage 8 writes the store at the edge before the hole's lookup,
+so it is not a conflict. A dropped hole reaches stage 2 again four cycles
+later.
+
+The scaler alone (``make scaler-cycles``) takes 58 cycles from the start
+pulse with every lag present, and 112 with 46 holes whose ends are present
+lags. A hole whose end is the hole before it waits until that one reaches
+stage 8, so a chain of 47 such holes takes 477 cycles. Such a table makes the
+scaler, not the streamer, set the matrix rate, and contexts then pace the
+input when they average fewer than 19 snapshots.
 
 4.4 Throughput
 --------------

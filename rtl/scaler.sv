@@ -64,7 +64,20 @@ module scaler
   logic        decode_valid;
   logic [5:0]  decode_lag;
 
-  // Stage 3 holds the raw-buffer section words and the store values. Each
+  // Stage 3 registers the weight word's fields, so that the store lookup
+  // and the raw-buffer index start from registers and not from the weight
+  // table's capture register at the die's south edge.
+  logic        lookup_valid;
+  logic [5:0]  lookup_lag;
+  logic        lookup_hole;
+  logic        lookup_present;
+  logic [1:0]  lookup_bank;
+  logic [4:0]  lookup_index;
+  logic [15:0] lookup_factor;
+  logic [5:0]  lookup_lo;
+  logic [5:0]  lookup_hi;
+
+  // Stage 4 holds the raw-buffer section words and the store values. Each
   // section's word is selected and registered beside that section, so only
   // three words cross the die to the final select.
   logic        select_valid;
@@ -75,14 +88,14 @@ module scaler
   logic [15:0] select_factor;
   logic [63:0] select_store;
 
-  // Stage 4 operands
+  // Stage 5 operands
   logic        operand_valid;
   logic [5:0]  operand_lag;
   logic        operand_hole;
   logic [63:0] operand;
   logic [15:0] operand_factor;
 
-  // Stage 5 multiplier inputs
+  // Stage 6 multiplier inputs
   logic        product_valid;
   logic [5:0]  product_lag;
   logic [2:0]  product_shift;
@@ -92,7 +105,7 @@ module scaler
   logic [24:0] addend_i;
   logic [24:0] addend_q;
 
-  // Stages 6 and 7 inside the multipliers
+  // Stages 7 and 8 inside the multipliers
   logic        sum_valid;
   logic [5:0]  sum_lag;
   logic [2:0]  sum_shift;
@@ -107,6 +120,7 @@ module scaler
   logic [1:0] kind;
   logic       present;
   logic [1:0] raw_bank;
+  logic [4:0] raw_slot;
   logic       in_range;
   logic [5:0] lag_lo;
   logic [5:0] lag_hi;
@@ -116,8 +130,8 @@ module scaler
   assign kind      = weight_word[31:30];
   assign present   = (kind == KIND_PRESENT);
   assign raw_bank  = weight_word[17:16];
-  assign raw_index = weight_word[22:18];
-  assign in_range  = (32'(raw_bank) < LANES) && (32'(raw_index) < SLOTS);
+  assign raw_slot  = weight_word[22:18];
+  assign in_range  = (32'(raw_bank) < LANES) && (32'(raw_slot) < SLOTS);
   assign lag_lo    = weight_word[5:0];
   assign lag_hi    = weight_word[11:6];
 
@@ -125,15 +139,21 @@ module scaler
 
   assign unused_word = weight_word[29:23];
 
-  assign store_lag_lo = lag_lo;
-  assign store_lag_hi = lag_hi;
+  assign raw_index    = lookup_index;
+  assign store_lag_lo = lookup_lo;
+  assign store_lag_hi = lookup_hi;
 
   assign err_slot = decode_valid && (phase == PASS1) && present && !in_range;
 
   // A hole whose end is still being computed in stages 3 to 7 is dropped
-  // and issued again, together with the holes issued after it.
+  // and issued again, together with the holes issued after it. Stage 8
+  // writes the store at the edge before the hole's lookup in stage 3, so
+  // it is left out.
   always_comb begin
     conflict = 1'b0;
+    if (lookup_valid && ((lookup_lag == lag_lo) || (lookup_lag == lag_hi))) begin
+      conflict = 1'b1;
+    end
     if (select_valid && ((select_lag == lag_lo) || (select_lag == lag_hi))) begin
       conflict = 1'b1;
     end
@@ -144,9 +164,6 @@ module scaler
       conflict = 1'b1;
     end
     if (sum_valid && ((sum_lag == lag_lo) || (sum_lag == lag_hi))) begin
-      conflict = 1'b1;
-    end
-    if (total_valid && ((total_lag == lag_lo) || (total_lag == lag_hi))) begin
       conflict = 1'b1;
     end
   end
@@ -183,7 +200,7 @@ module scaler
   end
 
   assign pass1_drained  = (next_lag == 7'(LAGS)) && !issue_valid && !access_valid && !decode_valid;
-  assign pipeline_empty = !issue_valid && !access_valid && !decode_valid && !select_valid && !operand_valid && !product_valid && !sum_valid && !total_valid;
+  assign pipeline_empty = !issue_valid && !access_valid && !decode_valid && !lookup_valid && !select_valid && !operand_valid && !product_valid && !sum_valid && !total_valid;
 
   assign done = (phase == PASS2) && !hole_found && pipeline_empty;
 
@@ -260,7 +277,7 @@ module scaler
   end
 
   // --------------------------------------------------------------------------
-  // Stages 1 to 4
+  // Stages 1 to 5
   // --------------------------------------------------------------------------
 
   logic [63:0] section_word;
@@ -280,6 +297,15 @@ module scaler
       access_lag     <= '0;
       decode_valid   <= 1'b0;
       decode_lag     <= '0;
+      lookup_valid   <= 1'b0;
+      lookup_lag     <= '0;
+      lookup_hole    <= 1'b0;
+      lookup_present <= 1'b0;
+      lookup_bank    <= '0;
+      lookup_index   <= '0;
+      lookup_factor  <= '0;
+      lookup_lo      <= '0;
+      lookup_hi      <= '0;
       select_valid   <= 1'b0;
       select_lag     <= '0;
       select_hole    <= 1'b0;
@@ -297,17 +323,26 @@ module scaler
       access_lag     <= issue_lag;
       decode_valid   <= access_valid && !squash;
       decode_lag     <= access_lag;
-      select_valid   <= decode_valid && !squash;
-      select_lag     <= decode_lag;
-      select_hole    <= (phase == PASS2);
-      select_present <= present && in_range;
-      select_bank    <= raw_bank;
-      select_store   <= {store_value_hi, store_value_lo};
+      lookup_valid   <= decode_valid && !squash;
+      lookup_lag     <= decode_lag;
+      lookup_hole    <= (phase == PASS2);
+      lookup_present <= present && in_range;
+      lookup_bank    <= raw_bank;
+      lookup_index   <= raw_slot;
+      lookup_lo      <= lag_lo;
+      lookup_hi      <= lag_hi;
       if (phase == PASS2) begin
-        select_factor <= {8'd0, weight_word[19:12]};
+        lookup_factor <= {8'd0, weight_word[19:12]};
       end else begin
-        select_factor <= weight_word[15:0];
+        lookup_factor <= weight_word[15:0];
       end
+      select_valid   <= lookup_valid;
+      select_lag     <= lookup_lag;
+      select_hole    <= lookup_hole;
+      select_present <= lookup_present;
+      select_bank    <= lookup_bank;
+      select_factor  <= lookup_factor;
+      select_store   <= {store_value_hi, store_value_lo};
       operand_valid  <= select_valid;
       operand_lag    <= select_lag;
       operand_hole   <= select_hole;
@@ -323,7 +358,7 @@ module scaler
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4 operand preparation
+  // Stage 5 operand preparation
   // --------------------------------------------------------------------------
 
   // Pass 1 scales S_I and -S_Q, with -S_Q * r taken as ~S_Q * r + r. Pass 2
@@ -377,7 +412,7 @@ module scaler
   end
 
   // --------------------------------------------------------------------------
-  // Stages 4 to 6
+  // Stages 6 to 8
   // --------------------------------------------------------------------------
 
   logic [15:0] result_i;
