@@ -21,7 +21,12 @@ reviewed again by one reviewer who had no part in them and got only the
 requirements and those sections. That review worked same-word spacings of 1
 to 7, mixed spacings, clears over products in flight, saturation, the drain
 token, a core reset and the budgets, partly on a cycle model outside the
-repository, and gave DR-22 to DR-29.
+repository, and gave DR-22 to DR-29. The scaler's lookup stage, added after
+run r42, was reviewed the same way from the requirements and the changed
+readout section. That review worked hole chains, ends near and far, later
+and out-of-range ends, the change from pass 1 to pass 2, ring accesses at
+each cycle around a drop and 3,000 random tables on a cycle model outside
+the repository, and gave DR-30 to DR-33.
 
 2 Findings
 ==========
@@ -281,6 +286,47 @@ list (design.json), and flow runs as in runs/README.rst.
      - Minor
      - No change: with them, 4.6 x 1.05 + 0.22 = 5.05 ns against 7.272 ns.
      - Setup at slow in the run of record.
+   * - DR-30
+     - The readout text said that a chained hole waits until the hole before
+       it reaches stage 8, and gave 477 cycles for 47 of them. A dropped hole
+       returns every four cycles, so it passes stage 2 one, five or nine
+       cycles after its end, never six, and the text did not say when
+       pass 2 starts.
+     - Minor
+     - Text corrected: pass 2 starts once pass 1 has left stage 2, and a
+       chained hole passes nine cycles after the hole before it. The 477
+       cycles are the RTL's own count.
+     - ``make scaler-cycles`` (58, 112 and 477 cycles).
+   * - DR-31
+     - With a chain of 47 holes the readout takes about 477 cycles, longer
+       than a matrix's 312. A context of 15 snapshots then waits for the raw
+       buffer at each final snapshot, and the input runs at about 34 cycles
+       a snapshot instead of 26.
+     - Moderate
+     - No change to the function. The weight word defines ``lo`` and ``hi``
+       as present lags, and such tables take at most 112 cycles. The
+       interface now states that a hole end on another hole is allowed but
+       costs about eight cycles a link and can set the matrix rate. The
+       previous RTL took the same 476 cycles, so the lookup stage did not
+       cause it.
+     - ``make scaler-cycles``; bench run ``workload`` (312 cycles a
+       matrix).
+   * - DR-32
+     - The threshold of "fewer than 19 snapshots" left out the final
+       snapshot's issue and its way to the raw buffer, and gave no two-lane
+       figure.
+     - Minor
+     - Text corrected to about 20 snapshots with three lanes and 14 with two.
+     - Specification text.
+   * - DR-33
+     - A ring access in a dropped hole's issue cycle makes its return five
+       cycles, not four, and the cycle figures did not say that they assume
+       no ring access.
+     - Minor
+     - Text states that a ring access holds stage 0 only and that the
+       figures are without ring accesses. Values are unchanged.
+     - Bench run ``control`` (table accesses while readouts run). No run
+       places an access in a dropped hole's issue cycle.
 
 3 Found sound
 =============

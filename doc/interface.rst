@@ -178,6 +178,12 @@ a lag of 48 to 63 are not read. Bits 31:30 give the kind of the word.
 A present word whose bank is at or above ``LANES``, or whose slot is at or
 above ``SLOTS``, reads zero and sets ``err_slot``. Unlisted bits are ignored.
 
+A hole's ``lo`` or ``hi`` may also name another hole. An earlier hole is
+then read as interpolated, and a later one as zero. The readout stays within the 312 cycles of a matrix
+while the ends are present lags. Each hole whose end is the hole just before
+it adds about eight cycles, so a long chain of such holes makes the readout,
+and not the stream, set the matrix rate.
+
 2.3 Configuration and context table
 -----------------------------------
 

@@ -479,18 +479,24 @@ before they address the store and the raw buffer.
    8      total     result rounded and saturated, store written at the stage's end
    =====  ========  ===============================================================
 
+Pass 2 issues its first hole once the last entry of pass 1 has left stage 2.
 A hole in stage 2 whose ``lo`` or ``hi`` is the lag of an entry in stages 3
 to 7 is dropped and issued again, together with the holes issued after it.
 An entry in stage 8 writes the store at the edge before the hole's lookup,
-so it is not a conflict. A dropped hole reaches stage 2 again four cycles
-later.
+so it is not a conflict. A ring access to the weight table holds stage 0 for
+one cycle while the later stages go on, so a dropped hole reaches stage 2
+again four cycles after the drop, or five when the access takes its issue
+cycle.
 
-The scaler alone (``make scaler-cycles``) takes 58 cycles from the start
-pulse with every lag present, and 112 with 46 holes whose ends are present
-lags. A hole whose end is the hole before it waits until that one reaches
-stage 8, so a chain of 47 such holes takes 477 cycles. Such a table makes the
-scaler, not the streamer, set the matrix rate, and contexts then pace the
-input when they average fewer than 19 snapshots.
+The scaler alone (``make scaler-cycles``, without ring accesses) takes 58
+cycles from the start pulse with every lag present, and 112 with 46 holes
+whose ends are present lags, as the weight word defines them. A hole whose
+end is the hole just before it is dropped twice and passes stage 2 nine
+cycles after that hole, so a chain of 47 such holes takes 477 cycles. With
+such a table the scaler, not the streamer, sets the matrix rate. A matrix
+then takes the final snapshot's issue, its products' way to the raw buffer
+and the readout, and contexts pace the input when they average fewer than
+about 20 snapshots with three lanes, or 14 with two.
 
 4.4 Throughput
 --------------
