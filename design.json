@@ -64,7 +64,8 @@
       "+test=control",
       "+test=saturation",
       "+test=bank_spacing",
-      "+test=bank_reset"
+      "+test=bank_reset",
+      "+test=weight_port"
     ]
   },
   "spec": "doc/spec.rst",

@@ -133,6 +133,7 @@ f02    function checks pass after the second review's fixes      ``f02_function.
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``
 b01    bank pipeline cases and mutants, one not observable       ``b01_bank_cases.rst``
 b02    revised bank passes; early drain tokens not observable    ``b02_bank_revised.rst``
+b03    ring accesses hold the scaler; a lost hold fails one run  ``b03_weight_port.rst``
 ====== ========================================================= ===============================
 
 2 Cells

@@ -18,7 +18,7 @@ PERIOD_NS=7.272
 
 RUNS=("$@")
 if [ ${#RUNS[@]} -eq 0 ]; then
-  RUNS=(workload same_lag resets ring_reset control saturation bank_spacing bank_reset)
+  RUNS=(workload same_lag resets ring_reset control saturation bank_spacing bank_reset weight_port)
 fi
 
 # ------------------------------------------------------------------------------

@@ -1287,6 +1287,107 @@ def case_bank_reset() -> Case:
     return case
 
 
+# ------------------------------------------------------------------------------
+# Ring accesses against the readout
+# ------------------------------------------------------------------------------
+
+def chain_weights() -> list[int]:
+    """Weight words for the schedule of gap_configuration: lags 0 to 4 and 47
+    present, and holes 5 to 46, most of them ending on the hole just before."""
+    rng = random.Random(23)
+    weight = [0] * 64
+    weight[0] = weight_present(0x8000 // 6, 0, 0)
+    weight[1] = weight_present(0x8000 // 6, 1, 2)
+    weight[2] = weight_present(0x8000 // 11, 1, 4)
+    weight[3] = weight_present(0x8000 // 6, 2, 7)
+    weight[4] = weight_present(0x8000 // 2, 2, 9)
+    weight[47] = weight_present(0x8000 // 3, 1, 4)
+
+    # The first hole ends on lag 47, the last lag of pass 1. From lag 6 on,
+    # one hole in five skips a link of the chain and one ends on the next
+    # hole, which reads zero.
+    weight[5] = weight_hole(4, 47, 90)
+    for lag in range(6, 45):
+        present = rng.randrange(5)
+        ends = [(lag - 2, present), (present, lag - 1), (lag - 1, lag + 1),
+                (lag - 1, present), (lag - 1, present)][lag % 5]
+        weight[lag] = weight_hole(*ends, rng.randrange(256))
+
+    # The last hole but one is dropped with no hole behind the last
+    weight[45] = weight_hole(44, 0, 77)
+    weight[46] = weight_hole(1, 3, 200)
+    return weight
+
+
+def case_weight_port() -> Case:
+    """Ring reads and writes of the weight table, repeated while readouts of
+    hole chains run, so that they meet the scaler's weight reads in both
+    passes and around dropped holes."""
+    case = Case("weight_port", seed=24)
+    gap = gap_configuration()
+    case.program(0, gap, 0)
+    case.set_template(base=[0, 0, 0, 0], count=[len(gap.schedule), len(gap.schedule), 0, 0])
+    chain = chain_weights()
+    for lag in range(48):
+        case.write(1, 64 + lag, chain[lag])
+
+    # Contexts 0 to 4 end a period at every snapshot. Contexts 5 and 6 run
+    # periods of 16 half a period apart, so configuration 1 stays in use
+    # throughout. Their length codes of 5 and 7 act as 4.
+    cfgs = [1, 1, 1, 0, 0, 1, 1] + [0] * 9
+    lengths = [0, 0, 0, 0, 0, 5, 7] + [0] * 9
+    starts = [0, 0, 0, 0, 0, 0, 8] + [0] * 9
+    case.enable(ctx_cfg=cfgs, ctx_len=lengths, ctx_start=starts)
+    moving = (XF_RANGE_SNAP | XF_RANGE_MAT, COUNTER_BITS | IN_USE_BITS)
+    finals = [0, 3, 1, 4, 2]
+    longs = [5, 6]
+    pairs = 0
+
+    # One burst: the frame is shifted in, snapshots are queued, and once the
+    # first is taken the same update is repeated 27 to 40 ring cycles apart.
+    # The spacing covers the handshake, so no update is lost, and drifts
+    # against the readouts.
+    def burst(access: dict, updates: int, snapshots: int, refused: bool = False) -> None:
+        nonlocal pairs
+        frame = case.frame(**access)
+        case.xfer(frame, update=False)
+        first = len(case.beats)
+        for _ in range(snapshots):
+            case.snapshot(finals[pairs % len(finals)], amplitude=case.rng.choice([60, 120, 400]))
+            case.snapshot(longs[pairs % len(longs)])
+            pairs += 1
+        case.send()
+        case.wait_sent(first + 3)
+        for _ in range(updates):
+            case.update_edge(frame, idle=case.rng.randrange(26, 40), moving=moving)
+        case.engine.update(frame)
+        result = case.engine.access_result
+        assert result == (2 if refused else 1), f"{case.name}: access result {result}"
+
+    # Each burst repeats one access, and the capture that opens the next
+    # burst reads back the last of them. The write to configuration 1 is
+    # refused, since its contexts keep it in use.
+    kept = chain[20]
+    writes = [(192, 0x4000_2222), (192 + 47, 0x8001_4283), (128 + 10, 0x4012_0100)]
+    accesses = [(2, 64 + 5, 0), (1, *writes[0]), (2, 22, 0), (1, 64 + 20, kept ^ 0x3F),
+                (1, *writes[1]), (2, 64 + 45, 0), (1, *writes[2]), (2, 64 + 47, 0)]
+    for command, address, data in accesses:
+        burst(dict(command=command, table=1, address=address, data=data), 30, 20,
+              refused=command == 1 and address >> 6 == 1)
+    case.quiet()
+    case.status()
+
+    # Written words hold their data, and the refused one its old word
+    for address, data in writes:
+        case.read(1, address)
+        assert case.engine.access_data == data
+    case.read(1, 64 + 20)
+    assert case.engine.access_data == kept
+    case.status(clear_errors=1)
+    case.status()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "same_lag": case_same_lag,
@@ -1296,6 +1397,7 @@ CASES = {
     "saturation": case_saturation,
     "bank_spacing": case_bank_spacing,
     "bank_reset": case_bank_reset,
+    "weight_port": case_weight_port,
     "lanes2_mixed": case_lanes2,
 }
 
