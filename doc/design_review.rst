@@ -325,8 +325,8 @@ list (design.json), and flow runs as in runs/README.rst.
      - Minor
      - Text states that a ring access holds stage 0 only and that the
        figures are without ring accesses. Values are unchanged.
-     - Bench run ``control`` (table accesses while readouts run). No run
-       places an access in a dropped hole's issue cycle.
+     - Bench run ``weight_port`` (ring accesses while the scaler reads, 27
+       of them in a dropped hole's issue cycle); run b03.
 
 3 Found sound
 =============
