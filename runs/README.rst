@@ -30,52 +30,52 @@ design repair alone, and r21, r23 and r25 stopped before any timing was
 reported. r26 and r27 share their placement; r27 is the tree of r26 with
 the locked legalization.
 
-====== =================== ======== ========= ============ ========== ====== ==============================
-Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow   DRC    Area (um2, with macros)
-====== =================== ======== ========= ============ ========== ====== ==============================
-r01    detailed placement  -3.131   -469.283  -0.606       not kept   none   not kept
-r02    detailed placement  stale    stale     stale        stale      none   stale
-r03    detailed placement  -0.762   -7.993    -0.590       1.09%      none   1,908,144 (55%)
-r04    setup repair        -0.787   -3.729    -0.616       1.31%      none   not kept
-r05    setup repair        -1.094   -10.976   -0.616       1.31%      none   not kept
-r06    setup repair        +0.029   0.000     -0.591       1.22%      none   1,904,676 (54.6%)
-r07    setup repair        -14.752  -29.216   -0.524       1.22%      none   1,905,397 (55%)
-r08    clock tree          -7.534   -94.296   +0.023       1.22%      none   2,114,949 (61%)
-r09    global route fails  -2.034   -62.061   +0.015       1.22%      none   2,114,949 (61%)
-r10    global route fails  -0.808   -11.999   +0.049       12 edges   none   2,144,105 (61%)
-r11    layout stream       -0.44    -12.20    -0.05        0 edges    0      2,200,710 (62%)
-r12    clock tree          -1.130   -16.662   +0.045       not run    none   2,197,680 (62%)
-r13    global route fails  -0.779   -41.596   +0.047       67 edges   none   2,239,201 (62%)
-r15    global place fails  none     none      none         none       none   none
-r16    global route        -0.818   -61.5     +0.050       1 edge     none   2,210,944 (61%)
-r17    detailed placement  not kept not kept  none         not kept   none   not kept
-r18    layout stream       -1.639   -148.2    -0.085       0 edges    0      2,208,024 (61%)
-r19    detailed placement  -8.769   -1498.8   none         none       none   not kept
-r20    global route        -0.144   -2.361    +0.043       60 edges   none   not kept
-r21    global route        none     none      none         160 edges  none   not kept
-r22    layout stream       -1.050   -75.26    -0.027       0 edges    0      2,258,580 (63%)
-r23    global place fails  none     none      none         none       none   none
-r24    global route        -0.595   -20.018   +0.025       160 edges  none   not kept
-r25    global route fails  none     none      none         80 edges   none   not kept
-r26    clock tree          -3.129   -122.452  +0.053       none       none   not kept
-r27    global route        -0.810   -22.971   +0.078       80 edges   none   not kept
-r28    layout stream       -3.068   -145.2    -0.081       0 edges    0      2,260,170 (63%)
-r29    layout stream       -2.528   -60.73    -0.086       0 edges    none   not kept
-r30    layout stream       -1.405   -64.13    -0.092       0 edges    none   not kept
-r31    layout stream       -1.328   -60.25    -0.114       0 edges    none   not kept
-r32    ECO layout stream   -0.828   -34.98    +0.039       0 edges    0      2,261,366 (63%)
-c01    clock tree          -0.274   -2.436    +0.098       none       none   not kept
-r33    clock tree fails    -0.051   -0.321    -0.659       none       none   2,010,325 (56%)
-r34    clock tree fails    -0.180   -1.49     --           none       none   2,015,792 (56%)
-r35    global route        -0.710   -6.947    +0.079       206 edges  none   not kept
-r36    global route        -1.168   -9.742    +0.077       239 edges  none   not kept
-r37    global route        -0.762   -9.780    +0.079       1,121 cells none  not kept
-r38    global route        -1.291   -11.572   +0.072       350 cells  none   not kept
-r39    routed, timed       -0.608   -1.864    +0.048       0 edges    0      not read
-r40    ECO, stopped        -0.608   -1.864    +0.048       0 edges    0      not read
-r41    make signoff        -0.347   -1.102    +0.026       0 edges    0      1,559,134 + 720,269 (63.4%)
-r42    make signoff        -0.698   -1.307    +0.052       0 edges    0      1,548,932 + 720,269 (63.1%)
-====== =================== ======== ========= ============ ========== ====== ==============================
+====== =================== ======== ========= ============ =========== ====== ==============================
+Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
+====== =================== ======== ========= ============ =========== ====== ==============================
+r01    detailed placement  -3.131   -469.283  -0.606       not kept    none   not kept
+r02    detailed placement  stale    stale     stale        stale       none   stale
+r03    detailed placement  -0.762   -7.993    -0.590       1.09%       none   1,908,144 (55%)
+r04    setup repair        -0.787   -3.729    -0.616       1.31%       none   not kept
+r05    setup repair        -1.094   -10.976   -0.616       1.31%       none   not kept
+r06    setup repair        +0.029   0.000     -0.591       1.22%       none   1,904,676 (54.6%)
+r07    setup repair        -14.752  -29.216   -0.524       1.22%       none   1,905,397 (55%)
+r08    clock tree          -7.534   -94.296   +0.023       1.22%       none   2,114,949 (61%)
+r09    global route fails  -2.034   -62.061   +0.015       1.22%       none   2,114,949 (61%)
+r10    global route fails  -0.808   -11.999   +0.049       12 edges    none   2,144,105 (61%)
+r11    layout stream       -0.44    -12.20    -0.05        0 edges     0      2,200,710 (62%)
+r12    clock tree          -1.130   -16.662   +0.045       not run     none   2,197,680 (62%)
+r13    global route fails  -0.779   -41.596   +0.047       67 edges    none   2,239,201 (62%)
+r15    global place fails  none     none      none         none        none   none
+r16    global route        -0.818   -61.5     +0.050       1 edge      none   2,210,944 (61%)
+r17    detailed placement  not kept not kept  none         not kept    none   not kept
+r18    layout stream       -1.639   -148.2    -0.085       0 edges     0      2,208,024 (61%)
+r19    detailed placement  -8.769   -1498.8   none         none        none   not kept
+r20    global route        -0.144   -2.361    +0.043       60 edges    none   not kept
+r21    global route        none     none      none         160 edges   none   not kept
+r22    layout stream       -1.050   -75.26    -0.027       0 edges     0      2,258,580 (63%)
+r23    global place fails  none     none      none         none        none   none
+r24    global route        -0.595   -20.018   +0.025       160 edges   none   not kept
+r25    global route fails  none     none      none         80 edges    none   not kept
+r26    clock tree          -3.129   -122.452  +0.053       none        none   not kept
+r27    global route        -0.810   -22.971   +0.078       80 edges    none   not kept
+r28    layout stream       -3.068   -145.2    -0.081       0 edges     0      2,260,170 (63%)
+r29    layout stream       -2.528   -60.73    -0.086       0 edges     none   not kept
+r30    layout stream       -1.405   -64.13    -0.092       0 edges     none   not kept
+r31    layout stream       -1.328   -60.25    -0.114       0 edges     none   not kept
+r32    ECO layout stream   -0.828   -34.98    +0.039       0 edges     0      2,261,366 (63%)
+c01    clock tree          -0.274   -2.436    +0.098       none        none   not kept
+r33    clock tree fails    -0.051   -0.321    -0.659       none        none   2,010,325 (56%)
+r34    clock tree fails    -0.180   -1.49     --           none        none   2,015,792 (56%)
+r35    global route        -0.710   -6.947    +0.079       206 edges   none   not kept
+r36    global route        -1.168   -9.742    +0.077       239 edges   none   not kept
+r37    global route        -0.762   -9.780    +0.079       1,121 cells none   not kept
+r38    global route        -1.291   -11.572   +0.072       350 cells   none   not kept
+r39    routed, timed       -0.608   -1.864    +0.048       0 edges     0      not read
+r40    ECO, stopped        -0.608   -1.864    +0.048       0 edges     0      not read
+r41    make signoff        -0.347   -1.102    +0.026       0 edges     0      1,559,134 + 720,269 (63.4%)
+r42    make signoff        -0.698   -1.307    +0.052       0 edges     0      1,548,932 + 720,269 (63.1%)
+====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
 
@@ -88,7 +88,7 @@ r03    setup repair after detailed placement                     ``r03_abc_targe
 r04    chains of repair buffers taken out after repair           ``r04_setup_repair.rst``
 r05    only local chains taken out, repeaters kept               ``r05_chain_removal.rst``
 r06    placement target met                                      ``r06_local_chains.rst``
-r07    a buffer tree of its own for ``scan_en`` after stitching   ``r07_scan_enable.rst``
+r07    ``scan_en`` gets a buffer tree of its own after stitching  ``r07_scan_enable.rst``
 r08    local chains also taken out after repair on the tree      ``r08_clock_tree.rst``
 r09    bank 1 skew and the clocks' routing rule to be fixed      ``r09_global_route.rst``
 r10    raw-buffer select registered per section, mapper at 4.5   ``r10_raw_select.rst``
@@ -113,7 +113,7 @@ r30    lanes mapped apart: flow closes, sign-off misses 1.4 ns   ``r30_lanes_apa
 r31    macro-input buffers not the cause; r28 to r31 dropped     ``r31_macro_inputs_shared.rst``
 r32    clean make signoff with the ECO: layout of record         ``r32_make_signoff.rst``
 r33    shared ties and port buffers kept; the loop box overfills ``r33_bank_placement.rst``
-r34    loop group left to the placer; pins' registers kept      ``r34_cts_legalization.rst``
+r34    loop group left to the placer; pins' registers kept       ``r34_cts_legalization.rst``
 r35    a tie of its own at each macro input                      ``r35_macro_ties.rst``
 r38    bank registers left to the placer: routes, loop meets     ``r38_pin_rows.rst``
        the channel mouth at the clock tree
@@ -126,7 +126,7 @@ v1.0   release run on r41: SIGNOFF FAIL on slack alone,          ``r41_release.r
 r42    Booth multipliers meet the lanes; the scaler's weight     ``r42_booth_multipliers.rst``
        select misses after the ECO's routing
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
-c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells     ``c01_clock_tree.rst``
+c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``

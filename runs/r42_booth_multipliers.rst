@@ -77,7 +77,7 @@ Figure at sign-off                 r41             r42
 =================================  ==============  ==============
 Setup, func, slow                  -0.347 ns       -0.698 ns
 Failing endpoints, TNS             8, -1.102 ns    7, -1.307 ns
-Worst path                         lane multiplier scaler weight select
+Worst path                         lane stage 1    scaler select
 Hold, worst corner                 +0.026 ns       +0.052 ns
 Setup, shift, slow                 +1.590 ns       +1.273 ns
 SRAM read pins over 64 fF          0               0
