@@ -161,7 +161,8 @@ check_placement -verbose
 
 # Every signal net is routed again on its guides. Kept wires stopped the
 # router at wires that it had drawn off the grid at macro pins (DRT-1010,
-# runs r11 and r18).
+# runs r11 and r18). Routing only the nets of changed cells left the repaired
+# paths 0.13 ns worse at sign-off than routing every net (run e03).
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -186,10 +187,10 @@ detailed_route {*}$route_args
 
 # Rerouted nets can break the antenna rule again. One round of diodes left
 # two nets over the rule in run r41, so it is repeated as the flow does.
-for {set round 0} {$round < 3} {incr round} {
-  if {![repair_antennas -ratio_margin 30]} {
-    break
-  }
+# repair_antennas returns true even when it finds nothing, so the routed
+# check decides each round.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 30
   detailed_route {*}$route_args
 }
 check_antennas

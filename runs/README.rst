@@ -128,9 +128,11 @@ r42    Booth multipliers meet the lanes; the scaler's weight     ``r42_booth_mul
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
+e03    ECO routing only changed nets loses more: every net kept   ``e03_eco_changed_nets.rst``
 f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
 f02    function checks pass after the second review's fixes      ``f02_function.rst``
 f03    function checks pass on the frozen RTL                    ``f03_function.rst``
+f04    function checks pass with the scaler's lookup stage       ``f04_function.rst``
 b01    bank pipeline cases and mutants, one not observable       ``b01_bank_cases.rst``
 b02    revised bank passes; early drain tokens not observable    ``b02_bank_revised.rst``
 b03    ring accesses hold the scaler; a lost hold fails one run  ``b03_weight_port.rst``
