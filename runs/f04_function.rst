@@ -43,3 +43,8 @@ access to the weight table, in both passes, and a drop with stage 1 or stage
 0 empty. The bench run ``weight_port`` was added for them (run b03), and the
 command's coverage then reached every branch of the scaler but the default
 arm of its phase case, which no legal state reaches.
+
+With ``weight_port`` in the bench, the same command in a clean clone of
+commit ea74542 (the CI trial of that commit) caught survivor 6 as well, and
+survivors 29, 102 and 108 remained. Line and branch coverage was not read
+from that run.
