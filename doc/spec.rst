@@ -461,7 +461,9 @@ reads.
 The scaler issues one weight word a cycle through the nine stages below.
 The weight table's capture register lies at the south edge and the matrix
 store at the north edge, so the word's fields are registered in stage 3
-before they address the store and the raw buffer.
+before they address the store and the raw buffer. The hole ends are
+registered as one-hot selects of the store's 48 words, so that no decoder
+lies between the register and the store's read select.
 
 .. table:: Scaler pipeline
 
@@ -471,7 +473,7 @@ before they address the store and the raw buffer.
    0      issue     weight table address
    1      access    macro read
    2      decode    capture register, hole mask, slot error, conflict check
-   3      lookup    weight fields registered, store lookup, raw-buffer index
+   3      lookup    fields and one-hot hole ends registered, store and raw reads
    4      select    store values and raw-buffer section words registered
    5      operand   operand selected
    6      product   multiplier inputs

@@ -131,8 +131,8 @@ module flinders_cov
   logic [31:0]             store_data;
   logic                    store_done;
   logic [3:0]              store_ctx;
-  logic [5:0]              store_lag_lo;
-  logic [5:0]              store_lag_hi;
+  logic [LAGS-1:0]         store_select_lo;
+  logic [LAGS-1:0]         store_select_hi;
   logic [31:0]             store_value_lo;
   logic [31:0]             store_value_hi;
   logic                    matrix_sent;
@@ -229,8 +229,8 @@ module flinders_cov
     .store_data     (store_data),
     .store_done     (store_done),
     .store_ctx      (store_ctx),
-    .store_lag_lo   (store_lag_lo),
-    .store_lag_hi   (store_lag_hi),
+    .store_select_lo (store_select_lo),
+    .store_select_hi (store_select_hi),
     .store_value_lo (store_value_lo),
     .store_value_hi (store_value_hi),
     .err_slot       (err_slot_readout)
@@ -246,8 +246,8 @@ module flinders_cov
     .store_data     (store_data),
     .store_done     (store_done),
     .store_ctx      (store_ctx),
-    .store_lag_lo   (store_lag_lo),
-    .store_lag_hi   (store_lag_hi),
+    .store_select_lo (store_select_lo),
+    .store_select_hi (store_select_hi),
     .store_value_lo (store_value_lo),
     .store_value_hi (store_value_hi),
     .mat_valid      (mat_valid),

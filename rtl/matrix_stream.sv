@@ -15,8 +15,8 @@ module matrix_stream
   input  logic [31:0]  store_data,
   input  logic         store_done,
   input  logic [3:0]   store_ctx,
-  input  logic [5:0]   store_lag_lo,
-  input  logic [5:0]   store_lag_hi,
+  input  logic [LAGS-1:0] store_select_lo,
+  input  logic [LAGS-1:0] store_select_hi,
   output logic [31:0]  store_value_lo,
   output logic [31:0]  store_value_hi,
 
@@ -70,17 +70,14 @@ module matrix_stream
     assign work[lag] = value;
   end
 
-  // Scaler reads for hole ends, zero at lag 48 and above
+  // Scaler reads for hole ends, on one-hot selects that are zero for a lag
+  // of 48 and above
   always_comb begin
     store_value_lo = '0;
     store_value_hi = '0;
     for (int lag = 0; lag < LAGS; lag++) begin
-      if (store_lag_lo == 6'(lag)) begin
-        store_value_lo = work[lag];
-      end
-      if (store_lag_hi == 6'(lag)) begin
-        store_value_hi = work[lag];
-      end
+      store_value_lo = store_value_lo | (work[lag] & {32{store_select_lo[lag]}});
+      store_value_hi = store_value_hi | (work[lag] & {32{store_select_hi[lag]}});
     end
   end
 

@@ -37,8 +37,8 @@ module readout
   output logic [31:0]            store_data,
   output logic                   store_done,
   output logic [3:0]             store_ctx,
-  output logic [5:0]             store_lag_lo,
-  output logic [5:0]             store_lag_hi,
+  output logic [LAGS-1:0]        store_select_lo,
+  output logic [LAGS-1:0]        store_select_hi,
   input  logic [31:0]            store_value_lo,
   input  logic [31:0]            store_value_hi,
 
@@ -212,8 +212,8 @@ module readout
     .store_write    (store_write),
     .store_lag      (store_lag),
     .store_data     (store_data),
-    .store_lag_lo   (store_lag_lo),
-    .store_lag_hi   (store_lag_hi),
+    .store_select_lo (store_select_lo),
+    .store_select_hi (store_select_hi),
     .store_value_lo (store_value_lo),
     .store_value_hi (store_value_hi),
     .err_slot       (err_slot)

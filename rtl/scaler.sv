@@ -27,8 +27,8 @@ module scaler
   output logic        store_write,
   output logic [5:0]  store_lag,
   output logic [31:0] store_data,
-  output logic [5:0]  store_lag_lo,
-  output logic [5:0]  store_lag_hi,
+  output logic [LAGS-1:0] store_select_lo,
+  output logic [LAGS-1:0] store_select_hi,
   input  logic [31:0] store_value_lo,
   input  logic [31:0] store_value_hi,
 
@@ -66,7 +66,9 @@ module scaler
 
   // Stage 3 registers the weight word's fields, so that the store lookup
   // and the raw-buffer index start from registers and not from the weight
-  // table's capture register at the die's south edge.
+  // table's capture register at the die's south edge. The hole ends are
+  // held decoded, so that each select drives only its word of the store.
+  // Decoded in the lookup stage, they missed by 0.39 ns at sign-off (r43).
   logic        lookup_valid;
   logic [5:0]  lookup_lag;
   logic        lookup_hole;
@@ -74,8 +76,8 @@ module scaler
   logic [1:0]  lookup_bank;
   logic [4:0]  lookup_index;
   logic [15:0] lookup_factor;
-  logic [5:0]  lookup_lo;
-  logic [5:0]  lookup_hi;
+  logic [LAGS-1:0] lookup_select_lo;
+  logic [LAGS-1:0] lookup_select_hi;
 
   // Stage 4 holds the raw-buffer section words and the store values. Each
   // section's word is selected and registered beside that section, so only
@@ -140,8 +142,8 @@ module scaler
   assign unused_word = weight_word[29:23];
 
   assign raw_index    = lookup_index;
-  assign store_lag_lo = lookup_lo;
-  assign store_lag_hi = lookup_hi;
+  assign store_select_lo = lookup_select_lo;
+  assign store_select_hi = lookup_select_hi;
 
   assign err_slot = decode_valid && (phase == PASS1) && present && !in_range;
 
@@ -304,8 +306,8 @@ module scaler
       lookup_bank    <= '0;
       lookup_index   <= '0;
       lookup_factor  <= '0;
-      lookup_lo      <= '0;
-      lookup_hi      <= '0;
+      lookup_select_lo <= '0;
+      lookup_select_hi <= '0;
       select_valid   <= 1'b0;
       select_lag     <= '0;
       select_hole    <= 1'b0;
@@ -329,8 +331,10 @@ module scaler
       lookup_present <= present && in_range;
       lookup_bank    <= raw_bank;
       lookup_index   <= raw_slot;
-      lookup_lo      <= lag_lo;
-      lookup_hi      <= lag_hi;
+      for (int lag = 0; lag < LAGS; lag++) begin
+        lookup_select_lo[lag] <= (lag_lo == 6'(lag));
+        lookup_select_hi[lag] <= (lag_hi == 6'(lag));
+      end
       if (phase == PASS2) begin
         lookup_factor <= {8'd0, weight_word[19:12]};
       end else begin

@@ -25,8 +25,8 @@ module scaler_cycles_tb;
   logic        store_write;
   logic [5:0]  store_lag;
   logic [31:0] store_data;
-  logic [5:0]  store_lag_lo;
-  logic [5:0]  store_lag_hi;
+  logic [LAGS-1:0] store_select_lo;
+  logic [LAGS-1:0] store_select_hi;
   logic [31:0] store_value_lo;
   logic [31:0] store_value_hi;
   logic        err_slot;
@@ -55,8 +55,8 @@ module scaler_cycles_tb;
     .store_write    (store_write),
     .store_lag      (store_lag),
     .store_data     (store_data),
-    .store_lag_lo   (store_lag_lo),
-    .store_lag_hi   (store_lag_hi),
+    .store_select_lo (store_select_lo),
+    .store_select_hi (store_select_hi),
     .store_value_lo (store_value_lo),
     .store_value_hi (store_value_hi),
     .err_slot       (err_slot)
@@ -82,8 +82,18 @@ module scaler_cycles_tb;
     end
   end
 
-  assign store_value_lo = (store_lag_lo < 6'd48) ? store[store_lag_lo] : '0;
-  assign store_value_hi = (store_lag_hi < 6'd48) ? store[store_lag_hi] : '0;
+  always_comb begin
+    store_value_lo = '0;
+    store_value_hi = '0;
+    for (int lag = 0; lag < LAGS; lag++) begin
+      if (store_select_lo[lag]) begin
+        store_value_lo = store[lag];
+      end
+      if (store_select_hi[lag]) begin
+        store_value_hi = store[lag];
+      end
+    end
+  end
 
   function automatic logic [31:0] present_word(int bank, int slot);
     return {KIND_PRESENT, 7'd0, 5'(slot), 2'(bank), 16'h4000};
