@@ -75,6 +75,7 @@ r39    routed, timed       -0.608   -1.864    +0.048       0 edges     0      no
 r40    ECO, stopped        -0.608   -1.864    +0.048       0 edges     0      not read
 r41    make signoff        -0.347   -1.102    +0.026       0 edges     0      1,559,134 + 720,269 (63.4%)
 r42    make signoff        -0.698   -1.307    +0.052       0 edges     0      1,548,932 + 720,269 (63.1%)
+r43    make signoff        -0.646   -1.303    +0.053       0 edges     0      1,564,334 + 720,269 (63.5%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -125,6 +126,8 @@ v1.0   release run on r41: SIGNOFF FAIL on slack alone,          ``r41_release.r
        hand-off views built and checked
 r42    Booth multipliers meet the lanes; the scaler's weight     ``r42_booth_multipliers.rst``
        select misses after the ECO's routing
+r43    lookup stage: the decode after the register misses; the   ``r43_scaler_lookup.rst``
+       hole ends to be registered one-hot
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
