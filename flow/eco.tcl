@@ -139,8 +139,10 @@ puts "ECO: $buffered SRAM outputs over 58 fF given a buffer"
 
 # Setup by sizing and pin swaps only: with buffering, repair stopped on the
 # routed database, unable to build a net's tree from its global routes
-# (RSZ-0074, run r11). Hold by delay cells, as in the flow.
-repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
+# (RSZ-0074, run r11). Hold by delay cells, as in the flow. The setup margin
+# of 0.3 ns covers the new routes of the resized cells' nets: repaired to
+# +0.108 ns at no margin, r44's scaler select read -0.141 ns at sign-off.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
 
 # Only new and resized cells move in legalization
