@@ -7,17 +7,16 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r41 after its ECO: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
+![Routed layout of run r44 after its ECO: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
 
-The block is not signed off. The layout of record is that of run r41, `make
-signoff` with the revised bank pipeline, built from an empty build folder at
-commit 82eaba9, with its ECO stage made again at commit b43dc47 (section
-"Release"). On that layout every check of the sign-off command passes but
-one: setup at the slow corner misses by 0.347 ns on 8 endpoints of the
-lanes' first multiplier stage. The bank loop, hold at every corner, the
-SRAM pin loads and slews, the clock slew, antennas, DRC, LVS, IR drop and
-the function checks on the final netlist pass. `signoff/pending` holds the
-open item.
+Run r44 (commit 274f98e from an empty build folder, ECO stage made again at
+commit 9fbf338 with a setup margin of 0.3 ns) passed every check of the
+sign-off command but `record`, whose figures were then renewed with
+`signoff run --record`: setup at slow +0.109 ns, hold +0.048 ns, DRC, LVS,
+antennas, electrical, IR drop (0.16%) and the function checks on the final
+netlist pass, as do scan shift (8 chains, 12,550 flip-flops), four-state and
+table reset (`runs/r44_paths.rst`). `signoff/pending` is empty. The figures
+in the table below are still those of r41 and are to be brought to r44.
 
 ## Release
 
