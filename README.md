@@ -12,7 +12,7 @@ block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 Run r44 (commit 274f98e from an empty build folder, ECO stage made again at
 commit 9fbf338 with a setup margin of 0.3 ns) passed every check of the
 sign-off command but `record`, whose figures were then renewed with
-`signoff run --record`: setup at slow +0.109 ns, hold +0.048 ns, DRC, LVS,
+`signoff run --record`, which gave `SIGNOFF PASS` (30 passed, record not applicable while recording): setup at slow +0.109 ns, hold +0.048 ns, DRC, LVS,
 antennas, electrical, IR drop (0.16%) and the function checks on the final
 netlist pass, as do scan shift (8 chains, 12,550 flip-flops), four-state and
 table reset (`runs/r44_paths.rst`). `signoff/pending` is empty. The figures
