@@ -12,7 +12,10 @@ PDK_ROOT   ?= /opt/pdk
 PYTHON_EXE ?= /opt/eda/bin/python3
 export FLOW_HOME PDK_ROOT PYTHON_EXE
 
-NUM_CORES ?= 8
+# The thread count of the run of record. The placer, the tree builder and the
+# router give the same layout again only at the same count, so a plain
+# `make signoff` on a clean checkout rebuilds the signed-off layout.
+NUM_CORES ?= 7
 RTL_DIR   ?= rtl
 
 BUILD    := build/flow

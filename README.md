@@ -129,6 +129,10 @@ less, run r33), and the outline stays at its frozen size.
 | `make picture`, `make layout-picture` | the placement and routed layout pictures in `runs/` |
 | `make paths RUN=rNN` | the worst setup and hold path of each mode and corner from the last `signoff run`, in `runs/` |
 
+The flow runs at seven threads unless `NUM_CORES` is given. The placer, the
+tree builder and the router repeat their results only at one thread count, so
+the signed-off layout is rebuilt at seven.
+
 `build/` holds every built file. The documents are in `doc/` (specification,
 interface, design review, integration notes) and the run records in `runs/`.
 
