@@ -177,6 +177,23 @@ $(REPORTS)/4_clock.rpt: $(RESULTS)/4_cts.odb constraints/func.sdc scripts/clock_
 	  -log $(LOGS)/4_clock.log > $@.tmp
 	mv $@.tmp $@
 
+# Workload power at typical by group, with the clock tree's cells and area.
+# The activity is that of the last sign-off power check, so the report
+# follows a change of the tree or the placement, not of the RTL.
+POWER_STAGE    ?= 4_cts
+POWER_ACTIVITY ?= build/signoff/flinders_cov/activity/activity.tcl
+
+.PHONY: power-report gate-shares
+power-report: $(RESULTS)/$(POWER_STAGE).odb
+	POWER_ODB=$< POWER_SDC=constraints/func.sdc POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  $(OPENROAD) scripts/power_report.tcl -log $(LOGS)/$(POWER_STAGE)_power.log \
+	  > $(REPORTS)/$(POWER_STAGE)_power.rpt
+	sed -n '/^Clock tree buffers/,$$p' $(REPORTS)/$(POWER_STAGE)_power.rpt
+
+# Share of cycles in which each clock gate is open during the workload
+gate-shares:
+	python3 scripts/gate_shares.py $(POWER_ACTIVITY)
+
 # The report must fail on the placed database, which has no tree yet
 .PHONY: clock-report-selftest
 clock-report-selftest: $(RESULTS)/3_place.odb

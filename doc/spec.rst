@@ -355,6 +355,99 @@ between the delay cell and the pin, and the flow stops if one remains. Hold
 is repaired with a margin of 0.08 ns, because sign-off has read hold up to
 0.077 ns worse than the flow's repair at a margin of 0.05 ns.
 
+3.5 Clock gating
+----------------
+
+A register group that holds its value in most cycles sits behind a clock
+gate of its own, placed among its registers. Every gate is an
+``sg13g2_slgcp_1`` in the clock-gate wrapper, and ``scan_en`` opens it during
+shift. A gated register has no load enable of its own beyond the gate, except
+where the table names one. Groups that load in most cycles of the workload,
+and small groups whose gate would cost more than it saves, stay on the free
+tree.
+
+The table below lists every register group of ``core_clk`` and ``ring_clk``.
+The share is the fraction of core cycles in which the group's clock is open,
+or in which a free group's registers load, during the steady state of the
+bench's sustained workload. It is read from the activity of the sign-off
+power check (``scripts/gate_shares.py`` for the gates). A share marked
+"every" belongs to a pipeline register that loads in every cycle.
+
+.. table:: Register groups, enables and gates
+
+   ======================================  =========  =====================================  ==============================  ===========
+   Group                                   Registers  Enable                                 Gate                            Share
+   ======================================  =========  =====================================  ==============================  ===========
+   Snapshot halves (2)                     292 each   beat written to that half              ``u_buffer.gen_half[h].u_gate`` 0.058
+   Snapshot input, element selects         254        none                                   free                            every
+   Issue sequencer and period state        373        none (period state: own enables)       free                            every
+   Product lanes (3)                       204 each   none                                   free                            every
+   Bank pipelines (3)                      about 620  any valid product in B0 to B5          ``u_bank*.u_gate``              1.000
+   Raw-buffer words (48)                   64 each    forward to that section and slot       ``section[b].word[s].u_gate``   0.0011
+   Raw-buffer read registers (3)           64 each    scaler running                         ``section_read[b].u_gate``      0.07
+   Scaler hole mask and stages 1 to 8      771        start, pass 1 or 2, or an entry in     ``u_scaler.u_gate``             0.07
+                                                      stages 1 to 8
+   Scaler phase and issue                  19         none                                   free                            every
+   Readout period and weight read-back     44         own enables                            free                            every
+   Matrix store words (48)                 32 each    store write of that lag                ``work_word[w].u_gate``         0.0014
+   Stream buffer                           1,536      move of the matrix store               ``u_stream_gate``               0.0013
+   Streamer groups, output and skid        566        own enables                            free                            every
+   Applied configuration and context       204        update applied                         ``u_control.u_apply_gate``      0
+   Last access                             75         update applied, or table read copied   ``u_control.u_access_gate``     0
+   Status holding register                 41         status request idle                    ``u_control.u_status_gate``     0
+   Core control, synchronizers, counters   53         none                                   free                            every
+   Ring shift chain and status copy        386        none (``ring_clk``)                    free                            0 (ring idle)
+   Ring update registers                   281        ``ring_update``                        ``u_ring.u_gate``               0
+   ======================================  =========  =====================================  ==============================  ===========
+
+The shares of the scaler's gates are those of its valid bits in the activity
+of the release 1.1 layout, where these registers were still free. The
+applied configuration, the last access and the status holding register load
+only during a ring update or a status copy, and the workload's steady state
+makes neither.
+
+The scaler's gate is open from the cycle of its start pulse until pass 2 has
+ended and stages 1 to 8 are empty. Outside that window every valid bit of
+stages 1 to 8 is low and their data registers are not read, so holding them
+changes no output. The raw-buffer read registers load in the same window,
+which contains every cycle in which a stage 4 entry takes a section word.
+The phase and issue registers of the scaler stay on the free tree, because
+they must see the start pulse.
+
+The raw-buffer bus from each bank's ``W1`` register is held at zero in every
+cycle without a forward (section 6.2), so the data pins of the 3,072
+raw-buffer registers change only when a word is written. Following ``W1``
+directly, it changed in about half of all cycles and cost about 8.7 mW in
+those registers alone while their clocks were off.
+
+3.6 Macro enables
+-----------------
+
+Each macro is enabled only in a cycle whose access the function uses, and
+every enable is low while ``scan_en`` is high. The table gives each enable
+and the share of cycles in which it is high during the workload, from the
+same activity.
+
+.. table:: Macro enables
+
+   ================================  =======================================================  =======
+   Macro and port                    Enabled in a cycle with                                  Share
+   ================================  =======================================================  =======
+   Bank, port A (read), 2 macros     a valid product in B0 that is not a first hit of a       0.36,
+                                     first snapshot and matches none of the products one to   0.58,
+                                     five cycles older                                        0.88
+   Bank, port B (write), 2 macros    a valid product in B4 whose write is not skipped         1.000
+   Schedule table                    an issue beat of a snapshot, or a ring access to the     1.000
+                                     schedule table
+   Weight table                      a scaler issue, or a ring access to the weight table     0.070
+   ================================  =======================================================  =======
+
+The three shares of port A are those of banks 0, 1 and 2. They differ with
+the number of products in each bank that the bypass or a first hit serves
+under the workload's configuration. In the sustained workload every
+bank takes one product in every cycle, so port B writes in every cycle, and
+the schedule table is read in every cycle.
+
 4 Function
 ==========
 
@@ -678,6 +771,11 @@ that cycle, and the readout takes the token as its start. The readout reads
 the raw buffer only in later cycles. The raw buffer is not written again
 until the scaler has read it, because the next final snapshot is issued
 only while the raw buffer is free (section 4.1).
+
+The raw-buffer bus carries ``W1`` only in a cycle with a forward and is zero
+otherwise. Every raw-buffer word loads only in such a cycle, so this changes
+no stored value, and the bus no longer switches the data pins of all 3,072
+raw-buffer registers in every cycle (section 3.5).
 
 The valid, word and flag pipeline from B0 to the write keeps its asynchronous
 core reset, so a core reset in mid-pipeline leaves no write or forward

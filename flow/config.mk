@@ -150,17 +150,24 @@ export BANK_GROUPS =
 # The kit's fanout limit of 8 binds the tree too, at its leaves and its root.
 # CTS_ARGS replaces the flow's own arguments, so these are repeated there.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 150
 
-# The 103 clock gates would otherwise leave their branches a level or more
-# short of the free registers' branches. The clock nets take no wider rule:
-# with one, a tree net beside the bank 1 macro took most of a global-route
-# column's tracks (run r09).
+# Buffers sized for what they drive. Left without a list, the tree builder
+# took sg13g2_buf_16 for all 4,600 buffers, 43 mW of the workload's 162 mW
+# (run r44). A leaf cluster of 8 flip-flops is about 40 fF, which
+# sg13g2_buf_4 drives with a clean edge. The upper levels of each tree take
+# sg13g2_buf_16, its lower levels and repeaters sg13g2_buf_8. Repeaters
+# 150 um apart, not 100, take about 500 buffers out of the gated trees,
+# whose registers lie far apart (run p01). The clock
+# nets take no wider rule: with one, a tree net beside the bank 1 macro took
+# most of a global-route column's tracks (run r09).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                                 -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                                -balance_levels \
-                                -apply_ndr none
+                                -apply_ndr none \
+                                -root_buf sg13g2_buf_16 \
+                                -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                                -sink_clustering_buffer sg13g2_buf_4
 
 # The SRAM clock pins leave the tree before it is built and hang on early
 # taps after it, 1 ns at the slow corner ahead of the registers' mean, which

@@ -10,6 +10,7 @@ module core_control
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic                               table_rst_n,
+  input  logic                               scan_en,
 
   input  logic                               req,
   output logic                               ack,
@@ -216,8 +217,17 @@ module core_control
   // Applied configuration
   // --------------------------------------------------------------------------
 
+  logic apply_clk;
+
+  clock_gate u_apply_gate (
+    .clk       (clk),
+    .enable    (apply),
+    .scan_en   (scan_en),
+    .gated_clk (apply_clk)
+  );
+
   // No reset: a core reset keeps the configuration and the read-back
-  always_ff @(posedge clk) begin
+  always_ff @(posedge apply_clk) begin
     if (apply) begin
       for (int c = 0; c < 4; c++) begin
         if (!in_use_held[c]) begin
@@ -316,10 +326,22 @@ module core_control
     end
   end
 
+  logic status_load;
+  logic status_clk;
+
+  assign status_load = !status_req && !status_ack_sync;
+
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_load),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
   // No reset. Loaded only as the request rises, and held while the ring
   // may copy it.
-  always_ff @(posedge clk) begin
-    if (!status_req && !status_ack_sync) begin
+  always_ff @(posedge status_clk) begin
+    if (status_load) begin
       status_hold <= {1'b1, enable, in_use, reset_seen, errors, matrices, snapshots};
     end
   end
@@ -328,9 +350,21 @@ module core_control
   // Last access
   // --------------------------------------------------------------------------
 
+  logic access_load;
+  logic access_clk;
+
+  assign access_load = apply || (copy_second && (read_sched || read_weight));
+
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_load),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
   // No reset. The access fields keep the last access until the first update
   // after a core reset clears them.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (apply) begin
       if (access_write) begin
         hold_access[1:0]   <= write_refused_held ? RESULT_REFUSED : RESULT_DONE;

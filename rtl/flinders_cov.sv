@@ -270,6 +270,7 @@ module flinders_cov
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .table_rst_n           (table_rst_n),
+    .scan_en               (scan_en),
     .req                   (req),
     .ack                   (ack),
     .update_access         (update_access),

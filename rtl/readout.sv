@@ -83,8 +83,21 @@ module readout
   logic [4:0]             raw_index;
   logic [LANES-1:0][63:0] section_words;
 
+  // Each section's read register has its own gate beside it, open while
+  // the scaler runs
+  logic scaler_active;
+
   for (genvar b = 0; b < LANES; b++) begin : section_read
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (scaler_active),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         section_words[b] <= '0;
       end else begin
@@ -199,7 +212,9 @@ module readout
     .clk            (clk),
     .rst_n          (rst_n),
     .table_rst_n    (table_rst_n),
+    .scan_en        (scan_en),
     .start          (scale_start),
+    .active         (scaler_active),
     .cfg            (period_cfg),
     .len            (period_len),
     .done           (scale_done),

@@ -10,8 +10,10 @@ module scaler
   input  logic        clk,
   input  logic        rst_n,
   input  logic        table_rst_n,
+  input  logic        scan_en,
 
   input  logic        start,
+  output logic        active,
   input  logic [1:0]  cfg,
   input  logic [2:0]  len,
   output logic        done,
@@ -252,8 +254,26 @@ module scaler
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Pipeline clock gate
+  // --------------------------------------------------------------------------
+
+  // The hole mask and stages 1 to 8 load only from a start until the
+  // pipeline has drained. Outside that their inputs are unused and every
+  // valid bit is already low.
+  logic stage_clk;
+
+  assign active = start || (phase != IDLE) || !pipeline_empty;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
   // Hole mask: set in pass 1, taken by pass 2 issue, restored on a squash
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       holes <= '0;
     end else begin
@@ -293,7 +313,7 @@ module scaler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_valid   <= 1'b0;
       access_lag     <= '0;
@@ -385,7 +405,7 @@ module scaler
 
   assign length_code = (len > 3'd4) ? 3'd4 : len;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid  <= 1'b0;
       product_lag    <= '0;
@@ -422,7 +442,7 @@ module scaler
   logic [15:0] result_i;
   logic [15:0] result_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid   <= 1'b0;
       sum_lag     <= '0;
@@ -441,7 +461,7 @@ module scaler
   end
 
   scaler_multiply u_multiply_i (
-    .clk          (clk),
+    .clk          (stage_clk),
     .rst_n        (rst_n),
     .multiplicand (multiplicand_i),
     .multiplier   (multiplier),
@@ -452,7 +472,7 @@ module scaler
   );
 
   scaler_multiply u_multiply_q (
-    .clk          (clk),
+    .clk          (stage_clk),
     .rst_n        (rst_n),
     .multiplicand (multiplicand_q),
     .multiplier   (multiplier),

@@ -372,8 +372,11 @@ module scatter_bank (
     end
   end
 
+  // The raw-buffer bus is held at zero between forwards. It fans out to the
+  // data pins of every raw-buffer word, and following the write register
+  // it toggled them in every cycle.
   assign raw_write = forward5;
   assign raw_slot  = slot5;
-  assign raw_data  = {write_imag, write_real};
+  assign raw_data  = forward5 ? {write_imag, write_real} : 64'd0;
 
 endmodule
