@@ -39,6 +39,13 @@ built     = "build/flow/results/ihp-sg13g2/flinders_cov/base/power_sources.toml"
 from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
 
+# Power goal of release 1.2: 10% below the 162.3 mW of release 1.1 on the
+# same workload at typical, with the clock, throughput and every target
+# unchanged
+[[goal]]
+figure = "power_mw"
+max    = 146.0
+
 # ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
