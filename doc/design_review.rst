@@ -26,7 +26,14 @@ run r42, was reviewed the same way from the requirements and the changed
 readout section. That review worked hole chains, ends near and far, later
 and out-of-range ends, the change from pass 1 to pass 2, ring accesses at
 each cycle around a drop and 3,000 random tables on a cycle model outside
-the repository, and gave DR-30 to DR-33.
+the repository, and gave DR-30 to DR-33. The power changes of release 1.2 (clock gates on
+the scaler, the raw-buffer read registers and the core control's holding
+registers, and the raw-buffer bus held at zero between forwards) were
+reviewed the same way from the requirements and the changed sections on
+test, clock gating, macro enables, readout and the bank pipeline. That
+review worked a start after done, ring accesses during a drain, squashes,
+back-to-back readouts, both resets in mid-readout, scan, status copies and
+forwards beside skipped writes by hand, and gave DR-34 to DR-40.
 
 2 Findings
 ==========
@@ -327,6 +334,66 @@ list (design.json), and flow runs as in runs/README.rst.
        figures are without ring accesses. Values are unchanged.
      - Bench run ``weight_port`` (ring accesses while the scaler reads, 27
        of them in a dropped hole's issue cycle); run b03.
+
+   * - DR-34
+     - The macro-enable table enabled port B for a product in B4, while the
+       word is written from ``W1`` at the end of ``t+5``. Read literally, a
+       lone product writes a stale word in ``t+4`` and never its own sum.
+     - Moderate
+     - Text corrected to the ``W1`` stage. The RTL registers the enable into
+       that stage and was not changed.
+     - Bench runs ``bank_spacing`` and ``workload``, bit-exact on the RTL
+       and both netlists.
+   * - DR-35
+     - The workload shares of the two tables did not fit one another (the
+       scaler's gate at the weight table's 0.07 although it is open longer
+       than the table is read) and sat below a bound worked from the full
+       input rate and 16-snapshot periods. Port B's 1.000 ignored skipped
+       writes.
+     - Moderate
+     - The shares are measured, not bounds, and the text now says so. They
+       are taken again from the activity of the gated netlist's power
+       check, and the port B share is the measured one of that window.
+     - ``make gate-shares`` on the release 1.2 power check.
+   * - DR-36
+     - "Status request idle" read as true in every cycle without a copy, so
+       the status gate would be open nearly always and save nothing.
+     - Minor
+     - Text corrected: the load condition holds only in the one cycle
+       before the request rises, as the RTL has it. The gate stays.
+     - ``make gate-shares``; bench run ``ring_reset`` (status read-back).
+   * - DR-37
+     - The raw-buffer read registers' row gave "scaler running" as the
+       enable. Built as "phase is pass 1 or 2", lag 47 would be scaled from
+       an earlier lag's word, since it reaches stage 3 after pass 1 ends.
+     - Minor
+     - Row corrected to the scaler gate's enable, which the RTL uses.
+     - Bench runs ``workload`` and ``weight_port``, bit-exact.
+   * - DR-38
+     - The table gave "about 620" bank registers without "each", and
+       "every" to free groups that have load enables.
+     - Minor
+     - Wording corrected.
+     - Specification text.
+   * - DR-39
+     - A ring read of the weight table while the scaler is idle would
+       return the previous word if its capture register were behind the
+       scaler's gate. Likewise a hole issued again at the end of pass 2
+       would be lost if pass 2 ended at its first issue.
+     - Serious if so, not found
+     - No change. The capture register is on the free tree, and pass 2 ends
+       only with no hole pending and stages 0 to 8 empty. The text now
+       says both.
+     - Bench runs ``weight_port`` (ring reads while the scaler reads and
+       idles) and ``workload``.
+   * - DR-40
+     - By hand, the 46-hole table takes 110 cycles under the stated pass 2
+       start rule, against the 112 that the specification gives.
+     - Minor
+     - Open. The 112 cycles are the RTL's own count from
+       ``make scaler-cycles``, and the hand count was not reconciled with
+       it cycle by cycle.
+     - ``make scaler-cycles``.
 
 3 Found sound
 =============

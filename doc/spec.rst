@@ -370,8 +370,10 @@ The table below lists every register group of ``core_clk`` and ``ring_clk``.
 The share is the fraction of core cycles in which the group's clock is open,
 or in which a free group's registers load, during the steady state of the
 bench's sustained workload. It is read from the activity of the sign-off
-power check (``scripts/gate_shares.py`` for the gates). A share marked
-"every" belongs to a pipeline register that loads in every cycle.
+power check (``make gate-shares`` for the gates). A share marked "every"
+belongs to a free group, whose registers are clocked in every cycle, with
+or without a load enable of their own. The figures are measured, so they
+follow the workload's contexts and period lengths and not a bound.
 
 .. table:: Register groups, enables and gates
 
@@ -382,19 +384,19 @@ power check (``scripts/gate_shares.py`` for the gates). A share marked
    Snapshot input, element selects         254        none                                   free                            every
    Issue sequencer and period state        373        none (period state: own enables)       free                            every
    Product lanes (3)                       204 each   none                                   free                            every
-   Bank pipelines (3)                      about 620  any valid product in B0 to B5          ``u_bank*.u_gate``              1.000
+   Bank pipelines (3)                      631 each   a product or drain token in B0 to W1   ``u_bank*.u_gate``              1.000
    Raw-buffer words (48)                   64 each    forward to that section and slot       ``section[b].word[s].u_gate``   0.0011
-   Raw-buffer read registers (3)           64 each    scaler running                         ``section_read[b].u_gate``      0.07
+   Raw-buffer read registers (3)           64 each    as the scaler's gate                   ``section_read[b].u_gate``      0.07
    Scaler hole mask and stages 1 to 8      771        start, pass 1 or 2, or an entry in     ``u_scaler.u_gate``             0.07
                                                       stages 1 to 8
-   Scaler phase and issue                  19         none                                   free                            every
-   Readout period and weight read-back     44         own enables                            free                            every
+   Scaler phase and issue                  19         own enables                            free                            every
+   Readout period, weight capture          44         own enables (capture: none)            free                            every
    Matrix store words (48)                 32 each    store write of that lag                ``work_word[w].u_gate``         0.0014
    Stream buffer                           1,536      move of the matrix store               ``u_stream_gate``               0.0013
    Streamer groups, output and skid        566        own enables                            free                            every
    Applied configuration and context       204        update applied                         ``u_control.u_apply_gate``      0
    Last access                             75         update applied, or table read copied   ``u_control.u_access_gate``     0
-   Status holding register                 41         status request idle                    ``u_control.u_status_gate``     0
+   Status holding register                 41         cycle before the status request rises  ``u_control.u_status_gate``     0
    Core control, synchronizers, counters   53         none                                   free                            every
    Ring shift chain and status copy        386        none (``ring_clk``)                    free                            0 (ring idle)
    Ring update registers                   281        ``ring_update``                        ``u_ring.u_gate``               0
@@ -402,12 +404,17 @@ power check (``scripts/gate_shares.py`` for the gates). A share marked
 
 The shares of the scaler's gates are those of its valid bits in the activity
 of the release 1.1 layout, where these registers were still free. The
-applied configuration, the last access and the status holding register load
-only during a ring update or a status copy, and the workload's steady state
-makes neither.
+applied configuration and the last access load only when an update is
+applied or a table read is copied, and the status holding register only in
+the one cycle before the status request rises. The workload's steady state
+makes no ring access, so these gates stay closed in it.
 
 The scaler's gate is open from the cycle of its start pulse until pass 2 has
-ended and stages 1 to 8 are empty. Outside that window every valid bit of
+ended and stages 1 to 8 are empty. Pass 2 ends only when no hole is pending
+and stages 0 to 8 are empty, so a hole that is dropped and issued again at
+its end still finds the gate open. The weight table's capture register
+stays on the free tree, so a ring read of the table while the scaler is
+idle captures its word. Outside that window every valid bit of
 stages 1 to 8 is low and their data registers are not read, so holding them
 changes no output. The raw-buffer read registers load in the same window,
 which contains every cycle in which a stage 4 entry takes a section word.
@@ -436,7 +443,8 @@ same activity.
    Bank, port A (read), 2 macros     a valid product in B0 that is not a first hit of a       0.36,
                                      first snapshot and matches none of the products one to   0.58,
                                      five cycles older                                        0.88
-   Bank, port B (write), 2 macros    a valid product in B4 whose write is not skipped         1.000
+   Bank, port B (write), 2 macros    a valid product in the ``W1`` stage (cycle ``t+5``)      1.000
+                                     whose write is not skipped
    Schedule table                    an issue beat of a snapshot, or a ring access to the     1.000
                                      schedule table
    Weight table                      a scaler issue, or a ring access to the weight table     0.070
@@ -444,9 +452,9 @@ same activity.
 
 The three shares of port A are those of banks 0, 1 and 2. They differ with
 the number of products in each bank that the bypass or a first hit serves
-under the workload's configuration. In the sustained workload every
-bank takes one product in every cycle, so port B writes in every cycle, and
-the schedule table is read in every cycle.
+under the workload's configuration. In the measured window every bank
+takes one product in every cycle and no write is skipped, so port B writes
+in every cycle, and the schedule table is read in every cycle.
 
 4 Function
 ==========
