@@ -273,8 +273,8 @@ The bound holds in steady operation. Around the resets it holds as follows.
 3.4 Clock tree
 --------------
 
-``core_clk`` enters at ``clk`` on the west edge. It reaches about 11,100
-registers, directly or through 102 clock gates, and the 14 clock pins of the
+``core_clk`` enters at ``clk`` on the west edge. It reaches 11,883
+registers, directly or through 109 clock gates, and the 14 clock pins of the
 eight SRAMs, twelve of which lie in the bank column on the east edge. The
 registers and the clock gates form one balanced tree. The SRAMs are taken
 out of that balance and clocked from early taps, so that their inputs meet
@@ -282,19 +282,42 @@ hold with few delay cells and their read paths gain the same time.
 ``ring_clk`` has a tree of its own over the ring's registers at the west
 edge.
 
-The root buffer is placed at the port, and the trunk runs east to the middle
-of the sinks, from where an H-tree of ``sg13g2_buf_16`` spreads to the leaf
-clusters. Trunk buffers are at most 100 um apart. No buffer drives more than
-8 loads, which is the kit's fanout limit, and leaf clusters hold at most 8
-sinks. A register's clock thus passes 15 or 16 buffers. A spacing of
-200 um shortens the register tree by about 0.3 ns at the slow
-corner, but it leaves no buffer early enough within reach of bank 2, so the
-spacing stays at 100 um (run c01 of the run records).
+The tree's buffers are sized for what they drive, and no buffer drives more
+than 8 loads, which is the kit's fanout limit at every level. The table
+below gives the plan by level, with the counts of the tree built on the
+placement of release 1.1 (run p01).
+
+.. table:: Clock tree drivers by level
+
+   ==============  ==================  ========================================  =======
+   Level           Driver              Load                                      Count
+   ==============  ==================  ========================================  =======
+   Root, trunk     ``sg13g2_buf_16``   the port's wire east to the middle of     914
+   and upper                           the sinks, and H-tree branches of several
+   H-tree levels                       hundred um, each to at most 8 buffers
+   Lower H-tree    ``sg13g2_buf_8``    branches and repeaters at most 150 um     1,971
+   levels                              apart, each to at most 8 buffers or gates
+   Leaves          ``sg13g2_buf_4``    a cluster of at most 8 flip-flops within  1,332
+                                       50 um, about 40 fF with its wire
+   Balance loads   inverters 1 to 4    dummy loads that even out branch delays   427
+   ==============  ==================  ========================================  =======
+
+Repeaters are placed 150 um apart. That is within the tree builder's reach
+of the kit's fanout limit and takes about 500 buffers out of the gated
+trees, whose registers lie far apart (a matrix store word spans up to
+1,400 um of the store). A register's clock passes 16 to 21 cells, gates
+included. With ``sg13g2_buf_16`` alone the tree had 4,600 buffers and
+drew 43 mW of the workload's 162 mW. Sized, it draws about 22 mW on the same
+placement, and the registers' mean insertion delay at the slow corner rises
+from 3.06 to 3.18 ns, with the same spread of 0.62 ns.
 
 The placer puts each clock gate among its registers. The gates are sinks of
-the ungated tree, each gated branch has its own tree, and the ungated tree is
-balanced so that the registers behind a gate see the arrival of the free
-registers.
+the ungated tree, and each gated branch has its own tree below its gate. The
+tree builder taps each gate at the level of the ungated tree at which its
+arrival, plus the insertion delay of the gate's own tree, meets the arrival
+of the free registers. The gates therefore sit at levels 7 to 17, and no
+chain of buffers is added under a gate to bring its branch level with the
+free registers.
 
 The SRAM clock pins are left off the tree while it is built. After it, the
 four pins of each bank, and the pin of each table, hang on a pair of
@@ -343,7 +366,7 @@ arrivals.
    ======================  ==================  ============  ==================  ============
    Group                   Insertion, slow     Skew, slow    Insertion, fast     Skew, fast
    ======================  ==================  ============  ==================  ============
-   Registers               2.4 to 3.0 ns       0.5 ns        1.25 to 1.6 ns      0.3 ns
+   Registers               2.8 to 3.5 ns       0.65 ns       1.25 to 1.6 ns      0.3 ns
    Bank loop registers     within the above    0.3 ns        within the above    0.2 ns
    SRAMs                   1.0 +- 0.25 ns      0.25 ns       0.3 to 0.5 ns       0.15 ns
                            before the mean                   before the mean

@@ -178,6 +178,38 @@ puts [format "%-40s %6d" "in a chain to an SRAM input pin" [dict get $delay_cell
 puts [format "%-40s %6d" "elsewhere" [dict get $delay_cells none]]
 puts [format "%-40s %6d" "all" [tcl::mathop::+ {*}[dict values $delay_cells]]]
 
+# Tree cells by level from the clock port, a clock gate counting as a level
+puts "==== clock tree cells by level and master"
+set levels [dict create]
+foreach port {clk ring_clk} {
+  set queue [list [list [[$block findBTerm $port] getNet] 1]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net level
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf_\d+|inv_\d+|slgcp_\d+)$} $master]} {
+        continue
+      }
+      if {[string match sg13g2_slgcp* $master] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      dict incr levels "$port [format %02d $level] $master"
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$level + 1}]]
+        }
+      }
+    }
+  }
+}
+puts [format "%-9s %5s %-16s %6s" clock level master cells]
+foreach key [lsort -dictionary [dict keys $levels]] {
+  lassign $key port level master
+  puts [format "%-9s %5d %-16s %6d" $port [scan $level %d] $master [dict get $levels $key]]
+}
+
 puts "==== clock skew report"
 report_clock_skew -setup -digits 3
 report_clock_skew -hold -digits 3
