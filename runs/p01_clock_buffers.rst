@@ -57,12 +57,14 @@ Figure                                 r44 tree        A, 100 um       B, 150 um
 Clock tree area (um2)                  215,681         112,306         110,809
 Workload power, total (mW)             161.6           140.2           140.0
 Clock network (mW)                     43.5            22.6            22.4
-Registers, slow, mean (ns)             3.055           3.302, before repair  3.177
+Registers, slow, mean (ns)             3.055           3.302 (1)       3.177
 Register spread, slow (ns)             0.628           not read        0.619
-SRAMs ahead of the registers, slow     0.98 ns         1.0 ns at the taps1.01 ns
+SRAMs ahead of registers, slow         0.98 ns         1.0 ns (1)      1.01 ns
 Setup WNS, slow, after repair (ns)     -0.213          -0.009          -0.025
 Hold WNS, fast (ns)                    +0.072          +0.074          +0.074
 =====================================  ==============  ==============  ==============
+
+(1) From the stage's own log, before its repair.
 
 Sized buffers take 21 mW out of the workload's power and halve the tree's
 area, for 0.12 ns more insertion delay at the slow corner. The SRAM taps
