@@ -289,18 +289,18 @@ placement of release 1.1 (run p01).
 
 .. table:: Clock tree drivers by level
 
-   ==============  ==================  ========================================  =======
-   Level           Driver              Load                                      Count
-   ==============  ==================  ========================================  =======
-   Root, trunk     ``sg13g2_buf_16``   the port's wire east to the middle of     914
-   and upper                           the sinks, and H-tree branches of several
-   H-tree levels                       hundred um, each to at most 8 buffers
-   Lower H-tree    ``sg13g2_buf_8``    branches and repeaters at most 150 um     1,971
-   levels                              apart, each to at most 8 buffers or gates
-   Leaves          ``sg13g2_buf_4``    a cluster of at most 8 flip-flops within  1,332
+   ==============  ==================  ==========================================  =======
+   Level           Driver              Load                                        Count
+   ==============  ==================  ==========================================  =======
+   Root, upper     ``sg13g2_buf_16``   the port's wire east to the middle of the   914
+                                       sinks, and H-tree branches of several
+                                       hundred um, each to at most 8 buffers
+   Lower           ``sg13g2_buf_8``    branches and repeaters at most 150 um       1,971
+                                       apart, each to at most 8 buffers or gates
+   Leaf            ``sg13g2_buf_4``    a cluster of at most 8 flip-flops within    1,332
                                        50 um, about 40 fF with its wire
-   Balance loads   inverters 1 to 4    dummy loads that even out branch delays   427
-   ==============  ==================  ========================================  =======
+   Balance loads   inverters 1 to 4    dummy loads that even out branch delays     427
+   ==============  ==================  ==========================================  =======
 
 Repeaters are placed 150 um apart. That is within the tree builder's reach
 of the kit's fanout limit and takes about 500 buffers out of the gated
@@ -400,30 +400,30 @@ follow the workload's contexts and period lengths and not a bound.
 
 .. table:: Register groups, enables and gates
 
-   ======================================  =========  =====================================  ==============================  ===========
-   Group                                   Registers  Enable                                 Gate                            Share
-   ======================================  =========  =====================================  ==============================  ===========
-   Snapshot halves (2)                     292 each   beat written to that half              ``u_buffer.gen_half[h].u_gate`` 0.058
-   Snapshot input, element selects         254        none                                   free                            every
-   Issue sequencer and period state        373        none (period state: own enables)       free                            every
-   Product lanes (3)                       204 each   none                                   free                            every
-   Bank pipelines (3)                      631 each   a product or drain token in B0 to W1   ``u_bank*.u_gate``              1.000
-   Raw-buffer words (48)                   64 each    forward to that section and slot       ``section[b].word[s].u_gate``   0.0011
-   Raw-buffer read registers (3)           64 each    as the scaler's gate                   ``section_read[b].u_gate``      0.07
-   Scaler hole mask and stages 1 to 8      771        start, pass 1 or 2, or an entry in     ``u_scaler.u_gate``             0.07
+   =====================================  ==========  ======================================  ==============================  ======
+   Group                                  Registers   Enable                                  Gate                            Share
+   =====================================  ==========  ======================================  ==============================  ======
+   Snapshot halves (2)                    292 each    beat written to that half               ``gen_half[h].u_gate``          0.058
+   Snapshot input, element selects        258         none                                    free                            every
+   Issue sequencer and period state       369         own enables                             free                            every
+   Product lanes (3)                      204 to 218  none                                    free                            every
+   Bank pipelines (3)                     632 each    a product or drain token in B0 to W1    ``u_bank*.u_gate``              1.000
+   Raw-buffer words (48)                  64 each     forward to that section and slot        ``section[b].word[s].u_gate``   0.0011
+   Raw-buffer read registers (3)          64 each     as the scaler's gate                    ``section_read[b].u_gate``      0.07
+   Scaler hole mask, stages 1 to 8        781         start, pass 1 or 2, or an entry in      ``u_scaler.u_gate``             0.07
                                                       stages 1 to 8
-   Scaler phase and issue                  19         own enables                            free                            every
-   Readout period, weight capture          44         own enables (capture: none)            free                            every
-   Matrix store words (48)                 32 each    store write of that lag                ``work_word[w].u_gate``         0.0014
-   Stream buffer                           1,536      move of the matrix store               ``u_stream_gate``               0.0013
-   Streamer groups, output and skid        566        own enables                            free                            every
-   Applied configuration and context       204        update applied                         ``u_control.u_apply_gate``      0
-   Last access                             75         update applied, or table read copied   ``u_control.u_access_gate``     0
-   Status holding register                 41         cycle before the status request rises  ``u_control.u_status_gate``     0
-   Core control, synchronizers, counters   53         none                                   free                            every
-   Ring shift chain and status copy        386        none (``ring_clk``)                    free                            0 (ring idle)
-   Ring update registers                   281        ``ring_update``                        ``u_ring.u_gate``               0
-   ======================================  =========  =====================================  ==============================  ===========
+   Scaler phase and issue                 17          own enables                             free                            every
+   Readout period, weight capture         43          own enables (capture: none)             free                            every
+   Matrix store words (48)                32 each     store write of that lag                 ``work_word[w].u_gate``         0.0014
+   Stream buffer                          1,536       move of the matrix store                ``u_stream_gate``               0.0013
+   Streamer groups, output and skid       562         own enables                             free                            every
+   Applied configuration and context      204         update applied                          ``u_apply_gate``                0
+   Last access                            75          update applied, or table read copied    ``u_access_gate``               0
+   Status holding register                41          cycle before the status request rises   ``u_status_gate``               0
+   Core control, reset synchronizers      61          own enables                             free                            every
+   Ring shift chain and status copy       386         own enables (``ring_clk``)              free                            every
+   Ring update registers                  281         ``ring_update``                         ``u_ring.u_gate``               0
+   =====================================  ==========  ======================================  ==============================  ======
 
 The shares of the scaler's gates are those of its valid bits in the activity
 of the release 1.1 layout, where these registers were still free. The
