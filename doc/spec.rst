@@ -309,7 +309,9 @@ trees, whose registers lie far apart (a matrix store word spans up to
 included. With ``sg13g2_buf_16`` alone the tree had 4,600 buffers and
 drew 43 mW of the workload's 162 mW. Sized, it draws about 22 mW on the same
 placement, and the registers' mean insertion delay at the slow corner rises
-from 3.06 to 3.18 ns, with the same spread of 0.62 ns.
+from 3.06 to 3.18 ns, with the same spread of 0.62 ns. In the release 1.2
+layout, with seven more gates, the clock network draws 17.9 mW, and the
+registers' mean insertion delay at slow is 3.26 ns at sign-off (run r46).
 
 The placer puts each clock gate among its registers. The gates are sinks of
 the ungated tree, and each gated branch has its own tree below its gate. The
@@ -366,7 +368,7 @@ arrivals.
    ======================  ==================  ============  ==================  ============
    Group                   Insertion, slow     Skew, slow    Insertion, fast     Skew, fast
    ======================  ==================  ============  ==================  ============
-   Registers               2.8 to 3.5 ns       0.65 ns       1.25 to 1.6 ns      0.3 ns
+   Registers               3.0 to 3.9 ns       0.85 ns       1.35 to 1.7 ns      0.37 ns
    Bank loop registers     within the above    0.3 ns        within the above    0.2 ns
    SRAMs                   1.0 +- 0.25 ns      0.25 ns       0.3 to 0.5 ns       0.15 ns
                            before the mean                   before the mean
@@ -409,8 +411,8 @@ follow the workload's contexts and period lengths and not a bound.
    Product lanes (3)                      204 to 218  none                                    free                            every
    Bank pipelines (3)                     632 each    a product or drain token in B0 to W1    ``u_bank*.u_gate``              1.000
    Raw-buffer words (48)                  64 each     forward to that section and slot        ``section[b].word[s].u_gate``   0.0011
-   Raw-buffer read registers (3)          64 each     as the scaler's gate                    ``section_read[b].u_gate``      0.07
-   Scaler hole mask, stages 1 to 8        781         start, pass 1 or 2, or an entry in      ``u_scaler.u_gate``             0.07
+   Raw-buffer read registers (3)          64 each     as the scaler's gate                    ``section_read[b].u_gate``      0.089
+   Scaler hole mask, stages 1 to 8        781         start, pass 1 or 2, or an entry in      ``u_scaler.u_gate``             0.089
                                                       stages 1 to 8
    Scaler phase and issue                 17          own enables                             free                            every
    Readout period, weight capture         43          own enables (capture: none)             free                            every
@@ -419,18 +421,18 @@ follow the workload's contexts and period lengths and not a bound.
    Streamer groups, output and skid       562         own enables                             free                            every
    Applied configuration and context      204         update applied                          ``u_apply_gate``                0
    Last access                            75          update applied, or table read copied    ``u_access_gate``               0
-   Status holding register                41          cycle before the status request rises   ``u_status_gate``               0
+   Status holding register                41          cycle before the status request rises   ``u_status_gate``               0.024
    Core control, reset synchronizers      61          own enables                             free                            every
    Ring shift chain and status copy       386         own enables (``ring_clk``)              free                            every
    Ring update registers                  281         ``ring_update``                         ``u_ring.u_gate``               0
    =====================================  ==========  ======================================  ==============================  ======
 
-The shares of the scaler's gates are those of its valid bits in the activity
-of the release 1.1 layout, where these registers were still free. The
-applied configuration and the last access load only when an update is
-applied or a table read is copied, and the status holding register only in
-the one cycle before the status request rises. The workload's steady state
-makes no ring access, so these gates stay closed in it.
+The shares are those of the release 1.2 layout (run r46). The applied
+configuration and the last access load only when an update is applied or a
+table read is copied, and the workload's steady state makes no ring access,
+so these two gates stay closed in it. The status holding register loads
+only in the one cycle before the status request rises, and the status copy
+runs in the workload too, once in about 41 core cycles.
 
 The scaler's gate is open from the cycle of its start pulse until pass 2 has
 ended and stages 1 to 8 are empty. Pass 2 ends only when no hole is pending
