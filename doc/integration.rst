@@ -13,12 +13,10 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is not signed off. In run r41, the layout of release 1.0, setup at
-the slow corner misses by 0.347 ns on 8 endpoints of the lanes' first
-multiplier stage, and every other check of the sign-off command passes
-(section 9). Figures below are marked as planned where they come from the
-specification, and as measured, with their run, where they come from a
-layout.
+The block is signed off. Run r45, the release run of release 1.1 at commit
+d52217f, gave ``SIGNOFF PASS`` (section 9). Figures below are marked as
+planned where they come from the specification, and as measured, with their
+run, where they come from a layout.
 
 2 Ports
 =======
@@ -87,10 +85,10 @@ Each clock has its own tree inside the block, and the core clock's root
 buffer is placed at its port. The port budgets of section 4 count from the mean clock arrival at the
 block's registers, not from the edge at the port. The specification plans
 that arrival at 2.4 to 3.0 ns at the slow corner and 1.25 to 1.6 ns at the
-fast corner (section "Clock tree"). Measured in run r41, the register that
-the budgets were referred to was clocked 2.801 ns after the edge at ``clk``
-at the slow corner, 1.785 ns at the typical corner and 1.224 ns at the fast
-corner. The spread of the registers on port paths was 0.418 ns in the same
+fast corner (section "Clock tree"). Measured in run r45, the register that
+the budgets were referred to was clocked 2.765 ns after the edge at ``clk``
+at the slow corner, 1.762 ns at the typical corner and 1.210 ns at the fast
+corner. The spread of the registers on port paths was 0.593 ns in the same
 run. The SRAM clocks hang on early taps of the tree, about 1 ns ahead of
 the registers at slow (run c01).
 
@@ -276,9 +274,9 @@ none ends on the first stage of a synchronizer.
                         ``scan_out[7]``    with a reset
    =====  ============  =================  ===================================
 
-Measured in run r41, 12,422 flip-flops lie on the eight chains, and all
+Measured in run r45, 12,550 flip-flops lie on the eight chains, and all
 eight shift. Chain 7 holds the 667 ring registers, and the core chains hold
-1,673 to 1,681 each.
+1,695 to 1,699 each.
 
 Each ``scan_out[k]`` is driven by an ``sg13g2_buf_2`` placed at the core's
 west edge level with its port and fed by the chain's last register. The RTL
@@ -380,7 +378,7 @@ from the die's south edge, each every 150 um. That gives 320 feed points for
 each net.
 
 The limit of 3% static drop per rail is the block's own, because the block
-is the only level. The figures measured on the layout of run r41 are listed
+is the only level. The figures measured on the layout of run r45 are listed
 below.
 
 .. table:: Supply figures
@@ -388,37 +386,36 @@ below.
    ===================================  =====================  ===================
    Figure                               Value                  Source
    ===================================  =====================  ===================
-   Static drop                          0.13% (1.55 mV)        measured, run r41
+   Static drop                          0.16% (1.89 mV)        measured, run r45
    Static drop limit, per rail          3% (36 mV)             specification
-   Power, bench workload steady state   160.6 mW               measured, run r41
+   Power, bench workload steady state   162.3 mW               measured, run r45
    ===================================  =====================  ===================
 
 The power is averaged over the steady state of the bench's workload. At
-1.2 V it is a supply current of about 134 mA.
+1.2 V it is a supply current of about 135 mA.
 
 9 Layout status
 ===============
 
-Run r41 is the layout of release 1.0, made by ``make signoff`` with the
-revised bank pipeline and the ECO of commit b43dc47. The sign-off command's
-figures on the ECO's layout are listed below.
+Run r45 is the layout of release 1.1, made by one ``make signoff`` in a
+clean checkout of commit d52217f. The sign-off command's figures on the
+ECO's layout are listed below.
 
-.. table:: Sign-off figures of run r41 (measured)
+.. table:: Sign-off figures of run r45 (measured)
 
    ====================================  ===========================================
    Figure                                Value
    ====================================  ===========================================
-   Setup, func, slow                     -0.347 ns on the lanes' first multiplier
-                                         stage, 8 endpoints, TNS -1.102 ns
-   Setup, func, typical and fast         +1.582 ns, +2.348 ns
-   Hold, every corner                    met, worst +0.026 ns at fast
-   Setup, shift, slow                    +1.590 ns
+   Setup, func, slow                     +0.109 ns
+   Setup, func, typical and fast         +1.696 ns, +2.446 ns
+   Hold, every corner                    met, worst +0.048 ns at fast
+   Setup, shift, slow                    +1.104 ns
    Slew and capacitance                  within every limit, SRAM pins included
-   Clock slew at typical                 141.2 ps
-   Clock latency at slow                 2.80 ns
-   Port register clock spread            0.418 ns
+   Clock slew at typical                 87.4 ps
+   Clock latency at slow                 2.765 ns
+   Port register clock spread            0.593 ns
    DRC (main rules), LVS, antennas       pass
-   Static IR drop                        0.13%
+   Static IR drop                        0.16%
    ====================================  ===========================================
 
 10 Views
@@ -427,8 +424,8 @@ figures on the ECO's layout are listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the ECO
 variant's final database, ``6_final.odb``, and its layout stream from
 ``build/flow/results/ihp-sg13g2/flinders_cov/eco``, and never runs the flow
-itself. The views of release 1.0 were built from the ECO's layout of run
-r41, and ``make handoff-check`` passed all 36 of its items on them. The
+itself. The views of release 1.1 were built from the ECO's layout of run
+r45, and ``make handoff-check`` passed all 36 of its items on them. The
 files are listed below.
 
 .. table:: Hand-off views

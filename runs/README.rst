@@ -22,7 +22,7 @@ is the placer's routing estimate, as the share of overflowing tiles, and
 from r10 on the global router's count of overflowing edges. The figures of
 r11 are those of the flow's final report on its own extraction, and its DRC
 count is the detailed router's. r14 was stopped during global placement to
-make way for r15. The figures of r18, r22, r28, r32, r41 and r42 are those of the sign-off command's
+make way for r15. The figures of r18, r22, r28, r32 and r41 to r45 are those of the sign-off command's
 whole run, and their DRC count is the command's deck. Those of r29 to r31
 and of r39 and r40 are from the command's timing run on the routed database, which ``make
 signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN clock tree stages on the placement of the unchanged flow. r19 was judged after
@@ -76,6 +76,8 @@ r40    ECO, stopped        -0.608   -1.864    +0.048       0 edges     0      no
 r41    make signoff        -0.347   -1.102    +0.026       0 edges     0      1,559,134 + 720,269 (63.4%)
 r42    make signoff        -0.698   -1.307    +0.052       0 edges     0      1,548,932 + 720,269 (63.1%)
 r43    make signoff        -0.646   -1.303    +0.053       0 edges     0      1,564,334 + 720,269 (63.5%)
+r44    make signoff        +0.109   0         +0.048       0 edges     0      1,572,840 + 720,269 (63.7%)
+r45    make signoff        +0.109   0         +0.048       0 edges     0      1,572,840 + 720,269 (63.7%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -128,6 +130,10 @@ r42    Booth multipliers meet the lanes; the scaler's weight     ``r42_booth_mul
        select misses after the ECO's routing
 r43    lookup stage: the decode after the register misses; the   ``r43_scaler_lookup.rst``
        hole ends to be registered one-hot
+r44    one-hot hole ends meet; the ECO's setup margin of 0.3 ns  ``r44_one_hot_selects.rst``
+       and changed-net routing give SIGNOFF PASS after --record
+r45    release run of release 1.1: one clean make signoff of     ``r45_release.rst``
+       d52217f, SIGNOFF PASS, views built and checked
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
@@ -147,8 +153,9 @@ b03    ring accesses hold the scaler; a lost hold fails one run  ``b03_weight_po
 ``cells.rst`` lists the cells of one run by kind at every stage from
 synthesis to the ECO (``make cell-table``, with ``NOT_BUILT`` naming the
 stages of a run that stopped early). The committed table is that of run
-r41, the revised design, from synthesis to its ECO. The shared ties number
-2,162 after placement, against 6,147 one-load ties on the frozen RTL. The placed design of r06 holds the
+r45, the release run of release 1.1, from synthesis to its ECO. The shared
+ties number 2,170 after placement, against 6,147 one-load ties on the
+frozen RTL. The placed design of r06 holds the
 cells below.
 
 ======================= ========
@@ -188,7 +195,7 @@ Die                            2417.76 x 1523.34 um
 4 Not yet run or checked
 ========================
 
-The whole sign-off runs are r18, r22, r28, r32, r41 and r42, each by ``make
+The whole sign-off runs are r18, r22, r28, r32 and r41 to r45, each by ``make
 signoff`` or its stages. The kit's extra DRC rules and the density check are
 left out of the sign-off configuration, and the stricter antenna deck was not
 run on any layout. Repair after detailed routing is made only in the ECO, on

@@ -7,78 +7,68 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r44 after its ECO: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
+![Routed layout of run r45, the release 1.1 run: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
 
-Run r44 (commit 274f98e from an empty build folder, ECO stage made again at
-commit 9fbf338 with a setup margin of 0.3 ns) passed every check of the
-sign-off command but `record`, whose figures were then renewed with
-`signoff run --record`, which gave `SIGNOFF PASS` (30 passed, record not applicable while recording): setup at slow +0.109 ns, hold +0.048 ns, DRC, LVS,
-antennas, electrical, IR drop (0.16%) and the function checks on the final
-netlist pass, as do scan shift (8 chains, 12,550 flip-flops), four-state and
-table reset (`runs/r44_paths.rst`). `signoff/pending` is empty. The figures
-in the table below are still those of r41 and are to be brought to r44.
+## Status
 
-## Release
-
-Release 1.0 is made from the layout of r41 and tagged `v1.0`. Its release
-run (`signoff run --release`) gave `SIGNOFF FAIL` with 30 checks passed and
-only `slack` failed, since an open item fails under the release bars, and
-`make handoff-check` passed all 36 items on the views (`runs/r41_release.rst`).
-`doc/release_notes.rst` gives what is delivered, the release run and every
-open item, and `doc/integration.rst` how to use the views.
-
-The flow on `main` after the tag is that of run r42. It maps the
-multipliers with Booth encoding, which meets the lanes' first stage, adds a
-buffer at every `scan_in` port and names the scan ports' nets apart from
-their buffers at stitching, and lets the ECO buffer an SRAM read pin over
-58 fF. Its `make signoff` passed every check but setup, which then misses by
-0.698 ns on 7 endpoints of the scaler's weight select, a path whose lag
-decode drives the store lookup across the matrix store
-(`runs/r42_booth_multipliers.rst`). r41 stays the layout of record.
+Release 1.1 (tag `v1.1`, commit d52217f) is signed off. Its release run,
+r45, is one `make signoff` at seven threads in a clean checkout of that
+commit with an empty build folder. It gave `SIGNOFF PASS` (31 checks
+passed, `frozen`, `levels` and `faults` not applicable), and the project's
+scan-shift, four-state and table-reset checks passed. `signoff run
+--release` then passed under the release bars, and the hand-off views
+built from the layout passed `make handoff-check` (`runs/r45_release.rst`).
+`signoff/pending` is empty. Release 1.0 (commit 107c435, tag `v1.0`) is
+superseded.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest measured
-figure, with the commit and run that gave it. Run r41 is `make signoff` in a
-checkout that began with an empty build folder at commit 82eaba9, with the
-ECO stage made again at commit b43dc47, which changes only the ECO script.
-Its figures come from the sign-off command's whole run on the ECO's layout.
-Runs rNN and bNN are in `runs/README.rst`.
+The table gives each target of the specification against the figure of the
+release run r45 at commit d52217f, unless another run is named. Runs rNN,
+bNN and pNN are in `runs/README.rst`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on the final netlist | b43dc47, run r41 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 80e9b4b, `make lanes2` |
-| Matrix stream | 312 cycles | 312 | b43dc47, run r41 |
-| Bench on RTL and netlists | bit-exact, every run | 8 of 8 runs pass on the RTL, the synthesized and the final netlist, same-lag and workload included | b43dc47, run r41 |
-| Coverage, lines and branches | 90% | 99.8% lines, 97.8% branches | b43dc47, run r41 |
-| Mutants | 85% of 30, 70% of 20 control | 93.3%, 90.0% | b43dc47, run r41 |
-| Table inputs without asynchronous reset | none | none | b43dc47, run r41, `make signoff` |
-| Core clock, setup at slow | 7.272 ns, met | -0.347 ns, TNS -1.102 ns, 8 endpoints (lanes' first multiplier stage) | b43dc47, run r41 |
-| Setup at typical and fast | met | +1.582 ns, +2.348 ns | b43dc47, run r41 |
-| Hold, every corner | met | +0.043 ns at slow, +0.086 ns at typical, +0.026 ns at fast | b43dc47, run r41 |
-| Shift mode, setup at slow | met | +1.590 ns | b43dc47, run r41 |
-| Slew and capacitance | within Liberty | within, at every corner (SRAM read pins included) | b43dc47, run r41 |
-| Clock slew at typical | 150 ps | 141.2 ps | b43dc47, run r41 |
-| Clock skew at port registers | within 3% of the period | 0.418 ns, passes | b43dc47, run r41 |
-| Delay cells at SRAM inputs | none | 0; SRAM clocks 0.96 to 1.02 ns ahead of the registers at slow | 039c1c4, run r35, `make clock-report` |
-| Scan chains shift | 8 chains | 8 of 8, all 12,422 scan flip-flops on them | b43dc47, run r41, `make signoff` on the ECO's netlist |
-| No control output unknown after reset | none | all known | b43dc47, run r41, `make signoff` on the ECO's netlist |
-| Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, run r13 |
-| Utilization in the frozen outline | reported | 63.4% of the core, placed | b43dc47, run r41 |
-| Placed cells | about 33,000 planned | 72,659 placed (51,109 synthesized, 12,422 flip-flops) | b43dc47, run r41 |
-| Macros | eight, 720,000 um2 | eight, 720,269 um2 | b43dc47, run r41 |
-| Global route | no overflow | 0 overflows | 82eaba9, run r41 |
-| Detailed route | clean | 0 violations, also after the ECO | b43dc47, run r41 |
-| DRC (main rules) | clean | 0 markers | b43dc47, run r41 |
-| LVS | clean | pass | b43dc47, run r41 |
-| Antennas | clean | pass | b43dc47, run r41 |
-| Static IR drop | 3% per rail | 0.13% (1.55 mV) | b43dc47, run r41 |
-| Power, sustained workload | none set | 160.6 mW | b43dc47, run r41 |
+| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | d52217f, r45 |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | d52217f, `make lanes2` |
+| Matrix stream | 312 cycles | 312 | d52217f, r45 |
+| Bench on RTL and netlists | bit-exact, every run | 9 of 9 runs pass on the RTL, the synthesized and the final netlist, same-lag and workload included | d52217f, r45 |
+| Coverage, lines and branches | 90% | 99.81% lines, 99.35% branches | d52217f, r45 |
+| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 108) | d52217f, r45 |
+| Table inputs without asynchronous reset | none | none | d52217f, r45 |
+| Core clock, setup at slow | 7.272 ns, met | +0.109 ns | d52217f, r45 |
+| Setup at typical and fast | met | +1.696 ns, +2.446 ns | d52217f, r45 |
+| Hold, every corner | met | +0.105 ns at slow, +0.092 ns at typical, +0.048 ns at fast | d52217f, r45 |
+| Shift mode, setup at slow | met | +1.104 ns | d52217f, r45 |
+| Slew, capacitance and fanout | within Liberty | within, at every corner (SRAM read pins included) | d52217f, r45 |
+| Clock slew at typical | 150 ps | 87.4 ps | d52217f, r45 |
+| Clock skew at port registers | within 3% of the period | 0.593 ns, passes | d52217f, r45 |
+| Delay cells at SRAM inputs | none | none | d52217f, r45, `make clock-report` |
+| Scan chains shift | 8 chains | 8 of 8, all 12,550 scan flip-flops on them | d52217f, r45 |
+| No control output unknown after reset | none | all known | d52217f, r45 |
+| Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, r13 |
+| Utilization in the frozen outline | reported | 63.7% of the core | d52217f, r45 |
+| Placed cells | about 33,000 planned | 72,491 placed (51,167 synthesized, 12,550 flip-flops) | d52217f, r45 |
+| Macros | eight, 720,000 um2 | eight, 720,269 um2 | d52217f, r45 |
+| Global route | no overflow | 0 overflows | d52217f, r45 |
+| Detailed route | clean | 0 violations, also after the ECO | d52217f, r45 |
+| DRC (main rules) | clean | 0 markers | d52217f, r45 |
+| LVS | clean | pass | d52217f, r45 |
+| Antennas | clean | pass | d52217f, r45 |
+| Static IR drop | 3% per rail | 0.16% (1.89 mV) | d52217f, r45 |
+| Power, sustained workload | none set | 162.3 mW | d52217f, r45 |
 
 Flat timing across a hierarchy does not apply, because the block is the only
-level. The DRC run leaves out the kit's extra rules, as a release of a block
-of this size does (`[decks]` in the sign-off configuration).
+level. The DRC run leaves out the kit's extra rules and the density check, as
+a release of a block of this size does (`[decks]` in the sign-off
+configuration).
+
+## Release
+
+`doc/release_notes.rst` gives what release 1.1 delivers, its release run,
+its margins at every corner and the changes since release 1.0.
+`doc/integration.rst` gives how to use the views. `make handoff` rebuilds
+the views in `build/handoff` from the layout of `make signoff`.
 
 ## RTL freeze and outline
 
@@ -142,26 +132,23 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- Setup at the slow corner, -0.347 ns on 8 endpoints of the lanes' first
-  multiplier stage (r41). The path runs from a snapshot element register
-  through a 12 x 7 partial product of about 25 gate levels and has no long
-  wire, so sizing in the ECO does not reach it. Booth multipliers meet it in
-  r42, where the scaler's weight select misses by 0.698 ns instead. Its fix
-  at the cause, a registered lag decode beside the matrix store, is not yet
-  made.
+- Two control mutants survive, and the bars are met. Survivor 102 (lane 2's
+  `stage_last` stuck at 1) changes no output at the ports, because the drain
+  token of lane 2 arrives in the same cycle as those of lanes 0 and 1
+  (runs/f04). Survivor 108 (`access_read` stuck at 0 in the last-access
+  register) changes only the read's data field in the cycle of the update,
+  which the table's read data overwrites one cycle later (runs/f02).
 - The loop group is left to the placer, and the capture and write registers
   too: set in front of their pins, they overflowed the channels' global
-  route (r35 to r38). Design repair with a margin of a fifth now keeps the
-  SRAM read-pin loads within their limit instead (r41).
-- The clock tree's trunk is no shorter: the registers' arrival at slow is
-  about 2.8 ns (r41). A trunk spacing of 200 um left no tap early enough for
-  bank 2's SRAMs (c01b).
-- The flow's own extraction reads setup 0.17 to 0.45 ns better than the
-  sign-off command after routing (r40, r41), so the ECO works on the
-  command's parasitics.
-- Three of the drawn mutants of the frozen RTL survive, and the bars are met
-  (runs/f03). On the revised bank, a write that is never skipped and a drain
-  token up to five cycles early change no output at the ports (runs b01 and
-  b02).
-- The RTL's cell count is about 1.5 times the planned 33,000 (51,109 cells
-  synthesized); `make cell-table` gives the counts by kind at each stage.
+  route (r35 to r38).
+- The flow's own extraction reads setup about 0.1 ns better than the
+  sign-off command after routing (-0.19 against -0.29 ns in r45), so the
+  ECO works on the command's parasitics and repairs setup with a margin of
+  0.3 ns (r44).
+- Design repair leaves chains of `sg13g2_buf_1` on long nets. The worst
+  setup path passes two of them at about 1.1 ns each (runs/r45_paths.rst).
+- The clock tree is built of `sg13g2_buf_16` alone, about 4,600 buffers,
+  because the flow gives the tree builder no buffer list.
+- The RTL's cell count is about 1.5 times the planned 33,000 (51,167 cells
+  synthesized, 72,491 placed); `make cell-table` gives the counts by kind at
+  each stage.
