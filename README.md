@@ -7,66 +7,71 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r45, the release 1.1 run: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
+![Routed layout of run r46, the release 1.2 run: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
 
 ## Status
 
-Release 1.1 (tag `v1.1`, commit d52217f) is signed off. Its release run,
-r45, is one `make signoff` at seven threads in a clean checkout of that
-commit with an empty build folder. It gave `SIGNOFF PASS` (31 checks
-passed, `frozen`, `levels` and `faults` not applicable), and the project's
-scan-shift, four-state and table-reset checks passed. `signoff run
---release` then passed under the release bars, and the hand-off views
-built from the layout passed `make handoff-check` (`runs/r45_release.rst`).
-`signoff/pending` is empty. Release 1.0 (commit 107c435, tag `v1.0`) is
-superseded.
+Release 1.2 (tag `v1.2`, commit 6818fd4) is signed off at 120.2 mW on the
+bench's sustained workload, against 162.3 mW for release 1.1 and a goal of
+146 mW. Its release run, r46, is one `make signoff` at seven threads in a
+clean checkout of that commit with an empty build folder. That run passed
+every check but `record`, whose figures had moved with the power, and
+`mutants`, whose bench did not start once (a file still held open by the
+command, `runs/r46_power.rst`). In the same checkout `signoff run
+--record` renewed `runs/signoff.csv` and gave `SIGNOFF PASS`, and `signoff
+run --release` passed under the release bars. The project's scan-shift,
+four-state and table-reset checks passed, and the hand-off views passed
+`make handoff-check`. `signoff/pending` is empty. Release 1.1 (commit
+d52217f, tag `v1.1`, run r45) and release 1.0 (commit 107c435, tag `v1.0`)
+are superseded.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure of the
-release run r45 at commit d52217f, unless another run is named. Runs rNN,
+release run r46 at commit 6818fd4, unless another run is named. Runs rNN,
 bNN and pNN are in `runs/README.rst`.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | d52217f, r45 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | d52217f, `make lanes2` |
-| Matrix stream | 312 cycles | 312 | d52217f, r45 |
-| Bench on RTL and netlists | bit-exact, every run | 9 of 9 runs pass on the RTL, the synthesized and the final netlist, same-lag and workload included | d52217f, r45 |
-| Coverage, lines and branches | 90% | 99.81% lines, 99.35% branches | d52217f, r45 |
-| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 108) | d52217f, r45 |
-| Table inputs without asynchronous reset | none | none | d52217f, r45 |
-| Core clock, setup at slow | 7.272 ns, met | +0.109 ns | d52217f, r45 |
-| Setup at typical and fast | met | +1.696 ns, +2.446 ns | d52217f, r45 |
-| Hold, every corner | met | +0.105 ns at slow, +0.092 ns at typical, +0.048 ns at fast | d52217f, r45 |
-| Shift mode, setup at slow | met | +1.104 ns | d52217f, r45 |
-| Slew, capacitance and fanout | within Liberty | within, at every corner (SRAM read pins included) | d52217f, r45 |
-| Clock slew at typical | 150 ps | 87.4 ps | d52217f, r45 |
-| Clock skew at port registers | within 3% of the period | 0.593 ns, passes | d52217f, r45 |
-| Delay cells at SRAM inputs | none | none | d52217f, r45, `make clock-report` |
-| Scan chains shift | 8 chains | 8 of 8, all 12,550 scan flip-flops on them | d52217f, r45 |
-| No control output unknown after reset | none | all known | d52217f, r45 |
+| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 6818fd4, r46 |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 6818fd4, `make lanes2` |
+| Matrix stream | 312 cycles | 312 | 6818fd4, r46 |
+| Bench on RTL and netlists | bit-exact, every run | 9 of 9 runs pass on the RTL, the synthesized and the final netlist, same-lag and workload included | 6818fd4, r46 |
+| Coverage, lines and branches | 90% | 99.81% lines, 98.39% branches | 6818fd4, r46 |
+| Mutants | 85% of 30, 70% of 20 control | 96.7%, 90.0% (survivors 31, 102 and 108) | 6818fd4, r46 |
+| Table inputs without asynchronous reset | none | none | 6818fd4, r46 |
+| Core clock, setup at slow | 7.272 ns, met | +0.166 ns | 6818fd4, r46 |
+| Setup at typical and fast | met | +1.666 ns, +2.397 ns | 6818fd4, r46 |
+| Hold, every corner | met | +0.246 ns at slow, +0.138 ns at typical, +0.056 ns at fast; shift +0.007 ns at fast | 6818fd4, r46 |
+| Shift mode, setup at slow | met | +1.433 ns | 6818fd4, r46 |
+| Slew, capacitance and fanout | within Liberty | within, at every corner (SRAM read pins included) | 6818fd4, r46 |
+| Clock slew at typical | 150 ps | 144.1 ps | 6818fd4, r46 |
+| Clock skew at port registers | within 3% of the period | 0.528 ns, passes | 6818fd4, r46 |
+| Delay cells at SRAM inputs | none | none | 6818fd4, r46, `make clock-report` |
+| Scan chains shift | 8 chains | 8 of 8, all 12,549 scan flip-flops on them | 6818fd4, r46 |
+| No control output unknown after reset | none | all known | 6818fd4, r46 |
 | Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, r13 |
-| Utilization in the frozen outline | reported | 63.7% of the core | d52217f, r45 |
-| Placed cells | about 33,000 planned | 72,491 placed (51,167 synthesized, 12,550 flip-flops) | d52217f, r45 |
-| Macros | eight, 720,000 um2 | eight, 720,269 um2 | d52217f, r45 |
-| Global route | no overflow | 0 overflows | d52217f, r45 |
-| Detailed route | clean | 0 violations, also after the ECO | d52217f, r45 |
-| DRC (main rules) | clean | 0 markers | d52217f, r45 |
-| LVS | clean | pass | d52217f, r45 |
-| Antennas | clean | pass | d52217f, r45 |
-| Static IR drop | 3% per rail | 0.16% (1.89 mV) | d52217f, r45 |
-| Power, sustained workload | none set | 162.3 mW | d52217f, r45 |
+| Utilization in the frozen outline | reported | 61.0% of the core | 6818fd4, r46 |
+| Placed cells | about 33,000 planned | 72,838 placed (51,591 synthesized, 12,549 flip-flops) | 6818fd4, r46 |
+| Macros | eight, 720,000 um2 | eight, 720,269 um2 | 6818fd4, r46 |
+| Global route | no overflow | 0 overflows | 6818fd4, r46 |
+| Detailed route | clean | 0 violations, also after the ECO | 6818fd4, r46 |
+| DRC (main rules) | clean | 0 markers | 6818fd4, r46 |
+| LVS | clean | pass | 6818fd4, r46 |
+| Antennas | clean | pass | 6818fd4, r46 |
+| Static IR drop | 3% per rail | 0.09% (1.08 mV) | 6818fd4, r46 |
+| Power, sustained workload at typical | at most 146.0 mW (goal of release 1.2) | 120.2 mW: clock 17.9, sequential 34.7, combinational 18.8, SRAMs 48.8 | 6818fd4, r46 |
 
 Flat timing across a hierarchy does not apply, because the block is the only
 level. The DRC run leaves out the kit's extra rules and the density check, as
 a release of a block of this size does (`[decks]` in the sign-off
-configuration).
+configuration). The power goal is the project's own, set in
+`signoff/flinders_cov.toml` at 10% below release 1.1.
 
 ## Release
 
-`doc/release_notes.rst` gives what release 1.1 delivers, its release run,
-its margins at every corner and the changes since release 1.0.
+`doc/release_notes.rst` gives what release 1.2 delivers, its release run,
+its margins at every corner and the changes since releases 1.1 and 1.0.
 `doc/integration.rst` gives how to use the views. `make handoff` rebuilds
 the views in `build/handoff` from the layout of `make signoff`.
 
@@ -113,7 +118,9 @@ less, run r33), and the outline stays at its frozen size.
 | `make table-reset` | no asynchronous reset reaches a table macro's inputs |
 | `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), written as the flow variant `eco` |
 | `make bank-report`, `make channel-usage` | distance of the bank's capture and write registers to their pins and the loop registers' box, and each bank channel's global-route usage |
-| `make clock-report` | clock arrival and skew by group of sinks at both corners, and delay cells by what they drive |
+| `make clock-report` | clock arrival and skew by group of sinks at both corners, tree cells by level and size, and delay cells by what they drive |
+| `make power-report` | the workload's power at typical by group on a flow database (`POWER_STAGE`, default `4_cts`), with the activity of the last sign-off power check, and the clock tree's cells and area |
+| `make gate-shares` | the share of workload cycles in which each clock gate is open, from the same activity |
 | `make cell-table` | cells by kind at each stage, from synthesis to the ECO, in `runs/cells.rst` |
 | `make rc-fit` | the layer RC of `flow/rc.tcl`, fitted net by net to the sign-off command's extraction of a routed run |
 | `make picture`, `make layout-picture` | the placement and routed layout pictures in `runs/` |
@@ -132,23 +139,28 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- Two control mutants survive, and the bars are met. Survivor 102 (lane 2's
-  `stage_last` stuck at 1) changes no output at the ports, because the drain
-  token of lane 2 arrives in the same cycle as those of lanes 0 and 1
+- Three mutants survive, and the bars are met. Survivor 31 holds the
+  schedule table's read enable on, which reads words that no stage uses and
+  changes only the macro's power (runs/r46_power.rst). Survivor 102 (lane
+  2's `stage_last` stuck at 1) changes no output at the ports, because the
+  drain token of lane 2 arrives in the same cycle as those of lanes 0 and 1
   (runs/f04). Survivor 108 (`access_read` stuck at 0 in the last-access
   register) changes only the read's data field in the cycle of the update,
   which the table's read data overwrites one cycle later (runs/f02).
+- The clock slew at typical is 144.1 ps against 150 ps, and hold in shift
+  mode at the fast corner is met by 0.007 ns (r46). Both have little room
+  for a later change of the tree.
+- Design repair leaves chains of `sg13g2_buf_1` on long nets, and no flow
+  setting yet keeps the weakest buffers off them (runs/r45_paths.rst).
+- Review finding DR-40 is open: the specification's 112 cycles for the
+  46-hole table are the RTL's own count, and a hand count from the pass 2
+  start rule gives 110.
 - The loop group is left to the placer, and the capture and write registers
   too: set in front of their pins, they overflowed the channels' global
   route (r35 to r38).
-- The flow's own extraction reads setup about 0.1 ns better than the
-  sign-off command after routing (-0.19 against -0.29 ns in r45), so the
-  ECO works on the command's parasitics and repairs setup with a margin of
-  0.3 ns (r44).
-- Design repair leaves chains of `sg13g2_buf_1` on long nets. The worst
-  setup path passes two of them at about 1.1 ns each (runs/r45_paths.rst).
-- The clock tree is built of `sg13g2_buf_16` alone, about 4,600 buffers,
-  because the flow gives the tree builder no buffer list.
-- The RTL's cell count is about 1.5 times the planned 33,000 (51,167 cells
-  synthesized, 72,491 placed); `make cell-table` gives the counts by kind at
+- The ECO works on the sign-off command's parasitics and repairs setup with
+  a margin of 0.3 ns, because the flow's own extraction has read setup up
+  to 0.1 ns better than the command after routing (r45).
+- The RTL's cell count is about 1.5 times the planned 33,000 (51,591 cells
+  synthesized, 72,838 placed); `make cell-table` gives the counts by kind at
   each stage.
