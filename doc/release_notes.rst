@@ -26,7 +26,8 @@ open, and the check passed in the two later runs of the same checkout. The
 project's scan-shift, four-state and table-reset checks passed. In the same
 checkout ``signoff run --record`` renewed ``runs/signoff.csv`` with ``SIGNOFF
 PASS`` (30 checks passed, ``record`` not applicable), ``signoff run
-signoff/flinders_cov.toml --release`` then gave RELEASE_VERDICT, and ``make
+signoff/flinders_cov.toml --release`` then gave ``SIGNOFF PASS`` with 31 checks passed, ``record`` and the power
+goal among them, and ``make
 handoff`` and ``make handoff-check`` built and checked the views. The
 renewed ``runs/signoff.csv`` and these notes are committed after the
 release commit, and no input of the build changes with them.

@@ -22,10 +22,10 @@ is the placer's routing estimate, as the share of overflowing tiles, and
 from r10 on the global router's count of overflowing edges. The figures of
 r11 are those of the flow's final report on its own extraction, and its DRC
 count is the detailed router's. r14 was stopped during global placement to
-make way for r15. The figures of r18, r22, r28, r32 and r41 to r45 are those of the sign-off command's
+make way for r15. The figures of r18, r22, r28, r32 and r41 to r46 are those of the sign-off command's
 whole run, and their DRC count is the command's deck. Those of r29 to r31
 and of r39 and r40 are from the command's timing run on the routed database, which ``make
-signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN clock tree stages on the placement of the unchanged flow. r19 was judged after
+signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN and pNN clock tree stages on the placement of the unchanged flow. r19 was judged after
 design repair alone, and r21, r23 and r25 stopped before any timing was
 reported. r26 and r27 share their placement; r27 is the tree of r26 with
 the locked legalization.
@@ -78,6 +78,8 @@ r42    make signoff        -0.698   -1.307    +0.052       0 edges     0      1,
 r43    make signoff        -0.646   -1.303    +0.053       0 edges     0      1,564,334 + 720,269 (63.5%)
 r44    make signoff        +0.109   0         +0.048       0 edges     0      1,572,840 + 720,269 (63.7%)
 r45    make signoff        +0.109   0         +0.048       0 edges     0      1,572,840 + 720,269 (63.7%)
+p01    clock tree, B       -0.025   -0.035    +0.074       none        none   1,454,942 + 720,269, before repair
+r46    make signoff        +0.166   0         +0.007       0 edges     0      1,474,336 + 720,269 (61.0%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -134,6 +136,10 @@ r44    one-hot hole ends meet; the ECO's setup margin of 0.3 ns  ``r44_one_hot_s
        and changed-net routing give SIGNOFF PASS after --record
 r45    release run of release 1.1: one clean make signoff of     ``r45_release.rst``
        d52217f, SIGNOFF PASS, views built and checked
+p01    clock buffers sized by load: 21 mW less on r44's          ``p01_clock_buffers.rst``
+       placement, half the tree's area
+r46    release run of release 1.2: power from 162.3 to 120.2 mW, ``r46_power.rst``
+       SIGNOFF PASS after --record, views built and checked
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
@@ -153,8 +159,8 @@ b03    ring accesses hold the scaler; a lost hold fails one run  ``b03_weight_po
 ``cells.rst`` lists the cells of one run by kind at every stage from
 synthesis to the ECO (``make cell-table``, with ``NOT_BUILT`` naming the
 stages of a run that stopped early). The committed table is that of run
-r45, the release run of release 1.1, from synthesis to its ECO. The shared
-ties number 2,170 after placement, against 6,147 one-load ties on the
+r46, the release run of release 1.2, from synthesis to its ECO. The shared
+ties number 2,174 after placement, against 6,147 one-load ties on the
 frozen RTL. The placed design of r06 holds the
 cells below.
 
@@ -195,7 +201,7 @@ Die                            2417.76 x 1523.34 um
 4 Not yet run or checked
 ========================
 
-The whole sign-off runs are r18, r22, r28, r32 and r41 to r45, each by ``make
+The whole sign-off runs are r18, r22, r28, r32 and r41 to r46, each by ``make
 signoff`` or its stages. The kit's extra DRC rules and the density check are
 left out of the sign-off configuration, and the stricter antenna deck was not
 run on any layout. Repair after detailed routing is made only in the ECO, on

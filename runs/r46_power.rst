@@ -50,7 +50,11 @@ In the same checkout, ``signoff run --record`` renewed
 
     SIGNOFF PASS flinders_cov: 30 passed; not applicable: frozen, levels, faults, record
 
-and ``signoff run --release`` then gave RELEASE_LINE
+and ``signoff run --release`` then gave::
+
+    SIGNOFF PASS flinders_cov: 31 passed; not applicable: frozen, levels, faults
+
+with ``goals`` passing on ``power_mw`` at 120.2 mW against at most 146.0.
 
 Power
 -----
