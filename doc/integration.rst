@@ -425,7 +425,7 @@ ECO's layout are listed below.
 variant's final database, ``6_final.odb``, and its layout stream from
 ``build/flow/results/ihp-sg13g2/flinders_cov/eco``, and never runs the flow
 itself. The views of release 1.2 were built from the ECO's layout of run
-r46, and ``make handoff-check`` passed all HANDOFF_ITEMS of its items on them. The
+r46, and ``make handoff-check`` passed all 36 of its items on them. The
 files are listed below.
 
 .. table:: Hand-off views

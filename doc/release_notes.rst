@@ -60,7 +60,16 @@ describe how each is written and what ``make handoff-check`` holds it to.
    ``flinders_cov_shift.sdc``   scan shift constraints
    ===========================  ================================================
 
-HANDOFF_RESULT
+``make handoff`` built the ten views from the ECO's layout of r46, and ``make
+handoff-check`` passed all 36 of its items, with both plain constraint files
+reading back without a warning. The check found 278 signal pins alike in
+the LEF, the pin order and the layout (251 on Metal2 along the north edge,
+27 on Metal3 along the west edge), ``VDD`` and ``VSS`` on TopMetal1 only,
+207,041 instances and the eight SRAMs alike in the netlist and the layout,
+the stream's top cell with the LEF's size, and every port in both Liberty
+models with an arc, but the two clocks and the constant ``scan_en`` and
+``test_mode``. The fast models' clock-to-output is 0.44 to 0.45 of the slow
+models'.
 
 3 Targets and results
 =====================
@@ -106,7 +115,31 @@ ECO's layout with 5% derate and the specification's uncertainty, in both
 modes at each corner. The worst path of each is named by its start and
 end; ``runs/r46_paths.rst`` gives each path in full.
 
-MARGINS_TABLE
+The table gives the worst slack of each mode and corner and the path that
+sets it.
+
+.. table:: Timing margins of release 1.2
+
+   =====  ======  ==============  ============================================================
+   Mode   Check   Corner          Margin and worst path
+   =====  ======  ==============  ============================================================
+   func   setup   slow            +0.166 ns, lane 1's first multiplier stage to its output
+   func   setup   typical         +1.666 ns, ``mat_ready`` to the skid register
+   func   setup   fast            +2.397 ns, ``mat_ready`` to the skid register
+   func   hold    slow            +0.246 ns, stream buffer to the streamer's group register
+   func   hold    typical         +0.138 ns, matrix store word to matrix store word (scan chain)
+   func   hold    fast            +0.056 ns, matrix store word to matrix store word (scan chain)
+   shift  setup   slow            +1.433 ns, ring update register to the schedule write enable
+   shift  setup   typical         +3.716 ns, ring update register to the schedule write enable
+   shift  setup   fast            +5.024 ns, ring update register to the schedule write enable
+   shift  hold    slow            +0.119 ns, ``rst_n`` to the core reset synchronizer
+   shift  hold    typical         +0.054 ns, ``rst_n`` to the core reset synchronizer
+   shift  hold    fast            +0.007 ns, ``rst_n`` to the core reset synchronizer
+   =====  ======  ==============  ============================================================
+
+The least hold margin of the release is the removal check of ``rst_n`` at
+the reset pin of the core reset synchronizer's first stage, which the port
+reaches through its input buffer with an input delay of 0 ns.
 
 5 Checks
 ========

@@ -74,6 +74,11 @@ SRAM macros                    48.8        48.7        48.8        0.0
 Total                          162.3       120.1       120.2       -42.1
 =============================  ==========  ==========  ==========  ===========
 
+Both report scripts were seen to fail on an empty activity file:
+``scripts/power_report.tcl`` names every clock root without activity and
+exits with an error, and ``scripts/gate_shares.py`` stops on the missing
+``clk`` port.
+
 At placement the clock is ideal and the clock net is one net of 12,000
 loads, so the flow's figure there (183 mW) does not compare with the
 others. The sequential power falls by 15.2 mW, about 8.7 mW of it in the
@@ -150,7 +155,8 @@ Mutants, all and control           100.0%, 90.0%                96.7%, 90.0%
 =================================  ===========================  ===========================
 
 Hold in shift mode at the fast corner, +0.007 ns, has the least margin of
-the timing figures. The worst path of each mode and corner is in
+the timing figures. It is the removal check of ``rst_n`` at the core reset
+synchronizer's first stage. The worst path of each mode and corner is in
 ``r46_paths.rst``.
 
 Survivors 31, 102 and 108 remain. Survivor 31 holds the schedule table's
