@@ -119,10 +119,9 @@ clock report of r46, as least, mean and greatest in ns::
     core_clk  slow   SRAM all             14    2.455    2.506    2.577    0.122   -1.000
 
 By level from ``clk`` (``make clock-report``, a gate counting as a level),
-the tree of r46 reaches its registers through 17 to 26 cells, against 17 to
-22 in r45, and its gates sit at levels 7 to 22. The smaller buffers add
-levels under the gates, which lengthen the registers' mean arrival by
-0.49 ns at slow.
+the cells of the tree of r46 lie at levels 1 to 26, against 1 to 22 in
+r45, and its gates at levels 7 to 22. The smaller buffers add levels, and
+the registers' mean arrival at slow is 0.49 ns later.
 
 The clock slew at typical, 144.1 ps against the limit of 150 ps, is the
 figure with the least room left. The smaller leaf buffers set it.
