@@ -80,6 +80,7 @@ r44    make signoff        +0.109   0         +0.048       0 edges     0      1,
 r45    make signoff        +0.109   0         +0.048       0 edges     0      1,572,840 + 720,269 (63.7%)
 p01    clock tree, B       -0.025   -0.035    +0.074       none        none   1,454,942 + 720,269, before repair
 r46    make signoff        +0.166   0         +0.007       0 edges     0      1,474,336 + 720,269 (61.0%)
+p02    global route        -0.079   -0.1      +0.080       0 edges     none   not read
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -140,6 +141,8 @@ p01    clock buffers sized by load: 21 mW less on r44's          ``p01_clock_buf
        placement, half the tree's area
 r46    release run of release 1.2: power from 162.3 to 120.2 mW, ``r46_power.rst``
        SIGNOFF PASS after --record, views built and checked
+p02    repair without sg13g2_buf_1: 310 of 8,616 go              ``p02_weak_buffers.rst``
+       setup within the runs' spread; not taken
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``

@@ -152,6 +152,8 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   for a later change of the tree.
 - Design repair leaves chains of `sg13g2_buf_1` on long nets, and no flow
   setting yet keeps the weakest buffers off them (runs/r45_paths.rst).
+  Repair without `sg13g2_buf_1` took out only 310 of 8,616, since most come
+  from synthesis and the earlier buffering, and was not taken (run p02).
 - Review finding DR-40 is open: the specification's 112 cycles for the
   46-hole table are the RTL's own count, and a hand count from the pass 2
   start rule gives 110.
