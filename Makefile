@@ -46,11 +46,12 @@ RTL_FILES           = $(wildcard $(RTL_DIR)/*.sv)
 SYNTH_INPUTS        = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
                       flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
-                      flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
+                      flow/floorplan.tcl flow/lanes.tcl flow/pdn.tcl flow/power_sources.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/global_place.tcl flow/bank.tcl flow/stitch.tcl flow/ties.tcl flow/rc.tcl
-DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl
-CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/clock.tcl flow/cts.tcl flow/chains.tcl
-GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/channels.tcl flow/route.tcl
+DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl flow/drivers.tcl
+CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/clock.tcl flow/cts.tcl flow/chains.tcl flow/drivers.tcl \
+                      flow/shift_hold.tcl constraints/shift.sdc scripts/read_layout.tcl
+GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sha flow/channels.tcl flow/route.tcl flow/chains.tcl flow/drivers.tcl
 DETAIL_ROUTE_INPUTS = $(STAMPS)/global_route.sha
 FINAL_INPUTS        = $(STAMPS)/detail_route.sha
 
@@ -165,9 +166,14 @@ $(REPORTS)/3_bank.rpt: $(RESULTS)/3_place.odb flow/setup.tcl scripts/bank_report
 cts: $(RESULTS)/4_cts.odb
 clock-report: $(REPORTS)/4_clock.rpt
 
+# The tree stage repairs in mode func; shift_hold.tcl then repairs hold and
+# removal in mode shift on its database
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	SHIFT_HOLD_ODB=$@ SHIFT_SDC_FILE=constraints/shift.sdc PROJECT_DIR=$(CURDIR) FLOW_SETUP_TCL=flow/setup.tcl \
+	  HOLD_SLACK_MARGIN=$(call config_value,HOLD_SLACK_MARGIN) \
+	  $(OPENROAD) flow/shift_hold.tcl -log $(LOGS)/4_2_shift_hold.log > /dev/null
 
 # Insertion delay and skew by group of sinks, and delay cells by what they
 # drive. The report fails on a database without a tree or without sinks, and
@@ -268,7 +274,8 @@ $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -D variant=base --only timing --out $(SIGNOFF_ROUTE) || true
 	test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef && test -f $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/channels.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/channels.tcl \
+                             flow/drivers.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_IN=$< ECO_OUT=$@.tmp ECO_PARASITICS=$(SIGNOFF_PARASITICS) ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_GUIDES=$(RESULTS)/route.guide \

@@ -3,10 +3,16 @@
 # ==============================================================================
 
 # Repair can string dozens of single buffers on one side path and then give
-# up on it. Such a chain sits in one spot and only adds delay, and once
-# legalization spreads it, each of its buffers drives a long wire. Chains of
-# eight or more whose buffers lie on average within 20 um of the next are
-# taken out. Repeaters along a long wire are far apart and stay.
+# up on it. Such a chain only adds delay, and once legalization spreads it,
+# each of its buffers drives a long wire. A chain that follows a wire does no
+# better: its buffers stand far closer than the repeater spacing of
+# specification section 7.5, and one sized buffer does the work. In every
+# chain of three or more whose steps average under that spacing, all but the
+# last buffer are taken out. The last one keeps the chain's loads, and the
+# drive rule of drivers.tcl sizes it and the chain's first driver for the
+# wire that is left.
+set ::repeater_spacing 700
+
 proc rebuffer_driver {inst} {
   set net [[$inst findITerm A] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
@@ -19,7 +25,10 @@ proc rebuffer_driver {inst} {
   return [$driver getInst]
 }
 
-proc remove_local_chains {} {
+proc remove_local_chains {{min_count 3} {max_step ""}} {
+  if {$max_step eq ""} {
+    set max_step $::repeater_spacing
+  }
   set followers [dict create]
   set rebuffers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -33,6 +42,7 @@ proc remove_local_chains {} {
   }
 
   set chained {}
+  set chains 0
   foreach inst $rebuffers {
     if {[rebuffer_driver $inst] ne "NULL"} {
       continue
@@ -47,13 +57,14 @@ proc remove_local_chains {} {
       lappend chain $next
     }
     set steps [expr {[llength $chain] - 1}]
-    if {[llength $chain] >= 8 && $span < $steps * [to_dbu 20]} {
-      foreach member $chain {
+    if {[llength $chain] >= $min_count && $span < $steps * [to_dbu $max_step]} {
+      incr chains
+      foreach member [lrange $chain 0 end-1] {
         lappend chained [$member getName]
       }
     }
   }
-  puts "Buffers in local chains: [llength $chained]"
+  puts "Rebuffer chains cut to their last buffer: $chains, [llength $chained] buffers removed"
   # remove_buffers with no names would strip every buffer, the clock's too
   if {[llength $chained]} {
     remove_buffers {*}$chained

@@ -75,6 +75,11 @@ export SYNTH_KEEP_MODULES    = scatter_bank$$flinders_cov.u_accumulation.u_bank0
 -include $(WORK_HOME)/outline/outline.mk
 
 export REMOVE_ABC_BUFFERS  = 1
+
+# Port buffers drive the wire from the pin into the block: an sg13g2_buf_1
+# at mat_ready drove 153 um and three fanout buffers (run r46). The drive
+# rule of flow/drivers.tcl gives sg13g2_buf_4 up to 600 um.
+export BUFFER_PORTS_ARGS   = -buffer_cell sg13g2_buf_4
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER   = Metal2
@@ -96,6 +101,10 @@ export POST_PDN_TCL        = $(FLOW_DIR)/power_sources.tcl
 # Tie cells are shared after global placement (ties.tcl), where their loads
 # have a place. The flow's repair would give every load a tie of its own.
 export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Side of each product lane's region at its bank's channel mouth, in um;
+# empty for none (flow/lanes.tcl)
+export LANE_REGION         =
 
 # Halo of the macros on every edge, in um
 export MACRO_HALO          = 5
@@ -150,7 +159,7 @@ export BANK_GROUPS =
 # The kit's fanout limit of 8 binds the tree too, at its leaves and its root.
 # CTS_ARGS replaces the flow's own arguments, so these are repeated there.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 150
+export CTS_BUF_DISTANCE       = 300
 
 # Buffers sized for what they drive. Left without a list, the tree builder
 # took sg13g2_buf_16 for all 4,600 buffers, 43 mW of the workload's 162 mW
@@ -158,7 +167,10 @@ export CTS_BUF_DISTANCE       = 150
 # sg13g2_buf_4 drives with a clean edge. The upper levels of each tree take
 # sg13g2_buf_16, its lower levels and repeaters sg13g2_buf_8. Repeaters
 # 150 um apart, not 100, take about 500 buffers out of the gated trees,
-# whose registers lie far apart (run p01). The clock
+# whose registers lie far apart (run p01). At 150 um the repeaters made
+# most of the tree's 26 levels and 3.5 ns of insertion at slow (run r46).
+# An sg13g2_buf_8 keeps its edge under 90 ps at slow over 300 um of wire
+# (specification section 7.5), so the repeaters stand 300 um apart. The clock
 # nets take no wider rule: with one, a tree net beside the bank 1 macro took
 # most of a global-route column's tracks (run r09).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
@@ -194,6 +206,10 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 50 -congestion_report_ite
                                 -allow_congestion -verbose
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/channels.tcl
+
+# Repair on global routes is made in route.tcl, which also takes out the
+# chains of that repair and sizes drivers by net length
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antennas are repaired in route.tcl with a margin on the ratio
 export SKIP_ANTENNA_REPAIR    = 1

@@ -4,11 +4,37 @@
 
 source $::env(FLOW_SETUP_TCL)
 source [file dirname [info script]]/chains.tcl
+source [file dirname [info script]]/drivers.tcl
 
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now: read the SDC again before repair so that the repair sees them.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder's leaf clusters are 50 um wide, but the last level of an
+# H-tree can leave a leaf buffer with registers spread over a few hundred um
+# of a bank channel. An sg13g2_buf_4 there gave 144 ps at typical against
+# the 135 ps bar (run r46, 622 um), so leaf buffers whose pins span more than
+# 150 um take sg13g2_buf_8, which keeps the edge under 100 ps up to 600 um.
+set strong_leaf [[ord::get_db] findMaster sg13g2_buf_8]
+set leaves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set box [$net getTermBBox]
+  if {[to_um [expr {[$box dx] + [$box dy]}]] > 150} {
+    $inst swapMaster $strong_leaf
+    incr leaves
+  }
+}
+puts "Clock leaf buffers over 150 um taken to sg13g2_buf_8: $leaves"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -186,6 +212,7 @@ estimate_parasitics -placement
 # of 47 buffers across the bank and cost 7 ns.
 repair_timing_helper -setup
 remove_local_chains
+size_long_net_drivers cts
 estimate_parasitics -placement
 repair_timing_helper -hold
 

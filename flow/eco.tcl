@@ -137,6 +137,10 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $buffered SRAM outputs over 58 fF given a buffer"
 
+# Drive by net length, as at every stage, by sizing alone
+source [file dirname [info script]]/drivers.tcl
+size_long_net_drivers eco 0
+
 # Setup by sizing and pin swaps only: with buffering, repair stopped on the
 # routed database, unable to build a net's tree from its global routes
 # (RSZ-0074, run r11). Hold by delay cells, as in the flow. The setup margin

@@ -8,15 +8,21 @@ source $::env(FLOW_SETUP_TCL)
 # over the flow's own values, so these are read once more here
 source $::env(LAYER_PARASITICS_FILE)
 
-# The stage's own repair fixes only slew and load, and leaves small buffers on
-# long nets. Setup is repaired here, on placement parasitics; hold waits for
-# the clock tree.
+source [file dirname [info script]]/chains.tcl
+source [file dirname [info script]]/drivers.tcl
+
+# The stage's own repair fixes only slew and load. Wires longer than the
+# repeater spacing get a repeater here, and setup is repaired on placement
+# parasitics; hold waits for the clock tree.
 estimate_parasitics -placement
+repair_design -max_wire_length $::repeater_spacing \
+  -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing_helper -setup -skip_last_gasp
 
-# Local chains of repair buffers only add delay, so they are taken out again
-source [file dirname [info script]]/chains.tcl
+# Chains of repair buffers only add delay, and weak cells on long nets are
+# sized for their wire
 remove_local_chains
+size_long_net_drivers place
 
 detailed_placement
 check_placement -verbose
