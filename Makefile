@@ -46,8 +46,8 @@ RTL_FILES           = $(wildcard $(RTL_DIR)/*.sv)
 SYNTH_INPUTS        = $(RTL_FILES) flow/config.mk constraints/func.sdc
 FLOORPLAN_INPUTS    = $(STAMPS)/netlist.sha flow/config.mk constraints/func.sdc flow/outline.py \
                       flow/setup.tcl flow/tracks.tcl flow/fastroute.tcl flow/scan.tcl \
-                      flow/floorplan.tcl flow/lanes.tcl flow/pdn.tcl flow/power_sources.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/global_place.tcl flow/bank.tcl flow/stitch.tcl flow/ties.tcl flow/rc.tcl
+                      flow/floorplan.tcl flow/pdn.tcl flow/power_sources.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.sha flow/global_place.tcl flow/lanes.tcl flow/bank.tcl flow/stitch.tcl flow/ties.tcl flow/rc.tcl
 DETAIL_PLACE_INPUTS = $(STAMPS)/global_place.sha flow/place.tcl flow/chains.tcl flow/drivers.tcl
 CTS_INPUTS          = $(STAMPS)/detail_place.sha flow/clock.tcl flow/cts.tcl flow/chains.tcl flow/drivers.tcl \
                       flow/shift_hold.tcl constraints/shift.sdc scripts/read_layout.tcl
@@ -157,6 +157,38 @@ $(REPORTS)/3_bank.rpt: $(RESULTS)/3_place.odb flow/setup.tcl scripts/bank_report
 	BANK_ODB=$< FLOW_SETUP_TCL=flow/setup.tcl BANK_GROUPS="$(call config_value,BANK_GROUPS)" \
 	  $(OPENROAD) scripts/bank_report.tcl -log $(LOGS)/3_bank.log > $@.tmp
 	mv $@.tmp $@
+
+# Product lane registers against each other and their bank's capture
+# registers, on any database (LANE_ODB, default the placed one)
+LANE_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: lane-report
+lane-report:
+	LANE_ODB=$(LANE_ODB) FLOW_SETUP_TCL=flow/setup.tcl $(OPENROAD) scripts/lane_report.tcl \
+	  -log $(BUILD)/lane_report.log > /dev/null
+	grep -A 20 "^Lane Group" $(BUILD)/lane_report.log
+
+# Nets over 100 um on the 200 worst setup paths at slow. LONG_ODB is a flow
+# database or a routed layout, LONG_SPEF its sign-off parasitics at slow
+# (empty: placement estimates), LONG_PROPAGATED 0 before the tree.
+LONG_ODB        ?= $(RESULTS)/3_place.odb
+LONG_SPEF       ?=
+LONG_PROPAGATED ?= 0
+LONG_WORK       := $(BUILD)/long_nets
+
+.PHONY: long-nets
+long-nets:
+	mkdir -p $(LONG_WORK)
+	LONG_ODB=$(LONG_ODB) LONG_SPEF=$(LONG_SPEF) LONG_PROPAGATED=$(LONG_PROPAGATED) LONG_ENDPOINTS=300 \
+	  LONG_WORK=$(LONG_WORK) FLOW_SETUP_TCL=flow/setup.tcl \
+	  $(OPENROAD) scripts/long_nets.tcl -log $(LONG_WORK)/paths.log > /dev/null
+	openroad -python -no_splash -exit scripts/net_lengths.py $(LONG_ODB) $(LONG_WORK)/nets.tsv > $(LONG_WORK)/nets.log
+	python3 scripts/long_nets.py $(LONG_WORK) --limit 100 --endpoints 200
+
+# Buffer drive against wire length at slow, for specification section 6.3
+.PHONY: repeater-table
+repeater-table:
+	$(PYTHON_EXE) scripts/repeater_table.py --rc flow/rc.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

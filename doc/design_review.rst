@@ -311,7 +311,8 @@ list (design.json), and flow runs as in runs/README.rst.
        a snapshot instead of 26.
      - Moderate
      - No change to the function. The weight word defines ``lo`` and ``hi``
-       as present lags, and such tables take at most 112 cycles. The
+       as present lags, and such tables take at most about 112 cycles
+       (113 for 47 holes ending on lag 47, the only present lag, run f05). The
        interface now states that a hole end on another hole is allowed but
        costs about eight cycles a link and can set the matrix rate. The
        previous RTL took the same 476 cycles, so the lookup stage did not
@@ -390,10 +391,16 @@ list (design.json), and flow runs as in runs/README.rst.
      - By hand, the 46-hole table takes 110 cycles under the stated pass 2
        start rule, against the 112 that the specification gives.
      - Minor
-     - Open. The 112 cycles are the RTL's own count from
-       ``make scaler-cycles``, and the hand count was not reconciled with
-       it cycle by cycle.
-     - ``make scaler-cycles``.
+     - Text corrected, RTL unchanged. A cycle trace gives 112, with the
+       drop rule and stage timing as stated. Pass 2 begins in the cycle
+       after lag 47 is first in stage 3, and its first hole is in stage 0
+       in cycle 54, not 52. It meets lag 47 in stage 7, is dropped in cycle 56
+       and passes stage 2 in cycle 60. A first hole in cycle 52 gives the
+       110. The readout section now gives the start by stage and cycle and
+       the drop of that hole. The script of ``make scaler-cycles`` now
+       compiles the clock-gate cell, which it had lacked since the scaler's
+       gate was added.
+     - ``make scaler-cycles`` (58, 112 and 477 cycles); run f05.
 
 3 Found sound
 =============

@@ -607,18 +607,29 @@ lies between the register and the store's read select.
    8      total     result rounded and saturated, store written at the stage's end
    =====  ========  ===============================================================
 
-Pass 2 issues its first hole once the last entry of pass 1 has left stage 2.
+With the start pulse in cycle 0 and no ring access, pass 1 issues lag ``k``
+to stage 0 in cycle ``k + 2``, and its last entry is in stage 3 in cycle 52.
+Pass 2 begins in the cycle after the one in which the last entry of pass 1
+is first in stage 3. Its first hole is issued to stage 0 one cycle later,
+while that entry is in stage 5, and reaches stage 2 while the entry is in
+stage 7. ``done`` is asserted in the first cycle in which no hole is pending
+and stages 0 to 8 are empty, which is the cycle after the last entry was in
+stage 8.
+
 A hole in stage 2 whose ``lo`` or ``hi`` is the lag of an entry in stages 3
 to 7 is dropped and issued again, together with the holes issued after it.
 An entry in stage 8 writes the store at the edge before the hole's lookup,
-so it is not a conflict. A ring access to the weight table holds stage 0 for
-one cycle while the later stages go on, so a dropped hole reaches stage 2
-again four cycles after the drop, or five when the access takes its issue
-cycle.
+so it is not a conflict. The first hole of pass 2 is therefore dropped once
+when one of its ends is lag 47, unless a ring access holds it in stage 0. A
+ring access to the weight table holds stage 0 for one cycle while the later
+stages go on, so a dropped hole reaches stage 2 again four cycles after the
+drop, or five when the access takes its issue cycle.
 
-The scaler alone (``make scaler-cycles``, without ring accesses) takes 58
-cycles from the start pulse with every lag present, and 112 with 46 holes
-whose ends are present lags, as the weight word defines them. A hole whose
+The scaler alone (``make scaler-cycles``, without ring accesses) asserts
+``done`` 58 cycles after the start pulse with every lag present. With 46
+holes at lags 1 to 46 whose ends are the present lags 0 and 47, it takes 112
+cycles. The first hole is dropped in cycle 56 and is in stage 2 again in
+cycle 60, and the last hole is in stage 8 in cycle 111. A hole whose
 end is the hole just before it is dropped twice and passes stage 2 nine
 cycles after that hole, so a chain of 47 such holes takes 477 cycles. With
 such a table the scaler, not the streamer, sets the matrix rate. A matrix
@@ -816,6 +827,63 @@ pending. A reset that falls inside the macro's setup window at the write port
 can corrupt the word being written. This is harmless, because a core reset
 ends every running period, so every word is cleared by the first hit of the
 next period before it is read (section 4.1).
+
+6.3 Wires and drive strength
+----------------------------
+
+The kit's Liberty lets a drive-1 cell drive 300 fF, about 1.5 mm of wire,
+so the limits alone keep weak cells off no net. Each net's driver is
+therefore sized for its length. The table below is made by
+``make repeater-table`` from the slow Liberty and the fitted signal wire of
+``flow/rc.tcl`` (1.585 ohm/um, 0.198 fF/um). For each buffer it gives the
+spacing at which a line of such buffers is fastest, that line's delay, and
+the longest wire that the buffer drives into one gate input with its output
+slew under 300 ps.
+
+.. table:: Repeated wire at the slow corner
+
+   =================  ==========  ============  ==========  =====================
+   Buffer             Input (fF)  Spacing (um)  ps per mm   Slew under 300 ps to
+   =================  ==========  ============  ==========  =====================
+   ``sg13g2_buf_1``   2.1         1,390         1,233       230 um
+   ``sg13g2_buf_2``   2.5         1,220         823         470 um
+   ``sg13g2_buf_4``   3.5         980           616         730 um
+   ``sg13g2_buf_8``   8.0         720           472         850 um
+   ``sg13g2_buf_16``  15.9        710           419         890 um
+   =================  ==========  ============  ==========  =====================
+
+The cells are slow against the wire, so repeaters pay only on nets of
+several hundred um. Repair inserts one wherever a wire runs longer than
+700 um, the spacing of ``sg13g2_buf_8``. A chain of repair buffers whose
+steps average less than that does no work as repeaters. Each such chain of
+three or more is cut to its last buffer after every setup repair, and the
+drive rule sizes what is left.
+
+Below that length the driver's own resistance sets the delay. Driving a
+wire and four gate inputs (10 fF), a drive-1 buffer is slower than a drive-2
+buffer by 22 ps at 50 um, 40 ps at 100 um and 76 ps at 200 um, and its edge
+at 100 um (182 ps) costs the next gate about 20 ps more. The drive-2 cell's
+larger input costs its own driver under 10 ps. A drive-1 cell therefore
+drives no net longer than 100 um, and the least drive follows the length as
+given below. Length is the half-perimeter of the net's pins.
+
+.. table:: Least drive by net length
+
+   ===============  ===========  =========================================
+   Length (um)      Least drive  Where the family has no such cell
+   ===============  ===========  =========================================
+   up to 100        1
+   100 to 300       2            its strongest cell
+   300 to 600       4            its strongest cell, or a drive-1 cell gets
+                                 an ``sg13g2_buf_4`` beside it
+   over 600         8            as above, with ``sg13g2_buf_8``
+   ===============  ===========  =========================================
+
+The rule is applied after every step that adds or sizes buffers: port
+buffering (``sg13g2_buf_4`` at every port), design repair after placement,
+setup repair at placement, at the clock tree and on global routes, and the
+ECO, which sizes only. Clock tree cells, clock gates, delay cells and ties
+are left as they are.
 
 7 Size
 ======

@@ -6,7 +6,7 @@
 # up on it. Such a chain only adds delay, and once legalization spreads it,
 # each of its buffers drives a long wire. A chain that follows a wire does no
 # better: its buffers stand far closer than the repeater spacing of
-# specification section 7.5, and one sized buffer does the work. In every
+# specification section 6.3, and one sized buffer does the work. In every
 # chain of three or more whose steps average under that spacing, all but the
 # last buffer are taken out. The last one keeps the chain's loads, and the
 # drive rule of drivers.tcl sizes it and the chain's first driver for the

@@ -102,8 +102,8 @@ export POST_PDN_TCL        = $(FLOW_DIR)/power_sources.tcl
 # have a place. The flow's repair would give every load a tie of its own.
 export SKIP_REPAIR_TIE_FANOUT = 1
 
-# Side of each product lane's region at its bank's channel mouth, in um;
-# empty for none (flow/lanes.tcl)
+# Side of the box that holds each product lane at its bank's channel mouth
+# during placement, in um; empty for none (flow/lanes.tcl)
 export LANE_REGION         =
 
 # Halo of the macros on every edge, in um
@@ -170,7 +170,7 @@ export CTS_BUF_DISTANCE       = 300
 # whose registers lie far apart (run p01). At 150 um the repeaters made
 # most of the tree's 26 levels and 3.5 ns of insertion at slow (run r46).
 # An sg13g2_buf_8 keeps its edge under 90 ps at slow over 300 um of wire
-# (specification section 7.5), so the repeaters stand 300 um apart. The clock
+# (specification section 6.3), so the repeaters stand 300 um apart. The clock
 # nets take no wider rule: with one, a tree net beside the bank 1 macro took
 # most of a global-route column's tracks (run r09).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \

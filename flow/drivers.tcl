@@ -5,7 +5,7 @@
 # The kit's Liberty lets a drive-1 cell drive 300 fF, about 1.5 mm of wire,
 # so design repair leaves weak cells on long nets. Each signal net's driver
 # is sized for the half-perimeter of its pins, by the table of specification
-# section 7.5 (slow corner, fitted wire RC):
+# section 6.3 (slow corner, fitted wire RC):
 #
 #   length (um)    least drive
 #   up to 100      1

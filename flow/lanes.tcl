@@ -2,15 +2,21 @@
 # lanes.tcl  -  product lanes beside their banks
 # ==============================================================================
 
-# Left to the placer, a lane's first product stage followed its element
-# registers into the west half and its second stage followed the bank, so
-# the adder between them crossed up to 900 um (run r46). Each lane, with its
-# two element registers, is held in an inclusive region at the west mouth of
-# its bank's channel, so that the long wire falls on the element select,
-# the shallowest logic of the chain. Other cells may share the region.
+# Left to the placer, a lane's first product stage follows its element
+# registers into the west half and its second stage follows the bank, so the
+# adder between them crosses up to 900 um (run r46). Each lane's registers,
+# with its two element registers, are moved into a box at the west mouth of
+# its bank's channel, keeping their order from global placement, and held
+# there while the placement is redone around them. The long wire then falls
+# on the element select, the shallowest logic of the chain. An inclusive
+# region for the same registers made the placer diverge (GPL-0307, run p03).
+source $::env(FLOW_SETUP_TCL)
+
 set lane_side $::env(LANE_REGION)
 set halo $::env(MACRO_HALO)
+set block [ord::get_db_block]
 
+set anchored {}
 foreach bank {0 1 2} {
   set im [[bank_macro $bank im] getBBox]
   set re [[bank_macro $bank re] getBBox]
@@ -20,23 +26,46 @@ foreach bank {0 1 2} {
   set y0 [expr {$channel_y - [to_dbu [expr {$lane_side / 2.0}]]}]
   set y1 [expr {$channel_y + [to_dbu [expr {$lane_side / 2.0}]]}]
 
-  set region [odb::dbRegion_create $block lane$bank]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region lane$bank]
-
-  set members 0
+  set members {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp "u_lane${bank}\\." $name]
         || ([regexp {u_buffer\.element_[ab]\\?\[(\d+)\\?\]} $name -> bit] && $bit / 24 == $bank)} {
-      $group addInst $inst
-      incr members
+      lappend members $inst
     }
   }
-  if {$members < 200} {
-    utl::error FLW 916 "lane $bank region holds $members registers, fewer than a lane has"
+  if {[llength $members] < 200} {
+    utl::error FLW 916 "lane $bank has [llength $members] registers, fewer than a lane holds"
   }
-  puts [format "Lane %d: %d registers in %.1f %.1f %.1f %.1f" $bank $members \
+
+  # The registers' box from global placement, scaled into the lane's box
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set gx0 [tcl::mathfunc::min {*}$xs]
+  set gy0 [tcl::mathfunc::min {*}$ys]
+  set gw [expr {max([tcl::mathfunc::max {*}$xs] - $gx0, 1)}]
+  set gh [expr {max([tcl::mathfunc::max {*}$ys] - $gy0, 1)}]
+  set usable_w [expr {$x1 - $x0 - [to_dbu 20]}]
+  set usable_h [expr {$y1 - $y0 - [to_dbu 5]}]
+  foreach inst $members x $xs y $ys {
+    set nx [expr {$x0 + round(double($x - $gx0) / $gw * $usable_w)}]
+    set ny [expr {$y0 + round(double($y - $gy0) / $gh * $usable_h)}]
+    $inst setLocation $nx $ny
+    $inst setPlacementStatus FIRM
+    lappend anchored $inst
+  }
+  puts [format "Lane %d: %d registers moved into %.1f %.1f %.1f %.1f" $bank [llength $members] \
     [to_um $x0] [to_um $y0] [to_um $x1] [to_um $y1]]
+}
+
+global_placement -incremental -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
 }

@@ -11,7 +11,9 @@ import pya
 UNITS = [
     ("snapshot buffer", r"u_accumulation\.u_buffer\.", 0x2f7fd8),
     ("issue sequencer", r"u_accumulation\.u_issue\.", 0x8c4fd0),
-    ("product lanes", r"u_accumulation\.(gen_lane\d\.)?u_lane\d", 0xe0a020),
+    ("product lane 0", r"u_accumulation\.u_lane0", 0xf08c00),
+    ("product lane 1", r"u_accumulation\.u_lane1", 0xd0c000),
+    ("product lane 2", r"u_accumulation\.gen_lane2\.u_lane2", 0x8c4a10),
     ("scatter-add banks", r"u_accumulation\.(gen_lane\d\.)?u_bank\d", 0xd03c3c),
     ("readout and scaler", r"u_readout\.", 0x3ca050),
     ("matrix store and streamer", r"u_matrix\.", 0x20b0b0),

@@ -39,12 +39,39 @@ built     = "build/flow/results/ihp-sg13g2/flinders_cov/base/power_sources.toml"
 from_ns = "workload_start_ns"
 to_ns   = "workload_end_ns"
 
-# Power goal of release 1.2: 10% below the 162.3 mW of release 1.1 on the
-# same workload at typical, with the clock, throughput and every target
-# unchanged
+# Power goal of release 1.3: release 1.2's 120.2 mW on the same workload at
+# typical plus 5%, so that the timing margins below are not bought with the
+# power won in release 1.2
 [[goal]]
 figure = "power_mw"
-max    = 146.0
+max    = 126.0
+
+# ------------------------------------------------------------------------------
+# Margins of release 1.3
+# ------------------------------------------------------------------------------
+
+# A block handed to chip integration for an automotive part carries 5% of the
+# period in setup at slow (0.364 ns of 7.272 ns) in every mode and corner,
+# so that the chip's own parasitics and a later metal change leave it met
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.364
+
+# Hold carries 30 ps in every mode and corner, the least that the flow's
+# repair held against sign-off's extraction (runs r22, r46)
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.030
+
+# The margin is not bought with area: at most release 1.2's cell area
+[[goal]]
+figure = "cell_area_um2"
+max    = 1474336
+
+# Clock slew at typical held to 90% of the specification's 150 ps, so that a
+# later change of the tree keeps within the limit
+[limits]
+clock_slew_ps = 135
 
 # ------------------------------------------------------------------------------
 # Decks
