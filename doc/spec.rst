@@ -879,6 +879,12 @@ given below. Length is the half-perimeter of the net's pins.
    over 600         8            as above, with ``sg13g2_buf_8``
    ===============  ===========  =========================================
 
+Registers are the exception. The drive-2 scan flip-flop is 9.1 um2 (14%)
+larger than the drive-1, five times the step between two buffers, and about
+2,100 registers drive nets over 100 um, most of them with time to spare. A
+register therefore takes drive 2 only on a net over 200 um, and setup repair
+sizes the critical ones below that.
+
 The rule is applied after every step that adds or sizes buffers: port
 buffering (``sg13g2_buf_4`` at every port), design repair after placement,
 setup repair at placement, at the clock tree and on global routes, and the

@@ -13,10 +13,14 @@
 #   300 to 600     4
 #   over 600       8
 #
-# A family without a strong enough cell takes its strongest. A drive-1 cell
+# A register's drive-2 twin costs 9.1 um2 (14%), five times the step of a
+# buffer, and 2,100 registers drive nets over 100 um, so registers take it
+# from 200 um, where the drive-1 cell loses 76 ps. A family without a strong
+# enough cell takes its strongest. A drive-1 cell
 # with no stronger twin gets a buffer beside it on a net over 300 um, where
 # the buffer's own delay is paid back, except in the ECO, which only sizes.
 set ::drive_steps {{100 2} {300 4} {600 8}}
+set ::register_steps {{200 2}}
 set ::buffer_beyond 300
 
 proc net_length {net} {
@@ -24,9 +28,13 @@ proc net_length {net} {
   return [to_um [expr {[$box dx] + [$box dy]}]]
 }
 
-proc drive_needed {length} {
+proc drive_needed {length master} {
+  set steps $::drive_steps
+  if {[string match sg13g2_*df* [$master getName]]} {
+    set steps $::register_steps
+  }
   set need 1
-  foreach step $::drive_steps {
+  foreach step $steps {
     lassign $step above drive
     if {$length > $above} {
       set need $drive
@@ -85,9 +93,9 @@ proc size_long_net_drivers {label {buffers 1}} {
       continue
     }
     set length [net_length $net]
-    set need [drive_needed $length]
     set inst [$driver getInst]
     set master [$inst getMaster]
+    set need [drive_needed $length $master]
     regexp {_(\d+)$} [$master getName] -> drive
     if {$drive == 1 && $length > [lindex $::drive_steps 0 0]} {
       incr weak_before
@@ -108,7 +116,7 @@ proc size_long_net_drivers {label {buffers 1}} {
     }
     if {$twin ne ""} {
       lappend changes [list resize $inst $twin]
-    } elseif {$buffers && $length > $::buffer_beyond} {
+    } elseif {$buffers && $drive == 1 && $length > $::buffer_beyond} {
       lappend changes [list buffer $inst $net [expr {$need > 4 ? $buffer_8 : $buffer_4}]]
     }
   }

@@ -144,9 +144,10 @@ size_long_net_drivers eco 0
 # Setup by sizing and pin swaps only: with buffering, repair stopped on the
 # routed database, unable to build a net's tree from its global routes
 # (RSZ-0074, run r11). Hold by delay cells, as in the flow. The setup margin
-# of 0.3 ns covers the new routes of the resized cells' nets: repaired to
-# +0.108 ns at no margin, r44's scaler select read -0.141 ns at sign-off.
-repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.3 -hold_margin 0.05 -repair_tns 100 -verbose
+# covers the new routes of the resized cells' nets and the release's own
+# margin: repaired to +0.342 ns, r46 read +0.166 ns at sign-off, so the
+# 0.364 ns goal of release 1.3 takes a margin of 0.6 ns.
+repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.6 -hold_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
 
 # Only new and resized cells move in legalization

@@ -63,8 +63,11 @@ foreach bank {0 1 2} {
     [to_um $x0] [to_um $y0] [to_um $x1] [to_um $y1]]
 }
 
-global_placement -incremental -density $::env(PLACE_DENSITY) \
-  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+# The placement is redone from the present places, as the stage made it,
+# with the lanes' registers fixed
+global_placement -skip_initial_place -routability_driven -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -min_phi_coef $::env(MIN_PLACE_STEP_COEF) -max_phi_coef $::env(MAX_PLACE_STEP_COEF)
 
 foreach inst $anchored {
   $inst setPlacementStatus PLACED
