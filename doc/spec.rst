@@ -172,6 +172,16 @@ ends on the first stage of a synchronizer. The clock gates are
 on the test enable. The macros are disabled while ``scan_en`` is high. Their
 BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
+In mode ``shift`` the reset synchronizers are bypassed, and ``rst_n`` and
+``ring_rst_n`` are timed from the tester's budget, whose least input delay is
+0 ns from the registers' mean clock arrival. Their removal check at the
+synchronizers' first stages then depends only on how late those stages are
+clocked against that mean. In mode ``func`` the resets reach only the
+synchronizers and have no removal check, so the flow's repair, which works in
+that mode, never saw it (0.007 ns at fast in run r46). Hold and removal are
+therefore also repaired in mode ``shift`` once the clock tree is built, with
+the same margin of 0.08 ns as in mode ``func``.
+
 3.3 Status copy
 ---------------
 
@@ -408,7 +418,7 @@ follow the workload's contexts and period lengths and not a bound.
    Snapshot halves (2)                    292 each    beat written to that half               ``gen_half[h].u_gate``          0.058
    Snapshot input, element selects        258         none                                    free                            every
    Issue sequencer and period state       369         own enables                             free                            every
-   Product lanes (3)                      204 to 218  none                                    free                            every
+   Product lanes (3)                      about 175   none                                    free                            every
    Bank pipelines (3)                     632 each    a product or drain token in B0 to W1    ``u_bank*.u_gate``              1.000
    Raw-buffer words (48)                  64 each     forward to that section and slot        ``section[b].word[s].u_gate``   0.0011
    Raw-buffer read registers (3)          64 each     as the scaler's gate                    ``section_read[b].u_gate``      0.089
@@ -712,7 +722,7 @@ applies to every path. The paths that set the pipeline are listed below.
    macro read to capture register   5.35 x 1.05 + 0.35 setup + 0.22 = 6.2 ns         capture register at the pins
    accumulate loop                  2:1 select 0.2, 25-bit add, saturation select,   one cycle, registers grouped
                                     about 4.6 ns in all
-   12 x 12 complex product          about 6 ns unpipelined                           two stages
+   12 x 12 complex product          about 6 ns unpipelined                           two stages, carry-save between
    32 x 16 scaling                  about 6 ns unpipelined                           three stages
    macro input hold                 0.89 to 1.02 ns slow, 0.36 to 0.38 fast          delay cells on macro inputs
    snapshot in, matrix out          3.3 ns in, 2.9 ns out outside                    register at the pin
@@ -890,6 +900,42 @@ buffering (``sg13g2_buf_4`` at every port), design repair after placement,
 setup repair at placement, at the clock tree and on global routes, and the
 ECO, which sizes only. Clock tree cells, clock gates, delay cells and ties
 are left as they are.
+
+6.4 Product lanes
+-----------------
+
+A lane forms ``a * conj(b)`` of two 12-bit complex elements in two stages.
+The real part is ``ar*br + ai*bi`` and the imaginary part ``ai*br - ar*bi``,
+each exact in 25 bits. Stage 1 forms the partial products of both terms of
+each part as rows of an array, 24 rows of 12 bits, and reduces them with a
+tree of full adders to a sum and a carry vector of 25 bits. Stage 2 adds the
+two vectors. Bit 11 of each factor weighs -2^11, so a partial product bit
+whose weight is negative, and every bit of the subtracted product, enters
+the array inverted as ``(1 - p) - 1``. The -1 terms are gathered into one
+constant row (0x1002000 for the real part, 0x1001FFF for the imaginary
+part), and the carry out of bit 24 is dropped. The tree has seven levels
+(25, 17, 12, 8, 6, 4, 3, 2 rows).
+
+.. table:: Lane registers
+
+   =========  ====  ====================================================
+   Stage      Bits  Content
+   =========  ====  ====================================================
+   1          100   sum and carry vectors of the real and imaginary part
+   1          17    valid, word, slot, clear, forward and last
+   2          50    ``out_real``, ``out_imag``
+   2          17    the same side-band, one cycle later
+   =========  ====  ====================================================
+
+Synthesis removes nine carry bits that are always zero, so a lane holds 175
+registers. The lane's latency and ports are those of the earlier form, which
+registered the eight products of 12-bit by 6-bit halves in stage 1 and added
+four terms in stage 2. In that form each stage took about 28 cells and
+6.4 ns of cell delay at slow after routing, and the lanes held the worst
+paths of the block after the drive rule of section 6.3 had cleared the
+bank loops (run r46, and the global route of r47). Mapped alone, the carry-save form takes 19 and
+17 cells (3.2 and 3.1 ns unplaced) against 23 and 22 (4.2 and 4.4 ns), with
+a quarter less area.
 
 7 Size
 ======

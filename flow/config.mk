@@ -54,7 +54,9 @@ export ABC_AREA              = 0
 
 # Multipliers are Booth encoded. The array form of the lanes' 12 x 7 partial
 # products took about 25 gate levels and missed setup at slow by 0.35 ns
-# after the ECO (runs r40, r41).
+# after the ECO (runs r40, r41). The lanes now form their products as
+# carry-save arrays in the RTL (run r48), so the setting reaches only the
+# issue sequencer's word index.
 export SYNTH_ARGS            = -booth
 export SYNTH_MEMORY_MAX_BITS = 8192
 

@@ -14,7 +14,7 @@ proc centre {inst} {
 proc lane_group {lane group} {
   set patterns [dict create \
     element "u_buffer\\.element_\[ab\]\\\\?\\\[(\\d+)\\\\?\\\]" \
-    first   "u_lane${lane}\\.(real|imag)_(real|imag)_(low|high)" \
+    first   "u_lane${lane}\\.(real|imag)_(sum|carry)" \
     second  "u_lane${lane}\\.out_(real|imag)" \
     capture "u_bank${lane}/capture_(real|imag)"]
   set found {}
