@@ -33,7 +33,15 @@ reviewed the same way from the requirements and the changed sections on
 test, clock gating, macro enables, readout and the bank pipeline. That
 review worked a start after done, ring accesses during a drain, squashes,
 back-to-back readouts, both resets in mid-readout, scan, status copies and
-forwards beside skipped writes by hand, and gave DR-34 to DR-40.
+forwards beside skipped writes by hand, and gave DR-34 to DR-40. The
+product lanes' carry-save form, the drive rule and the reset removal of
+release 1.3 (specification sections 6.4, 6.3 and 3.2) were reviewed the
+same way. That review modelled the carry-save array bit by bit against
+``a * conj(b)`` over 24,096 cases, every corner of -2048, -1, 0 and 2047
+among them, recomputed the constant rows, the level counts, the register
+count and the tables of section 6.3 from the slow Liberty, and worked a
+chain of repeaters and drive-1 cells on long nets through the rules. It
+gave DR-41 to DR-45.
 
 2 Findings
 ==========
@@ -401,6 +409,53 @@ list (design.json), and flow runs as in runs/README.rst.
        compiles the clock-gate cell, which it had lacked since the scaler's
        gate was added.
      - ``make scaler-cycles`` (58, 112 and 477 cycles); run f05.
+   * - DR-41
+     - A chain of ``sg13g2_buf_8`` repeaters 600 um apart has steps under
+       the spacing, so the chain rule cut it to its last buffer. The driver
+       then drives 1,800 um, 100 ps slower than the chain, with a 1.2 ns
+       edge, and the wire left exceeds the 700 um at which repair must
+       buffer.
+     - Moderate
+     - A chain is cut only where the wire left, from the chain's driver to
+       its last buffer, is at most the repeater spacing. The spacing is
+       720 um, that of ``sg13g2_buf_8`` in the table.
+     - ``flow/chains.tcl``; run r49 (chains cut at each stage in its logs).
+   * - DR-42
+     - Families that exist at drive 1 alone (xor2, o21ai, a22oi and others)
+       stayed at drive 1 up to 300 um under "its strongest cell". An
+       ``sg13g2_xor2_1`` on 290 um and four inputs takes 0.79 ns with a
+       0.89 ns edge, against 0.31 ns with an ``sg13g2_buf_2`` beside it.
+     - Moderate
+     - A drive-1 cell with no stronger twin gets a buffer of the least
+       drive beside it from 100 um. ``make repeater-table`` gives the
+       length from which the buffer pays for each such family (60 to
+       130 um, 200 for ``mux4`` and 250 for ``buf_1``).
+     - ``flow/drivers.tcl``; run r49 (drive-1 cells on long nets in its
+       logs).
+   * - DR-43
+     - "Every bit of the subtracted product enters inverted" also inverts
+       its negative-weight bits, which must enter true. Read so, ``a = b =
+       0`` gives an imaginary part of 8,384,512.
+     - Minor
+     - Text corrected: in the subtracted product a bit enters inverted when
+       its weight is positive and true when it is negative. The RTL did so.
+     - Bench, every run, on the RTL and both netlists (run r48).
+   * - DR-44
+     - The lane's register count could not be checked: the side-band was
+       given as 17 bits without widths, and the nine constant carry bits
+       depend on a row order that the text did not give.
+     - Minor
+     - The side-band widths, the row order and the grouping of each level
+       are now given, with the count that synthesis reports.
+     - ``make cell-table`` of run r48.
+   * - DR-45
+     - "0.007 ns at fast" for the shift-mode removal check had no sign, and
+       the check was said to depend only on the synchronizers' clock
+       arrival.
+     - Minor
+     - The figure is given as a slack, and the terms of the check are
+       named.
+     - Run r48, hold in mode ``shift`` at fast.
 
 3 Found sound
 =============

@@ -174,13 +174,17 @@ BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied to 1.
 
 In mode ``shift`` the reset synchronizers are bypassed, and ``rst_n`` and
 ``ring_rst_n`` are timed from the tester's budget, whose least input delay is
-0 ns from the registers' mean clock arrival. Their removal check at the
-synchronizers' first stages then depends only on how late those stages are
-clocked against that mean. In mode ``func`` the resets reach only the
-synchronizers and have no removal check, so the flow's repair, which works in
-that mode, never saw it (0.007 ns at fast in run r46). Hold and removal are
-therefore also repaired in mode ``shift`` once the clock tree is built, with
-the same margin of 0.08 ns as in mode ``func``.
+0 ns from the registers' mean clock arrival. The removal check at each
+register that a reset reaches compares that arrival plus the reset's delay
+from its port (an input buffer and the wire) with the register's own clock
+arrival plus the hold uncertainty and the cell's removal time. The
+synchronizers' first stages are clocked about 0.11 ns after the mean, and
+the reset's path is short, so the check is tight there. In mode ``func`` the
+resets reach only the synchronizers and have no removal check, so the
+flow's repair, which works in that mode, never saw it. Run r46 met it with
+a slack of +0.007 ns at fast. Hold and removal are therefore also repaired
+in mode ``shift`` once the clock tree is built, with the same margin of
+0.08 ns as in mode ``func``.
 
 3.3 Status copy
 ---------------
@@ -864,10 +868,11 @@ slew under 300 ps.
 
 The cells are slow against the wire, so repeaters pay only on nets of
 several hundred um. Repair inserts one wherever a wire runs longer than
-700 um, the spacing of ``sg13g2_buf_8``. A chain of repair buffers whose
-steps average less than that does no work as repeaters. Each such chain of
-three or more is cut to its last buffer after every setup repair, and the
-drive rule sizes what is left.
+720 um, the spacing of ``sg13g2_buf_8``. After every setup repair, a chain
+of three or more repair buffers is cut to its last buffer where the wire
+left, from the chain's driver to that buffer, is at most 720 um, because
+one sized buffer then does the chain's work. A chain over a longer wire
+stays, since its buffers may be repeaters.
 
 Below that length the driver's own resistance sets the delay. Driving a
 wire and four gate inputs (10 fF), a drive-1 buffer is slower than a drive-2
@@ -883,11 +888,32 @@ given below. Length is the half-perimeter of the net's pins.
    Length (um)      Least drive  Where the family has no such cell
    ===============  ===========  =========================================
    up to 100        1
-   100 to 300       2            its strongest cell
-   300 to 600       4            its strongest cell, or a drive-1 cell gets
-                                 an ``sg13g2_buf_4`` beside it
+   100 to 300       2            its strongest cell, or a drive-1 cell gets
+                                 an ``sg13g2_buf_2`` beside it
+   300 to 600       4            as above, with ``sg13g2_buf_4``
    over 600         8            as above, with ``sg13g2_buf_8``
    ===============  ===========  =========================================
+
+Several families exist at drive 1 alone. For them a buffer beside the cell
+pays back its own delay from far shorter nets than for ``sg13g2_buf_1``, as
+the second part of ``make repeater-table`` gives (a wire and four gate
+inputs, with and without an ``sg13g2_buf_2`` beside the cell).
+
+.. table:: Drive-1 cells with a buffer beside them
+
+   ===================  ======================  ============================
+   Cell                 Buffer pays from (um)   At 100 um, alone / buffered
+   ===================  ======================  ============================
+   ``sg13g2_buf_1``     250                     262 / 315 ps
+   ``sg13g2_xor2_1``    100                     380 / 379 ps
+   ``sg13g2_xnor2_1``   130                     341 / 360 ps
+   ``sg13g2_o21ai_1``   70                      403 / 357 ps
+   ``sg13g2_nand3_1``   90                      331 / 312 ps
+   ``sg13g2_nand4_1``   70                      385 / 338 ps
+   ``sg13g2_a22oi_1``   80                      375 / 347 ps
+   ``sg13g2_a221oi_1``  60                      491 / 422 ps
+   ``sg13g2_mux4_1``    200                     449 / 486 ps
+   ===================  ======================  ============================
 
 Registers are the exception. The drive-2 scan flip-flop is 9.1 um2 (14%)
 larger than the drive-1, five times the step between two buffers, and about
@@ -909,12 +935,17 @@ The real part is ``ar*br + ai*bi`` and the imaginary part ``ai*br - ar*bi``,
 each exact in 25 bits. Stage 1 forms the partial products of both terms of
 each part as rows of an array, 24 rows of 12 bits, and reduces them with a
 tree of full adders to a sum and a carry vector of 25 bits. Stage 2 adds the
-two vectors. Bit 11 of each factor weighs -2^11, so a partial product bit
-whose weight is negative, and every bit of the subtracted product, enters
-the array inverted as ``(1 - p) - 1``. The -1 terms are gathered into one
-constant row (0x1002000 for the real part, 0x1001FFF for the imaginary
-part), and the carry out of bit 24 is dropped. The tree has seven levels
-(25, 17, 12, 8, 6, 4, 3, 2 rows).
+two vectors. Bit 11 of each factor weighs -2^11. In an added product a
+partial product bit whose weight is negative enters the array inverted, as
+``(1 - p) - 1``. In the subtracted product a bit enters inverted when its
+weight is positive and true when its weight is negative. The -1 terms are
+gathered into one constant row (0x1002000 for the real part, 0x1001FFF for
+the imaginary part), and the carry out of bit 24 is dropped. Row ``2k`` holds
+``ar * br[k]`` (``ai * br[k]`` for the imaginary part), row ``2k+1`` holds
+``ai * bi[k]`` (``ar * bi[k]``), and row 24 the constant. Each level
+compresses its rows in order, three at a time, and passes the one or two
+left over to the next, so the tree has seven levels (25, 17, 12, 8, 6, 4,
+3, 2 rows).
 
 .. table:: Lane registers
 
@@ -922,12 +953,13 @@ part), and the carry out of bit 24 is dropped. The tree has seven levels
    Stage      Bits  Content
    =========  ====  ====================================================
    1          100   sum and carry vectors of the real and imaginary part
-   1          17    valid, word, slot, clear, forward and last
+   1          17    valid (1), word (8), slot (5), clear, forward, last
    2          50    ``out_real``, ``out_imag``
    2          17    the same side-band, one cycle later
    =========  ====  ====================================================
 
-Synthesis removes nine carry bits that are always zero, so a lane holds 175
+Synthesis finds nine carry bits that are always zero (seven of the real
+part and two of the imaginary part) and removes them, so a lane holds 175
 registers. The lane's latency and ports are those of the earlier form, which
 registered the eight products of 12-bit by 6-bit halves in stage 1 and added
 four terms in stage 2. In that form each stage took about 28 cells and

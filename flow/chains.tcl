@@ -4,14 +4,14 @@
 
 # Repair can string dozens of single buffers on one side path and then give
 # up on it. Such a chain only adds delay, and once legalization spreads it,
-# each of its buffers drives a long wire. A chain that follows a wire does no
-# better: its buffers stand far closer than the repeater spacing of
-# specification section 6.3, and one sized buffer does the work. In every
-# chain of three or more whose steps average under that spacing, all but the
-# last buffer are taken out. The last one keeps the chain's loads, and the
-# drive rule of drivers.tcl sizes it and the chain's first driver for the
-# wire that is left.
-set ::repeater_spacing 700
+# each of its buffers drives a long wire. A chain of three or more repair
+# buffers is cut to its last buffer where the wire left, from the chain's
+# driver to that buffer, is no longer than the repeater spacing of
+# specification section 6.3, so one sized buffer does the work of the
+# chain. The last buffer keeps the chain's loads, and the drive rule of
+# drivers.tcl sizes it and the chain's driver. A chain over a longer wire
+# stays, as its buffers may be repeaters.
+set ::repeater_spacing 720
 
 proc rebuffer_driver {inst} {
   set net [[$inst findITerm A] getNet]
@@ -25,10 +25,7 @@ proc rebuffer_driver {inst} {
   return [$driver getInst]
 }
 
-proc remove_local_chains {{min_count 3} {max_step ""}} {
-  if {$max_step eq ""} {
-    set max_step $::repeater_spacing
-  }
+proc remove_local_chains {{min_count 3}} {
   set followers [dict create]
   set rebuffers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -48,16 +45,16 @@ proc remove_local_chains {{min_count 3} {max_step ""}} {
       continue
     }
     set chain [list $inst]
-    set span 0
     while {[dict exists $followers [[lindex $chain end] getName]]} {
-      set next [dict get $followers [[lindex $chain end] getName]]
-      lassign [[lindex $chain end] getLocation] x0 y0
-      lassign [$next getLocation] x1 y1
-      incr span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      lappend chain $next
+      lappend chain [dict get $followers [[lindex $chain end] getName]]
     }
-    set steps [expr {[llength $chain] - 1}]
-    if {[llength $chain] >= $min_count && $span < $steps * [to_dbu $max_step]} {
+    set head [[[$inst findITerm A] getNet] getFirstOutput]
+    if {[llength $chain] < $min_count || $head eq "NULL"} {
+      continue
+    }
+    lassign [$head getAvgXY] found x0 y0
+    lassign [[lindex $chain end] getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= [to_dbu $::repeater_spacing]} {
       incr chains
       foreach member [lrange $chain 0 end-1] {
         lappend chained [$member getName]

@@ -16,12 +16,12 @@
 # A register's drive-2 twin costs 9.1 um2 (14%), five times the step of a
 # buffer, and 2,100 registers drive nets over 100 um, so registers take it
 # from 200 um, where the drive-1 cell loses 76 ps. A family without a strong
-# enough cell takes its strongest. A drive-1 cell
-# with no stronger twin gets a buffer beside it on a net over 300 um, where
-# the buffer's own delay is paid back, except in the ECO, which only sizes.
+# enough cell takes its strongest. A drive-1 cell with no stronger twin
+# (xor2, o21ai, a22oi, nand3 and others) gets a buffer of the least drive
+# beside it, since for those cells the buffer pays back its own delay from
+# about 100 um. The ECO only sizes.
 set ::drive_steps {{100 2} {300 4} {600 8}}
 set ::register_steps {{200 2}}
-set ::buffer_beyond 300
 
 proc net_length {net} {
   set box [$net getTermBBox]
@@ -77,8 +77,10 @@ proc drive_twins {master} {
 
 proc size_long_net_drivers {label {buffers 1}} {
   set block [ord::get_db_block]
-  set buffer_4 [[ord::get_db] findMaster sg13g2_buf_4]
-  set buffer_8 [[ord::get_db] findMaster sg13g2_buf_8]
+  set buffer_by_drive [dict create]
+  foreach drive {2 4 8} {
+    dict set buffer_by_drive $drive [[ord::get_db] findMaster sg13g2_buf_$drive]
+  }
   set weak_before 0
   set resized 0
   set buffered 0
@@ -116,8 +118,8 @@ proc size_long_net_drivers {label {buffers 1}} {
     }
     if {$twin ne ""} {
       lappend changes [list resize $inst $twin]
-    } elseif {$buffers && $drive == 1 && $length > $::buffer_beyond} {
-      lappend changes [list buffer $inst $net [expr {$need > 4 ? $buffer_8 : $buffer_4}]]
+    } elseif {$buffers && $drive == 1} {
+      lappend changes [list buffer $inst $net [dict get $buffer_by_drive $need]]
     }
   }
 

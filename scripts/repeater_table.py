@@ -17,6 +17,8 @@ import numpy as np
 
 LIBERTY = "/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 BUFFERS = ["sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
+SINGLES = ["sg13g2_buf_1", "sg13g2_xor2_1", "sg13g2_xnor2_1", "sg13g2_o21ai_1", "sg13g2_nand3_1",
+           "sg13g2_nand4_1", "sg13g2_a22oi_1", "sg13g2_a221oi_1", "sg13g2_mux4_1"]
 
 
 def cell_text(liberty, name):
@@ -118,6 +120,31 @@ def main():
                 reach = length
         print(f"{name:14s} {buffer['pin'] * 1e3:8.2f} {spacing:10.0f} {rate * 1e6:7.0f} "
               f"{delay2 / (2 * spacing) * 1e6:7.0f} {reach:13.0f}")
+
+    break_even(liberty, r_wire, c_wire)
+
+
+def break_even(liberty, r_wire, c_wire):
+    # A drive-1 cell driving a wire and four gate inputs (10 fF), against the
+    # same cell driving an sg13g2_buf_2 beside it that drives them
+    helper = {kind: table(cell_text(liberty, "sg13g2_buf_2"), kind) for kind in
+              ("cell_rise", "cell_fall", "rise_transition", "fall_transition")}
+    print()
+    print(f"{'Drive-1 cell':18s} {'buffer pays from (um)':>22s} {'alone / buffered at 100 um (ps)':>32s}")
+    for name in SINGLES:
+        cell = {kind: table(cell_text(liberty, name), kind) for kind in
+                ("cell_rise", "cell_fall", "rise_transition", "fall_transition")}
+        reach = None
+        at_100 = None
+        for length in range(10, 1001, 10):
+            alone, _ = stage(cell, length, 0.15, r_wire, c_wire, 0.010)
+            first, slew = stage(cell, 5, 0.15, r_wire, c_wire, 0.0025)
+            second, _ = stage(helper, length, slew, r_wire, c_wire, 0.010)
+            if reach is None and first + second < alone:
+                reach = length
+            if length == 100:
+                at_100 = (alone, first + second)
+        print(f"{name:18s} {reach:22d} {at_100[0] * 1e3:15.0f} / {at_100[1] * 1e3:.0f}")
 
 
 if __name__ == "__main__":
