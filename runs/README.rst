@@ -28,7 +28,9 @@ and of r39 and r40 are from the command's timing run on the routed database, whi
 signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN and pNN clock tree stages on the placement of the unchanged flow. r19 was judged after
 design repair alone, and r21, r23 and r25 stopped before any timing was
 reported. r26 and r27 share their placement; r27 is the tree of r26 with
-the locked legalization.
+the locked legalization. Runs p03 to p06 stopped at the stage named, and
+their figures are the flow's own after that stage's repair, with the area
+of its ``report_design_area`` before the repair on global routes.
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -81,6 +83,10 @@ r45    make signoff        +0.109   0         +0.048       0 edges     0      1,
 p01    clock tree, B       -0.025   -0.035    +0.074       none        none   1,454,942 + 720,269, before repair
 r46    make signoff        +0.166   0         +0.007       0 edges     0      1,474,336 + 720,269 (61.0%)
 p02    global route        -0.079   -0.1      +0.080       0 edges     none   not read
+p03    global place fails  none     none      none         none        none   none
+p04    clock tree          -0.388   -2.476    +0.072       none        none   not read
+p05    global route        -0.23    -0.66     +0.08        0 edges     none   2,189,488 (61%)
+p06    global route        -0.09    -0.26     +0.08        0 edges     none   2,185,692 (61%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -143,6 +149,16 @@ r46    release run of release 1.2: power from 162.3 to 120.2 mW, ``r46_power.rst
        SIGNOFF PASS after --record, views built and checked
 p02    repair without sg13g2_buf_1: 310 of 8,616 go              ``p02_weak_buffers.rst``
        setup within the runs' spread; not taken
+p03    lanes in inclusive regions: the placer diverges           ``p03_lane_regions.rst``
+p04    lanes held at their banks' mouths: compact, but setup     ``p04_lane_boxes.rst``
+       0.3 ns worse at the tree; not taken
+p05    drive by net length, chains cut after every repair,       ``p05_drive_rule.rst``
+       300 um clock repeaters, shift-mode hold repair: kept;
+       the lanes hold every worst path
+p06    doubled timing weights in global placement: within the    ``p06_net_weights.rst``
+       runs' spread; not taken
+f05    DR-40: the scaler's pass 2 traced, 112 cycles stand,      ``f05_scaler_pass2.rst``
+       the text corrected
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
