@@ -161,7 +161,7 @@ export BANK_GROUPS =
 # The kit's fanout limit of 8 binds the tree too, at its leaves and its root.
 # CTS_ARGS replaces the flow's own arguments, so these are repeated there.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 300
+export CTS_BUF_DISTANCE       = 200
 
 # Buffers sized for what they drive. Left without a list, the tree builder
 # took sg13g2_buf_16 for all 4,600 buffers, 43 mW of the workload's 162 mW
@@ -171,8 +171,9 @@ export CTS_BUF_DISTANCE       = 300
 # 150 um apart, not 100, take about 500 buffers out of the gated trees,
 # whose registers lie far apart (run p01). At 150 um the repeaters made
 # most of the tree's 26 levels and 3.5 ns of insertion at slow (run r46).
-# An sg13g2_buf_8 keeps its edge under 90 ps at slow over 300 um of wire
-# (specification section 6.3), so the repeaters stand 300 um apart. The clock
+# At 300 um the tree builder gave the root of 39 small gated trees 16 loads,
+# over the kit's fanout limit of 8 (run r47), so the repeaters stand 200 um
+# apart, where an sg13g2_buf_8 keeps its edge under 70 ps at slow. The clock
 # nets take no wider rule: with one, a tree net beside the bank 1 macro took
 # most of a global-route column's tracks (run r09).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
