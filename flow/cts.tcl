@@ -53,6 +53,13 @@ proc update_clock_timing {} {
 
 set block [ord::get_db_block]
 set tap_master [[ord::get_db] findMaster $::env(SRAM_TAP_BUFFER)]
+
+# The shorter tree of release 1.3 has no buffer early enough within 1,000 um
+# of bank 2's pins: the best tap there came 0.34 ns late (run r48). Taps may
+# reach 1,600 um, and the buffer at the tree drives that wire as an
+# sg13g2_buf_16.
+set wire_master [[ord::get_db] findMaster sg13g2_buf_16]
+set tap_reach 1600
 set advance [expr {$::env(SRAM_CLOCK_ADVANCE) * 1e-9}]
 set tolerance 0.1e-9
 
@@ -131,7 +138,7 @@ dict for {group pins} $groups {
     set cy [expr {$cy + [to_um $y] / [llength $pins]}]
   }
 
-  set tap [odb::dbInst_create $block $tap_master clkbuf_sram_${group}_0]
+  set tap [odb::dbInst_create $block $wire_master clkbuf_sram_${group}_0]
   set near [odb::dbInst_create $block $tap_master clkbuf_sram_$group]
   set wire_net [odb::dbNet_create $block clknet_sram_${group}_0]
   set tap_net [odb::dbNet_create $block clknet_sram_$group]
@@ -148,12 +155,12 @@ dict for {group pins} $groups {
 
   set tried {}
   set best {}
-  for {set trial 0} {$trial < 4} {incr trial} {
+  for {set trial 0} {$trial < 6} {incr trial} {
     set ranked {}
     foreach candidate $candidates {
       lassign $candidate name net arrival x y
       set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {$name in $tried || $distance > 1000} {
+      if {$name in $tried || $distance > $tap_reach} {
         continue
       }
       set estimate [expr {$arrival + $tap_delay + $wire_delay * $distance + $bias}]
@@ -187,7 +194,7 @@ dict for {group pins} $groups {
     }
   }
   if {![llength $best]} {
-    utl::error FLW 913 "no tree buffer within 1000 um of the $group SRAM clock pins"
+    utl::error FLW 913 "no tree buffer within $tap_reach um of the $group SRAM clock pins"
   }
 
   lassign $best measured net x y
