@@ -132,10 +132,25 @@ proc size_long_net_drivers {label {buffers 1}} {
       }
     } else {
       lassign $change kind inst net buffer
-      lassign [$inst getLocation] x y
+      if {[llength [$net getBTerms]]} {
+        continue
+      }
+      # The buffer is made in the database: insert_buffer stops with EST-0104
+      # when the setup repair before it found nothing to repair (run r49)
       set name ${label}_drive_buffer_$buffered
-      insert_buffer -buffer_cell [$buffer getName] -net [get_nets [$net getName]] \
-        -location [list [to_um $x] [to_um $y]] -buffer_name $name -net_name ${name}_net
+      set cell [odb::dbInst_create [ord::get_db_block] $buffer $name]
+      set driven [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $driven
+        }
+      }
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $driven
+      lassign [$inst getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
       incr buffered
     }
   }
