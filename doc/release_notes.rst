@@ -16,7 +16,7 @@ signed off. It takes 120.2 mW on the bench's sustained workload at
 typical, against 162.3 mW for release 1.1, with the same function,
 throughput, outline, macros and targets.
 
-The release commit is 6818fd4, tagged ``v1.2``. Its release run, r46, was
+The release commit is 6818fd4. Its release run, r46, was
 one ``make signoff`` in a clean checkout of that commit with an empty build
 folder, at the Makefile's default of seven threads. That run passed every
 check but two. ``record`` failed because the power and the areas moved
@@ -32,8 +32,8 @@ handoff`` and ``make handoff-check`` built and checked the views. The
 renewed ``runs/signoff.csv`` and these notes are committed after the
 release commit, and no input of the build changes with them.
 
-Release 1.1 (commit d52217f, tag ``v1.1``, run r45) and release 1.0
-(commit 107c435, tag ``v1.0``, run r41) are superseded.
+Release 1.1 (commit d52217f, run r45) and release 1.0 (commit 107c435,
+run r41) are superseded.
 
 2 Delivered views
 =================
