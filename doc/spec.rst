@@ -298,34 +298,39 @@ edge.
 
 The tree's buffers are sized for what they drive, and no buffer drives more
 than 8 loads, which is the kit's fanout limit at every level. The table
-below gives the plan by level, with the counts of the tree built on the
-placement of release 1.1 (run p01).
+below gives the plan by level, with the counts of the tree of release 1.3
+at the end of the clock tree stage (run r49).
 
 .. table:: Clock tree drivers by level
 
    ==============  ==================  ==========================================  =======
    Level           Driver              Load                                        Count
    ==============  ==================  ==========================================  =======
-   Root, upper     ``sg13g2_buf_16``   the port's wire east to the middle of the   914
+   Root, upper     ``sg13g2_buf_16``   the port's wire east to the middle of the   1,347
                                        sinks, and H-tree branches of several
                                        hundred um, each to at most 8 buffers
-   Lower           ``sg13g2_buf_8``    branches and repeaters at most 150 um       1,971
+   Lower           ``sg13g2_buf_8``    branches and repeaters at most 200 um       1,111
                                        apart, each to at most 8 buffers or gates
-   Leaf            ``sg13g2_buf_4``    a cluster of at most 8 flip-flops within    1,332
-                                       50 um, about 40 fF with its wire
-   Balance loads   inverters 1 to 4    dummy loads that even out branch delays     427
+   Leaf            ``sg13g2_buf_4``,   a cluster of at most 8 flip-flops within    1,262
+                   ``sg13g2_buf_8``    50 um, about 40 fF with its wire; a leaf
+                                       whose pins span over 150 um takes
+                                       ``sg13g2_buf_8``
+   Balance loads   inverters 1 to 4    dummy loads that even out branch delays     481
    ==============  ==================  ==========================================  =======
 
-Repeaters are placed 150 um apart. That is within the tree builder's reach
-of the kit's fanout limit and takes about 500 buffers out of the gated
-trees, whose registers lie far apart (a matrix store word spans up to
-1,400 um of the store). A register's clock passes 16 to 21 cells, gates
-included. With ``sg13g2_buf_16`` alone the tree had 4,600 buffers and
-drew 43 mW of the workload's 162 mW. Sized, it draws about 22 mW on the same
-placement, and the registers' mean insertion delay at the slow corner rises
-from 3.06 to 3.18 ns, with the same spread of 0.62 ns. In the release 1.2
-layout, with seven more gates, the clock network draws 17.9 mW, and the
-registers' mean insertion delay at slow is 3.26 ns at sign-off (run r46).
+Repeaters are placed 200 um apart. At 150 um (releases 1.1 and 1.2) they
+made most of the tree's depth: a register's clock passed up to 26 cells,
+gates included, and the registers' mean insertion delay at slow was 3.26 ns
+at sign-off (run r46). An ``sg13g2_buf_8`` keeps its edge under 70 ps at
+slow over 200 um of wire (section 6.3). At 300 um the tree builder gave the
+root of 39 small gated trees 16 loads, over the fanout limit (run r47). The
+last level of an H-tree can leave a leaf buffer with registers spread along
+a bank channel, which an ``sg13g2_buf_4`` drove at 144 ps of slew at
+typical (622 um, run r46), so a leaf buffer whose pins span more than 150 um
+is taken to ``sg13g2_buf_8``. In release 1.3 a register's clock passes at
+most 19 cells and the registers' mean insertion delay at slow is 2.82 ns at
+the clock tree stage, against 3.50 ns for release 1.2 at the same stage
+(``make clock-report``, placement parasitics).
 
 The placer puts each clock gate among its registers. The gates are sinks of
 the ungated tree, and each gated branch has its own tree below its gate. The
@@ -337,10 +342,13 @@ free registers.
 
 The SRAM clock pins are left off the tree while it is built. After it, the
 four pins of each bank, and the pin of each table, hang on a pair of
-``sg13g2_buf_8``: one beside a buffer of the ungated tree drives the wire to
-one beside the pins. The tree buffer is chosen so that the pins' arrival at
-the slow corner lies 1.0 ns ahead of the registers' mean arrival. A tap more
-than 0.25 ns from that target is an error of the flow.
+buffers: an ``sg13g2_buf_16`` beside a buffer of the ungated tree drives the
+wire, up to 1,600 um, to an ``sg13g2_buf_8`` beside the pins. The tree
+buffer is chosen so that the pins' arrival at the slow corner lies 1.0 ns
+ahead of the registers' mean arrival. The shorter tree of release 1.3 has
+no buffer that early within 1,000 um of bank 2's pins, which is why the
+taps reach further (run r48). A tap more than 0.25 ns from that target is
+an error of the flow.
 
 The advance follows from the SRAM input hold, as given below. Clock to
 output is that of the scan flip-flop with the early derate, and the margin is
@@ -382,8 +390,9 @@ arrivals.
    ======================  ==================  ============  ==================  ============
    Group                   Insertion, slow     Skew, slow    Insertion, fast     Skew, fast
    ======================  ==================  ============  ==================  ============
-   Registers               3.0 to 3.9 ns       0.85 ns       1.35 to 1.7 ns      0.37 ns
-   Bank loop registers     within the above    0.3 ns        within the above    0.2 ns
+   Registers               2.25 to 3.2 ns      0.95 ns       1.0 to 1.4 ns       0.38 ns
+   Bank loop registers     within the above    0.4 ns        within the above    0.15 ns
+   Port registers          within the above    0.46 ns       within the above    0.2 ns
    SRAMs                   1.0 +- 0.25 ns      0.25 ns       0.3 to 0.5 ns       0.15 ns
                            before the mean                   before the mean
    ======================  ==================  ============  ==================  ============

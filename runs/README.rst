@@ -22,7 +22,7 @@ is the placer's routing estimate, as the share of overflowing tiles, and
 from r10 on the global router's count of overflowing edges. The figures of
 r11 are those of the flow's final report on its own extraction, and its DRC
 count is the detailed router's. r14 was stopped during global placement to
-make way for r15. The figures of r18, r22, r28, r32 and r41 to r46 are those of the sign-off command's
+make way for r15. The figures of r18, r22, r28, r32 and r41 to r47 are those of the sign-off command's
 whole run, and their DRC count is the command's deck. Those of r29 to r31
 and of r39 and r40 are from the command's timing run on the routed database, which ``make
 signoff`` makes for the ECO. Runs eNN are ECOs on a routed database, and runs cNN and pNN clock tree stages on the placement of the unchanged flow. r19 was judged after
@@ -30,7 +30,8 @@ design repair alone, and r21, r23 and r25 stopped before any timing was
 reported. r26 and r27 share their placement; r27 is the tree of r26 with
 the locked legalization. Runs p03 to p06 stopped at the stage named, and
 their figures are the flow's own after that stage's repair, with the area
-of its ``report_design_area`` before the repair on global routes.
+of its ``report_design_area`` before the repair on global routes. r48
+stopped in the clock tree stage, and its figures are those of placement.
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -87,6 +88,8 @@ p03    global place fails  none     none      none         none        none   no
 p04    clock tree          -0.388   -2.476    +0.072       none        none   not read
 p05    global route        -0.23    -0.66     +0.08        0 edges     none   2,189,488 (61%)
 p06    global route        -0.09    -0.26     +0.08        0 edges     none   2,185,692 (61%)
+r47    make signoff        +0.124   0         +0.060       0 edges     0      1,469,965 + 720,269 (60.9%)
+r48    clock tree fails    +0.42    0         none         none        none   1,983,661 (55%), placed
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -159,6 +162,12 @@ p06    doubled timing weights in global placement: within the    ``p06_net_weigh
        runs' spread; not taken
 f05    DR-40: the scaler's pass 2 traced, 112 cycles stand,      ``f05_scaler_pass2.rst``
        the text corrected
+r47    drive rule at sign-off: bank loops from +0.30 to +0.48    ``r47_drive_rule.rst``
+       ns, removal in shift +0.267 ns, clock slew 86.5 ps; the
+       lanes miss the margin (+0.124 ns); clock fanout over 8
+       at 300 um
+r48    carry-save lanes: +0.42 ns at placement, a quarter less   ``r48_carry_save_lanes.rst``
+       lane area; SRAM taps out of reach of the shorter tree
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
