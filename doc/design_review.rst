@@ -447,7 +447,7 @@ list (design.json), and flow runs as in runs/README.rst.
      - Minor
      - The side-band widths, the row order and the grouping of each level
        are now given, with the count that synthesis reports.
-     - ``make cell-table`` of run r48.
+     - ``make cell-table`` of run r49.
    * - DR-45
      - "0.007 ns at fast" for the shift-mode removal check had no sign, and
        the check was said to depend only on the synchronizers' clock
@@ -455,7 +455,7 @@ list (design.json), and flow runs as in runs/README.rst.
      - Minor
      - The figure is given as a slack, and the terms of the check are
        named.
-     - Run r48, hold in mode ``shift`` at fast.
+     - Runs r47 and r49, removal in mode ``shift`` at fast.
 
 3 Found sound
 =============

@@ -69,6 +69,60 @@ foreach net [$block getNets] {
 }
 puts "ECO: $renamed nets renamed apart from instances"
 
+# The tree builder can give the root of a small gated tree up to 16 loads,
+# over the kit's fanout limit of 8 (two raw-buffer read trees in run r49,
+# 39 trees with repeaters 300 um apart in run r47). The loads of such a net
+# are split, in order along the longer side of their box, into groups of at
+# most 8, each behind a new buffer of the driver's own size at the group's
+# centre, so the driver keeps a few loads and every load gains one level.
+set fanout_limit 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  if {[llength $loads] <= $fanout_limit} {
+    continue
+  }
+  set places {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend places [list $iterm $x $y]
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
+  set places [lsort -integer -index $axis $places]
+  set groups [expr {([llength $places] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $places] + $groups - 1) / $groups}]
+  set master [[$driver getInst] getMaster]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set group [lrange $places $first [expr {$first + $size - 1}]]
+    set name clock_split_[incr split]
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    set sx 0
+    set sy 0
+    foreach item $group {
+      lassign $item iterm x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sx $x
+      incr sy $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "ECO: $split buffers split clock nets over $fanout_limit loads"
+
 # A register hung straight on a trunk net of the tree, far from its driver,
 # sees that net's slew at its far end (162 ps at typical 720 um away in run
 # r41, over the 150 ps limit), so it gets a clock buffer of its own beside it.
