@@ -222,3 +222,44 @@ None stands in ``signoff/pending``. Three mutants survive (31, 102 and
 (+0.007 ns) leave little room. No flow setting yet keeps the weakest
 buffers off long nets. Review finding DR-40, a two-cycle difference between
 a hand count and the RTL's count of one scaler table, is open.
+
+9 Changes for release 1.3
+=========================
+
+Release 1.3 wins back timing margin at the same clock and in the same
+outline, against goals of 0.364 ns of setup (5% of the period) and 0.030 ns
+of hold in every mode and corner, 135 ps of clock slew at typical, at most
+126.0 mW on the workload and at most release 1.2's cell area. It is not
+released yet. Its candidate run is r49, and ``runs/signoff.csv`` holds that
+run's figures. The changes below are in the repository, each with the run
+that decided it. The function, the interface and the latency are unchanged.
+
+.. table:: Changes for release 1.3
+
+   ============================================================  ===========
+   Change                                                        Run
+   ============================================================  ===========
+   The product lanes form each part of ``a * conj(b)`` as one     r48, r49
+   carry-save array, so each stage passes about 18 cells in
+   place of 28 (specification section 6.4, DR-41 to DR-45)
+   Every net's driver is sized for its length after each         p05, r47
+   repair, port buffers are ``sg13g2_buf_4`` and wires over
+   720 um get a repeater (section 6.3)
+   Chains of repair buffers are cut after every setup repair,     p05, r47
+   the repair on global routes included, where the wire left is
+   at most 720 um
+   Clock repeaters stand 200 um apart and spread leaves take      p05, r47,
+   ``sg13g2_buf_8``: 19 levels in place of 26, 0.7 ns less        r49
+   insertion delay
+   SRAM clock taps reach 1,600 um from an ``sg13g2_buf_16``       r48
+   Hold and removal are repaired in mode ``shift`` after the      p05, r47
+   tree: ``rst_n`` removal from +0.007 to +0.267 ns
+   The ECO repairs setup with a margin of 0.6 ns and splits       r47, r49
+   clock nets over the fanout limit
+   The goals of release 1.3 in ``signoff/flinders_cov.toml``      r47
+   DR-40 closed by a cycle trace of the scaler's pass 2           f05
+   ============================================================  ===========
+
+Lane regions and lane boxes were tried for the lanes' placement and not
+taken (runs p03 and p04), and so were stronger timing weights in global
+placement (p06).

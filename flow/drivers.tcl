@@ -81,7 +81,7 @@ proc size_long_net_drivers {label {buffers 1}} {
   foreach drive {2 4 8} {
     dict set buffer_by_drive $drive [[ord::get_db] findMaster sg13g2_buf_$drive]
   }
-  set weak_before 0
+  set weak_before [count_weak_long_drivers]
   set resized 0
   set buffered 0
   set changes {}
@@ -99,9 +99,6 @@ proc size_long_net_drivers {label {buffers 1}} {
     set master [$inst getMaster]
     set need [drive_needed $length $master]
     regexp {_(\d+)$} [$master getName] -> drive
-    if {$drive == 1 && $length > [lindex $::drive_steps 0 0]} {
-      incr weak_before
-    }
     if {$drive >= $need} {
       continue
     }
