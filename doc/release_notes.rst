@@ -231,7 +231,9 @@ outline, against goals of 0.364 ns of setup (5% of the period) and 0.030 ns
 of hold in every mode and corner, 135 ps of clock slew at typical, at most
 126.0 mW on the workload and at most release 1.2's cell area. It is not
 released yet. Its candidate run is r49, and ``runs/signoff.csv`` holds that
-run's figures. The changes below are in the repository, each with the run
+run's figures. r49 met every goal but hold, which it missed at +0.0116 ns
+on one path at the fast corner after the ECO's rerouting, and that row
+stands in ``signoff/pending``. The changes below are in the repository, each with the run
 that decided it. The function, the interface and the latency are unchanged.
 
 .. table:: Changes for release 1.3
@@ -240,8 +242,8 @@ that decided it. The function, the interface and the latency are unchanged.
    Change                                                        Run
    ============================================================  ===========
    The product lanes form each part of ``a * conj(b)`` as one     r48, r49
-   carry-save array, so each stage passes about 18 cells in
-   place of 28 (specification section 6.4, DR-41 to DR-45)
+   carry-save array, so no lane path is among the 200 worst at
+   sign-off (specification section 6.4, DR-41 to DR-45)
    Every net's driver is sized for its length after each         p05, r47
    repair, port buffers are ``sg13g2_buf_4`` and wires over
    720 um get a repeater (section 6.3)

@@ -6,7 +6,8 @@ The block is implemented flat on IHP SG13G2 with the flow of ``flow/``. Each
 run below took the RTL of its day from synthesis through placement, and each
 has a record beside this file with the tool's lines, the cause found and the
 change that followed. The placement picture of the latest run is
-``place.png``, with flip-flops coloured by unit.
+``place.png``, with flip-flops coloured by unit, and the routed layout
+pictures are ``layout.png`` (r49) and ``r47_layout.png``.
 
 1 Run table
 ===========
@@ -90,6 +91,7 @@ p05    global route        -0.23    -0.66     +0.08        0 edges     none   2,
 p06    global route        -0.09    -0.26     +0.08        0 edges     none   2,185,692 (61%)
 r47    make signoff        +0.124   0         +0.060       0 edges     0      1,469,965 + 720,269 (60.9%)
 r48    clock tree fails    +0.42    0         none         none        none   1,983,661 (55%), placed
+r49    ECO, sign-off       +0.575   0         +0.0116      0 edges     0      1,444,914 + 720,269 (60.2%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -168,6 +170,9 @@ r47    drive rule at sign-off: bank loops from +0.30 to +0.48    ``r47_drive_rul
        at 300 um
 r48    carry-save lanes: +0.42 ns at placement, a quarter less   ``r48_carry_save_lanes.rst``
        lane area; SRAM taps out of reach of the shorter tree
+r49    candidate of release 1.3: setup +0.575 ns, every check     ``r49_candidate.rst``
+       but the hold goal (+0.0116 ns against 0.030) passes; the
+       record renewed; release run not yet made
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``

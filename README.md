@@ -7,73 +7,83 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r46, the release 1.2 run: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
+![Routed layout of run r49, the release 1.3 candidate: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
 
 ## Status
 
-Release 1.2 (tag `v1.2`, commit 6818fd4) is signed off at 120.2 mW on the
-bench's sustained workload, against 162.3 mW for release 1.1 and a goal of
-146 mW. Its release run, r46, is one `make signoff` at seven threads in a
-clean checkout of that commit with an empty build folder. That run passed
-every check but `record`, whose figures had moved with the power, and
-`mutants`, whose bench did not start once (a file still held open by the
-command, `runs/r46_power.rst`). In the same checkout `signoff run
---record` renewed `runs/signoff.csv` and gave `SIGNOFF PASS`, and `signoff
-run --release` passed under the release bars. The project's scan-shift,
-four-state and table-reset checks passed, and the hand-off views passed
-`make handoff-check`. `signoff/pending` is empty. Release 1.1 (commit
-d52217f, tag `v1.1`, run r45) and release 1.0 (commit 107c435, tag `v1.0`)
-are superseded.
+Release 1.2 (commit 6818fd4, run r46) is the signed-off release. Release
+1.3, which wins back timing margin at the same clock, outline and power, is
+prepared but not yet released. Its candidate run, r49, built commit 7bf4380
+from a clean checkout at seven threads, and `signoff run --record` on that
+layout passed every check of the command but one goal of release 1.3 in
+`signoff/flinders_cov.toml`. It met setup of at least 0.364 ns in every
+mode and corner (+0.575 ns), clock slew at typical of at most 135 ps
+(94.6 ps), at most 126.0 mW on the workload (115.0 mW) and at most release
+1.2's cell area (1,444,914 um2). Hold missed its goal of 0.030 ns at
++0.0116 ns on one path at fast, after the ECO's rerouting, and stands in
+`signoff/pending`, so the verdict is `SIGNOFF FAIL` on `goals` alone.
+`runs/signoff.csv` holds that run's figures. The release run, one `make
+signoff` from a clean checkout of the commit that holds them, and the
+hand-off views of release 1.3 have not been made yet. The project's
+scan-shift, four-state and table-reset checks passed on r49.
+Release 1.1 (commit d52217f, run r45) and release 1.0 (commit 107c435, run
+r41) are superseded.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure of the
-release run r46 at commit 6818fd4, unless another run is named. Runs rNN,
-bNN and pNN are in `runs/README.rst`.
+The table gives each target of the specification, and each goal of release
+1.3, against the figure of the candidate run r49 (commit 7bf4380), with
+release 1.2's run r46 (commit 6818fd4) beside it. Runs rNN, bNN, fNN and pNN
+are in `runs/README.rst`.
 
-| Target | Specification | Measured | Commit, run |
+| Target | Specification or goal | r49, release 1.3 candidate | r46, release 1.2 |
 |---|---|---|---|
-| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 6818fd4, r46 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 | 6818fd4, `make lanes2` |
-| Matrix stream | 312 cycles | 312 | 6818fd4, r46 |
-| Bench on RTL and netlists | bit-exact, every run | 9 of 9 runs pass on the RTL, the synthesized and the final netlist, same-lag and workload included | 6818fd4, r46 |
-| Coverage, lines and branches | 90% | 99.81% lines, 98.39% branches | 6818fd4, r46 |
-| Mutants | 85% of 30, 70% of 20 control | 96.7%, 90.0% (survivors 31, 102 and 108) | 6818fd4, r46 |
-| Table inputs without asynchronous reset | none | none | 6818fd4, r46 |
-| Core clock, setup at slow | 7.272 ns, met | +0.166 ns | 6818fd4, r46 |
-| Setup at typical and fast | met | +1.666 ns, +2.397 ns | 6818fd4, r46 |
-| Hold, every corner | met | +0.246 ns at slow, +0.138 ns at typical, +0.056 ns at fast; shift +0.007 ns at fast | 6818fd4, r46 |
-| Shift mode, setup at slow | met | +1.433 ns | 6818fd4, r46 |
-| Slew, capacitance and fanout | within Liberty | within, at every corner (SRAM read pins included) | 6818fd4, r46 |
-| Clock slew at typical | 150 ps | 144.1 ps | 6818fd4, r46 |
-| Clock skew at port registers | within 3% of the period | 0.528 ns, passes | 6818fd4, r46 |
-| Delay cells at SRAM inputs | none | none | 6818fd4, r46, `make clock-report` |
-| Scan chains shift | 8 chains | 8 of 8, all 12,549 scan flip-flops on them | 6818fd4, r46 |
-| No control output unknown after reset | none | all known | 6818fd4, r46 |
-| Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um | e803c74, r13 |
-| Utilization in the frozen outline | reported | 61.0% of the core | 6818fd4, r46 |
-| Placed cells | about 33,000 planned | 72,838 placed (51,591 synthesized, 12,549 flip-flops) | 6818fd4, r46 |
-| Macros | eight, 720,000 um2 | eight, 720,269 um2 | 6818fd4, r46 |
-| Global route | no overflow | 0 overflows | 6818fd4, r46 |
-| Detailed route | clean | 0 violations, also after the ECO | 6818fd4, r46 |
-| DRC (main rules) | clean | 0 markers | 6818fd4, r46 |
-| LVS | clean | pass | 6818fd4, r46 |
-| Antennas | clean | pass | 6818fd4, r46 |
-| Static IR drop | 3% per rail | 0.09% (1.08 mV) | 6818fd4, r46 |
-| Power, sustained workload at typical | at most 146.0 mW (goal of release 1.2) | 120.2 mW: clock 17.9, sequential 34.7, combinational 18.8, SRAMs 48.8 | 6818fd4, r46 |
+| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0 |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 (`make lanes2`, commit d34d5da) | 39.0 |
+| Matrix stream | 312 cycles | 312 | 312 |
+| Bench on RTL and netlists | bit-exact, every run | every run passes on the RTL, the synthesized and the final netlist | 9 of 9 on all three |
+| Coverage, lines and branches | 90% | 99.82% lines, 98.39% branches | 99.81%, 98.39% |
+| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 108) | 96.7%, 90.0% |
+| Table inputs without asynchronous reset | none | none | none |
+| Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.575 ns (func, slow) | +0.166 ns |
+| Setup at typical and fast, func | met | +1.790, +2.480 ns | +1.666, +2.397 ns |
+| Hold, every mode and corner | met; goal 0.030 ns | +0.0116 ns (func and shift, fast), goal missed, in `signoff/pending` | +0.007 ns (shift, fast) |
+| Removal of `rst_n`, shift, fast | met | +0.216 ns | +0.007 ns |
+| Slew, capacitance and fanout | within Liberty and 8 | within, at every corner | within |
+| Clock slew at typical | 150 ps; goal 135 ps | 94.6 ps | 144.1 ps |
+| Clock skew at port registers | within 3% of the period or 500 ps | 0.572 ns, passes | 0.528 ns |
+| Clock tree levels, insertion at slow | reported | 19 levels, 2.664 ns | 26 levels, 3.256 ns |
+| Delay cells at SRAM inputs | none | none (`make clock-report`, clock tree stage) | none |
+| Scan chains shift | 8 chains | 8 of 8, all 12,390 scan flip-flops on them | 8 of 8 |
+| No control output unknown after reset | none | all known | all known |
+| Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um (commit e803c74, r13) | same |
+| Cell area | goal: at most 1,474,336 um2 | 1,444,914 um2 | 1,474,336 um2 |
+| Utilization in the frozen outline | reported | 60.2% of the core | 61.0% |
+| Placed cells | about 33,000 planned | 67,463 placed (48,224 synthesized, 12,390 flip-flops) | 72,838 (51,591 synthesized) |
+| Macros | eight, 720,000 um2 | eight, 720,269 um2 | same |
+| Global route | no overflow | 0 overflows | 0 |
+| Detailed route | clean | 0 violations, also after the ECO | 0 |
+| DRC (main rules) | clean | 0 markers | 0 |
+| LVS, antennas | clean | pass | pass |
+| Static IR drop | 3% per rail | 0.08% (0.91 mV) | 0.09% |
+| Power, sustained workload at typical | goal: at most 126.0 mW | 115.0 mW: clock 18.0, sequential 33.2, combinational 15.1, SRAMs 48.8 | 120.2 mW |
+| Drive-1 cells on nets over 100 um | reported | 2,415 (1,602 registers under 200 um) | 7,893 |
 
 Flat timing across a hierarchy does not apply, because the block is the only
 level. The DRC run leaves out the kit's extra rules and the density check, as
 a release of a block of this size does (`[decks]` in the sign-off
-configuration). The power goal is the project's own, set in
-`signoff/flinders_cov.toml` at 10% below release 1.1.
+configuration). The goals of release 1.3 are the project's own, set in
+`signoff/flinders_cov.toml` with their reasons. The clock slew bar of 135 ps
+is set there under `[limits]`, which the command accepts as a tighter bar.
 
 ## Release
 
 `doc/release_notes.rst` gives what release 1.2 delivers, its release run,
-its margins at every corner and the changes since releases 1.1 and 1.0.
-`doc/integration.rst` gives how to use the views. `make handoff` rebuilds
-the views in `build/handoff` from the layout of `make signoff`.
+its margins at every corner and the changes since releases 1.1 and 1.0, and
+lists the changes for release 1.3 with the run that decided each.
+`doc/integration.rst` gives how to use the views of release 1.2. `make
+handoff` rebuilds the views in `build/handoff` from the layout of `make
+signoff`.
 
 ## RTL freeze and outline
 
@@ -104,6 +114,13 @@ the products one to five cycles older (specification section 6.1, review
 findings DR-19 to DR-29). The revision adds about 660 flip-flops. The tie
 cells are shared up to their fanout limit (770 in place of 6,155, 39,082 um2
 less, run r33), and the outline stays at its frozen size.
+
+For release 1.3 the product lanes were rewritten after the routed layouts
+put every worst path inside them (runs p05 and r47). Each part of
+`a * conj(b)` is now one carry-save array reduced to a sum and a carry
+vector in stage 1 and added in stage 2, with the same function, ports and
+latency (specification section 6.4, review findings DR-41 to DR-45). A lane
+holds 53 fewer registers and a quarter less area (run r48).
 
 ## Use
 
@@ -143,30 +160,38 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- Three mutants survive, and the bars are met. Survivor 31 holds the
-  schedule table's read enable on, which reads words that no stage uses and
-  changes only the macro's power (runs/r46_power.rst). Survivor 102 (lane
-  2's `stage_last` stuck at 1) changes no output at the ports, because the
+- Hold misses the goal of release 1.3 by 0.018 ns (+0.0116 ns at fast in
+  r49, bank 0's `last[5]` to `drained`), after the ECO rerouted the nets
+  that it changed. The row stands in `signoff/pending`. A hold repair with
+  more margin in the ECO, or a second round after its rerouting, is the
+  next change.
+- Release 1.3 is not released. Its release run, one `make signoff` in a
+  clean checkout of the commit that holds r49's record, with `signoff run
+  --release`, `make handoff handoff-check`, the release notes and the
+  integration notes at that run, is the next step.
+- The product lanes are still spread by the placer: in r49 a lane's first
+  stage lies up to 683 um from its second and the second up to 1,265 um
+  from the bank's capture registers (`make lane-report`). Neither a region
+  (run p03, the placer diverged) nor a box at the bank's mouth (run p04,
+  0.3 ns worse at the clock tree) held them. The crossing was not
+  registered in the RTL. The carry-save form of the lanes (section 6.4)
+  took them out of the 200 worst paths instead, which is the cause that the
+  path reports of r46 and r47 gave.
+- Two mutants survive, and the bars are met. Survivor 102 (lane 2's
+  `stage_last` stuck at 1) changes no output at the ports, because the
   drain token of lane 2 arrives in the same cycle as those of lanes 0 and 1
   (runs/f04). Survivor 108 (`access_read` stuck at 0 in the last-access
   register) changes only the read's data field in the cycle of the update,
   which the table's read data overwrites one cycle later (runs/f02).
-- The clock slew at typical is 144.1 ps against 150 ps, and hold in shift
-  mode at the fast corner is met by 0.007 ns (r46). Both have little room
-  for a later change of the tree.
-- Design repair leaves chains of `sg13g2_buf_1` on long nets, and no flow
-  setting yet keeps the weakest buffers off them (runs/r45_paths.rst).
-  Repair without `sg13g2_buf_1` took out only 310 of 8,616, since most come
-  from synthesis and the earlier buffering, and was not taken (run p02).
-- Review finding DR-40 is open: the specification's 112 cycles for the
-  46-hole table are the RTL's own count, and a hand count from the pass 2
-  start rule gives 110.
+- 2,415 drive-1 cells still drive nets over 100 um in r49. 1,602 are
+  registers under 200 um, which the drive rule leaves at drive 1 for area,
+  and most others are `sg13g2_buf_1` that the repair placed after the last
+  drive rule, or delay cells (runs/r49).
+- Review finding DR-31 gives at most 112 cycles for tables whose hole ends
+  are present lags, and a traced table of 47 holes on one present lag takes
+  113 (run f05). The row states both.
 - The loop group is left to the placer, and the capture and write registers
   too: set in front of their pins, they overflowed the channels' global
   route (r35 to r38).
-- The ECO works on the sign-off command's parasitics and repairs setup with
-  a margin of 0.3 ns, because the flow's own extraction has read setup up
-  to 0.1 ns better than the command after routing (r45).
-- The RTL's cell count is about 1.5 times the planned 33,000 (51,591 cells
-  synthesized, 72,838 placed); `make cell-table` gives the counts by kind at
-  each stage.
+- The RTL's cell count is about 1.5 times the planned 33,000; `make
+  cell-table` gives the counts by kind at each stage.
