@@ -37,6 +37,80 @@ proc report_slack {label} {
   }
 }
 
+# Master and place of every instance, to find what a round changed
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+proc unchanged {before inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+# Legalize and route what a round changed. Only new and resized cells move
+# in legalization, and only nets with an added, resized or moved cell on
+# them are routed again. Run e03 found this clean on r42's database, where
+# kept wires had once stopped the router (DRT-1010, r11 and r18). Routing
+# every net again moves the critical nets that the repair never touched:
+# after r43's ECO the scaler's select read 0.25 ns worse than on the routed
+# database, with its last gates' loads grown from 34 and 86 fF to 86 and
+# 114 fF. Rerouted nets can break the antenna rule again. One round of
+# diodes left two nets over the rule in run r41, so it is repeated as the
+# flow does. repair_antennas returns true even when it finds nothing, so the
+# routed check decides each round.
+proc legalize_and_route {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $before $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set rerouted [dict create]
+  foreach inst [$block getInsts] {
+    if {[unchanged $before $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  set touched 0
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+  puts "ECO: $added cells added, $touched nets routed again"
+  global_route -end_incremental
+
+  set route_args [list -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 30
+    detailed_route {*}$route_args
+  }
+  check_antennas
+}
+
 read_signoff_parasitics $::env(ECO_PARASITICS)
 report_slack before
 
@@ -50,10 +124,7 @@ source [file dirname [info script]]/channels.tcl
 read_guides $::env(ECO_GUIDES)
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [snapshot]
 
 global_route -start_incremental
 
@@ -204,70 +275,30 @@ size_long_net_drivers eco 0
 repair_timing -setup -sequence "sizeup,swap" -setup_margin 0.6 -hold_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0.0 -hold_margin 0.05 -repair_tns 100 -verbose
 
-# Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Only nets with an added, resized or moved cell on them are routed again.
-# Run e03 found this clean on r42's database, where kept wires had once
-# stopped the router (DRT-1010, r11 and r18). Routing every net again moves
-# the critical nets that the repair never touched: after r43's ECO the
-# scaler's select read 0.25 ns worse than on the routed database, with its
-# last gates' loads grown from 34 and 86 fF to 86 and 114 fF.
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-set touched 0
-dict for {name net} $rerouted {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr touched
-  }
-}
-set added [expr {[llength [$block getInsts]] - [dict size $before]}]
-puts "ECO: $added cells added, $touched nets routed again"
-global_route -end_incremental
+legalize_and_route $before
 
 # ------------------------------------------------------------------------------
-# Routing and finishing
+# Second hold round, on the routed database
 # ------------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(ECO_WORK)/eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
+# The first round times its new cells' nets without parasitics (EST-0027),
+# so a clock buffer that it hangs on a trunk net is timed without the wire in
+# front of it. In run r49 the register behind such a buffer was clocked 0.13 ns
+# later at fast once routed, and a hold path into it, repaired to +0.058 ns,
+# read +0.004 ns on the ECO's extraction and +0.012 ns at sign-off, under
+# the 0.030 ns goal. The second round repairs hold on the extraction of the
+# routed result, with the setup goal of 0.364 ns kept as setup margin.
+extract_routed $::env(ECO_WORK)/eco_round1.spef
+report_slack round1
+set before [snapshot]
+global_route -start_incremental
+repair_timing -hold -setup_margin 0.4 -hold_margin 0.05 -repair_tns 100 -verbose
+legalize_and_route $before
 
-# Rerouted nets can break the antenna rule again. One round of diodes left
-# two nets over the rule in run r41, so it is repeated as the flow does.
-# repair_antennas returns true even when it finds nothing, so the routed
-# check decides each round.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -ratio_margin 30
-  detailed_route {*}$route_args
-}
-check_antennas
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
