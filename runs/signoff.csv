@@ -3,16 +3,16 @@ flinders_cov,bench_matrix_cycles,312
 flinders_cov,bench_snapshot_cycles,26
 flinders_cov,bench_workload_end_ns,1.40351e+06
 flinders_cov,bench_workload_start_ns,1.31881e+06
-flinders_cov,cell_area_um2,1.44491e+06
+flinders_cov,cell_area_um2,1.44495e+06
 flinders_cov,core_area_um2,3.59798e+06
 flinders_cov,die_area_um2,3.68307e+06
 flinders_cov,excepted_endpoints,2722
 flinders_cov,exceptions,16
-flinders_cov,hold_slack_ns,0.011558
+flinders_cov,hold_slack_ns,0.05776
 flinders_cov,max_delays_ns,7.272
 flinders_cov,period_ns,7.272
-flinders_cov,power_mw,115.033
+flinders_cov,power_mw,115.035
 flinders_cov,setup_slack_ns,0.574819
 flinders_cov,synth_cells,48224
 flinders_cov,timed_endpoints,66707
-flinders_cov,wire_length_um,4.43196e+06
+flinders_cov,wire_length_um,4.43198e+06
