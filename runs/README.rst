@@ -92,99 +92,103 @@ p06    global route        -0.09    -0.26     +0.08        0 edges     none   2,
 r47    make signoff        +0.124   0         +0.060       0 edges     0      1,469,965 + 720,269 (60.9%)
 r48    clock tree fails    +0.42    0         none         none        none   1,983,661 (55%), placed
 r49    ECO, sign-off       +0.575   0         +0.0116      0 edges     0      1,444,914 + 720,269 (60.2%)
+r50    ECO, sign-off       +0.575   0         +0.058       0 edges     0      1,444,946 + 720,269 (60.2%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
 
-====== ========================================================= ===============================
-Run    Decision                                                  Record
-====== ========================================================= ===============================
-r01    ABC's target set to 5 ns, below the period                ``r01_first_place.rst``
-r02    each stage also follows the previous stage's database     ``r02_stale_floorplan.rst``
-r03    setup repair after detailed placement                     ``r03_abc_target.rst``
-r04    chains of repair buffers taken out after repair           ``r04_setup_repair.rst``
-r05    only local chains taken out, repeaters kept               ``r05_chain_removal.rst``
-r06    placement target met                                      ``r06_local_chains.rst``
+====== ========================================================== ================================
+Run    Decision                                                   Record
+====== ========================================================== ================================
+r01    ABC's target set to 5 ns, below the period                 ``r01_first_place.rst``
+r02    each stage also follows the previous stage's database      ``r02_stale_floorplan.rst``
+r03    setup repair after detailed placement                      ``r03_abc_target.rst``
+r04    chains of repair buffers taken out after repair            ``r04_setup_repair.rst``
+r05    only local chains taken out, repeaters kept                ``r05_chain_removal.rst``
+r06    placement target met                                       ``r06_local_chains.rst``
 r07    ``scan_en`` gets a buffer tree of its own after stitching  ``r07_scan_enable.rst``
-r08    local chains also taken out after repair on the tree      ``r08_clock_tree.rst``
-r09    bank 1 skew and the clocks' routing rule to be fixed      ``r09_global_route.rst``
-r10    raw-buffer select registered per section, mapper at 4.5   ``r10_raw_select.rst``
-r11    fill after routing, read-back from the capture register   ``r11_first_route.rst``
-r12    the mapper's target does nothing: speed script            ``r12_mapper_script.rst``
-r13    less derate on Metal5 and Metal3 at the channel mouths    ``r13_channel_mouths.rst``
-r15    loop regions taken out after the placer diverged          ``r15_loop_regions.rst``
-r16    lower derates clear the mouths; the loop still misses     ``r16_frozen_layout.rst``
-r17    chains end on status counters: four-state check passes    ``r17_chain_ends.rst``
+r08    local chains also taken out after repair on the tree       ``r08_clock_tree.rst``
+r09    bank 1 skew and the clocks' routing rule to be fixed       ``r09_global_route.rst``
+r10    raw-buffer select registered per section, mapper at 4.5    ``r10_raw_select.rst``
+r11    fill after routing, read-back from the capture register    ``r11_first_route.rst``
+r12    the mapper's target does nothing: speed script             ``r12_mapper_script.rst``
+r13    less derate on Metal5 and Metal3 at the channel mouths     ``r13_channel_mouths.rst``
+r15    loop regions taken out after the placer diverged           ``r15_loop_regions.rst``
+r16    lower derates clear the mouths; the loop still misses      ``r16_frozen_layout.rst``
+r17    chains end on status counters: four-state check passes     ``r17_chain_ends.rst``
 r18    sign-off reads the flow's parasitics as too light          ``r18_frozen_route.rst``
-r19    loop placed by script: worse, dropped                     ``r19_loop_placement.rst``
+r19    loop placed by script: worse, dropped                      ``r19_loop_placement.rst``
 r20    each bank mapped on its own: loop -1.09 to -0.14 ns        ``r20_banks_apart.rst``
-r21    region derates add to the layer's: dropped                ``r21_channel_derates.rst``
-r22    router's own layer derates: no overflow, layout of record ``r22_router_layers.rst``
-r23    a port's net is removed with its terminals                ``r23_scan_out_buffer.rst``
-r24    capture registers moved after placement: overflow         ``r24_sign_off_parasitics.rst``
-r25    more Metal3 does not clear it                             ``r25_channel_metal3.rst``
-r26    delay cells legalized alone; channels still overflow      ``r26_capture_in_floorplan.rst``
-r28    select copies and macro-input buffers: loop 2 ns worse    ``r28_select_copies.rst``
-r29    saturation as the accumulator is read: lanes lead         ``r29_saturation_read.rst``
-r30    lanes mapped apart: flow closes, sign-off misses 1.4 ns   ``r30_lanes_apart.rst``
-r31    macro-input buffers not the cause; r28 to r31 dropped     ``r31_macro_inputs_shared.rst``
-r32    clean make signoff with the ECO: layout of record         ``r32_make_signoff.rst``
-r33    shared ties and port buffers kept; the loop box overfills ``r33_bank_placement.rst``
-r34    loop group left to the placer; pins' registers kept       ``r34_cts_legalization.rst``
-r35    a tie of its own at each macro input                      ``r35_macro_ties.rst``
-r38    bank registers left to the placer: routes, loop meets     ``r38_pin_rows.rst``
+r21    region derates add to the layer's: dropped                 ``r21_channel_derates.rst``
+r22    router's own layer derates: no overflow, layout of record  ``r22_router_layers.rst``
+r23    a port's net is removed with its terminals                 ``r23_scan_out_buffer.rst``
+r24    capture registers moved after placement: overflow          ``r24_sign_off_parasitics.rst``
+r25    more Metal3 does not clear it                              ``r25_channel_metal3.rst``
+r26    delay cells legalized alone; channels still overflow       ``r26_capture_in_floorplan.rst``
+r28    select copies and macro-input buffers: loop 2 ns worse     ``r28_select_copies.rst``
+r29    saturation as the accumulator is read: lanes lead          ``r29_saturation_read.rst``
+r30    lanes mapped apart: flow closes, sign-off misses 1.4 ns    ``r30_lanes_apart.rst``
+r31    macro-input buffers not the cause; r28 to r31 dropped      ``r31_macro_inputs_shared.rst``
+r32    clean make signoff with the ECO: layout of record          ``r32_make_signoff.rst``
+r33    shared ties and port buffers kept; the loop box overfills  ``r33_bank_placement.rst``
+r34    loop group left to the placer; pins' registers kept        ``r34_cts_legalization.rst``
+r35    a tie of its own at each macro input                       ``r35_macro_ties.rst``
+r38    bank registers left to the placer: routes, loop meets      ``r38_pin_rows.rst``
        the channel mouth at the clock tree
-r40    tie nets renamed; scan output nets named as their         ``r40_make_signoff.rst``
+r40    tie nets renamed; scan output nets named as their          ``r40_make_signoff.rst``
        buffers still lose parasitics; ECO stops on the lanes
-r41    repair margins clear the SRAM pin loads; ECO renames nets ``r41_repair_margins.rst``
+r41    repair margins clear the SRAM pin loads; ECO renames nets  ``r41_repair_margins.rst``
        and buffers far trunk sinks: layout of release 1.0
-v1.0   release run on r41: SIGNOFF FAIL on slack alone,          ``r41_release.rst``
+v1.0   release run on r41: SIGNOFF FAIL on slack alone,           ``r41_release.rst``
        hand-off views built and checked
-r42    Booth multipliers meet the lanes; the scaler's weight     ``r42_booth_multipliers.rst``
+r42    Booth multipliers meet the lanes; the scaler's weight      ``r42_booth_multipliers.rst``
        select misses after the ECO's routing
-r43    lookup stage: the decode after the register misses; the   ``r43_scaler_lookup.rst``
+r43    lookup stage: the decode after the register misses; the    ``r43_scaler_lookup.rst``
        hole ends to be registered one-hot
-r44    one-hot hole ends meet; the ECO's setup margin of 0.3 ns  ``r44_one_hot_selects.rst``
+r44    one-hot hole ends meet; the ECO's setup margin of 0.3 ns   ``r44_one_hot_selects.rst``
        and changed-net routing give SIGNOFF PASS after --record
-r45    release run of release 1.1: one clean make signoff of     ``r45_release.rst``
+r45    release run of release 1.1: one clean make signoff of      ``r45_release.rst``
        d52217f, SIGNOFF PASS, views built and checked
-p01    clock buffers sized by load: 21 mW less on r44's          ``p01_clock_buffers.rst``
+p01    clock buffers sized by load: 21 mW less on r44's           ``p01_clock_buffers.rst``
        placement, half the tree's area
-r46    release run of release 1.2: power from 162.3 to 120.2 mW, ``r46_power.rst``
+r46    release run of release 1.2: power from 162.3 to 120.2 mW,  ``r46_power.rst``
        SIGNOFF PASS after --record, views built and checked
-p02    repair without sg13g2_buf_1: 310 of 8,616 go              ``p02_weak_buffers.rst``
+p02    repair without sg13g2_buf_1: 310 of 8,616 go               ``p02_weak_buffers.rst``
        setup within the runs' spread; not taken
-p03    lanes in inclusive regions: the placer diverges           ``p03_lane_regions.rst``
-p04    lanes held at their banks' mouths: compact, but setup     ``p04_lane_boxes.rst``
+p03    lanes in inclusive regions: the placer diverges            ``p03_lane_regions.rst``
+p04    lanes held at their banks' mouths: compact, but setup      ``p04_lane_boxes.rst``
        0.3 ns worse at the tree; not taken
-p05    drive by net length, chains cut after every repair,       ``p05_drive_rule.rst``
+p05    drive by net length, chains cut after every repair,        ``p05_drive_rule.rst``
        300 um clock repeaters, shift-mode hold repair: kept;
        the lanes hold every worst path
-p06    doubled timing weights in global placement: within the    ``p06_net_weights.rst``
+p06    doubled timing weights in global placement: within the     ``p06_net_weights.rst``
        runs' spread; not taken
-f05    DR-40: the scaler's pass 2 traced, 112 cycles stand,      ``f05_scaler_pass2.rst``
+f05    DR-40: the scaler's pass 2 traced, 112 cycles stand,       ``f05_scaler_pass2.rst``
        the text corrected
-r47    drive rule at sign-off: bank loops from +0.30 to +0.48    ``r47_drive_rule.rst``
+r47    drive rule at sign-off: bank loops from +0.30 to +0.48     ``r47_drive_rule.rst``
        ns, removal in shift +0.267 ns, clock slew 86.5 ps; the
        lanes miss the margin (+0.124 ns); clock fanout over 8
        at 300 um
-r48    carry-save lanes: +0.42 ns at placement, a quarter less   ``r48_carry_save_lanes.rst``
+r48    carry-save lanes: +0.42 ns at placement, a quarter less    ``r48_carry_save_lanes.rst``
        lane area; SRAM taps out of reach of the shorter tree
 r49    candidate of release 1.3: setup +0.575 ns, every check     ``r49_candidate.rst``
        but the hold goal (+0.0116 ns against 0.030) passes; the
        record renewed; release run not yet made
-e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met  ``e01_eco_sizing.rst``
-c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells      ``c01_clock_tree.rst``
-e02    read-pin buffers, port buffers and design repair: dropped ``e02_read_pin_buffers.rst``
+r50    second hold round in the ECO on r49's database: hold       ``r50_candidate.rst``
+       +0.058 ns, SIGNOFF PASS; candidate of release 1.3, its
+       record committed
+e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
+c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
+e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``
 e03    ECO routing only changed nets loses more: every net kept   ``e03_eco_changed_nets.rst``
-f01    function checks on the RTL pass, three survivors read     ``f01_function.rst``
-f02    function checks pass after the second review's fixes      ``f02_function.rst``
-f03    function checks pass on the frozen RTL                    ``f03_function.rst``
-f04    function checks pass with the scaler's lookup stage       ``f04_function.rst``
-b01    bank pipeline cases and mutants, one not observable       ``b01_bank_cases.rst``
-b02    revised bank passes; early drain tokens not observable    ``b02_bank_revised.rst``
-b03    ring accesses hold the scaler; a lost hold fails one run  ``b03_weight_port.rst``
-====== ========================================================= ===============================
+f01    function checks on the RTL pass, three survivors read      ``f01_function.rst``
+f02    function checks pass after the second review's fixes       ``f02_function.rst``
+f03    function checks pass on the frozen RTL                     ``f03_function.rst``
+f04    function checks pass with the scaler's lookup stage        ``f04_function.rst``
+b01    bank pipeline cases and mutants, one not observable        ``b01_bank_cases.rst``
+b02    revised bank passes; early drain tokens not observable     ``b02_bank_revised.rst``
+b03    ring accesses hold the scaler; a lost hold fails one run   ``b03_weight_port.rst``
+====== ========================================================== ================================
 
 2 Cells
 =======
