@@ -13,8 +13,8 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is signed off. Run r46, the release run of release 1.2 at commit
-6818fd4, passed under the sign-off command's release bars (section 9). Figures below are marked as
+The block is signed off. Run r51, the release run of release 1.3 at commit
+1460252, passed under the sign-off command's release bars (section 9). Figures below are marked as
 planned where they come from the specification, and as measured, with their
 run, where they come from a layout.
 
@@ -84,11 +84,12 @@ core periods fit in one ring period (specification, section "Status copy").
 Each clock has its own tree inside the block, and the core clock's root
 buffer is placed at its port. The port budgets of section 4 count from the mean clock arrival at the
 block's registers, not from the edge at the port. The specification plans
-that arrival at 3.0 to 3.9 ns at the slow corner and 1.35 to 1.7 ns at the
-fast corner (section "Clock tree"). Measured in run r46, the register that
-the budgets were referred to was clocked 3.256 ns after the edge at ``clk``
-at the slow corner, 2.041 ns at the typical corner and 1.368 ns at the fast
-corner. The spread of the registers on port paths was 0.528 ns in the same
+that arrival at 2.25 to 3.2 ns at the slow corner and 1.0 to 1.4 ns at the
+fast corner (section "Clock tree"). Measured in run r51, the registers'
+mean clock arrival, to which the budgets were referred, was 2.664 ns
+after the edge at ``clk`` at the slow corner, 1.670 ns at the typical
+corner and 1.112 ns at the fast corner. The registers on port paths
+lay within 0.343 ns of it at the slow corner in the same
 run. The SRAM clocks hang on early taps of the tree, about 1 ns ahead of
 the registers at slow (run c01).
 
@@ -274,9 +275,9 @@ none ends on the first stage of a synchronizer.
                         ``scan_out[7]``    with a reset
    =====  ============  =================  ===================================
 
-Measured in run r46, 12,549 flip-flops lie on the eight chains, and all
+Measured in run r51, 12,390 flip-flops lie on the eight chains, and all
 eight shift. Chain 7 holds the 667 ring registers, and the core chains hold
-1,695 to 1,699 each.
+1,670 to 1,676 each.
 
 Each ``scan_out[k]`` is driven by an ``sg13g2_buf_2`` placed at the core's
 west edge level with its port and fed by the chain's last register. The RTL
@@ -378,7 +379,7 @@ from the die's south edge, each every 150 um. That gives 320 feed points for
 each net.
 
 The limit of 3% static drop per rail is the block's own, because the block
-is the only level. The figures measured on the layout of run r46 are listed
+is the only level. The figures measured on the layout of run r51 are listed
 below.
 
 .. table:: Supply figures
@@ -386,9 +387,9 @@ below.
    ===================================  =====================  ===================
    Figure                               Value                  Source
    ===================================  =====================  ===================
-   Static drop                          0.09% (1.08 mV)        measured, run r46
+   Static drop                          0.08% (0.91 mV)        measured, run r51
    Static drop limit, per rail          3% (36 mV)             specification
-   Power, bench workload steady state   120.2 mW               measured, run r46
+   Power, bench workload steady state   115.0 mW               measured, run r51
    ===================================  =====================  ===================
 
 The power is averaged over the steady state of the bench's workload. At
@@ -397,25 +398,25 @@ The power is averaged over the steady state of the bench's workload. At
 9 Layout status
 ===============
 
-Run r46 is the layout of release 1.2, made by one ``make signoff`` in a
-clean checkout of commit 6818fd4. The sign-off command's figures on the
+Run r51 is the layout of release 1.3, made by one ``make signoff`` in a
+clean checkout of commit 1460252. The sign-off command's figures on the
 ECO's layout are listed below.
 
-.. table:: Sign-off figures of run r46 (measured)
+.. table:: Sign-off figures of run r51 (measured)
 
    ====================================  ===========================================
    Figure                                Value
    ====================================  ===========================================
-   Setup, func, slow                     +0.166 ns
-   Setup, func, typical and fast         +1.666 ns, +2.397 ns
-   Hold, every corner                    met, worst +0.007 ns (shift, fast)
-   Setup, shift, slow                    +1.433 ns
+   Setup, func, slow                     +0.575 ns
+   Setup, func, typical and fast         +1.790, +2.480 ns
+   Hold, every corner                    met, worst +0.058 ns (func and shift, fast)
+   Setup, shift, slow                    +2.401 ns
    Slew and capacitance                  within every limit, SRAM pins included
-   Clock slew at typical                 144.1 ps
-   Clock latency at slow                 3.256 ns
-   Port register clock spread            0.528 ns
+   Clock slew at typical                 94.6 ps
+   Clock latency at slow                 2.664 ns
+   Port register clock spread, slow      0.343 ns in func, 0.572 ns in shift
    DRC (main rules), LVS, antennas       pass
-   Static IR drop                        0.09%
+   Static IR drop                        0.08%
    ====================================  ===========================================
 
 10 Views
@@ -424,8 +425,8 @@ ECO's layout are listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the ECO
 variant's final database, ``6_final.odb``, and its layout stream from
 ``build/flow/results/ihp-sg13g2/flinders_cov/eco``, and never runs the flow
-itself. The views of release 1.2 were built from the ECO's layout of run
-r46, and ``make handoff-check`` passed all 36 of its items on them. The
+itself. The views of release 1.3 were built from the ECO's layout of run
+r51, and ``make handoff-check`` passed all 36 of its items on them. The
 files are listed below.
 
 .. table:: Hand-off views

@@ -1,39 +1,38 @@
 .. ============================================================================
-.. release_notes.rst  -  release 1.2 of the flinders-cov block
+.. release_notes.rst  -  release 1.3 of the flinders-cov block
 .. ============================================================================
 
 =========================
-flinders-cov release 1.2
+flinders-cov release 1.3
 =========================
 
 1 Release
 =========
 
-Release 1.2 delivers ``flinders_cov``, the Toeplitz-averaged covariance
+Release 1.3 delivers ``flinders_cov``, the Toeplitz-averaged covariance
 engine, as one flat hard block on IHP SG13G2 with eight SRAM macros, for a
 core clock of 137.5 MHz (7.272 ns) and a ring clock of 20 MHz. The block is
-signed off. It takes 120.2 mW on the bench's sustained workload at
-typical, against 162.3 mW for release 1.1, with the same function,
-throughput, outline, macros and targets.
+signed off. It has the function, ports, latency, throughput, outline and
+macros of release 1.2, and wins back timing margin: setup of +0.575 ns at
+the slow corner (release 1.2: +0.166 ns), hold of +0.058 ns at the fast
+corner (+0.007 ns) and a clock slew of 94.6 ps at typical (144.1 ps). It
+takes 115.0 mW on the bench's sustained workload at typical, against 120.2
+mW for release 1.2.
 
-The release commit is 6818fd4. Its release run, r46, was
-one ``make signoff`` in a clean checkout of that commit with an empty build
-folder, at the Makefile's default of seven threads. That run passed every
-check but two. ``record`` failed because the power and the areas moved
-from release 1.1's figures, as this release intends. ``mutants`` did not
-start its bench once, because the command ran a script that it still held
-open, and the check passed in the two later runs of the same checkout. The
-project's scan-shift, four-state and table-reset checks passed. In the same
-checkout ``signoff run --record`` renewed ``runs/signoff.csv`` with ``SIGNOFF
-PASS`` (30 checks passed, ``record`` not applicable), ``signoff run
-signoff/flinders_cov.toml --release`` then gave ``SIGNOFF PASS`` with 31 checks passed, ``record`` and the power
-goal among them, and ``make
-handoff`` and ``make handoff-check`` built and checked the views. The
-renewed ``runs/signoff.csv`` and these notes are committed after the
-release commit, and no input of the build changes with them.
+The release commit is 1460252. Its release run, r51, was one ``make
+signoff`` in a clean checkout of that commit with an empty build folder, at
+the Makefile's default of seven threads. That run gave ``SIGNOFF PASS`` with
+31 checks passed, ``lock``, ``record`` and every goal of release 1.3 among
+them. The project's scan-shift, four-state and table-reset checks passed. In
+the same checkout ``signoff run signoff/flinders_cov.toml --release`` then
+gave ``SIGNOFF PASS`` with 31 checks passed, and ``make handoff`` and ``make
+handoff-check`` built and checked the views. ``runs/signoff.csv`` at the
+release commit holds the figures of the candidate run r50, which ``record``
+compared. These notes and the run records are committed after the release
+commit, and no input of the build changes with them.
 
-Release 1.1 (commit d52217f, run r45) and release 1.0 (commit 107c435,
-run r41) are superseded.
+Release 1.2 (commit 6818fd4, run r46), release 1.1 (commit d52217f, run
+r45) and release 1.0 (commit 107c435, run r41) are superseded.
 
 2 Delivered views
 =================
@@ -42,7 +41,7 @@ run r41) are superseded.
 ECO's final database and layout stream. The integration notes (section 10)
 describe how each is written and what ``make handoff-check`` holds it to.
 
-.. table:: Views of release 1.2
+.. table:: Views of release 1.3
 
    ===========================  ================================================
    File                         Contents
@@ -60,12 +59,12 @@ describe how each is written and what ``make handoff-check`` holds it to.
    ``flinders_cov_shift.sdc``   scan shift constraints
    ===========================  ================================================
 
-``make handoff`` built the ten views from the ECO's layout of r46, and ``make
+``make handoff`` built the ten views from the ECO's layout of r51, and ``make
 handoff-check`` passed all 36 of its items, with both plain constraint files
 reading back without a warning. The check found 278 signal pins alike in
 the LEF, the pin order and the layout (251 on Metal2 along the north edge,
 27 on Metal3 along the west edge), ``VDD`` and ``VSS`` on TopMetal1 only,
-207,041 instances and the eight SRAMs alike in the netlist and the layout,
+200,856 instances and the eight SRAMs alike in the netlist and the layout,
 the stream's top cell with the LEF's size, and every port in both Liberty
 models with an arc, but the two clocks and the constant ``scan_en`` and
 ``test_mode``. The fast models' clock-to-output is 0.44 to 0.45 of the slow
@@ -74,38 +73,47 @@ models'.
 3 Targets and results
 =====================
 
-The table gives each target against the figure of the release run r46.
+The table gives each target of the specification, and each goal of release
+1.3 in ``signoff/flinders_cov.toml``, against the figure of the release run
+r51.
 
-.. table:: Targets and results of release 1.2
+.. table:: Targets and results of release 1.3
 
    =====================================  =====================  ==============================================
-   Target                                 Specification          Measured
+   Target                                 Specification or goal  Measured
    =====================================  =====================  ==============================================
-   Core clock, setup at slow (func)       7.272 ns, met          +0.166 ns
-   Setup at typical and fast              met                    +1.666 ns, +2.397 ns
-   Hold, every corner                     met                    +0.246 ns at slow, +0.138 ns at typical,
-                                                                 +0.056 ns at fast; shift +0.007 ns at fast
-   Shift mode, setup at slow              met                    +1.433 ns
+   Core clock, setup at slow (func)       7.272 ns, met;         +0.575 ns
+                                          goal 0.364 ns
+   Setup at typical and fast              met; goal 0.364 ns     +1.790, +2.480 ns
+   Hold, every mode and corner            met; goal 0.030 ns     +0.227 ns at slow, +0.121 ns at typical,
+                                                                 +0.058 ns at fast; shift +0.058 ns at fast
+   Removal of ``rst_n``, shift, fast      met                    +0.216 ns
+   Shift mode, setup at slow              met; goal 0.364 ns     +2.401 ns
    Slew, capacitance and fanout           within limits          within, at every corner
-   Clock slew at typical                  150 ps                 144.1 ps
-   Clock skew at port registers           3% of the period       0.528 ns, passes
+   Clock slew at typical                  150 ps; goal 135 ps    94.6 ps
+   Clock skew at port registers, slow     500 ps (func),         0.343 ns in func, 0.572 ns in shift
+                                          1,200 ps (shift)
    Snapshot rate, balanced, 3 lanes       26 cycles              26.0, also on both netlists
    Matrix stream                          312 cycles             312
-   Bench, RTL and netlists                bit-exact              9 of 9 runs on the RTL, the synthesized and
+   Bench, RTL and netlists                bit-exact              every run on the RTL, the synthesized and
                                                                  the final netlist
-   Coverage, lines and branches           90%                    99.81%, 98.39%
-   Mutants, all and control               85%, 70%               96.7%, 90.0%
-   Static IR drop                         3% per rail            0.09% (1.08 mV)
+   Coverage, lines and branches           90%                    99.82% lines, 98.39% branches
+   Mutants, all and control               85%, 70%               100.0%, 90.0%
+   Static IR drop                         3% per rail            0.08% (0.91 mV)
    DRC (main rules), LVS, antennas        clean                  clean
-   Scan chains                            8                      8, all 12,549 flip-flops, shift simulated
-   Placed cells                           about 33,000 planned   72,838 (51,591 synthesized)
-   Power, sustained workload, typical     at most 146.0 mW       120.2 mW
-                                          (release goal)
+   Scan chains                            8                      8, all 12,390 flip-flops, shift simulated
+   Placed cells                           about 33,000 planned   67,465 (48,224 synthesized)
+   Cell area                              goal: at most          1,444,946 um2
+                                          1,474,336 um2
+   Power, sustained workload, typical     goal: at most          115.0 mW
+                                          126.0 mW
    =====================================  =====================  ==============================================
 
-The power splits into 17.9 mW of clock network, 34.7 mW of sequential
-cells, 18.8 mW of combinational cells and 48.8 mW in the SRAMs, against
-43.4, 49.9, 20.2 and 48.8 mW in release 1.1.
+The power splits into 18.0 mW of clock network, 33.2 mW of sequential cells,
+15.1 mW of combinational cells and 48.8 mW in the SRAMs, against 17.9, 34.7,
+18.8 and 48.8 mW in release 1.2. The goals are release 1.3's own, each with
+its reason in ``signoff/flinders_cov.toml``; the clock slew bar of 135 ps is
+set there under ``[limits]`` as a tighter bar than the specification's.
 
 4 Timing margins
 ================
@@ -113,44 +121,43 @@ cells, 18.8 mW of combinational cells and 48.8 mW in the SRAMs, against
 The margins below are the sign-off command's, on its own extraction of the
 ECO's layout with 5% derate and the specification's uncertainty, in both
 modes at each corner. The worst path of each is named by its start and
-end; ``runs/r46_paths.rst`` gives each path in full.
+end; ``runs/r51_paths.rst`` gives each path in full.
 
-The table gives the worst slack of each mode and corner and the path that
-sets it.
-
-.. table:: Timing margins of release 1.2
+.. table:: Timing margins of release 1.3
 
    =====  ======  ==============  ============================================================
    Mode   Check   Corner          Margin and worst path
    =====  ======  ==============  ============================================================
-   func   setup   slow            +0.166 ns, lane 1's first multiplier stage to its output
-   func   setup   typical         +1.666 ns, ``mat_ready`` to the skid register
-   func   setup   fast            +2.397 ns, ``mat_ready`` to the skid register
-   func   hold    slow            +0.246 ns, stream buffer to the streamer's group register
-   func   hold    typical         +0.138 ns, matrix store word to matrix store word (scan chain)
-   func   hold    fast            +0.056 ns, matrix store word to matrix store word (scan chain)
-   shift  setup   slow            +1.433 ns, ring update register to the schedule write enable
-   shift  setup   typical         +3.716 ns, ring update register to the schedule write enable
-   shift  setup   fast            +5.024 ns, ring update register to the schedule write enable
-   shift  hold    slow            +0.119 ns, ``rst_n`` to the core reset synchronizer
-   shift  hold    typical         +0.054 ns, ``rst_n`` to the core reset synchronizer
-   shift  hold    fast            +0.007 ns, ``rst_n`` to the core reset synchronizer
+   func   setup   slow            +0.575 ns, scaler's multiplier operand to its in-phase product
+   func   hold    slow            +0.227 ns, bank 0's loop register to the stream buffer (scan chain)
+   func   setup   typical         +1.790 ns, ``mat_ready`` to the skid register
+   func   hold    typical         +0.121 ns, matrix store word to matrix store word (scan chain)
+   func   setup   fast            +2.480 ns, ``mat_ready`` to the skid register
+   func   hold    fast            +0.058 ns, matrix store word to matrix store word (scan chain)
+   shift  setup   slow            +2.401 ns, ring update register to the issue sequencer's memory write
+   shift  hold    slow            +0.227 ns, bank 0's loop register to the stream buffer (scan chain)
+   shift  setup   typical         +4.288 ns, ring update register to the core control's refused-write flag
+   shift  hold    typical         +0.121 ns, matrix store word to matrix store word (scan chain)
+   shift  setup   fast            +5.361 ns, ring update register to the core control's refused-write flag
+   shift  hold    fast            +0.058 ns, matrix store word to matrix store word (scan chain)
    =====  ======  ==============  ============================================================
 
-The least hold margin of the release is the removal check of ``rst_n`` at
-the reset pin of the core reset synchronizer's first stage, which the port
-reaches through its input buffer with an input delay of 0 ns.
+The least hold margin of the release is the matrix store's scan-chain path
+from word 26 to word 32 in both modes at the fast corner, which also set
+release 1.2's least hold in mode ``func``. The removal check of ``rst_n``,
+release 1.2's least margin, holds +0.216 ns in shift at fast.
 
 5 Checks
 ========
 
-The sign-off command's record and release runs passed every check, among them the bench
+The sign-off command's release run passed every check, among them the bench
 and gate-level simulation of every run on the synthesized and final
 netlists (the directed same-lag run and the sustained workload included),
 coverage and mutants, equivalence, crossings, structure, placement, macros,
-power grid, routing, antennas, power, IR drop, DRC and LVS. The project's
-own scripts passed: scan shift through all eight chains, the four-state
-check of the control outputs after reset, and the table-reset check.
+power grid, routing, antennas, power, IR drop, DRC, LVS, the goals of
+release 1.3 and the record of the candidate run. The project's own scripts
+passed: scan shift through all eight chains, the four-state check of the
+control outputs after reset, and the table-reset check.
 
 The following was not run. The kit's extra DRC rules and the density check
 are left out of the sign-off configuration, because with the extra rules
@@ -160,15 +167,58 @@ stricter antenna deck that counts only drivers on lower metals was not run.
 Flat timing across a hierarchy does not apply, since the block is the only
 level, and no planted fault is listed for the command's fault check.
 
-6 Changes since release 1.1
+6 Changes since release 1.2
 ===========================
+
+The function, the interface and the latency are unchanged. The product
+lanes' RTL changed after freeze, with the same ports and latency. The
+changed section of the specification (6.4) was reviewed by one reviewer who
+had no part in it and got only the requirements and that section (DR-41 to
+DR-45, all fixed), and the bench, equivalence, coverage and mutants passed
+on the changed RTL. Each change below names the run that decided it.
+
+.. table:: Changes of release 1.3
+
+   ============================================================  ===========
+   Change                                                        Run
+   ============================================================  ===========
+   The product lanes form each part of ``a * conj(b)`` as one     r48, r49
+   carry-save array, so no lane path is among the 200 worst at
+   sign-off (specification section 6.4, DR-41 to DR-45)
+   Every net's driver is sized for its length after each         p05, r47
+   repair, port buffers are ``sg13g2_buf_4`` and wires over
+   720 um get a repeater (section 6.3)
+   Chains of repair buffers are cut after every setup repair,     p05, r47
+   the repair on global routes included, where the wire left is
+   at most 720 um
+   Clock repeaters stand 200 um apart and spread leaves take      p05, r47,
+   ``sg13g2_buf_8``: 19 levels in place of 26, 0.6 ns less        r49
+   insertion delay at slow
+   SRAM clock taps reach 1,600 um from an ``sg13g2_buf_16``       r48
+   Hold and removal are repaired in mode ``shift`` after the      p05, r47
+   tree: ``rst_n`` removal from +0.007 to +0.216 ns
+   The ECO repairs setup with a margin of 0.6 ns and splits       r47, r49
+   clock nets over the fanout limit
+   The ECO repairs hold a second time on the extraction of its    r50
+   routed result: hold from +0.0116 to +0.058 ns
+   The goals of release 1.3 in ``signoff/flinders_cov.toml``      r47
+   DR-40 closed by a cycle trace of the scaler's pass 2           f05
+   ============================================================  ===========
+
+Lane regions and lane boxes were tried for the lanes' placement and not
+taken (runs p03 and p04), and so were stronger timing weights in global
+placement (p06). The lanes are still spread by the placer; the carry-save
+form took their paths out of the worst instead.
+
+7 Changes from release 1.1 to 1.2
+=================================
 
 The function, the model and the interface are unchanged. Each change below
 names the run that decided it. The changed sections of the specification
 (3.4 to 3.6 and 6.2) were reviewed by one reviewer who had no part in them
 and got only the requirements and those sections (DR-34 to DR-40).
 
-.. table:: Changes since release 1.1
+.. table:: Changes of release 1.2
 
    ============================================================  ===========
    Change                                                        Run
@@ -189,7 +239,7 @@ and got only the requirements and those sections (DR-34 to DR-40).
    cells by level in ``make clock-report``
    ============================================================  ===========
 
-7 Changes from release 1.0 to 1.1
+8 Changes from release 1.0 to 1.1
 =================================
 
 .. table:: Changes of release 1.1
@@ -213,55 +263,27 @@ and got only the requirements and those sections (DR-34 to DR-40).
    run of record
    ============================================================  ===========
 
-8 Open items
+9 Open items
 ============
 
-None stands in ``signoff/pending``. Three mutants survive (31, 102 and
-108), and the mutant bars are met (README). The clock slew at typical
-(144.1 ps against 150 ps) and hold in shift mode at the fast corner
-(+0.007 ns) leave little room. No flow setting yet keeps the weakest
-buffers off long nets. Review finding DR-40, a two-cycle difference between
-a hand count and the RTL's count of one scaler table, is open.
+None stands in ``signoff/pending``. The following are known and left open.
 
-9 Changes for release 1.3
-=========================
-
-Release 1.3 wins back timing margin at the same clock and in the same
-outline, against goals of 0.364 ns of setup (5% of the period) and 0.030 ns
-of hold in every mode and corner, 135 ps of clock slew at typical, at most
-126.0 mW on the workload and at most release 1.2's cell area. It is not
-released yet. Its candidate run is r49, and ``runs/signoff.csv`` holds that
-run's figures. r49 met every goal but hold, which it missed at +0.0116 ns
-on one path at the fast corner after the ECO's rerouting, and that row
-stands in ``signoff/pending``. The changes below are in the repository, each with the run
-that decided it. The function, the interface and the latency are unchanged.
-
-.. table:: Changes for release 1.3
-
-   ============================================================  ===========
-   Change                                                        Run
-   ============================================================  ===========
-   The product lanes form each part of ``a * conj(b)`` as one     r48, r49
-   carry-save array, so no lane path is among the 200 worst at
-   sign-off (specification section 6.4, DR-41 to DR-45)
-   Every net's driver is sized for its length after each         p05, r47
-   repair, port buffers are ``sg13g2_buf_4`` and wires over
-   720 um get a repeater (section 6.3)
-   Chains of repair buffers are cut after every setup repair,     p05, r47
-   the repair on global routes included, where the wire left is
-   at most 720 um
-   Clock repeaters stand 200 um apart and spread leaves take      p05, r47,
-   ``sg13g2_buf_8``: 19 levels in place of 26, 0.7 ns less        r49
-   insertion delay
-   SRAM clock taps reach 1,600 um from an ``sg13g2_buf_16``       r48
-   Hold and removal are repaired in mode ``shift`` after the      p05, r47
-   tree: ``rst_n`` removal from +0.007 to +0.267 ns
-   The ECO repairs setup with a margin of 0.6 ns and splits       r47, r49
-   clock nets over the fanout limit
-   The goals of release 1.3 in ``signoff/flinders_cov.toml``      r47
-   DR-40 closed by a cycle trace of the scaler's pass 2           f05
-   ============================================================  ===========
-
-Lane regions and lane boxes were tried for the lanes' placement and not
-taken (runs p03 and p04), and so were stronger timing weights in global
-placement (p06).
+- Two mutants survive (102 and 108), and the mutant bars are met (README).
+- The product lanes are still spread by the placer: a lane's first stage
+  lies up to 683 um from its second, and the second up to 1,265 um from the
+  bank's capture registers (``make lane-report``, run r49). Neither a region
+  (run p03) nor a box at the bank's mouth (run p04) held them, and the
+  crossing is not registered in the RTL.
+- The worst setup path at slow, in the scaler's multiplier, passes a hold
+  delay cell (``sg13g2_dlygate4sd3_1``, 0.70 ns at slow) and drive-1
+  buffers between its first register and its logic (``runs/r51_paths.rst``).
+  It meets the goal; it is where the next margin lies.
+- 2,415 drive-1 cells still drive nets over 100 um (run r49), most of
+  them registers under 200 um, which the drive rule leaves at drive 1 for
+  area.
+- Review finding DR-31 gives at most 112 cycles for tables whose hole ends
+  are present lags, and a traced table of 47 holes on one present lag takes
+  113 (run f05). The row states both.
+- The RTL gives 48,224 synthesized cells, about 1.5 times the planned
+  33,000, and 67,465 once placed, with the tree and repairs (``make
+  cell-table``).

@@ -7,7 +7,7 @@ run below took the RTL of its day from synthesis through placement, and each
 has a record beside this file with the tool's lines, the cause found and the
 change that followed. The placement picture of the latest run is
 ``place.png``, with flip-flops coloured by unit, and the routed layout
-pictures are ``layout.png`` (r49) and ``r47_layout.png``.
+pictures are ``layout.png`` (r51) and ``r47_layout.png``.
 
 1 Run table
 ===========
@@ -93,6 +93,7 @@ r47    make signoff        +0.124   0         +0.060       0 edges     0      1,
 r48    clock tree fails    +0.42    0         none         none        none   1,983,661 (55%), placed
 r49    ECO, sign-off       +0.575   0         +0.0116      0 edges     0      1,444,914 + 720,269 (60.2%)
 r50    ECO, sign-off       +0.575   0         +0.058       0 edges     0      1,444,946 + 720,269 (60.2%)
+r51    make signoff        +0.575   0         +0.058       0 edges     0      1,444,946 + 720,269 (60.2%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -177,6 +178,9 @@ r49    candidate of release 1.3: setup +0.575 ns, every check     ``r49_candidat
 r50    second hold round in the ECO on r49's database: hold       ``r50_candidate.rst``
        +0.058 ns, SIGNOFF PASS; candidate of release 1.3, its
        record committed
+r51    release run of release 1.3: one clean make signoff of      ``r51_release.rst``
+       1460252, SIGNOFF PASS with record and the goals, views
+       built and checked
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``
@@ -196,8 +200,8 @@ b03    ring accesses hold the scaler; a lost hold fails one run   ``b03_weight_p
 ``cells.rst`` lists the cells of one run by kind at every stage from
 synthesis to the ECO (``make cell-table``, with ``NOT_BUILT`` naming the
 stages of a run that stopped early). The committed table is that of run
-r46, the release run of release 1.2, from synthesis to its ECO. The shared
-ties number 2,174 after placement, against 6,147 one-load ties on the
+r51, the release run of release 1.3, from synthesis to its ECO. The shared
+ties number 2,180 after placement, against 6,147 one-load ties on the
 frozen RTL. The placed design of r06 holds the
 cells below.
 

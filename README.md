@@ -7,36 +7,31 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r49, the release 1.3 candidate: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
+![Routed layout of run r51, the release run of release 1.3: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
 
 ## Status
 
-Release 1.2 (commit 6818fd4, run r46) is the signed-off release. Release
-1.3, which wins back timing margin at the same clock, outline and power, is
-prepared but not yet released. Its candidate run, r49, built commit 7bf4380
-from a clean checkout at seven threads, and `signoff run --record` on that
-layout passed every check of the command but one goal of release 1.3 in
-`signoff/flinders_cov.toml`. It met setup of at least 0.364 ns in every
-mode and corner (+0.575 ns), clock slew at typical of at most 135 ps
-(94.6 ps), at most 126.0 mW on the workload (115.0 mW) and at most release
-1.2's cell area (1,444,914 um2). Hold missed its goal of 0.030 ns at
-+0.0116 ns on one path at fast, after the ECO's rerouting, and stands in
-`signoff/pending`, so the verdict is `SIGNOFF FAIL` on `goals` alone.
-`runs/signoff.csv` holds that run's figures. The release run, one `make
-signoff` from a clean checkout of the commit that holds them, and the
-hand-off views of release 1.3 have not been made yet. The project's
-scan-shift, four-state and table-reset checks passed on r49.
-Release 1.1 (commit d52217f, run r45) and release 1.0 (commit 107c435, run
-r41) are superseded.
+Release 1.3 (commit 1460252, run r51) is the signed-off release. It wins
+back timing margin at the clock, outline, function and interface of release
+1.2. Its release run, one `make signoff` in a clean checkout of commit
+1460252 at seven threads, gave `SIGNOFF PASS`, with `record` and every goal
+of release 1.3 in `signoff/flinders_cov.toml` among the checks passed, and
+`signoff run --release` in the same checkout gave `SIGNOFF PASS` too. `make
+handoff` and `make handoff-check` built and checked the views there. The
+project's scan-shift, four-state and table-reset checks passed on r51.
+`runs/signoff.csv` holds the figures of the candidate run r50, which
+`record` compared. Release 1.2 (commit 6818fd4, run r46), release 1.1
+(commit d52217f, run r45) and release 1.0 (commit 107c435, run r41) are
+superseded.
 
 ## Targets and results
 
 The table gives each target of the specification, and each goal of release
-1.3, against the figure of the candidate run r49 (commit 7bf4380), with
+1.3, against the figure of the release run r51 (commit 1460252), with
 release 1.2's run r46 (commit 6818fd4) beside it. Runs rNN, bNN, fNN and pNN
 are in `runs/README.rst`.
 
-| Target | Specification or goal | r49, release 1.3 candidate | r46, release 1.2 |
+| Target | Specification or goal | r51, release 1.3 | r46, release 1.2 |
 |---|---|---|---|
 | Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0 |
 | Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 (`make lanes2`, commit d34d5da) | 39.0 |
@@ -47,19 +42,20 @@ are in `runs/README.rst`.
 | Table inputs without asynchronous reset | none | none | none |
 | Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.575 ns (func, slow) | +0.166 ns |
 | Setup at typical and fast, func | met | +1.790, +2.480 ns | +1.666, +2.397 ns |
-| Hold, every mode and corner | met; goal 0.030 ns | +0.0116 ns (func and shift, fast), goal missed, in `signoff/pending` | +0.007 ns (shift, fast) |
+| Setup, shift, slow | met | +2.401 ns | +1.433 ns |
+| Hold, every mode and corner | met; goal 0.030 ns | +0.058 ns (func and shift, fast) | +0.007 ns (shift, fast) |
 | Removal of `rst_n`, shift, fast | met | +0.216 ns | +0.007 ns |
 | Slew, capacitance and fanout | within Liberty and 8 | within, at every corner | within |
 | Clock slew at typical | 150 ps; goal 135 ps | 94.6 ps | 144.1 ps |
-| Clock skew at port registers | within 3% of the period or 500 ps | 0.572 ns, passes | 0.528 ns |
+| Clock skew at port registers, slow | within 3% of the period or 500 ps (func), 1,200 ps (shift) | 0.343 ns in func, 0.572 ns in shift | 0.528 ns |
 | Clock tree levels, insertion at slow | reported | 19 levels, 2.664 ns | 26 levels, 3.256 ns |
 | Delay cells at SRAM inputs | none | none (`make clock-report`, clock tree stage) | none |
 | Scan chains shift | 8 chains | 8 of 8, all 12,390 scan flip-flops on them | 8 of 8 |
 | No control output unknown after reset | none | all known | all known |
 | Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um (commit e803c74, r13) | same |
-| Cell area | goal: at most 1,474,336 um2 | 1,444,914 um2 | 1,474,336 um2 |
+| Cell area | goal: at most 1,474,336 um2 | 1,444,946 um2 | 1,474,336 um2 |
 | Utilization in the frozen outline | reported | 60.2% of the core | 61.0% |
-| Placed cells | about 33,000 planned | 67,463 placed (48,224 synthesized, 12,390 flip-flops) | 72,838 (51,591 synthesized) |
+| Placed cells | about 33,000 planned | 67,465 placed (48,224 synthesized, 12,390 flip-flops) | 72,838 (51,591 synthesized) |
 | Macros | eight, 720,000 um2 | eight, 720,269 um2 | same |
 | Global route | no overflow | 0 overflows | 0 |
 | Detailed route | clean | 0 violations, also after the ECO | 0 |
@@ -67,7 +63,7 @@ are in `runs/README.rst`.
 | LVS, antennas | clean | pass | pass |
 | Static IR drop | 3% per rail | 0.08% (0.91 mV) | 0.09% |
 | Power, sustained workload at typical | goal: at most 126.0 mW | 115.0 mW: clock 18.0, sequential 33.2, combinational 15.1, SRAMs 48.8 | 120.2 mW |
-| Drive-1 cells on nets over 100 um | reported | 2,415 (1,602 registers under 200 um) | 7,893 |
+| Drive-1 cells on nets over 100 um | reported | 2,415 in r49, the same flow (1,602 registers under 200 um) | 7,893 |
 
 Flat timing across a hierarchy does not apply, because the block is the only
 level. The DRC run leaves out the kit's extra rules and the density check, as
@@ -78,12 +74,11 @@ is set there under `[limits]`, which the command accepts as a tighter bar.
 
 ## Release
 
-`doc/release_notes.rst` gives what release 1.2 delivers, its release run,
-its margins at every corner and the changes since releases 1.1 and 1.0, and
-lists the changes for release 1.3 with the run that decided each.
-`doc/integration.rst` gives how to use the views of release 1.2. `make
-handoff` rebuilds the views in `build/handoff` from the layout of `make
-signoff`.
+`doc/release_notes.rst` gives what release 1.3 delivers, its release run,
+its margins at every corner and the changes since releases 1.2, 1.1 and
+1.0, each with the run that decided it. `doc/integration.rst` gives how to
+use the views of release 1.3. `make handoff` rebuilds the views in
+`build/handoff` from the layout of `make signoff`.
 
 ## RTL freeze and outline
 
@@ -160,15 +155,12 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
-- Hold misses the goal of release 1.3 by 0.018 ns (+0.0116 ns at fast in
-  r49, bank 0's `last[5]` to `drained`), after the ECO rerouted the nets
-  that it changed. The row stands in `signoff/pending`. A hold repair with
-  more margin in the ECO, or a second round after its rerouting, is the
-  next change.
-- Release 1.3 is not released. Its release run, one `make signoff` in a
-  clean checkout of the commit that holds r49's record, with `signoff run
-  --release`, `make handoff handoff-check`, the release notes and the
-  integration notes at that run, is the next step.
+- Two mutants survive, and the bars are met. Survivor 102 (lane 2's
+  `stage_last` stuck at 1) changes no output at the ports, because the
+  drain token of lane 2 arrives in the same cycle as those of lanes 0 and 1
+  (runs/f04). Survivor 108 (`access_read` stuck at 0 in the last-access
+  register) changes only the read's data field in the cycle of the update,
+  which the table's read data overwrites one cycle later (runs/f02).
 - The product lanes are still spread by the placer: in r49 a lane's first
   stage lies up to 683 um from its second and the second up to 1,265 um
   from the bank's capture registers (`make lane-report`). Neither a region
@@ -177,16 +169,14 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   registered in the RTL. The carry-save form of the lanes (section 6.4)
   took them out of the 200 worst paths instead, which is the cause that the
   path reports of r46 and r47 gave.
-- Two mutants survive, and the bars are met. Survivor 102 (lane 2's
-  `stage_last` stuck at 1) changes no output at the ports, because the
-  drain token of lane 2 arrives in the same cycle as those of lanes 0 and 1
-  (runs/f04). Survivor 108 (`access_read` stuck at 0 in the last-access
-  register) changes only the read's data field in the cycle of the update,
-  which the table's read data overwrites one cycle later (runs/f02).
-- 2,415 drive-1 cells still drive nets over 100 um in r49. 1,602 are
-  registers under 200 um, which the drive rule leaves at drive 1 for area,
-  and most others are `sg13g2_buf_1` that the repair placed after the last
-  drive rule, or delay cells (runs/r49).
+- The worst setup path at slow, in the scaler's multiplier, passes a hold
+  delay cell (`sg13g2_dlygate4sd3_1`, 0.70 ns) and drive-1 buffers between
+  its first register and its logic (`runs/r51_paths.rst`). It meets the
+  goal, and it is where more margin would come from.
+- 2,415 drive-1 cells still drive nets over 100 um in r49, whose flow
+  release 1.3 keeps. 1,602 are registers under 200 um, which the drive rule
+  leaves at drive 1 for area, and most others are `sg13g2_buf_1` that the
+  repair placed after the last drive rule, or delay cells (runs/r49).
 - Review finding DR-31 gives at most 112 cycles for tables whose hole ends
   are present lags, and a traced table of 47 holes on one present lag takes
   113 (run f05). The row states both.
@@ -195,3 +185,5 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   route (r35 to r38).
 - The RTL's cell count is about 1.5 times the planned 33,000; `make
   cell-table` gives the counts by kind at each stage.
+- Not run: the kit's extra DRC rules, the density check and the stricter
+  antenna deck (see the release notes, section 5).
