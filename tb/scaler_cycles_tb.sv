@@ -1,5 +1,5 @@
 // ============================================================================
-// scaler_cycles_tb.sv  -  scaler cycle counts for three weight tables
+// scaler_cycles_tb.sv  -  scaler cycle counts for six weight tables
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -149,6 +149,23 @@ module scaler_cycles_tb;
       weights[lag] = hole_word(lag - 1, 0, 100);
     end
     measure("holes_47_chained");
+
+    // 47 holes ending on lag 47, the only present lag
+    weights[47] = present_word(47 % 3, 47 / 3);
+    for (int lag = 0; lag < 47; lag++) begin
+      weights[lag] = hole_word(47, 47, 100);
+    end
+    measure("holes_47_ends_47");
+
+    // Lowest hole ending on lag 48, which reads zero
+    weights[0] = hole_word(48, 48, 100);
+    measure("holes_47_first_end_zero");
+
+    // Every lag a hole, ends reading zero
+    for (int lag = 0; lag < 48; lag++) begin
+      weights[lag] = hole_word(48, 63, 100);
+    end
+    measure("holes_48_ends_zero");
 
     if (failures == 0) begin
       $display("BENCH PASS");
