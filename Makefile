@@ -514,7 +514,7 @@ bench:
 lanes2:
 	scripts/run_lanes2.sh
 
-# Cycles of one readout for three weight tables, the scaler alone
+# Cycles of one readout for six weight tables, the scaler alone
 .PHONY: scaler-cycles
 scaler-cycles:
 	scripts/scaler_cycles.sh
@@ -555,20 +555,172 @@ four-state:
 power-sources: $(RESULTS)/2_floorplan.odb
 	cp $(RESULTS)/power_sources.toml signoff/power_sources.toml
 
-# Every result from the checkout to the ECO's layout stream, then the
-# sign-off command and the project's own checks. Each is run even if one
-# before it fails, and the target fails if any did.
+# ------------------------------------------------------------------------------
+# Functional ECO: saturation flags
+# ------------------------------------------------------------------------------
+
+# The frozen RTL, bench and model stay as they are. The ECO's changes are
+# patches in eco/status_flags, applied to a copy in build/eco_src.
+STATUS_ECO     := eco/status_flags
+STATUS_SRC     := build/eco_src
+STATUS_PATCHES := $(wildcard $(STATUS_ECO)/*.patch)
+
+.PHONY: eco-sources
+eco-sources: $(STATUS_SRC)/patched.sha
+
+$(STATUS_SRC)/patched.sha: FORCE
+	@mkdir -p $(STATUS_SRC)
+	@sha256sum rtl/*.sv tb/flinders_cov_tb.sv model/*.py $(STATUS_PATCHES) | sha256sum > $@.new
+	@if [ -f $@ ] && cmp -s $@.new $@; then rm -f $@.new; else \
+	  rm -rf $(STATUS_SRC)/rtl $(STATUS_SRC)/tb $(STATUS_SRC)/model; \
+	  mkdir -p $(STATUS_SRC)/rtl $(STATUS_SRC)/tb $(STATUS_SRC)/model; \
+	  cp rtl/*.sv $(STATUS_SRC)/rtl/; cp tb/flinders_cov_tb.sv $(STATUS_SRC)/tb/; cp model/*.py $(STATUS_SRC)/model/; \
+	  for patch in $(STATUS_PATCHES); do patch --batch -s -p1 -d $(STATUS_SRC) < $$patch; done; \
+	  mv $@.new $@; echo "$(STATUS_SRC): patches applied"; fi
+
+# Cases of the ECO, written by the patched model. The check fails when the
+# committed ones differ.
+.PHONY: eco-cases check-eco-cases eco-lanes2
+eco-cases: eco-sources
+	python3 $(STATUS_ECO)/cases.py
+
+check-eco-cases: eco-cases
+	git diff --exit-code --stat -- tests/cases
+
+# The two-lane cases on the patched RTL and bench
+eco-lanes2: eco-sources
+	RTL_SOURCE=$(STATUS_SRC)/rtl TB_FILE=$(STATUS_SRC)/tb/flinders_cov_tb.sv BUILD_DIR=build/eco_lanes2 \
+	  scripts/run_lanes2.sh lanes2_mixed status_lanes2
+
+# The patched RTL, synthesized by the flow's own synthesis settings. Its
+# netlist is the reference of the ECO's equivalence check, and its register
+# names are the ones that the ECO gives its new cells.
+STATUS_SYNTH         := build/eco_synth
+STATUS_SYNTH_RESULTS := $(STATUS_SYNTH)/results/ihp-sg13g2/flinders_cov/base
+STATUS_ORFS = env -u DESIGN_CONFIG $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(STATUS_SYNTH) \
+                RTL_DIR=$(CURDIR)/$(STATUS_SRC)/rtl NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-synth
+eco-synth: $(STATUS_SYNTH_RESULTS)/1_synth.v
+
+$(STATUS_SYNTH_RESULTS)/1_2_yosys.v: $(STATUS_SRC)/patched.sha flow/config.mk constraints/func.sdc
+	$(STATUS_ORFS) clean_synth
+	$(STATUS_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(STATUS_SYNTH_RESULTS)/1_synth.v: $(STATUS_SYNTH_RESULTS)/1_2_yosys.v flow/netlist.tcl
+	NETLIST_ODB=$(STATUS_SYNTH_RESULTS)/1_synth.odb NETLIST_OUT=$@ \
+	  $(OPENROAD) flow/netlist.tcl -log $(STATUS_SYNTH)/1_3_netlist.log >/dev/null
+
+# The ECO on release 1.3's final database, as its own flow variant. The taps
+# on the banks' and the scaler's limit nets are found again in that
+# database's netlist, and compared with the committed list.
+STATUS_CONFIG  := signoff/flinders_cov_status.toml
+STATUS_RESULTS := $(BUILD)/results/ihp-sg13g2/flinders_cov/status
+STATUS_WORK    := $(BUILD)/status
+TYPICAL_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+.PHONY: status status-taps status-netlist
+status: $(STATUS_RESULTS)/6_final.gds status-report
+status-taps: $(STATUS_WORK)/taps.tcl
+
+$(STATUS_WORK)/start.v: $(ECO_RESULTS)/6_final.odb scripts/write_netlist.tcl
+	mkdir -p $(STATUS_WORK)
+	NETLIST_ODB=$< NETLIST_FILE=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $(STATUS_WORK)/start_netlist.log
+	mv $@.tmp $@
+
+$(STATUS_WORK)/taps.tcl: $(STATUS_WORK)/start.v $(STATUS_ECO)/taps.py
+	python3 $(STATUS_ECO)/taps.py $< $(TYPICAL_LIB) $@.tmp
+	mv $@.tmp $@
+	@if cmp -s $@ $(STATUS_ECO)/taps.tcl; then echo "taps: as committed"; \
+	  else echo "taps: differ from $(STATUS_ECO)/taps.tcl, the stage uses the ones found here"; fi
+
+STATUS_ENV = ECO_WORK=$(STATUS_WORK) PROJECT_DIR=$(CURDIR) FLOW_SETUP_TCL=flow/setup.tcl FUNC_SDC_FILE=constraints/func.sdc \
+             FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(call config_value,FILL_CELLS)" \
+             MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER)
+
+# Three sessions: the new cells, their placement and routing; extraction and
+# the hold of the new inputs; delay cells where needed, and fill. The stage's
+# time goes to stage.log.
+$(STATUS_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(STATUS_WORK)/taps.tcl $(STATUS_SYNTH_RESULTS)/1_synth.v \
+                                $(STATUS_ECO)/eco.tcl $(STATUS_ECO)/common.tcl $(STATUS_ECO)/report.tcl \
+                                $(STATUS_ECO)/finish.tcl flow/channels.tcl flow/drivers.tcl
+	mkdir -p $(STATUS_RESULTS) $(STATUS_WORK)
+	cp $(ECO_RESULTS)/6_final.sdc $(STATUS_RESULTS)/5_route.sdc
+	@date +%s > $(STATUS_WORK)/stage_start
+	ECO_IN=$< ECO_GUIDES=$(RESULTS)/route.guide ECO_TAPS=$(STATUS_WORK)/taps.tcl \
+	  ECO_SYNTH_NETLIST=$(STATUS_SYNTH_RESULTS)/1_synth.v $(STATUS_ENV) \
+	  $(OPENROAD) $(STATUS_ECO)/eco.tcl -log $(STATUS_WORK)/eco.log > /dev/null
+	REPORT_ODB=$(STATUS_WORK)/status_routed.odb REPORT_LABEL=routed REPORT_PINS=$(STATUS_WORK)/hold_pins.txt \
+	  REPORT_SHORT=$(STATUS_WORK)/hold_short_func.txt $(STATUS_ENV) \
+	  $(OPENROAD) $(STATUS_ECO)/report.tcl -log $(STATUS_WORK)/report_routed.log > /dev/null
+	REPORT_ODB=$(STATUS_WORK)/status_routed.odb REPORT_LABEL=routed_shift REPORT_PINS=$(STATUS_WORK)/hold_pins.txt \
+	  REPORT_SHORT=$(STATUS_WORK)/hold_short_shift.txt REPORT_SDC=constraints/shift.sdc REPORT_SPEF=$(STATUS_WORK)/routed.spef \
+	  $(STATUS_ENV) $(OPENROAD) $(STATUS_ECO)/report.tcl -log $(STATUS_WORK)/report_routed_shift.log > /dev/null
+	sort -u $(STATUS_WORK)/hold_short_func.txt $(STATUS_WORK)/hold_short_shift.txt > $(STATUS_WORK)/hold_short.txt
+	ECO_OUT=$@.tmp ECO_OUT_SDC=$(STATUS_RESULTS)/6_1_fill.sdc $(STATUS_ENV) \
+	  $(OPENROAD) $(STATUS_ECO)/finish.tcl -log $(STATUS_WORK)/finish.log > /dev/null
+	@echo "ECO stage: $$(( ($$(date +%s) - $$(cat $(STATUS_WORK)/stage_start) + 30) / 60 )) minutes" | tee $(STATUS_WORK)/stage.log
+	mv $@.tmp $@
+
+# Slack of the start and of the result on the same extraction
+.PHONY: status-report
+status-report: $(STATUS_WORK)/report_start.log $(STATUS_WORK)/report_final.log $(STATUS_WORK)/report_final_shift.log
+
+$(STATUS_WORK)/report_start.log: $(ECO_RESULTS)/6_final.odb $(STATUS_ECO)/report.tcl
+	mkdir -p $(STATUS_WORK)
+	REPORT_ODB=$< REPORT_LABEL=start $(STATUS_ENV) $(OPENROAD) $(STATUS_ECO)/report.tcl -log $@.tmp > /dev/null
+	mv $@.tmp $@
+
+$(STATUS_WORK)/report_final.log: $(STATUS_RESULTS)/6_1_fill.odb $(STATUS_ECO)/report.tcl
+	REPORT_ODB=$< REPORT_LABEL=final REPORT_PINS=$(STATUS_WORK)/hold_pins.txt $(STATUS_ENV) \
+	  $(OPENROAD) $(STATUS_ECO)/report.tcl -log $@.tmp > /dev/null
+	mv $@.tmp $@
+
+$(STATUS_WORK)/report_final_shift.log: $(STATUS_WORK)/report_final.log
+	REPORT_ODB=$(STATUS_RESULTS)/6_1_fill.odb REPORT_LABEL=final_shift REPORT_PINS=$(STATUS_WORK)/hold_pins.txt \
+	  REPORT_SDC=constraints/shift.sdc REPORT_SPEF=$(STATUS_WORK)/final.spef $(STATUS_ENV) \
+	  $(OPENROAD) $(STATUS_ECO)/report.tcl -log $@.tmp > /dev/null
+	mv $@.tmp $@
+
+$(STATUS_RESULTS)/6_final.gds: $(STATUS_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=status do-6_final.sdc do-6_report do-gds
+
+# Netlist of the ECO's layout for the project's simulations
+status-netlist: $(STATUS_WORK)/final.v
+
+$(STATUS_WORK)/final.v: $(STATUS_RESULTS)/6_1_fill.odb scripts/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_FILE=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $(STATUS_WORK)/final_netlist.log
+	mv $@.tmp $@
+
+# The ECO's function on the patched RTL, as continuous integration runs it
+.PHONY: status-function
+status-function: eco-sources
+	signoff run $(STATUS_CONFIG) --only lock,design,bench --out build/signoff_status_function
+
+# Every result from the checkout to both layouts, then the sign-off command
+# on each, side by side, and the project's own checks on each. Each is run
+# even if one before it fails, and the target fails if any did.
 .PHONY: signoff
-signoff: eco $(RESULTS)/1_synth.v
+signoff: eco $(RESULTS)/1_synth.v status $(STATUS_WORK)/final.v
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) > build/signoff_release_1.3.log 2>&1 & main=$$!; \
+	signoff run $(STATUS_CONFIG) > build/signoff_release_1.4.log 2>&1 & flags=$$!; \
 	scripts/scan_shift.sh || status=1; \
 	scripts/four_state.sh || status=1; \
 	python3 scripts/table_reset.py || status=1; \
+	scripts/scan_shift.sh --netlist $(STATUS_WORK)/final.v || status=1; \
+	scripts/four_state.sh --netlist $(STATUS_WORK)/final.v || status=1; \
+	python3 scripts/table_reset.py --rtl $(STATUS_SRC)/rtl --out build/table_reset_status || status=1; \
+	wait $$main || status=1; \
+	cat build/signoff_release_1.3.log; \
+	wait $$flags || status=1; \
+	cat build/signoff_release_1.4.log; \
 	exit $$status
 
 # The test command of continuous integration
-ci: check-cases model table-reset table-reset-selftest rc-fit-selftest cell-table-selftest lanes2 signoff-function ci-flow
+ci: check-cases model table-reset table-reset-selftest rc-fit-selftest cell-table-selftest lanes2 signoff-function ci-flow \
+    check-eco-cases eco-lanes2 status-function
 
 # ------------------------------------------------------------------------------
 # Cleaning

@@ -2,8 +2,8 @@
 # handoff.mk  -  views of the block for chip integration
 # ==============================================================================
 
-HANDOFF_ODB        ?= $(ECO_RESULTS)/6_final.odb
-HANDOFF_GDS        ?= $(ECO_RESULTS)/6_final.gds
+HANDOFF_ODB        ?= $(STATUS_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(STATUS_RESULTS)/6_final.gds
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_EXTRACTION ?= rcx
 
@@ -114,6 +114,21 @@ $(HANDOFF_DIR)/flinders_cov_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/flinders_cov
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+
+# The saturation-flag ECO keeps the floorplan, so its abstract and pin order
+# must equal those of release 1.3's layout, written by the same scripts
+HANDOFF_START_DIR := build/handoff_start
+
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_DIR)/flinders_cov.lef $(HANDOFF_DIR)/flinders_cov_pins.csv
+	$(MAKE) --no-print-directory HANDOFF_DIR=$(HANDOFF_START_DIR) HANDOFF_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) \
+	  HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds $(HANDOFF_START_DIR)/flinders_cov.lef $(HANDOFF_START_DIR)/flinders_cov_pins.csv
+	@status=0; \
+	for view in flinders_cov.lef flinders_cov_pins.csv; do \
+	  if cmp -s $(HANDOFF_START_DIR)/$$view $(HANDOFF_DIR)/$$view; then echo "PASS $$view equals release 1.3's"; \
+	  else echo "FAIL $$view differs from release 1.3's"; status=1; fi; \
+	done; \
+	exit $$status
 
 # The views are held to each other and to the database's pins and instances,
 # and the plain SDC of each mode must read back

@@ -41,7 +41,13 @@ same way. That review modelled the carry-save array bit by bit against
 among them, recomputed the constant rows, the level counts, the register
 count and the tables of section 6.3 from the slow Liberty, and worked a
 chain of repeaters and drive-1 cells on long nets through the rules. It
-gave DR-41 to DR-45.
+gave DR-41 to DR-45. The saturation flags of release 1.4 (specification section 4.5
+and interface section 3.6) were reviewed the same way, from the
+requirements and those sections. That review worked the loops' timing,
+clears against events, each reset alone and in mid-traffic, the status
+crossing, the scan of the new registers, and the free room and clock leaves
+beside each bank and the scaler on release 1.3's layout, and gave DR-46 to
+DR-52.
 
 2 Findings
 ==========
@@ -319,14 +325,16 @@ list (design.json), and flow runs as in runs/README.rst.
        a snapshot instead of 26.
      - Moderate
      - No change to the function. The weight word defines ``lo`` and ``hi``
-       as present lags, and such tables take at most about 112 cycles
-       (113 for 47 holes ending on lag 47, the only present lag, run f05). The
+       as present lags, and such tables take at most 62 + 47 + 4 = 113
+       cycles, reached by 47 holes ending on lag 47, the only present lag
+       (the specification, section 4.3). The
        interface now states that a hole end on another hole is allowed but
        costs about eight cycles a link and can set the matrix rate. The
        previous RTL took the same 476 cycles, so the lookup stage did not
        cause it.
-     - ``make scaler-cycles``; bench run ``workload`` (312 cycles a
-       matrix).
+     - ``make scaler-cycles`` (113 cycles for table
+       ``holes_47_ends_47``, 110 for ``holes_48_ends_zero``); bench run
+       ``workload`` (312 cycles a matrix).
    * - DR-32
      - The threshold of "fewer than 19 snapshots" left out the final
        snapshot's issue and its way to the raw buffer, and gave no two-lane
@@ -456,6 +464,77 @@ list (design.json), and flow runs as in runs/README.rst.
      - The figure is given as a slack, and the terms of the check are
        named.
      - Runs r47 and r49, removal in mode ``shift`` at fast.
+   * - DR-46
+     - The flags are not tied to a matrix. A host that reads status, then
+       clears, loses an event that falls between its capture and its
+       update, and a flag read after several matrices can't say which one
+       was limited.
+     - Serious
+     - No change to the hardware: the flags keep the sticky errors' rules.
+       The interface states that they report a limit since the last clear,
+       and the window between a read and a clear.
+     - Bench run ``status_clear`` (clears with and without an event in the
+       update's cycle).
+   * - DR-47
+     - The draft said that the ring's first copy after a ring reset shows
+       the flags again. That copy holds ``status_hold`` as last loaded,
+       which can be older than the ring reset.
+     - Moderate
+     - Text corrected to the rule of section 3.4: zero at the 3rd to 5th
+       ring edge, a whole but possibly old copy at the 6th to 11th, and
+       current flags from the 12th.
+     - Bench run ``status_clear`` (captures at the 3rd and 6th ring edge
+       after a ring reset with both flags set).
+   * - DR-48
+     - After a core reset the 13-cycle row of section 3.4 named
+       ``reset_seen`` and the enable but not the flags, which read 0 then.
+     - Minor
+     - The row names both flags.
+     - Bench run ``status_clear`` (core resets with limited sums in the
+       bank pipeline and limited values in the scaler pipeline).
+   * - DR-49
+     - Stale text: "stays set until cleared" with no clear rule, status
+       registers of 43 bits, the reset table and the gate table without
+       the new registers, and "the ECO sizes only" for every ECO.
+     - Minor
+     - Text corrected in sections 3.1, 3.3, 3.5, 4.5 and 6.3.
+     - Specification text.
+   * - DR-50
+     - The draft took each bank's flag from the loop's one saturation
+       select. In release 1.3's netlist the limit condition is four nets a
+       bank (upper and lower, real and imaginary), some in complement
+       form and some already at the Liberty's fanout limit of 8.
+     - Minor
+     - The ECO finds the four nets by simulating the final netlist
+       (``eco/status_flags/taps.py``) and reads each through a buffer of
+       its own (an inverter where the net carries the complement) on a net
+       of its buffer tree that has room. A layout that wired the nets
+       straight to the OR gate (run r53) took 139 ps from bank 2's loop on
+       the ECO's own extraction. With the buffers (run r54) the loop lost
+       94 ps there, and sign-off read +0.478 ns on the new bank 2 path, the
+       block's worst. The stage logs each loop's setup slack before and
+       after.
+     - ECO stage of runs r53 and r54, loop slack lines in their logs.
+   * - DR-51
+     - The nearest leaves of the free-running core clock with room for a
+       sink lay about 230 um from bank 0's loop registers and 190 um from
+       the scaler's last stage, so the event registers would have taken
+       long clock wires.
+     - Minor
+     - The event registers sit on the bank's and the scaler's gated
+       clocks, whose leaves lie beside them. Each gate is still open in
+       the cycle after an event (a bank's product is then in B4, and the
+       scaler's pass has not ended), so the register loads a zero before
+       its clock stops.
+     - Bench runs ``status_sum``, ``status_output`` and ``status_clear``
+       (flags cleared after traffic has stopped); ``equiv`` of run r54.
+   * - DR-52
+     - Software can't tell release 1.3 from 1.4 by status, because the
+       flags read 0 in both until a value is limited.
+     - Minor
+     - Not adopted: bit 45 must stay zero and no port or segment changes.
+       The integration notes name the release that has the flags.
+     - None.
 
 3 Found sound
 =============

@@ -255,6 +255,28 @@ update. ``ring_so`` is launched on the rising edge, and the host samples it
 within the 25 ns output budget. The frames and host sequences are given in
 the interface document, sections "Control ring" and "Host sequences".
 
+Release 1.4 adds two sticky flags to the status segment, as listed below.
+Both read zero in release 1.3, whose status bits 45:43 are zero, so software
+that ignores them is unaffected. The ring's length, its frames and every
+port are the same in both releases.
+
+.. table:: Status bits added in release 1.4
+
+   ===  ==============  =====================================================
+   Bit  Field           Set when
+   ===  ==============  =====================================================
+   43   ``sat_output``  the readout limited the I or Q part of a lag value to
+                        16 bits
+   44   ``sat_sum``     a bank limited a real or imaginary lag sum to 32 bits
+   ===  ==============  =====================================================
+
+The flags are cleared by an update with ``clear_errors`` and by a core
+reset, as the sticky errors are, and report a limit since the last clear
+(interface document, section "Saturation flags"). A host that reads status
+only with the release's own register map can't tell the two releases apart
+while no value is limited, so the chip's identification must name the
+release.
+
 6 Scan
 ======
 

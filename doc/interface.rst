@@ -240,7 +240,11 @@ The fields of each segment are given below, counted from the segment's bit 0.
    41       ``enabled``         the engine's enable
    42       ``status_valid``    1 in every status copy, 0 before the ring's first
                                 copy after a ring reset
-   45:43    --                  zero
+   43       ``sat_output``      sticky: the readout limited an I or Q value to
+                                16 bits
+   44       ``sat_sum``         sticky: a bank limited a real or imaginary lag
+                                sum to 32 bits
+   45       --                  zero
    46       ``lost``            an update arrived while busy (ring domain)
    47       ``busy``            the update handshake is busy (ring domain)
    =======  ==================  ===============================================
@@ -268,7 +272,8 @@ table).
    Bits   Field             Meaning
    =====  ================  ==================================================
    0      ``enable``        the engine accepts snapshots
-   1      ``clear_errors``  clear the sticky errors when this update applies
+   1      ``clear_errors``  clear the sticky errors and the saturation flags
+                            when this update applies
    7:2    --                ignored
    =====  ================  ==================================================
 
@@ -290,7 +295,7 @@ busy. The sources are given below.
    =============  ===============================================================
    Segment        Loaded from
    =============  ===============================================================
-   status         bits 42:0 from the ring's status register (section 3.4);
+   status         bits 44:0 from the ring's status register (section 3.4);
                   ``lost``, ``busy``
    access         the last access, while the update handshake is idle
    control        zero
@@ -354,8 +359,8 @@ given below.
    * - From the 12th edge after ``ring_rst_n`` rises
      - As in steady operation.
    * - 13 cycles of ``ring_clk`` (650 ns) or more after ``rst_n`` rises
-     - ``reset_seen`` 1 and ``enabled`` 0, unless an update has been applied
-       since.
+     - ``reset_seen`` 1, ``enabled`` 0 and both saturation flags 0, unless
+       an update has been applied since.
 
 A change that an update makes to status, such as the enable, ``reset_seen``
 or a cleared error, is therefore seen by every capture 9 ring cycles or more
@@ -364,8 +369,8 @@ after the update has applied. A copy taken in the clock cycle in which
 next copy is whole.
 
 Reading the sticky errors and clearing them are two operations, so a sticky
-error set after the capture that the host read and before the update that
-clears the errors is cleared without being seen.
+error or saturation flag set after the capture that the host read and before
+the update that clears them is cleared without being seen.
 
 3.5 Configurations in use
 -------------------------
@@ -386,6 +391,54 @@ The checks use the in-use state, base and count from before the update. If
 either field of a configuration in use would change, both keep their old
 values. Reads are never refused. Context fields are never refused, because a
 period takes them only at its first snapshot.
+
+3.6 Saturation flags
+--------------------
+
+``sat_sum`` is set when a bank limits a real or an imaginary lag sum to
+-2^31 .. 2^31-1, that is, when ``sat32`` (the specification, section 4.2)
+changes the sum. ``sat_output`` is set when the readout limits the I or the Q
+part of a lag value to -32768 .. 32767 (``sat16``, the same document, section 4.3), which
+happens only for present lags. A value that reaches a limit exactly sets
+neither flag. Every matrix element built from a limited lag value is therefore
+covered by ``sat_output``, and every lag sum that was limited at any
+snapshot of a period by ``sat_sum``. Both flags are sticky and behave as the
+sticky errors do.
+
+The timing of a flag is given below for a bank product that enters its bank
+in cycle ``t`` (the bank pipeline of the specification, section 6.1) and for
+a lag value in stage 8 of the scaler in cycle ``s``.
+
+.. table:: Saturation flag timing
+
+   ======================================  ===================  ===================
+   Item                                    ``sat_sum``          ``sat_output``
+   ======================================  ===================  ===================
+   Cycle in which the value is limited     ``t+3`` (B3)         ``s`` (stage 8)
+   Event cycle                             ``t+4``              ``s+1``
+   Flag set at the edge that ends          ``t+4``              ``s+1``
+   First ``status_hold`` load showing it   end of ``t+5``       end of ``s+2``
+   ======================================  ===================  ===================
+
+An update with ``clear_errors`` that applies in cycle ``u`` clears a flag whose
+events all lie in cycles before ``u``. An event in cycle ``u`` or later sets
+the flag again at the end of its cycle, so an event in the update's own cycle
+stays set. The status copies then show the flag as for any change of status
+(section 3.4): a capture 9 ring cycles or more after the end of the event
+cycle, or after the update that cleared it, reads the new value.
+
+The flags tell that a value was limited since the last clear, not which
+matrix holds it. A host that needs a flag for each matrix must read and
+clear status between matrices, and then loses an event that falls between
+its capture and its update (section 3.4).
+
+A core reset clears both flags and every event in the bank and scaler
+pipelines, so no value limited before the reset sets a flag after it. A
+capture then reads the flags as given for ``reset_seen`` in section 3.4. A
+ring reset leaves the flags set in the core. Captures at the 3rd to 5th ring
+edge after it read zero status, those at the 6th to 11th edge a whole copy
+that can be older than the ring reset, and those from the 12th edge on the
+flags as in steady operation.
 
 4 Requests that meet
 ====================
@@ -450,6 +503,17 @@ same outputs.
    * - A first beat while a snapshot is partly received
      - The partial snapshot is discarded, ``err_beat`` is set, and the beat
        starts a new snapshot.
+   * - A saturation against an update with ``clear_errors``
+     - An event in the update's own cycle or later stays set. Earlier
+       events are cleared (section 3.6).
+   * - A core reset with a saturation flag set, or a limited value in the
+       bank or scaler pipeline
+     - Both flags are cleared, and no value limited before the reset sets a
+       flag after it.
+   * - A ring reset with a saturation flag set
+     - The flag stays set in the core. Status reads zero until the ring's
+       first copy, and every capture from the 12th ring edge after the
+       reset shows the flag (section 3.4).
    * - A status copy against a moving counter
      - The copy holds the count at one core cycle, and is never torn. The
        count seen lies between the sender's own count 9 ring cycles before

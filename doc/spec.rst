@@ -121,8 +121,9 @@ behaviour of each reset alone is given in the table below.
    Cleared at once           snapshot buffer, issue sequencer, context       ring shift registers (``ring_so`` low),
                              states, product and bank pipelines, raw         update request, ``lost``, status
                              buffer, matrix store and streamer, counters,    acknowledge, ring side status register
-                             sticky errors, engine enable, core side of the  (status reads zero)
-                             update handshake; ``snap_ready`` and
+                             sticky errors, saturation flags and their       (status reads zero)
+                             event registers, engine enable, core side of
+                             the update handshake; ``snap_ready`` and
                              ``mat_valid`` low; ``reset_seen`` set; status
                              request raised
    Kept                      applied configuration, last access, status      update registers, the update acknowledge
@@ -200,10 +201,11 @@ update handshake. Its registers are listed below.
    =====================  ======  ======  ===============  ================================================
    ``status_req``         1       core    core, to 1       request
    ``u_status_ack_sync``  2       core    core             two-flop synchronizer of ``status_ack``
-   ``status_hold``        43      core    none             status bits 41:0, and ``status_valid`` (1)
+   ``status_hold``        45      core    none             status bits 41:0, ``status_valid`` (1), and the
+                                                           saturation flags (section 4.5)
    ``u_status_sync``      2       ring    ring             two-flop synchronizer of ``status_req``
    ``status_ack``         1       ring    ring             acknowledge
-   ``status_copy``        43      ring    ring, to 0       status as a capture loads it
+   ``status_copy``        45      ring    ring, to 0       status as a capture loads it
    =====================  ======  ======  ===============  ================================================
 
 The core side has two states. In the request state it holds ``status_req``
@@ -281,8 +283,9 @@ The bound holds in steady operation. Around the resets it holds as follows.
   in a round, and read by a capture one ring cycle after that. The worst case
   is the shortest reset, where the old copy can come after the release, and
   the sum is 12 ``Tr`` + 6 ``Tc`` = 643.6 ns. Every capture 13 ring cycles
-  (650 ns) or more after ``rst_n`` rises therefore reads ``reset_seen`` 1 and
-  the enable 0, unless an update has been applied since.
+  (650 ns) or more after ``rst_n`` rises therefore reads ``reset_seen`` 1,
+  the enable 0 and both saturation flags 0, unless an update has been
+  applied since.
 
 3.4 Clock tree
 --------------
@@ -455,7 +458,10 @@ configuration and the last access load only when an update is applied or a
 table read is copied, and the workload's steady state makes no ring access,
 so these two gates stay closed in it. The status holding register loads
 only in the one cycle before the status request rises, and the status copy
-runs in the workload too, once in about 41 core cycles.
+runs in the workload too, once in about 41 core cycles. The saturation flags (section 4.5)
+add one register to each bank pipeline and one to the scaler's stages behind
+the same gates, two to the status holding register, two to core control and
+two to the status copy.
 
 The scaler's gate is open from the cycle of its start pulse until pass 2 has
 ended and stages 1 to 8 are empty. Pass 2 ends only when no hole is pending
@@ -652,8 +658,19 @@ The scaler alone (``make scaler-cycles``, without ring accesses) asserts
 ``done`` 58 cycles after the start pulse with every lag present. With 46
 holes at lags 1 to 46 whose ends are the present lags 0 and 47, it takes 112
 cycles. The first hole is dropped in cycle 56 and is in stage 2 again in
-cycle 60, and the last hole is in stage 8 in cycle 111. A hole whose
-end is the hole just before it is dropped twice and passes stage 2 nine
+cycle 60, and the last hole is in stage 8 in cycle 111.
+
+In general, with ``n`` holes (``n`` at least 1), hole ``k`` is issued to
+stage 0 in cycle ``53 + k``, so ``done`` comes ``62 + n`` cycles after the
+start pulse, plus four for each drop. While every hole's ends are present
+lags or lags of 48 or more, only the first hole can be dropped, and only
+once, because every entry of pass 1 has left stage 7 by the time it
+returns. At most 47 holes have a present end, so such a table takes at most
+62 + 47 + 4 = 113 cycles. The bound is reached by 47 holes at lags 0 to 46
+whose ends are lag 47, the only present lag. With 48 holes, every end reads
+zero and nothing is dropped, which gives 110 cycles.
+
+A hole whose end is the hole just before it is dropped twice and passes stage 2 nine
 cycles after that hole, so a chain of 47 such holes takes 477 cycles. With
 such a table the scaler, not the streamer, sets the matrix rate. A matrix
 then takes the final snapshot's issue, its products' way to the raw buffer
@@ -670,6 +687,134 @@ takes two issue cycles between snapshots, and it is served ahead of a waiting
 snapshot. A matrix streams in 312 cycles with
 ``mat_ready`` high, so contexts whose period ends average at least 12
 snapshots apart do not slow the input.
+
+4.5 Saturation flags
+--------------------
+
+Two sticky status flags record that a result was limited, so that the
+direction-of-arrival solver can tell a clipped matrix from a clean one.
+``sat_output`` (status bit 43) is set when the readout limits the I or the Q
+part of a lag value to 16 bits, and ``sat_sum`` (status bit 44) is set when
+a bank limits a real or an imaginary lag sum to 32 bits. They were added
+after release 1.3 as an ECO on its routed layout. The ports, the ring and its
+segments keep their widths, and status bit 45 stays zero.
+
+A bank limits a sum when ``sat32`` changes the value loaded into ``A`` in B3,
+that is, when the loop operand plus the product lies outside
+-2^31 .. 2^31-1. A sum that reaches a limit exactly is not limited, and a
+clear never is. The readout limits a value when ``sat16`` changes it in
+stage 8 of pass 1. Pass 2 never limits a value, because an interpolated value
+lies between its two ends. Each flag is taken off its pipeline through event
+registers, as listed below.
+
+.. table:: Saturation registers
+
+   ======================  ====  ===============  ==========  ================================================
+   Register                Bits  Clock            Reset       Loaded with
+   ======================  ====  ===============  ==========  ================================================
+   bank ``saturated``      1     ``bank_clk``     core, to 0  B3 valid and (real or imaginary sum limited), at
+                                                              the edge that loads ``A``; one in each bank
+   scaler ``saturated``    1     ``stage_clk``    core, to 0  stage 8 valid and (I or Q value limited), at the
+                                                              edge that writes the store
+   ``sat_output``          1     ``core_clk``     core, to 0  sticky, set by the scaler's event register
+   ``sat_sum``             1     ``core_clk``     core, to 0  sticky, set by any bank's event register
+   ======================  ====  ===============  ==========  ================================================
+
+The event registers sit on their pipeline's gated clock. A bank's gate is
+open while any of its valid bits is set, which includes the cycle after an
+event, when the product is in B4. The scaler's gate is open until the cycle
+of ``done``, which comes after the last value has left stage 8. Each event
+register therefore loads a zero before its clock stops, and never holds an
+event longer than one cycle. The cycle in which an event
+register holds the event is called the event cycle. It is the cycle after B3
+for a bank (``t+4`` for a product that enters the bank in cycle ``t``), and
+the cycle after stage 8 for the readout.
+
+The loop itself gains no logic. In the routed layout the limit condition of
+each sum already exists as one net for the upper and one for the lower
+limit, four in each bank, which the loop's saturation mux reads. The ECO
+finds them by simulating release 1.3's final netlist against the function
+above. Each is read by a buffer of its own, or an inverter where the net
+carries the complement, on a net of its buffer tree that has room under
+the Liberty's fanout limit of 8 and at the centre of that net's pins. The
+loop net so gains one pin and no wire, and the buffer drives the wire to the
+bank's OR gate, which lies at the centre of the four buffers. The scaler's
+two overflow nets are taken in the same way.
+
+A sticky flag is set at the end of an event cycle, together with the other
+sticky errors, and stays set until an update with ``clear_errors`` applies
+or a core reset. A clear that applies in cycle ``u`` clears events whose
+cycle ended before ``u`` and keeps an event in cycle ``u`` or later, so an
+event in the update's own cycle stays set, as for the other sticky errors.
+The flags tell that a value was limited since the last clear, not which
+matrix holds it. An event between the capture that the host reads and the
+update that clears the flags is cleared without being seen, as for the
+sticky errors.
+
+``status_hold`` and ``status_copy`` grow to 45 bits and carry the flags as
+bits 44:43 with the rest of the status. A flag set at the end of cycle ``e``
+is in every ``status_hold`` load at the end of cycle ``e+1`` or later, so the
+first status copy that can show it is the first one whose load comes after
+that edge. By the bound of section 3.3, a capture 9 ring cycles or more after
+the end of the event cycle reads the flag.
+
+A core reset clears the event registers and both flags at once, together
+with the bank and scaler pipelines, so no event of a product or value from
+before the reset can set a flag after it. The first copy after a core reset
+can still show the flags from before it, as for the rest of status, and
+every capture 13 ring cycles or more after ``rst_n`` rises reads them as 0,
+unless an update has been applied since. A ring reset leaves the flags set
+in the core and clears ``status_copy``. The first copy after it, at the 5th
+ring edge, holds ``status_hold`` as the core last loaded it, which can be
+older than the ring reset, and every capture from the 12th ring edge on
+reads the flags as in steady operation. With two lanes only banks 0 and 1
+exist and set ``sat_sum``.
+
+The change adds about 60 cells, as estimated below. The bank registers lie
+beside the loop registers in each bank channel, the scaler's beside its stage
+8 registers, and the flags and the status bits beside the status logic. A
+wire from a bank or the scaler to the flags gets a repeater every 600 um.
+
+.. table:: Cells added by the saturation flags (estimate)
+
+   ==========================================================  ==========  =====
+   Item                                                        Flip-flops  Cells
+   ==========================================================  ==========  =====
+   Buffers or inverters at the limit and overflow nets         --          14
+   Bank event registers with the OR of their limits (3)        3           9
+   Scaler event register with the OR of its overflows          1           3
+   Sticky flags with their set and clear                       2           5
+   ``status_hold`` and ``status_copy`` bits 44:43              4           10
+   Capture of bits 44:43 into the ring                         --          2
+   Repeaters on the wires to the flags, hold and slew repair   --          17
+   Total                                                       10          60
+   ==========================================================  ==========  =====
+
+Every added flip-flop is a scan flip-flop on a chain of its own clock. Each
+is stitched in just ahead of the nearest register on its own clock leaf, or
+of its clock where that leaf has none, so that no chain's ends change. The
+ECO times the hold of every new shift link in mode ``shift`` and puts a delay
+cell on any link under 0.05 ns.
+Chains 0 to 6 gain the eight new core registers and chain 7 gains the two
+bits of ``status_copy``. The chain lengths of both layouts, as the scan-shift
+check traces them, are given below (release 1.3 in run r51, release 1.4 in
+run r54).
+
+.. table:: Scan chain lengths
+
+   =====  ===========  ===========
+   Chain  Release 1.3  Release 1.4
+   =====  ===========  ===========
+   0      1,674        1,679
+   1      1,670        1,671
+   2      1,676        1,676
+   3      1,675        1,677
+   4      1,676        1,676
+   5      1,676        1,676
+   6      1,676        1,676
+   7      667          669
+   Total  12,390       12,400
+   =====  ===========  ===========
 
 5 Floorplan
 ===========
@@ -933,8 +1078,9 @@ sizes the critical ones below that.
 The rule is applied after every step that adds or sizes buffers: port
 buffering (``sg13g2_buf_4`` at every port), design repair after placement,
 setup repair at placement, at the clock tree and on global routes, and the
-ECO, which sizes only. Clock tree cells, clock gates, delay cells and ties
-are left as they are.
+timing ECO, which sizes only. The saturation-flag ECO (section 4.5) applies
+it to its own cells alone. Clock tree cells, clock gates, delay cells and
+ties are left as they are.
 
 6.4 Product lanes
 -----------------

@@ -5,6 +5,7 @@
 #
 # Usage: scripts/run_bench.sh [RUN ...]
 #   RTL_DIR    RTL folder to build (default rtl)
+#   TB_FILE    testbench source (default tb/flinders_cov_tb.sv)
 #   BUILD_DIR  build folder (default build/bench)
 #   JOBS       compile jobs (default 4)
 
@@ -12,6 +13,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 RTL_DIR=${RTL_DIR:-rtl}
+TB_FILE=${TB_FILE:-tb/flinders_cov_tb.sv}
 BUILD_DIR=${BUILD_DIR:-build/bench}
 JOBS=${JOBS:-4}
 PERIOD_NS=7.272
@@ -40,7 +42,7 @@ SOURCES+=(
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$CELLS/sg13g2_stdcell.v"
   "$CELLS/sg13g2_udp.v"
-  tb/flinders_cov_tb.sv
+  "$TB_FILE"
 )
 
 # ------------------------------------------------------------------------------

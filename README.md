@@ -121,18 +121,22 @@ holds 53 fewer registers and a quarter less area (run r48).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, and the flow through global placement with the early sign-off, constraint and floorplan checks |
+| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the early sign-off, constraint and floorplan checks, and the saturation-flag ECO's cases, two-lane runs and `signoff run --only lock,design,bench` |
 | `make bench` | the bench on the RTL with Verilator, every run |
 | `make place` | synthesis, floorplan and placement, with timing in `build/flow/reports` |
 | `make gds` | the flow to the routed database and its layout stream |
-| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the ECO and its layout stream, then `signoff run` in full on the ECO's layout and the project's scan-shift, four-state and table-reset checks |
+| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), then `signoff run` in full of each configuration on its layout and the project's scan-shift, four-state and table-reset checks on both |
 | `make handoff`, `make handoff-check` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC and pin order in `build/handoff`, and their check |
 | `make table-reset` | no asynchronous reset reaches a table macro's inputs |
 | `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), written as the flow variant `eco` |
+| `make eco-sources` | the saturation-flag ECO's patches (`eco/status_flags/*.patch`) applied to a copy of the RTL, bench and model in `build/eco_src` |
+| `make eco-synth` | that RTL synthesized by the flow's settings, the reference of the ECO's equivalence check |
+| `make status` | the saturation-flag ECO on the layout of `make eco`, written as the flow variant `status`, with the slack of start and result in `build/flow/status` |
+| `make check-eco-cases`, `make eco-lanes2`, `make status-function` | the ECO's cases rebuilt from the patched model, its two-lane runs, and `signoff run --only lock,design,bench` of its configuration |
 | `make lane-report` | distance of each product lane's element, first-stage and output registers from each other and from the bank's capture registers, on a database (`LANE_ODB`) |
 | `make long-nets` | nets over 100 um on the 200 worst setup paths at slow, with their length, driver and drive, on a database (`LONG_ODB`, `LONG_SPEF`) |
 | `make repeater-table` | buffer drive against wire length at slow, and where a buffer beside a drive-1 cell pays |
-| `make scaler-cycles` | cycles of one readout for three weight tables, the scaler alone |
+| `make scaler-cycles` | cycles of one readout for six weight tables, the scaler alone |
 | `make bank-report`, `make channel-usage` | distance of the bank's capture and write registers to their pins and the loop registers' box, and each bank channel's global-route usage |
 | `make clock-report` | clock arrival and skew by group of sinks at both corners, tree cells by level and size, and delay cells by what they drive |
 | `make power-report` | the workload's power at typical by group on a flow database (`POWER_STAGE`, default `4_cts`), with the activity of the last sign-off power check, and the clock tree's cells and area |
@@ -177,9 +181,6 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   release 1.3 keeps. 1,602 are registers under 200 um, which the drive rule
   leaves at drive 1 for area, and most others are `sg13g2_buf_1` that the
   repair placed after the last drive rule, or delay cells (runs/r49).
-- Review finding DR-31 gives at most 112 cycles for tables whose hole ends
-  are present lags, and a traced table of 47 holes on one present lag takes
-  113 (run f05). The row states both.
 - The loop group is left to the placer, and the capture and write registers
   too: set in front of their pins, they overflowed the channels' global
   route (r35 to r38).
