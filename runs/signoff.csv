@@ -16,3 +16,20 @@ flinders_cov,setup_slack_ns,0.574819
 flinders_cov,synth_cells,48224
 flinders_cov,timed_endpoints,66707
 flinders_cov,wire_length_um,4.43198e+06
+flinders_cov_status,bench_matrix_cycles,312
+flinders_cov_status,bench_snapshot_cycles,26
+flinders_cov_status,bench_workload_end_ns,1.40351e+06
+flinders_cov_status,bench_workload_start_ns,1.31881e+06
+flinders_cov_status,cell_area_um2,1.44618e+06
+flinders_cov_status,core_area_um2,3.59798e+06
+flinders_cov_status,die_area_um2,3.68307e+06
+flinders_cov_status,excepted_endpoints,2738
+flinders_cov_status,exceptions,16
+flinders_cov_status,hold_slack_ns,0.057807
+flinders_cov_status,max_delays_ns,7.272
+flinders_cov_status,period_ns,7.272
+flinders_cov_status,power_mw,115.089
+flinders_cov_status,setup_slack_ns,0.478033
+flinders_cov_status,synth_cells,47683
+flinders_cov_status,timed_endpoints,66763
+flinders_cov_status,wire_length_um,4.44772e+06
