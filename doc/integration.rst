@@ -13,8 +13,10 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is signed off. Run r51, the release run of release 1.3 at commit
-1460252, passed under the sign-off command's release bars (section 9). Figures below are marked as
+The block is signed off. Run r55, the release run of release 1.4 at commit
+8c2332e, passed under the sign-off command's release bars (section 9).
+Release 1.4 is release 1.3's layout with two status flags added by an ECO
+(section 5), and keeps its abstract, pins and pin order. Figures below are marked as
 planned where they come from the specification, and as measured, with their
 run, where they come from a layout.
 
@@ -297,9 +299,9 @@ none ends on the first stage of a synchronizer.
                         ``scan_out[7]``    with a reset
    =====  ============  =================  ===================================
 
-Measured in run r51, 12,390 flip-flops lie on the eight chains, and all
-eight shift. Chain 7 holds the 667 ring registers, and the core chains hold
-1,670 to 1,676 each.
+Measured in run r55, 12,400 flip-flops lie on the eight chains, and all
+eight shift. Chain 7 holds the 669 ring registers, and the core chains hold
+1,671 to 1,679 each.
 
 Each ``scan_out[k]`` is driven by an ``sg13g2_buf_2`` placed at the core's
 west edge level with its port and fed by the chain's last register. The RTL
@@ -420,19 +422,20 @@ The power is averaged over the steady state of the bench's workload. At
 9 Layout status
 ===============
 
-Run r51 is the layout of release 1.3, made by one ``make signoff`` in a
-clean checkout of commit 1460252. The sign-off command's figures on the
-ECO's layout are listed below.
+Run r55 is the layout of release 1.4, made by one ``make signoff`` in a
+clean checkout of commit 8c2332e: release 1.3's layout rebuilt, and the
+saturation-flag ECO on it. The sign-off command's figures on the ECO's
+layout are listed below.
 
-.. table:: Sign-off figures of run r51 (measured)
+.. table:: Sign-off figures of run r55 (measured)
 
    ====================================  ===========================================
    Figure                                Value
    ====================================  ===========================================
-   Setup, func, slow                     +0.575 ns
-   Setup, func, typical and fast         +1.790, +2.480 ns
+   Setup, func, slow                     +0.478 ns
+   Setup, func, typical and fast         +1.789, +2.479 ns
    Hold, every corner                    met, worst +0.058 ns (func and shift, fast)
-   Setup, shift, slow                    +2.401 ns
+   Setup, shift, slow                    +2.400 ns
    Slew and capacitance                  within every limit, SRAM pins included
    Clock slew at typical                 94.6 ps
    Clock latency at slow                 2.664 ns
@@ -444,12 +447,16 @@ ECO's layout are listed below.
 10 Views
 ========
 
-``make handoff`` writes the views into ``build/handoff``. It takes the ECO
-variant's final database, ``6_final.odb``, and its layout stream from
-``build/flow/results/ihp-sg13g2/flinders_cov/eco``, and never runs the flow
-itself. The views of release 1.3 were built from the ECO's layout of run
-r51, and ``make handoff-check`` passed all 36 of its items on them. The
-files are listed below.
+``make handoff`` writes the views into ``build/handoff``. It takes the
+saturation-flag ECO's final database, ``6_final.odb``, and its layout
+stream from ``build/flow/results/ihp-sg13g2/flinders_cov/status``, and
+never runs the flow itself. The views of release 1.4 were built from the
+ECO's layout of run r55, and ``make handoff-check`` passed all 36 of
+its items on them. ``make handoff-compare`` writes the abstract and the pin
+order of release 1.3's layout with the same scripts into
+``build/handoff_start`` and found both equal to release 1.4's, so a chip
+floorplan made for release 1.3 takes release 1.4 unchanged. The files are
+listed below.
 
 .. table:: Hand-off views
 

@@ -7,7 +7,7 @@ run below took the RTL of its day from synthesis through placement, and each
 has a record beside this file with the tool's lines, the cause found and the
 change that followed. The placement picture of the latest run is
 ``place.png``, with flip-flops coloured by unit, and the routed layout
-pictures are ``layout.png`` (r51) and ``r47_layout.png``.
+pictures are ``layout.png`` (r55, release 1.4) and ``r47_layout.png``.
 
 1 Run table
 ===========
@@ -32,7 +32,12 @@ reported. r26 and r27 share their placement; r27 is the tree of r26 with
 the locked legalization. Runs p03 to p06 stopped at the stage named, and
 their figures are the flow's own after that stage's repair, with the area
 of its ``report_design_area`` before the repair on global routes. r48
-stopped in the clock tree stage, and its figures are those of placement.
+stopped in the clock tree stage, and its figures are those of placement. Runs
+r52 to r54 are the saturation-flag ECO (``make status``) on r51's rebuilt
+layout. The figures of r52 and r54 are the sign-off command's whole run,
+and r52's area is given to the digits that its log printed. Those of r53 are the ECO's
+own extraction before its hold step, and its DRC count the detailed
+router's.
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -94,6 +99,10 @@ r48    clock tree fails    +0.42    0         none         none        none   1,
 r49    ECO, sign-off       +0.575   0         +0.0116      0 edges     0      1,444,914 + 720,269 (60.2%)
 r50    ECO, sign-off       +0.575   0         +0.058       0 edges     0      1,444,946 + 720,269 (60.2%)
 r51    make signoff        +0.575   0         +0.058       0 edges     0      1,444,946 + 720,269 (60.2%)
+r52    flag ECO, sign-off  +0.398   0         +0.058       0 edges     0      1.4462 M + 720,269 (60.2%)
+r53    flag ECO            +0.562   0         +0.002       none        0      not read
+r54    flag ECO, sign-off  +0.478   0         +0.058       0 edges     0      1,446,184 + 720,269 (60.2%)
+r55    make signoff        +0.478   0         +0.058       0 edges     0      1,446,184 + 720,269 (60.2%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -181,6 +190,21 @@ r50    second hold round in the ECO on r49's database: hold       ``r50_candidat
 r51    release run of release 1.3: one clean make signoff of      ``r51_release.rst``
        1460252, SIGNOFF PASS with record and the goals, views
        built and checked
+r52    saturation-flag ECO: four nets never routed, since the     ``r54_status_eco.rst``
+       cells came before incremental routing; the stage split
+       into three sessions around extraction
+r53    incremental routing from the start: no open net; a         ``r54_status_eco.rst``
+       tap's buf_1 drives the new wire, bank 2's loop loses
+       139 ps; not signed off
+r54    a buffer at each tap: SIGNOFF PASS of the ECO's            ``r54_status_eco.rst``
+       configuration, 54 cells added, 165 nets rerouted, ECO
+       stage 21 minutes; candidate of release 1.4, its record
+       committed
+r55    release run of release 1.4: one clean make signoff of      ``r55_release.rst``
+       8c2332e, both layouts SIGNOFF PASS with record and the
+       goals (the ECO's sign-off repeated once after an
+       out-of-memory kill), views built, abstract and pin order
+       equal to release 1.3's
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``
