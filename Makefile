@@ -693,34 +693,142 @@ $(STATUS_WORK)/final.v: $(STATUS_RESULTS)/6_1_fill.odb scripts/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_FILE=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $(STATUS_WORK)/final_netlist.log
 	mv $@.tmp $@
 
+# The patched model's own tests
+.PHONY: eco-model
+eco-model: eco-sources
+	python3 -m pytest -q $(STATUS_SRC)/model
+
 # The ECO's function on the patched RTL, as continuous integration runs it
 .PHONY: status-function
 status-function: eco-sources
 	signoff run $(STATUS_CONFIG) --only lock,design,bench --out build/signoff_status_function
 
-# Every result from the checkout to both layouts, then the sign-off command
-# on each, side by side, and the project's own checks on each. Each is run
-# even if one before it fails, and the target fails if any did.
+# ------------------------------------------------------------------------------
+# Spare groups
+# ------------------------------------------------------------------------------
+
+# Groups of spare gates and scan flip-flops placed into release 1.4's final
+# database, as flow variant spares. Only the new cells move and only their
+# tie nets are routed. The stage's time goes to stage.log.
+SPARES_ECO     := eco/spares
+SPARES_CONFIG  := signoff/flinders_cov_spares.toml
+SPARES_RESULTS := $(BUILD)/results/ihp-sg13g2/flinders_cov/spares
+SPARES_WORK    := $(BUILD)/spares
+
+.PHONY: spares spares-netlist
+spares: $(SPARES_RESULTS)/6_final.gds
+
+$(SPARES_RESULTS)/6_1_fill.odb: $(STATUS_RESULTS)/6_final.odb $(SPARES_ECO)/spares.tcl $(SPARES_ECO)/mix.tcl \
+                                $(STATUS_ECO)/common.tcl flow/channels.tcl
+	mkdir -p $(SPARES_RESULTS) $(SPARES_WORK)
+	cp $(STATUS_RESULTS)/6_final.sdc $(SPARES_RESULTS)/5_route.sdc
+	@date +%s > $(SPARES_WORK)/stage_start
+	ECO_IN=$< ECO_GUIDES=$(STATUS_WORK)/status.guide ECO_OUT=$@.tmp ECO_OUT_SDC=$(SPARES_RESULTS)/6_1_fill.sdc \
+	  $(subst $(STATUS_WORK),$(SPARES_WORK),$(STATUS_ENV)) \
+	  $(OPENROAD) $(SPARES_ECO)/spares.tcl -log $(SPARES_WORK)/spares.log > /dev/null
+	@echo "Spares stage: $$(( ($$(date +%s) - $$(cat $(SPARES_WORK)/stage_start) + 30) / 60 )) minutes" | tee $(SPARES_WORK)/stage.log
+	mv $@.tmp $@
+
+$(SPARES_RESULTS)/6_final.gds: $(SPARES_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=spares do-6_final.sdc do-6_report do-gds
+
+spares-netlist: $(SPARES_WORK)/final.v
+
+$(SPARES_WORK)/final.v: $(SPARES_RESULTS)/6_1_fill.odb scripts/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_FILE=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $(SPARES_WORK)/final_netlist.log
+	mv $@.tmp $@
+
+# Place of every standard cell of the spares' layout, and the distance of
+# each to the nearest complete group. The check must fail once a group is
+# taken out of that list.
+SPARES_CELLS    := $(SPARES_WORK)/cells.csv
+SPARE_BAD_GROUP ?= g40
+
+.PHONY: spare-reach spare-reach-selftest
+$(SPARES_CELLS): $(SPARES_RESULTS)/6_1_fill.odb scripts/cell_places.py
+	openroad -python -no_splash -exit scripts/cell_places.py $< $@.tmp > $(SPARES_WORK)/cell_places.log
+	mv $@.tmp $@
+
+spare-reach: $(SPARES_CELLS)
+	python3 scripts/spare_reach.py $< | tee $(SPARES_WORK)/reach.log
+
+spare-reach-selftest: $(SPARES_CELLS)
+	@grep -v "^spare_$(SPARE_BAD_GROUP)_" $< > $(SPARES_WORK)/cells_without_$(SPARE_BAD_GROUP).csv
+	@if python3 scripts/spare_reach.py $(SPARES_WORK)/cells_without_$(SPARE_BAD_GROUP).csv \
+	  > $(SPARES_WORK)/reach_selftest.log 2>&1; then \
+	  cat $(SPARES_WORK)/reach_selftest.log; echo "spare_reach passed the layout without group $(SPARE_BAD_GROUP)"; exit 1; \
+	fi
+	@grep "^FAIL .* farther than" $(SPARES_WORK)/reach_selftest.log || \
+	  { cat $(SPARES_WORK)/reach_selftest.log; echo "spare_reach failed for another reason"; exit 1; }
+	@echo "spare_reach failed the layout without group $(SPARE_BAD_GROUP)"
+
+# Metal-only change wired from spares, tried on a copy of the spares' layout
+# that is not released: the change file's pins are connected, only the
+# changed nets are routed again, and the flow extracts and streams the
+# result. Its sign-off holds every cell and the fill in place.
+METAL_CHANGE  ?= $(SPARES_ECO)/trial.txt
+METAL_RESULTS := $(BUILD)/results/ihp-sg13g2/flinders_cov/metal_trial
+METAL_WORK    := $(BUILD)/metal_trial
+
+.PHONY: metal-trial
+metal-trial: $(METAL_RESULTS)/6_final.gds
+	signoff run signoff/flinders_cov_metal_trial.toml --only frozen --out build/signoff_metal_trial -v \
+	  > $(METAL_WORK)/frozen.log 2>&1 || { cat $(METAL_WORK)/frozen.log; exit 1; }
+	grep -E "frozen|SIGNOFF|nets_rerouted|cells_" $(METAL_WORK)/frozen.log
+
+$(METAL_RESULTS)/6_1_fill.odb: $(SPARES_RESULTS)/6_final.odb $(METAL_CHANGE) $(SPARES_ECO)/metal.tcl
+	mkdir -p $(METAL_RESULTS) $(METAL_WORK)
+	cp $(SPARES_RESULTS)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
+	@date +%s > $(METAL_WORK)/stage_start
+	ECO_IN=$< ECO_GUIDES=$(SPARES_WORK)/spares.guide ECO_CHANGE=$(METAL_CHANGE) ECO_OUT=$@.tmp \
+	  ECO_OUT_SDC=$(METAL_RESULTS)/6_1_fill.sdc $(subst $(STATUS_WORK),$(METAL_WORK),$(STATUS_ENV)) \
+	  $(OPENROAD) $(SPARES_ECO)/metal.tcl -log $(METAL_WORK)/metal.log > /dev/null
+	@echo "Metal change: $$(( ($$(date +%s) - $$(cat $(METAL_WORK)/stage_start) + 30) / 60 )) minutes" | tee $(METAL_WORK)/stage.log
+	mv $@.tmp $@
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=metal_trial do-6_final.sdc do-6_report do-gds
+
+# The spares' configuration's lock and design, as continuous integration
+# runs them
+.PHONY: spares-function
+spares-function: eco-sources
+	signoff run $(SPARES_CONFIG) --only lock,design --out build/signoff_spares_function
+
+# Every result from the checkout to the three layouts, then the sign-off
+# command on each and the project's own checks. Each sign-off starts as soon
+# as its layout is built, at most two side by side with one flow stage, to
+# stay within the machine's memory. Each step is run even if one before it
+# fails, and the target fails if any did.
+SIGNOFF_LOGS := build/signoff_release_1.3.log build/signoff_release_1.4.log build/signoff_release_1.5.log
+
 .PHONY: signoff
-signoff: eco $(RESULTS)/1_synth.v status $(STATUS_WORK)/final.v
+signoff: eco $(RESULTS)/1_synth.v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) > build/signoff_release_1.3.log 2>&1 & main=$$!; \
+	$(MAKE) --no-print-directory status $(STATUS_WORK)/final.v || status=1; \
 	signoff run $(STATUS_CONFIG) > build/signoff_release_1.4.log 2>&1 & flags=$$!; \
+	$(MAKE) --no-print-directory spares $(SPARES_WORK)/final.v $(SPARES_CELLS) || status=1; \
+	wait $$main || status=1; \
+	signoff run $(SPARES_CONFIG) > build/signoff_release_1.5.log 2>&1 & spares=$$!; \
 	scripts/scan_shift.sh || status=1; \
 	scripts/four_state.sh || status=1; \
 	python3 scripts/table_reset.py || status=1; \
 	scripts/scan_shift.sh --netlist $(STATUS_WORK)/final.v || status=1; \
 	scripts/four_state.sh --netlist $(STATUS_WORK)/final.v || status=1; \
 	python3 scripts/table_reset.py --rtl $(STATUS_SRC)/rtl --out build/table_reset_status || status=1; \
-	wait $$main || status=1; \
-	cat build/signoff_release_1.3.log; \
+	scripts/scan_shift.sh --netlist $(SPARES_WORK)/final.v || status=1; \
+	scripts/four_state.sh --netlist $(SPARES_WORK)/final.v || status=1; \
+	$(MAKE) --no-print-directory spare-reach spare-reach-selftest || status=1; \
 	wait $$flags || status=1; \
-	cat build/signoff_release_1.4.log; \
+	$(MAKE) --no-print-directory metal-trial || status=1; \
+	wait $$spares || status=1; \
+	for log in $(SIGNOFF_LOGS); do echo "== $$log"; cat $$log; done; \
 	exit $$status
 
 # The test command of continuous integration
 ci: check-cases model table-reset table-reset-selftest rc-fit-selftest cell-table-selftest lanes2 signoff-function ci-flow \
-    check-eco-cases eco-lanes2 status-function
+    check-eco-cases eco-model eco-lanes2 status-function spares-function
 
 # ------------------------------------------------------------------------------
 # Cleaning

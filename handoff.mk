@@ -2,8 +2,8 @@
 # handoff.mk  -  views of the block for chip integration
 # ==============================================================================
 
-HANDOFF_ODB        ?= $(STATUS_RESULTS)/6_final.odb
-HANDOFF_GDS        ?= $(STATUS_RESULTS)/6_final.gds
+HANDOFF_ODB        ?= $(SPARES_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(SPARES_RESULTS)/6_final.gds
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_EXTRACTION ?= rcx
 
@@ -38,7 +38,7 @@ HANDOFF_RCX_MODEL_fast := 0
 
 # Parasitics come before the models and constraints that read them, and the
 # stream, a later step of the flow than the database, comes last
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/flinders_cov,.lef .v _pins.csv \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/flinders_cov,.lef .v _pins.csv _spares.csv \
                    _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
 
 .PHONY: handoff handoff-check handoff-check-selftest
@@ -71,6 +71,9 @@ $(HANDOFF_DIR)/flinders_cov.v: $(HANDOFF_DATABASE) scripts/write_netlist.tcl
 
 $(HANDOFF_DIR)/flinders_cov_pins.csv: $(HANDOFF_DATABASE) scripts/handoff_pins.tcl flow/setup.tcl
 	$(call handoff_database_script,pins)
+
+$(HANDOFF_DIR)/flinders_cov_spares.csv: $(HANDOFF_DATABASE) scripts/handoff_spares.tcl eco/spares/mix.tcl
+	$(call handoff_database_script,spares)
 
 # Placement estimates stand in for extraction only in tests of a database
 # without routing, and never in the views themselves
@@ -115,8 +118,9 @@ $(HANDOFF_DIR)/flinders_cov_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/flinders_cov
 # Checks
 # ------------------------------------------------------------------------------
 
-# The saturation-flag ECO keeps the floorplan, so its abstract and pin order
-# must equal those of release 1.3's layout, written by the same scripts
+# The saturation flags and the spares keep the floorplan, so the abstract
+# and pin order must equal those of release 1.3's layout, written by the
+# same scripts
 HANDOFF_START_DIR := build/handoff_start
 
 .PHONY: handoff-compare

@@ -47,7 +47,13 @@ requirements and those sections. That review worked the loops' timing,
 clears against events, each reset alone and in mid-traffic, the status
 crossing, the scan of the new registers, and the free room and clock leaves
 beside each bank and the scaler on release 1.3's layout, and gave DR-46 to
-DR-52.
+DR-52. The spare cells of release 1.5 (specification section 5.1) were
+reviewed the same way, from the requirements and that section, with release
+1.4's routed netlist and layout. That review worked the reach from the bank
+loops and the ring, the lattice's cover with dropped and moved points, a
+spare flip-flop put to use (clock leaf, reset, scan enable, chain and shift
+hold), tie fanout, resting levels, leakage, area and the hand-off, and gave
+DR-53 to DR-60.
 
 2 Findings
 ==========
@@ -535,6 +541,80 @@ list (design.json), and flow runs as in runs/README.rst.
      - Not adopted: bit 45 must stay zero and no port or segment changes.
        The integration notes name the release that has the flags.
      - None.
+   * - DR-53
+     - Scan enable and reset nets have no room for a spare flip-flop: 1,556
+       of the 1,557 nets that reach ``SCE`` pins carry eight loads, and 627
+       of 1,343 buffered reset nets do. The first spare flip-flop put to
+       use would give its scan enable net a ninth load.
+     - Serious
+     - The use rules of section 5.1: ``SCE`` through the group's
+       ``sg13g2_buf_4`` put into the nearest scan enable net, which takes
+       one of its loads and keeps the count, and ``RESET_B`` only to a
+       reset net with room.
+     - Metal-only trial of run r56 (a spare flip-flop joined by these
+       rules), its ``frozen`` check and the scan-shift check.
+   * - DR-54
+     - The clock rule named the nearest leaf of the domain. At bank 1's
+       group that is a raw-buffer word gate's leaf 8 um away, open in 0.1%
+       of cycles, while bank 1's own gate's nearest leaf with room is 85 um
+       away. The room figure counted every clock net, not the leaves.
+     - Serious
+     - ``CLK`` only to a leaf of the same clock-gate branch as the registers
+       that the flip-flop works with.
+     - Metal-only trial of run r56.
+   * - DR-55
+     - A new sink slows its whole leaf: at bank 0's ``sum_imag[27]`` the
+       nearest leaf with room is 182 um away, and the added 39 fF slows
+       its buffer by about 49 ps for all five sinks, and passes the leaf
+       span of section 3.4.
+     - Serious
+     - ``CLK`` only to a leaf whose buffer lies within 30 um (about 11 ps);
+       farther, the fix needs new placement. Every use is followed by the
+       whole sign-off at both corners.
+     - Metal-only trial of run r56.
+   * - DR-56
+     - Dropping a lattice point within half a pitch of an anchored group
+       leaves places up to (370 + d)/2 um from every group, 270 um in a
+       worked case beside the scaler's group.
+     - Serious
+     - After the lattice and the anchors, a group is added at the standard
+       cell farthest from every group until every cell lies within 185 um
+       of a group's place. The reach is measured on the layout.
+     - ``make spare-reach`` on runs r56 and r57, and its self-test with a
+       group taken out.
+   * - DR-57
+     - A lattice point moved off a macro leaves the far side uncovered: a
+       place just north of bank 0's real macro lay 225 um from every group.
+     - Serious
+     - As DR-56.
+     - As DR-56.
+   * - DR-58
+     - The anchored bank groups were placed at the channels' west mouths,
+       but the loop registers spread 640 to 780 um along each channel. A
+       loop fix through a group adds 0.53 to 0.59 ns against under 0.5 ns
+       of loop slack.
+     - Serious
+     - The bank groups sit at the centre of their loop registers, and
+       section 5.1 states that the loops and the lanes cannot be fixed with
+       spares.
+     - Group places of run r56 (spare list).
+   * - DR-59
+     - The wire into a spare extends a net that its own driver must drive:
+       a drive-1 register on a 200 um net tapped 200 um away gives about
+       490 ps of slew against 300 ps.
+     - Serious
+     - A net is tapped only while its length plus the added wire stays
+       within its driver's 300 ps length of section 6.3, or through the
+       group's ``sg13g2_buf_4``.
+     - None by a run: a rule of the use procedure.
+   * - DR-60
+     - The hand-off had no place for the spare list, and a spare flip-flop
+       put to use lengthens its chain, which the integration notes give.
+     - Minor
+     - A section of the integration notes on the spares and the list view
+       (``make handoff``), and every use issues the views and chain
+       lengths again.
+     - ``make handoff-check`` (list against layout) in run r57.
 
 3 Found sound
 =============
@@ -545,3 +625,10 @@ Bank words fit in 256 at both lane counts. Well-formed sums can't saturate
 products on one lag reaches saturation. A matrix is 312 beats. Macro reads
 take 5.25 to 5.5 ns at slow, leaving about 0.8 ns with no logic before the
 capture register. 251 north pins and 27 west pins fit their edges.
+
+In the spare cells, the review found sound the tie count (34 inputs, five
+tie cells at eight, in the mix reviewed), the resting level of every
+output, the pin names, the leakage, the area and counts, the reach table, the cover
+of the undisturbed lattice, and the shift hold of a spare flip-flop
+stitched ahead of a register on its own leaf. It did not count the free
+routing tracks around the groups.

@@ -620,7 +620,45 @@ The models list ``VDD`` and ``VSS`` as input pins without arcs, as
 abstract and are connected from the chip's TopMetal2 straps as section 8
 describes.
 
-11 Integration rules
+11 Spare cells
+==============
+
+Release 1.5 holds 106 groups of spare cells for a later change made in the
+metal and via masks alone (specification section 5.1). A group holds one
+scan flip-flop (``sg13g2_sdfrbpq_1``), two ``sg13g2_mux2_1``, two
+``sg13g2_a21o_1``, one ``sg13g2_or4_1``, two ``sg13g2_and2_1``, two
+``sg13g2_inv_2``, one ``sg13g2_buf_4`` and one ``sg13g2_dlygate4sd3_1``,
+with four ``sg13g2_tielo`` cells that tie every input low. Every standard
+cell of the block lies within 200 um of a complete group. The spares change
+no function, draw only leakage (about 0.3 uW), and are on no clock tree and
+no scan chain.
+
+``flinders_cov_spares.csv`` lists every spare and tie cell, one row each,
+with the columns below. ``make handoff-check`` holds it to the layout.
+
+.. table:: Spare list columns
+
+   ===============  ==========================================================
+   Column           Contents
+   ===============  ==========================================================
+   ``group``        group, ``g00`` to ``g105``
+   ``name``         instance name, ``spare_gNN_KINDi`` or ``spare_gNN_tieK``
+   ``cell``         library cell
+   ``x_um``         lower-left corner, um from the die's south-west corner
+   ``y_um``
+   ``orientation``  ``R0`` or ``MX``, as the row
+   ===============  ==========================================================
+
+A fix that uses spares is made by the block's owner. The changed pins are
+reconnected, only the changed nets are routed again, and every cell, the
+fill and all other wiring stay in place, so only the metal and via masks
+change. The block is then signed off again, and its GDS, netlist,
+parasitics and Liberty models are issued again, with the chain lengths of
+section 6 where a spare flip-flop joins a chain. The abstract and the pin
+order do not change, so the chip's floorplan takes the changed block as it
+is. Rule 8 of section 12 stands, so no chip wiring runs over the spares.
+
+12 Integration rules
 ====================
 
 The chip must meet the following rules.

@@ -18,7 +18,7 @@ value to 16 bits or a bank limited a lag sum to 32 bits (specification
 section 4.5, interface section 3.6). The flags were made as an ECO on
 release 1.3's routed layout, with release 1.3's ports, pins, pin order,
 outline, placement and clock tree kept. The ECO added 54 cells and
-rerouted 165 nets, and its stage took 21 minutes.
+rerouted 165 nets, and its stage took 17 minutes (21 in the candidate run r54).
 
 The release commit is 8c2332e. Its release run, r55, was one ``make
 signoff`` in a clean checkout of that commit with an empty build folder, at
@@ -119,7 +119,7 @@ the same run beside it.
    Cells added by the ECO                 goal: at most 120      54, none removed, resized     --
                                                                  or moved
    Nets rerouted by the ECO               reported               165                           --
-   ECO stage time                         reported               21 minutes                    --
+   ECO stage time                         reported               17 minutes (21 in r54)        --
    Placed cells                           about 33,000 planned   67,535 (47,683 synthesized    67,465 (48,224)
                                                                  from the patched RTL)
    Cell area                              goal: at most          1,446,184 um2                 1,444,946 um2

@@ -866,6 +866,177 @@ pins. The 3% static IR drop per rail is the block's own, since it is the only
 level, and it is judged with sources where the chip's TopMetal2 straps cross
 the block's TopMetal1 straps.
 
+5.1 Spare cells
+---------------
+
+Release 1.5 holds groups of spare gates and scan flip-flops, so that a fault
+found after the base masks are made can be fixed by a change of the metal
+and via masks alone. They were placed into release 1.4's routed layout as a
+scripted stage. No start cell moved, and only the spares' tie nets were
+routed. The function is that of release 1.4.
+
+One group holds the cells below. The kinds are those that release 1.4's
+saturation-flag change used, which a control or status fix needs as well.
+The OR gate serves also as a two- or three-input OR with its other inputs
+left tied, and an inverter whose input stays tied low gives a logic 1 where
+a fix needs one.
+
+.. table:: Cells of one spare group
+
+   =====  ========================  =====  ==========  ==================================================
+   Kind   Cell                      Count  Area (um2)  Use in release 1.4's change
+   =====  ========================  =====  ==========  ==================================================
+   flop   ``sg13g2_sdfrbpq_1``      1      63.5        event and flag registers, status bits
+   mux    ``sg13g2_mux2_1``         2      36.3        status holding and copy loads
+   andor  ``sg13g2_a21o_1``         2      25.4        sticky set and clear, ring capture
+   or     ``sg13g2_or4_1``          1      14.5        OR of a bank's four limits, OR2 and OR3
+   and    ``sg13g2_and2_1``         2      18.1        event qualified by its valid bit
+   inv    ``sg13g2_inv_2``          2      14.5        taps of complemented nets, logic 1
+   buf    ``sg13g2_buf_4``          1      14.5        taps, repeaters, a split of a full net
+   delay  ``sg13g2_dlygate4sd3_1``  1      16.3        hold on a new input
+   tie    ``sg13g2_tielo``          4      29.0        ties of the group's 29 inputs
+   Total                            16     232.2
+   =====  ========================  =====  ==========  ==================================================
+
+Every input of a group is tied low, at most eight inputs to one tie cell,
+which is the Liberty's fanout limit. No node of a spare floats. With all
+inputs low, the flip-flop is held in reset with its clock low and its
+output at 0, the inverters' outputs rest at 1 and every other output rests
+at 0. The outputs are left unconnected. The flip-flops are on no clock
+tree and no scan chain, draw no clock power and are never loaded. The
+leakage of a group is 3.1 nW at typical by the Liberty's state average, or
+0.3 uW for the block. Every spare and tie cell and every tie net is marked
+do-not-touch.
+
+The names are ``spare_gNN_KINDi`` for the cells and ``spare_gNN_tieK`` for
+the tie cells, whose nets are ``spare_gNN_tieK_low``. ``NN`` is the group
+number and ``i`` the index within the kind. ``make handoff`` writes the list
+of spares, as described in the integration notes.
+
+Reach
+~~~~~
+
+The reach of a group is the longest wire that a metal-only change can run
+from a spare without a repeater. The spare gates are of drive 1 or 2 and
+must drive their wire alone. The table below, printed by
+``make repeater-table`` with the wire of section 6.3, gives each spare's
+delay and output slew into one gate input at the slow corner.
+
+.. table:: Spare cells driving a wire at the slow corner (delay ps, slew ps)
+
+   ========================  ==========  ==========  ==========  ==========
+   Cell                      100 um      200 um      250 um      400 um
+   ========================  ==========  ==========  ==========  ==========
+   ``sg13g2_sdfrbpq_1``      462, 158    546, 266    589, 321    720, 489
+   ``sg13g2_mux2_1``         311, 160    397, 268    440, 322    571, 490
+   ``sg13g2_a21o_1``         302, 155    387, 264    430, 319    561, 488
+   ``sg13g2_or4_1``          385, 170    474, 277    518, 331    651, 496
+   ``sg13g2_and2_1``         256, 150    340, 260    383, 316    513, 485
+   ``sg13g2_inv_2``          127, 96     191, 148    218, 174    291, 256
+   ``sg13g2_buf_4``          199, 62     226, 89     241, 103    288, 151
+   ``sg13g2_dlygate4sd3_1``  755, 172    844, 278    887, 332    1020, 498
+   ========================  ==========  ==========  ==========  ==========
+
+At 200 um every drive-1 spare holds its slew under 300 ps, the bound of
+section 6.3, and at 250 um none does. The reach is therefore 200 um,
+measured Manhattan from a cell to the centre of a complete group. A fix
+within one group adds at most two such wires and two gates to a path,
+about 0.4 ns for each wire and 0.3 ns for a gate between, 1.1 ns in all.
+Control and status paths have several ns of slack, so such a fix fits the
+7.272 ns period there.
+
+The wire into a spare extends a net of the design, which its own driver
+must then drive. A net can be tapped only while its routed length plus the
+added wire stays within its driver's length for a 300 ps slew (section 6.3:
+230 um for drive 1, 470 um for drive 2, 730 um for drive 4). A net without
+that room is tapped through the group's ``sg13g2_buf_4`` placed as the
+net's new load, or the fix needs new placement.
+
+The bank loops and the product lanes are not to be fixed with spares. On
+release 1.4's layout the loops keep 0.76 to 1.04 ns of setup slack at slow
+(the saturation-flag ECO's final report, run r55), and a tap's load with one
+spare gate and a buffer adds 0.5 to 0.6 ns even with no wire, which would
+leave bank 2's loop under the 0.364 ns goal. The loop registers also spread
+over 640 to 780 um of their channel, so one group serves only part of
+them.
+
+Placement
+~~~~~~~~~
+
+The groups lie on a lattice over the core. Rows are 185 um apart, starting
+92.5 um below the core's south edge, and a row holds a group every 370 um,
+starting 370 um west of the core's west edge, with alternate rows offset by
+185 um. A point of such a lattice covers every place within 185 um
+Manhattan, which leaves 15 um of the reach for the spread of a group's
+cells. A lattice point beyond the core is pulled onto the core's edge, and
+one on a macro goes to the nearest place 15 um beyond one of the macro's
+edges, into a bank channel or a strip beside it. Seven groups are anchored
+first at the centres of the registers that fixes most often touch, and a
+lattice point within half a pitch of a group already placed is dropped.
+The groups are then built, and each group's cells are packed, widest first,
+into the free row sites nearest its place, which the fill cells of release
+1.4 mark, so that no other cell moves. Dropped and moved points, and the
+packing, which shifts a group's centre by up to about 60 um where free sites
+lie on one side only, leave places uncovered. A group is therefore added at
+the standard cell farthest from the centres of the groups built so far,
+until every standard cell lies within 190 um of a group's centre, which
+leaves 10 um of the reach to the legalizer. The anchored groups are listed
+below.
+
+.. table:: Anchored spare groups
+
+   =====  =============================================  ===================================
+   Group  Registers                                      Place
+   =====  =============================================  ===================================
+   g00    bank 0 loop (``sum_*``)                        centre of the loop registers
+   g01    bank 1 loop                                    centre of the loop registers
+   g02    bank 2 loop                                    centre of the loop registers
+   g03    control ring shift registers (``ring``)        west edge
+   g04    status holding register                        status logic
+   g05    scaler                                         between the raw buffer and the store
+   g06    matrix output register (``mat_data``)          north edge, centre
+   =====  =============================================  ===================================
+
+The legalizer then runs with every other cell locked, the tie nets are
+routed incrementally, and the fill is placed again.
+
+This gives 106 groups, 7 anchored, 71 on the lattice and 28 added for
+cover, with 1,696 cells (106 flip-flops, 1,166 gates and 424 tie cells) and
+24,617 um2. Release 1.4's cell area of 1,446,184 um2 grows to about
+1,470,802 um2, within the goal of 1,474,336 um2. A group of two flip-flops
+(303.0 um2) would have taken 32,120 um2 at this count and broken that goal,
+so a group holds one, and a fix that needs two takes them from two groups.
+
+Use
+~~~
+
+A spare is put to use by a metal-only change, made by the procedure of
+``eco/spares/metal.tcl``. Its change file names pins and nets. Each pin is
+disconnected from its tie net and connected to the named net, and only the
+changed nets are routed again, with every cell, the fill and all other
+wiring in place. Every change is followed by the whole sign-off, at both
+corners, on the changed layout, and the views are issued again. A spare
+flip-flop joins the design as follows.
+
+- ``CLK`` goes to a clock leaf of the same clock-gate branch as the
+  registers that the flip-flop works with, so that its clock arrives with
+  theirs, and only to a leaf with fewer than eight sinks whose buffer lies
+  within 30 um of the flip-flop. The added wire and pin (about 9 fF) slow
+  that leaf by about 11 ps at slow, for all its sinks. A leaf farther away
+  slows its sinks by tens of ps and can break the leaf span of section 3.4,
+  so such a fix needs new placement.
+- ``RESET_B`` goes to a reset net of the same domain with fewer than eight
+  loads, or to a spare inverter's output where the register has no reset.
+- ``SCE`` goes to the scan enable. Nearly every scan enable net already
+  carries eight loads, so the group's ``sg13g2_buf_4`` is put into the
+  nearest one. It takes one load of that net, and drives that load and the
+  spare's ``SCE``, which leaves the net's load count as it was.
+- ``SCD`` takes the scan input of the register on the same leaf that the
+  flip-flop is stitched ahead of, and ``Q`` drives that register's ``SCD``.
+  On one leaf the new shift link sees no skew, so it holds without a delay
+  cell, and the chain's ends do not change. The chain grows by one
+  flip-flop, and its length is issued with the views.
+
 6 Timing budget
 ===============
 

@@ -24,6 +24,7 @@ VIEWS = [
     f"{BLOCK}_fast.lib",
     f"{BLOCK}_func.sdc",
     f"{BLOCK}_shift.sdc",
+    f"{BLOCK}_spares.csv",
 ]
 CORNERS = ("slow", "fast")
 CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
@@ -237,7 +238,7 @@ def netlist_masters(path):
 
 @functools.lru_cache(maxsize=None)
 def read_layout(path):
-    layout = {"die": None, "pins": {}, "masters": {}, "instances": None}
+    layout = {"die": None, "pins": {}, "masters": {}, "instances": None, "spares": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if words[:1] == ["die"] and len(words) == 5:
@@ -249,6 +250,8 @@ def read_layout(path):
             layout["masters"][words[1]] = (words[2], int(words[3]))
         elif words[:1] == ["instances"] and len(words) == 2:
             layout["instances"] = int(words[1])
+        elif words[:1] == ["spare"] and len(words) == 6:
+            layout["spares"][words[1]] = (words[2], float(words[3]), float(words[4]), words[5])
         else:
             raise ValueError(f"{path.name} line {number}: unparsed line")
     if layout["die"] is None or layout["instances"] is None:
@@ -493,6 +496,28 @@ def check_instances(folder, layout_path):
     check_items("netlist_macros", failures, ", ".join(f"{count} {master}" for master, count in sorted(macros.items())))
 
 
+def check_spares(folder, layout_path):
+    spares = read_layout(layout_path)["spares"]
+    with open(folder / f"{BLOCK}_spares.csv", newline="") as table:
+        rows = list(csv.DictReader(table))
+    listed = {row["name"]: (row["cell"], float(row["x_um"]), float(row["y_um"]), row["orientation"]) for row in rows}
+    check(len(listed) == len(rows), "spare_names", f"{len(rows)} spare rows, each name once",
+          f"{len(rows) - len(listed)} names listed twice")
+    failures = one_side_only(set(listed), "spare list", set(spares), "layout")
+    for name in sorted(set(listed) & set(spares)):
+        cell, x, y, orientation = listed[name]
+        placed = spares[name]
+        if cell != placed[0] or orientation != placed[3] or \
+           abs(x - placed[1]) > TOLERANCE_UM or abs(y - placed[2]) > TOLERANCE_UM:
+            failures.append((name, f"listed as {cell} at {x} {y} {orientation}, placed as "
+                                   f"{placed[0]} at {placed[1]} {placed[2]} {placed[3]}"))
+    groups = {row["group"] for row in rows}
+    for row in rows:
+        if not row["name"].startswith(f"spare_{row['group']}_"):
+            failures.append((row["name"], f"listed in group {row['group']}"))
+    check_items("spare_list", failures, f"{len(rows)} spare cells in {len(groups)} groups, as placed")
+
+
 def check_gds(folder, layout_path):
     import klayout.db
 
@@ -565,6 +590,7 @@ def main():
         guarded("layout_pins", check_pins_to_layout, folder, arguments.layout)
         guarded("lef", check_lef_layers, folder, arguments.layout)
         guarded("instances", check_instances, folder, arguments.layout)
+        guarded("spares", check_spares, folder, arguments.layout)
 
     failed = [name for status, name in results if status == "FAIL"]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")

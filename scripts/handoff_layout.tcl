@@ -40,4 +40,12 @@ foreach key [lsort [dict keys $count]] {
   puts $channel "master $key [dict get $count $key]"
 }
 puts $channel "instances [llength [$block getInsts]]"
+
+# Spare and tie cells of the spare groups, by name
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $channel "spare [$inst getName] [[$inst getMaster] getName] [to_um $x] [to_um $y] [$inst getOrient]"
+  }
+}
 close $channel

@@ -65,6 +65,8 @@ CASES = [
     ("netlist_macros", ".v", lambda folder: without_group((folder / f"{BLOCK}.v").read_text(),
                                                           r"^\s*RM_IHPSG13_", r"\);\s*$")),
     ("gds_macros", ".gds", gds_without_macro),
+    ("spare_list", "_spares.csv", lambda folder: re.sub(r"^(g\d+,spare_\w+,\w+,)([\d.]+)", lambda m: m.group(1) + str(float(m.group(2)) + 0.48),
+                                                        (folder / f"{BLOCK}_spares.csv").read_text(), count=1, flags=re.M)),
     ("gds", ".gds", lambda source, target: target.write_bytes(source.read_bytes()[:4096])),
     ("liberty_ports_fast", "_fast.lib", lambda folder: liberty_pin(
         (folder / f"{BLOCK}_fast.lib").read_text(), "mat_ready",
@@ -79,7 +81,7 @@ CASES = [
 def main():
     views, layout, work = (Path(argument) for argument in sys.argv[1:4])
     names = [path.name for path in sorted(views.glob(f"{BLOCK}*")) if path.is_file()]
-    if len(names) < 10:
+    if len(names) < 11:
         print(f"FAIL handoff_selftest: {len(names)} views in {views} to start from")
         return 1
 

@@ -17,6 +17,8 @@ import numpy as np
 
 LIBERTY = "/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
 BUFFERS = ["sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
+SPARES = ["sg13g2_sdfrbpq_1", "sg13g2_mux2_1", "sg13g2_a21o_1", "sg13g2_or4_1", "sg13g2_and2_1", "sg13g2_inv_2",
+          "sg13g2_buf_4", "sg13g2_dlygate4sd3_1"]
 SINGLES = ["sg13g2_buf_1", "sg13g2_xor2_1", "sg13g2_xnor2_1", "sg13g2_o21ai_1", "sg13g2_nand3_1",
            "sg13g2_nand4_1", "sg13g2_a22oi_1", "sg13g2_a221oi_1", "sg13g2_mux4_1"]
 
@@ -122,6 +124,23 @@ def main():
               f"{delay2 / (2 * spacing) * 1e6:7.0f} {reach:13.0f}")
 
     break_even(liberty, r_wire, c_wire)
+    spare_wires(liberty, r_wire, c_wire)
+
+
+def spare_wires(liberty, r_wire, c_wire):
+    # A spare cell driving one gate input over a wire of each length, from an
+    # input slew of 150 ps; the flip-flop's first arc is its clock to output
+    lengths = (100, 200, 250, 400)
+    print()
+    print(f"{'Spare cell':22s} " + " ".join(f"{str(length) + ' um ps, slew':>16s}" for length in lengths))
+    for name in SPARES:
+        cell = {kind: table(cell_text(liberty, name), kind) for kind in
+                ("cell_rise", "cell_fall", "rise_transition", "fall_transition")}
+        figures = []
+        for length in lengths:
+            delay, slew = stage(cell, length, 0.15, r_wire, c_wire, 0.004)
+            figures.append(f"{delay * 1e3:9.0f} {slew * 1e3:6.0f}")
+        print(f"{name:22s} " + " ".join(figures))
 
 
 def break_even(liberty, r_wire, c_wire):

@@ -79,10 +79,24 @@ fi
 # Every scan flop on a chain
 read -r flops on_chains < <(sed -n 's/^scan flops: \([0-9]*\), on chains: \([0-9]*\)$/\1 \2/p' "$run/chains.log") || true
 if [[ -n ${flops:-} && $flops -gt 0 && $flops == "$on_chains" ]]; then
-  echo "PASS all $flops scan flops lie on the chains"
+  echo "PASS all $flops functional scan flops lie on the chains"
   passed=$((passed + 1))
 else
   echo "FAIL ${on_chains:-no} of ${flops:-no} scan flops lie on the chains"
+  failed=$((failed + 1))
+fi
+
+# Spare flops, tied off and on no chain
+read -r spares tied spare_on_chains < <(sed -n \
+  's/^spare flops: \([0-9]*\), tied off: \([0-9]*\), tied off on chains: \([0-9]*\)$/\1 \2 \3/p' "$run/chains.log") || true
+if [[ -z ${spares:-} ]]; then
+  echo "FAIL no spare flop count in $run/chains.log"
+  failed=$((failed + 1))
+elif (( spare_on_chains == 0 )); then
+  echo "PASS $spares spare flops, $tied tied off and on no chain, $((spares - tied)) in use"
+  passed=$((passed + 1))
+else
+  echo "FAIL $spare_on_chains tied-off spare flops lie on the chains"
   failed=$((failed + 1))
 fi
 summary

@@ -59,7 +59,7 @@ pNN are in `runs/README.rst`.
 | Clock skew at port registers, slow | within 3% of the period or 500 ps (func), 1,200 ps (shift) | 0.343 ns in func, 0.572 ns in shift | the same |
 | ECO: cells added | goal: at most 120, twice the estimate | 54 (none removed, resized or moved) | -- |
 | ECO: nets rerouted | reported | 165 | -- |
-| ECO: stage time | reported | 21 minutes, against about 80 for the flow to release 1.3's layout | -- |
+| ECO: stage time | reported | 17 minutes (21 in the candidate run r54), against about 80 for the flow to release 1.3's layout | -- |
 | ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the 10 new registers' clock pins | unchanged | -- |
 | Scan chains shift | 8 chains | 8 of 8, all 12,400 scan flip-flops on them | 8 of 8, 12,390 |
 | No control output unknown after reset | none | all known | all known |
