@@ -16,6 +16,23 @@ flinders_cov,setup_slack_ns,0.574819
 flinders_cov,synth_cells,48224
 flinders_cov,timed_endpoints,66707
 flinders_cov,wire_length_um,4.43198e+06
+flinders_cov_spares,bench_matrix_cycles,312
+flinders_cov_spares,bench_snapshot_cycles,26
+flinders_cov_spares,bench_workload_end_ns,1.40351e+06
+flinders_cov_spares,bench_workload_start_ns,1.31881e+06
+flinders_cov_spares,cell_area_um2,1.4708e+06
+flinders_cov_spares,core_area_um2,3.59798e+06
+flinders_cov_spares,die_area_um2,3.68307e+06
+flinders_cov_spares,excepted_endpoints,2738
+flinders_cov_spares,exceptions,16
+flinders_cov_spares,hold_slack_ns,0.058328
+flinders_cov_spares,max_delays_ns,7.272
+flinders_cov_spares,period_ns,7.272
+flinders_cov_spares,power_mw,115.105
+flinders_cov_spares,setup_slack_ns,0.477882
+flinders_cov_spares,synth_cells,47683
+flinders_cov_spares,timed_endpoints,66763
+flinders_cov_spares,wire_length_um,4.46864e+06
 flinders_cov_status,bench_matrix_cycles,312
 flinders_cov_status,bench_snapshot_cycles,26
 flinders_cov_status,bench_workload_end_ns,1.40351e+06

@@ -357,7 +357,22 @@ global_connect
 # Routing and fill
 # ------------------------------------------------------------------------------
 
-route_new $new_cells
+# The tie nets alone are routed. Antenna repair and the check of every new
+# net follow the saturation-flag ECO's.
+puts "SPARES: [llength $tie_nets] new nets to route"
+global_route -end_incremental
+set route_args [list -output_drc $::env(ECO_WORK)/spares_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 30
+  detailed_route {*}$route_args
+}
+check_antennas
+foreach net $tie_nets {
+  if {[$net getWire] eq "NULL"} {
+    stop "net [$net getName] is left without wires"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
