@@ -473,14 +473,17 @@ runs/place.png: $(RESULTS)/3_place.odb scripts/picture.py
 	  > $(BUILD)/picture/klayout.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
-# Routed layout, from the stream of record
-SIGNOFF_GDS := $(ECO_RESULTS)/6_final.gds
+# Routed layout of the spares' stream, with the groups of the spare list
+# marked
+SIGNOFF_GDS  := $(BUILD)/results/ihp-sg13g2/flinders_cov/spares/6_final.gds
+PICTURE_LIST := build/handoff/flinders_cov_spares.csv
 
 .PHONY: layout-picture
 layout-picture: runs/layout.png
 
-runs/layout.png: $(SIGNOFF_GDS) scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(SIGNOFF_GDS) -rd output=$@ > $(BUILD)/layout_picture.log 2>&1
+runs/layout.png: $(SIGNOFF_GDS) $(PICTURE_LIST) scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(SIGNOFF_GDS) -rd spares=$(PICTURE_LIST) -rd output=$@ \
+	  > $(BUILD)/layout_picture.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
 # Worst setup and hold paths of the last whole sign-off run, for runs/
@@ -761,6 +764,18 @@ spare-reach-selftest: $(SPARES_CELLS)
 	@grep "^FAIL .* farther than" $(SPARES_WORK)/reach_selftest.log || \
 	  { cat $(SPARES_WORK)/reach_selftest.log; echo "spare_reach failed for another reason"; exit 1; }
 	@echo "spare_reach failed the layout without group $(SPARE_BAD_GROUP)"
+
+# The scan trace must count a spare flip-flop whose scan enable leaves its
+# tie net as functional and off the chains
+.PHONY: scan-spares-selftest
+scan-spares-selftest: $(SPARES_WORK)/final.v
+	@sed 's/^\(    \.SCE(\)spare_g00_tie0_low));$$/\1scan_en));/' $< > $(SPARES_WORK)/final_spare_loose.v
+	@cmp -s $< $(SPARES_WORK)/final_spare_loose.v && { echo "scan-spares-selftest: no spare flip-flop changed"; exit 1; } || true
+	@python3 scripts/scan_chains.py $(SPARES_WORK)/final_spare_loose.v --header /dev/null > $(SPARES_WORK)/scan_spares_selftest.log
+	@grep -q "^scan flops: \([0-9]*\), on chains: \1$$" $(SPARES_WORK)/scan_spares_selftest.log && \
+	  { cat $(SPARES_WORK)/scan_spares_selftest.log; echo "scan trace missed the loose spare flip-flop"; exit 1; } || true
+	@grep "^scan flops\|^spare flops" $(SPARES_WORK)/scan_spares_selftest.log
+	@echo "scan trace counts the loose spare flip-flop off the chains"
 
 # Metal-only change wired from spares, tried on a copy of the spares' layout
 # that is not released: the change file's pins are connected, only the

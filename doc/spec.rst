@@ -983,19 +983,19 @@ until every standard cell lies within 190 um of a group's centre, which
 leaves 10 um of the reach to the legalizer. The anchored groups are listed
 below.
 
-.. table:: Anchored spare groups
+.. table:: Anchored spare groups (centres as packed in run r56)
 
-   =====  =============================================  ===================================
-   Group  Registers                                      Place
-   =====  =============================================  ===================================
-   g00    bank 0 loop (``sum_*``)                        centre of the loop registers
-   g01    bank 1 loop                                    centre of the loop registers
-   g02    bank 2 loop                                    centre of the loop registers
-   g03    control ring shift registers (``ring``)        west edge
-   g04    status holding register                        status logic
-   g05    scaler                                         between the raw buffer and the store
-   g06    matrix output register (``mat_data``)          north edge, centre
-   =====  =============================================  ===================================
+   =====  =============================================  =====================
+   Group  Registers at whose centre it is placed         Centre (um)
+   =====  =============================================  =====================
+   g00    bank 0 loop (``sum_*``)                        1,954, 1,007
+   g01    bank 1 loop                                    2,011, 622
+   g02    bank 2 loop                                    1,737, 223
+   g03    control ring shift registers (``ring``)        596, 329
+   g04    status holding register                        243, 372
+   g05    scaler                                         998, 798
+   g06    matrix output register (``mat_data``)          1,356, 1,497
+   =====  =============================================  =====================
 
 The legalizer then runs with every other cell locked, the tie nets are
 routed incrementally, and the fill is placed again.
@@ -1004,7 +1004,7 @@ This gives 106 groups, 7 anchored, 71 on the lattice and 28 added for
 cover, with 1,696 cells (106 flip-flops, 1,166 gates and 424 tie cells) and
 24,617 um2. Release 1.4's cell area of 1,446,184 um2 grows to about
 1,470,802 um2, within the goal of 1,474,336 um2. A group of two flip-flops
-(303.0 um2) would have taken 32,120 um2 at this count and broken that goal,
+(303.0 um2) would have taken about 32,100 um2 at this count and broken that goal,
 so a group holds one, and a fix that needs two takes them from two groups.
 
 Use

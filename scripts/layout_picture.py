@@ -2,6 +2,7 @@
 # layout_picture.py  -  picture of the routed layout stream
 # ==============================================================================
 # Run as: klayout -zz -r scripts/layout_picture.py -rd gds=FINAL.gds -rd output=OUT.png
+#         [-rd spares=flinders_cov_spares.csv]
 
 import pya
 
@@ -37,6 +38,35 @@ for name, number, colour in LAYERS:
     properties.frame_color = colour
     properties.dither_pattern = 5
     view.insert_layer(view.end_layers(), properties)
+
+# Spare groups, each marked by a box over its cells, drawn last on a layer
+# of its own
+marks = globals().get("spares")
+if marks:
+    import collections
+    import csv
+
+    corners = collections.defaultdict(list)
+    with open(marks) as table:
+        for row in csv.DictReader(table):
+            corners[row["group"]].append((float(row["x_um"]), float(row["y_um"])))
+    if not corners:
+        raise SystemExit(f"no spare group in {marks}")
+    mark_layer = layout.layer(1000, 0)
+    top = layout.top_cell()
+    for places in corners.values():
+        xs = [x for x, _ in places]
+        ys = [y for _, y in places]
+        top.shapes(mark_layer).insert(pya.DBox(min(xs) - 8, min(ys) - 8, max(xs) + 12, max(ys) + 12))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.name = "spare groups"
+    properties.fill_color = 0x000000
+    properties.frame_color = 0x000000
+    properties.dither_pattern = 0
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
+    print(f"marked {len(corners)} spare groups")
 
 view.zoom_fit()
 box = layout.top_cell().dbbox()
