@@ -13,12 +13,14 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is signed off. Run r55, the release run of release 1.4 at commit
-8c2332e, passed under the sign-off command's release bars (section 9).
-Release 1.4 is release 1.3's layout with two status flags added by an ECO
-(section 5), and keeps its abstract, pins and pin order. Figures below are marked as
-planned where they come from the specification, and as measured, with their
-run, where they come from a layout.
+The block is signed off. Run r57, the release run of release 1.5 at commit
+4dab463, passed under the sign-off command's release bars (section 9).
+Release 1.5 is release 1.4's layout with spare cells added (section 11),
+and release 1.4 is release 1.3's layout with two status flags added by an
+ECO (section 5). Both keep release 1.3's abstract, pins and pin order.
+Figures below are marked as planned where they come from the
+specification, and as measured, with their run, where they come from a
+layout.
 
 2 Ports
 =======
@@ -299,8 +301,9 @@ none ends on the first stage of a synchronizer.
                         ``scan_out[7]``    with a reset
    =====  ============  =================  ===================================
 
-Measured in run r55, 12,400 flip-flops lie on the eight chains, and all
-eight shift. Chain 7 holds the 669 ring registers, and the core chains hold
+Measured in run r57, 12,400 flip-flops lie on the eight chains, and all
+eight shift. The 106 spare flip-flops of release 1.5 are tied off and on no
+chain until a change puts one to use. Chain 7 holds the 669 ring registers, and the core chains hold
 1,671 to 1,679 each.
 
 Each ``scan_out[k]`` is driven by an ``sg13g2_buf_2`` placed at the core's
@@ -422,12 +425,12 @@ The power is averaged over the steady state of the bench's workload. At
 9 Layout status
 ===============
 
-Run r55 is the layout of release 1.4, made by one ``make signoff`` in a
-clean checkout of commit 8c2332e: release 1.3's layout rebuilt, and the
-saturation-flag ECO on it. The sign-off command's figures on the ECO's
-layout are listed below.
+Run r57 is the layout of release 1.5, made by one ``make signoff`` in a
+clean checkout of commit 4dab463: release 1.3's layout rebuilt, the
+saturation-flag ECO on it, and the spare stage on that. The sign-off
+command's figures on the spares' layout are listed below.
 
-.. table:: Sign-off figures of run r55 (measured)
+.. table:: Sign-off figures of run r57 (measured)
 
    ====================================  ===========================================
    Figure                                Value
@@ -438,8 +441,8 @@ layout are listed below.
    Setup, shift, slow                    +2.400 ns
    Slew and capacitance                  within every limit, SRAM pins included
    Clock slew at typical                 94.6 ps
-   Clock latency at slow                 2.664 ns
-   Port register clock spread, slow      0.343 ns in func, 0.572 ns in shift
+   Clock latency at slow                 2.666 ns
+   Port register clock spread, slow      0.343 ns in func, 0.573 ns in shift
    DRC (main rules), LVS, antennas       pass
    Static IR drop                        0.08%
    ====================================  ===========================================
@@ -448,15 +451,14 @@ layout are listed below.
 ========
 
 ``make handoff`` writes the views into ``build/handoff``. It takes the
-saturation-flag ECO's final database, ``6_final.odb``, and its layout
-stream from ``build/flow/results/ihp-sg13g2/flinders_cov/status``, and
-never runs the flow itself. The views of release 1.4 were built from the
-ECO's layout of run r55, and ``make handoff-check`` passed all 36 of
-its items on them. ``make handoff-compare`` writes the abstract and the pin
-order of release 1.3's layout with the same scripts into
-``build/handoff_start`` and found both equal to release 1.4's, so a chip
-floorplan made for release 1.3 takes release 1.4 unchanged. The files are
-listed below.
+spares' final database, ``6_final.odb``, and its layout stream from
+``build/flow/results/ihp-sg13g2/flinders_cov/spares``, and never runs the
+flow itself. The views of release 1.5 were built from the spares' layout of
+run r57, and ``make handoff-check`` passed all 38 of its items on them.
+``make handoff-compare`` writes the abstract and the pin order of release
+1.3's layout with the same scripts into ``build/handoff_start`` and found
+both equal to release 1.5's, so a chip floorplan made for release 1.3 or
+1.4 takes release 1.5 unchanged. The files are listed below.
 
 .. table:: Hand-off views
 
@@ -475,6 +477,8 @@ listed below.
    ``flinders_cov_fast.lib``    timing model, fast corner                   ``write_timing_model``
    ``flinders_cov_func.sdc``    functional constraints, values resolved     ``write_sdc``
    ``flinders_cov_shift.sdc``   scan shift constraints, values resolved     ``write_sdc``
+   ``flinders_cov_spares.csv``  spare and tie cells: group, name, cell,     the database's instances
+                                place and orientation (section 11)
    ===========================  ==========================================  ===============================
 
 ``HANDOFF_ODB`` names another database of the results folder or, with a

@@ -7,7 +7,8 @@ run below took the RTL of its day from synthesis through placement, and each
 has a record beside this file with the tool's lines, the cause found and the
 change that followed. The placement picture of the latest run is
 ``place.png``, with flip-flops coloured by unit, and the routed layout
-pictures are ``layout.png`` (r55, release 1.4) and ``r47_layout.png``.
+pictures are ``layout.png`` (r57, release 1.5, spare groups marked) and
+``r47_layout.png``.
 
 1 Run table
 ===========
@@ -37,7 +38,9 @@ r52 to r54 are the saturation-flag ECO (``make status``) on r51's rebuilt
 layout. The figures of r52 and r54 are the sign-off command's whole run,
 and r52's area is given to the digits that its log printed. Those of r53 are the ECO's
 own extraction before its hold step, and its DRC count the detailed
-router's.
+router's. r56 is the spare stage (``make spares``) on r55's layouts, and
+its figures and r57's are the sign-off command's whole run of the spares'
+configuration.
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -103,6 +106,8 @@ r52    flag ECO, sign-off  +0.398   0         +0.058       0 edges     0      1.
 r53    flag ECO            +0.562   0         +0.002       none        0      not read
 r54    flag ECO, sign-off  +0.478   0         +0.058       0 edges     0      1,446,184 + 720,269 (60.2%)
 r55    make signoff        +0.478   0         +0.058       0 edges     0      1,446,184 + 720,269 (60.2%)
+r56    spares, sign-off    +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
+r57    make signoff        +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -205,6 +210,16 @@ r55    release run of release 1.4: one clean make signoff of      ``r55_release.
        goals (the ECO's sign-off repeated once after an
        out-of-memory kill), views built, abstract and pin order
        equal to release 1.3's
+r56    spare groups on r55's layout after four failed attempts    ``r56_spares.rst``
+       (supplies skipped, reach missed twice, area over the
+       goal twice): 106 groups of one flip-flop, reach 191.4 um,
+       SIGNOFF PASS of the spares' configuration, 1,696 cells
+       added, 867 nets rerouted; metal-only trial passes frozen
+       with base_layers; candidate of release 1.5
+r57    release run of release 1.5: one clean make signoff of      ``r57_release.rst``
+       4dab463, all three layouts SIGNOFF PASS with record and
+       the goals, reach check and metal-only trial passed, views
+       built, abstract and pin order equal to release 1.3's
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``

@@ -63,8 +63,8 @@ if marks:
     properties.name = "spare groups"
     properties.fill_color = 0x000000
     properties.frame_color = 0x000000
-    properties.dither_pattern = 0
-    properties.width = 2
+    properties.dither_pattern = 1
+    properties.width = 3
     view.insert_layer(view.end_layers(), properties)
     print(f"marked {len(corners)} spare groups")
 

@@ -7,92 +7,107 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r55, the release run of release 1.4: Metal2 to TopMetal1, bank column east, tables south-west](runs/layout.png)
+![Routed layout of run r57, the release run of release 1.5: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed](runs/layout.png)
 
 ## Status
 
-Release 1.4 (commit 8c2332e, run r55) is the signed-off release. It adds two
-sticky status flags, `sat_output` (bit 43) and `sat_sum` (bit 44), made as
-an ECO on release 1.3's routed layout: 54 cells added, 165 nets rerouted,
-and release 1.3's pins, outline, placement and clock tree kept. Its release
-run, one `make signoff` in a clean checkout of commit 8c2332e at seven
-threads, rebuilt release 1.3's layout, ran the ECO on it and gave `SIGNOFF
-PASS` for both `signoff/flinders_cov.toml` (release 1.3's layout) and
-`signoff/flinders_cov_status.toml` (the ECO's layout), with `record`,
-`frozen`, `equiv` and every goal among the checks passed. The first
-invocation's sign-off of the ECO's layout was ended by the kernel for want
-of memory, with other runs beside it; a second `make signoff` in the same
-checkout rebuilt nothing and passed (`runs/r55_release.rst`). `signoff run
-signoff/flinders_cov_status.toml --release` in the same checkout gave
-`SIGNOFF PASS` too, and `make handoff`, `make handoff-check` and `make
-handoff-compare` built the views and found the abstract and pin order equal
-to release 1.3's. The project's scan-shift, four-state and table-reset
-checks passed on both layouts. `runs/signoff.csv` holds the figures of the
-candidate run r54, which `record` compared. Release 1.3 (commit 1460252,
-run r51) and the releases before it are superseded.
+Release 1.5 (commit 4dab463, run r57) is the signed-off release. It is
+release 1.4 with 106 groups of spare cells placed into its routed layout,
+so that a later fix can be made in the metal and via masks alone: 1,696
+cells added, no start cell moved, 867 nets rerouted, and release 1.4's
+function, pins, pin order, outline, placement and clock tree kept. Its
+release run, one `make signoff` in a clean checkout of commit 4dab463 at
+seven threads, rebuilt release 1.3's layout, ran the saturation-flag ECO on
+it (release 1.4) and the spare stage on that (release 1.5), and gave
+`SIGNOFF PASS` for `signoff/flinders_cov.toml`,
+`signoff/flinders_cov_status.toml` and `signoff/flinders_cov_spares.toml`,
+each on its own layout, with `record`, `frozen`, `equiv` and every goal
+among the checks passed. The same run passed the project's scan-shift,
+four-state and table-reset checks, the spare reach check and its self-test,
+and the metal-only trial, whose `frozen` check with `base_layers` passed on
+a scratch copy of the spares' layout (`runs/r57_release.rst`). `signoff run
+signoff/flinders_cov_spares.toml --release` gave `SIGNOFF PASS`, and `make
+handoff`, `make handoff-check` and `make handoff-compare` built the views
+and found the abstract and pin order equal to release 1.3's.
+`runs/signoff.csv` holds the figures of the candidate run r56, which
+`record` compared. Release 1.4 (commit 8c2332e, run r55) and the releases
+before it are superseded.
 
 ## Targets and results
 
-The table gives each target of the specification, and each goal of the ECO
-in `signoff/flinders_cov_status.toml`, against the figure of the release run
-r55 (commit 8c2332e) on the ECO's layout, with release 1.3's figure in the
-same run on its own layout, which is r51's rebuilt. Runs rNN, bNN, fNN and
-pNN are in `runs/README.rst`.
+The table gives each target of the specification, and each goal of
+`signoff/flinders_cov_spares.toml`, against the figure of the release run
+r57 (commit 4dab463) on the spares' layout, with release 1.4's figure in the
+same run on its own layout. Runs rNN, bNN, fNN and pNN are in
+`runs/README.rst`.
 
-| Target | Specification or goal | r55, release 1.4 | r55, release 1.3 |
+| Target | Specification or goal | r57, release 1.5 | r57, release 1.4 |
 |---|---|---|---|
 | Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make eco-lanes2`, commit 8c2332e) | 39.0 (`make lanes2`) |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make eco-lanes2`) | the same RTL |
 | Matrix stream | 312 cycles | 312 | 312 |
-| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the ECO's final netlist | every run on the RTL and both netlists |
-| Saturation flags | set, cleared and reset as specified | runs `status_output`, `status_sum`, `status_clear`, `status_lanes2` and the three limiting runs expected again pass | -- |
-| Coverage, lines and branches | 90% | 99.82% lines, 98.42% branches | 99.82%, 98.39% |
-| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 108) | 100.0%, 90.0% |
-| Table inputs without asynchronous reset | none | none | none |
-| Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.478 ns (func, slow, bank 2's new event register) | +0.575 ns |
-| Setup at typical and fast, func | met | +1.789, +2.479 ns | +1.790, +2.480 ns |
-| Setup, shift, slow | met | +2.400 ns | +2.401 ns |
+| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the final netlist | the same |
+| Coverage, lines and branches | 90% | 99.82% lines, 98.42% branches | the same |
+| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 108) | the same |
+| Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.478 ns (func, slow, bank 2's event register) | +0.478 ns |
+| Setup at typical and fast, func | met | +1.789, +2.479 ns | +1.789, +2.479 ns |
+| Setup, shift, slow | met | +2.400 ns | +2.400 ns |
 | Hold, every mode and corner | met; goal 0.030 ns | +0.058 ns (func and shift, fast) | +0.058 ns |
-| Removal of `rst_n`, shift, fast | met | +0.216 ns | +0.216 ns |
-| Slew, capacitance and fanout | within Liberty and 8 | within, at every corner | within |
 | Clock slew at typical | 150 ps; goal 135 ps | 94.6 ps | 94.6 ps |
-| Clock skew at port registers, slow | within 3% of the period or 500 ps (func), 1,200 ps (shift) | 0.343 ns in func, 0.572 ns in shift | the same |
-| ECO: cells added | goal: at most 120, twice the estimate | 54 (none removed, resized or moved) | -- |
-| ECO: nets rerouted | reported | 165 | -- |
-| ECO: stage time | reported | 17 minutes (21 in the candidate run r54), against about 80 for the flow to release 1.3's layout | -- |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the 10 new registers' clock pins | unchanged | -- |
-| Scan chains shift | 8 chains | 8 of 8, all 12,400 scan flip-flops on them | 8 of 8, 12,390 |
+| Clock skew at port registers, slow | within 3% of the period or 500 ps (func), 1,200 ps (shift) | 0.343 ns in func, 0.573 ns in shift | the same |
+| Spares: reach | every standard cell within 200 um of a complete group | 191.4 um at most, 106 groups complete (`make spare-reach`) | -- |
+| Spares: cells added | goal: exactly 1,696, the specification's count | 1,696 (none removed, resized or moved) | 54 |
+| Spares: nets rerouted | reported | 867 (424 tie nets, 443 moved beside them) | 165 |
+| Spares: stage time | reported | 12 minutes, against about 55 for the flow to release 1.3's layout | 16 minutes for the saturation-flag ECO (17 in r55, 21 in r54) |
+| Spares: frozen ports, pins, pin order, outline, placement, clock tree, logic | unchanged but the spares | unchanged | unchanged but the 10 new registers |
+| Metal-only trial: frozen with base_layers | passes | passes, 8 nets rerouted, no cell added or moved (`make metal-trial`) | -- |
+| Scan chains shift | 8 chains | 8 of 8, all 12,400 functional flip-flops on them, 106 spare flip-flops tied off | 8 of 8, 12,400 |
 | No control output unknown after reset | none | all known | all known |
-| Starting utilization | 53%, 1.6:1 | 52.90%, core 2397.60 x 1500.66 um (commit e803c74, r13) | same |
-| Cell area | goal: at most 1,474,336 um2 | 1,446,184 um2 | 1,444,946 um2 |
-| Placed cells | about 33,000 planned | 67,535 placed | 67,465 (48,224 synthesized, 12,390 flip-flops) |
-| Macros | eight, 720,000 um2 | eight, 720,269 um2 | same |
-| Global route | no overflow | 0 overflows | 0 |
-| Detailed route | clean | 0 violations, also after the ECO | 0 |
-| DRC (main rules) | clean | 0 markers | 0 |
-| LVS, antennas | clean | pass | pass |
+| Cell area | goal: at most 1,474,336 um2 | 1,470,802 um2 | 1,446,184 um2 |
+| Placed cells | about 33,000 planned | 69,231 placed | 67,535 |
+| Global route, detailed route | no overflow, clean | 0 overflows, 0 violations | the same |
+| DRC (main rules), LVS, antennas | clean | pass | pass |
 | Static IR drop | 3% per rail | 0.08% (0.91 mV) | 0.08% |
-| Power, sustained workload at typical | goal: at most 126.0 mW | 115.1 mW: clock 18.0, sequential 33.2, combinational 15.1, SRAMs 48.8 | 115.0 mW |
-| Hand-off abstract and pin order | equal to release 1.3's | equal (`make handoff-compare`) | -- |
+| Power, sustained workload at typical | goal: at most 126.0 mW | 115.1 mW (leakage 0.022 mW) | 115.1 mW |
+| Hand-off abstract and pin order | equal to release 1.3's | equal (`make handoff-compare`) | equal |
 
 Flat timing across a hierarchy does not apply, because the block is the only
 level. The DRC run leaves out the kit's extra rules and the density check, as
 a release of a block of this size does (`[decks]` in the sign-off
 configurations). The goals are the project's own, set in
-`signoff/flinders_cov.toml` (release 1.3) and
-`signoff/flinders_cov_status.toml` (the ECO, the same margins) with their
-reasons. The clock slew bar of 135 ps
-is set there under `[limits]`, which the command accepts as a tighter bar.
+`signoff/flinders_cov.toml` (release 1.3), `signoff/flinders_cov_status.toml`
+(release 1.4) and `signoff/flinders_cov_spares.toml` (release 1.5, the same
+margins) with their reasons. The clock slew bar of 135 ps is set there under
+`[limits]`, which the command accepts as a tighter bar. Release 1.3's
+configuration passed in r57 too, on its own layout, with its figures of r51.
 
 ## Release
 
-`doc/release_notes.rst` gives what release 1.4 delivers, its release run,
-its margins at every corner and the changes since releases 1.3, 1.2, 1.1
-and 1.0, each with the run that decided it. `doc/integration.rst` gives how
-to use the views of release 1.4 and the status bits that it adds. `make
-handoff` rebuilds the views in `build/handoff` from the ECO's layout of
-`make signoff`, and `make handoff-compare` holds its abstract and pin order
-to those of release 1.3's layout.
+`doc/release_notes.rst` gives what release 1.5 delivers, its release run,
+its margins at every corner and the changes since releases 1.4, 1.3, 1.2,
+1.1 and 1.0, each with the run that decided it. `doc/integration.rst` gives
+how to use the views of release 1.5, the spare list and how a metal-only
+change uses it. `make handoff` rebuilds the views in `build/handoff` from
+the spares' layout of `make signoff`, and `make handoff-compare` holds its
+abstract and pin order to those of release 1.3's layout.
+
+## Spare cells
+
+Release 1.4's RTL, patches, scripts and configuration stay as they are, and
+`make signoff` rebuilds its layout exactly. The spare stage (`make spares`,
+`eco/spares/spares.tcl`) works on release 1.4's final database in one
+OpenROAD session. It places 106 groups, each of one scan flip-flop, eleven
+gates and four tie cells (`eco/spares/mix.tcl`), on a 185 um lattice with
+seven groups anchored at the bank loops, the ring, the status logic, the
+scaler and the matrix output, and adds groups until every standard cell
+lies within 190 um of a group's centre. Each group is packed into the free
+sites that the fill marks, every input is tied low, only the tie nets are
+routed, and the fill is placed again. `make spare-reach` measures the reach
+on the layout, `make handoff` writes the spare list, and
+`eco/spares/metal.tcl` is the metal-only procedure, tried by `make
+metal-trial` with `eco/spares/trial.txt` on a copy that is not released.
+The plan is specification section 5.1, reviewed as DR-53 to DR-60, and the
+run record is `runs/r56_spares.rst`.
 
 ## Saturation-flag ECO
 
@@ -152,22 +167,27 @@ holds 53 fewer registers and a quarter less area (run r48).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the early sign-off, constraint and floorplan checks, and the saturation-flag ECO's cases, two-lane runs and `signoff run --only lock,design,bench` |
+| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the early sign-off, constraint and floorplan checks, the saturation-flag ECO's cases, patched model tests, two-lane runs and `signoff run --only lock,design,bench`, and the spares' configuration's `signoff run --only lock,design` |
 | `make bench` | the bench on the RTL with Verilator, every run |
 | `make place` | synthesis, floorplan and placement, with timing in `build/flow/reports` |
 | `make gds` | the flow to the routed database and its layout stream |
-| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), then `signoff run` in full of each configuration on its layout and the project's scan-shift, four-state and table-reset checks on both |
-| `make handoff`, `make handoff-check` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC and pin order in `build/handoff`, and their check |
-| `make handoff-compare` | the LEF and pin order of the ECO's layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start` |
+| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout) and the spare stage on that (release 1.5's layout), `signoff run` in full of each configuration on its layout as soon as it is built, the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, and the metal-only trial |
+| `make handoff`, `make handoff-check` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC, pin order and spare list in `build/handoff`, and their check |
+| `make handoff-compare` | the LEF and pin order of the spares' layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start` |
 | `make table-reset` | no asynchronous reset reaches a table macro's inputs |
 | `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), written as the flow variant `eco` |
 | `make eco-sources` | the saturation-flag ECO's patches (`eco/status_flags/*.patch`) applied to a copy of the RTL, bench and model in `build/eco_src` |
 | `make eco-synth` | that RTL synthesized by the flow's settings, the reference of the ECO's equivalence check |
 | `make status` | the saturation-flag ECO on the layout of `make eco`, written as the flow variant `status`, with the slack of start and result in `build/flow/status` |
-| `make check-eco-cases`, `make eco-lanes2`, `make status-function` | the ECO's cases rebuilt from the patched model, its two-lane runs, and `signoff run --only lock,design,bench` of its configuration |
+| `make check-eco-cases`, `make eco-model`, `make eco-lanes2`, `make status-function` | the ECO's cases rebuilt from the patched model, the patched model's tests, its two-lane runs, and `signoff run --only lock,design,bench` of its configuration |
+| `make spares` | the spare stage on the layout of `make status`, written as the flow variant `spares`, with its log in `build/flow/spares` |
+| `make spare-reach`, `make spare-reach-selftest` | the distance of every standard cell to the nearest complete spare group, and the same check failing with one group taken out |
+| `make metal-trial` | the metal-only procedure with `eco/spares/trial.txt` on a copy of the spares' layout (flow variant `metal_trial`), and its `frozen` check |
+| `make scan-spares-selftest` | the scan trace counting a spare flip-flop whose scan enable leaves its tie net as functional and off the chains |
+| `make spares-function` | `signoff run --only lock,design` of the spares' configuration |
 | `make lane-report` | distance of each product lane's element, first-stage and output registers from each other and from the bank's capture registers, on a database (`LANE_ODB`) |
 | `make long-nets` | nets over 100 um on the 200 worst setup paths at slow, with their length, driver and drive, on a database (`LONG_ODB`, `LONG_SPEF`) |
-| `make repeater-table` | buffer drive against wire length at slow, and where a buffer beside a drive-1 cell pays |
+| `make repeater-table` | buffer drive against wire length at slow, where a buffer beside a drive-1 cell pays, and each spare cell's delay and slew on a wire |
 | `make scaler-cycles` | cycles of one readout for six weight tables, the scaler alone |
 | `make bank-report`, `make channel-usage` | distance of the bank's capture and write registers to their pins and the loop registers' box, and each bank channel's global-route usage |
 | `make clock-report` | clock arrival and skew by group of sinks at both corners, tree cells by level and size, and delay cells by what they drive |
@@ -220,9 +240,20 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   +0.478 ns against the goal of 0.364 ns. Bank 0's event register is
   stitched ahead of a register on another clock leaf; its shift link holds
   +0.189 ns at fast on the ECO's extraction (runs/r54_status_eco.rst).
-- The patched model's own tests (112) were run by hand on
-  `build/eco_src/model` and passed; continuous integration runs the frozen
-  model's tests and the cases that the patched model writes, not its tests.
+- The spares serve control and status fixes. The bank loops and the
+  lanes are not to be fixed with them, since a fix through a group would
+  leave bank 2's loop under the setup goal (specification section 5.1).
+- A spare flip-flop can be clocked in metal only from a leaf of its
+  registers' clock-gate branch within 30 um, and a net can be tapped only
+  while its driver has room for the added wire (DR-55, DR-59). These are
+  rules of the procedure; no run tests them beyond the one trial.
+- The metal-only trial was checked by `frozen` alone. Its timing and scan
+  shift were not run, so a real fix made with the procedure needs the whole
+  sign-off on its layout.
+- The spare stage's legalizer moved a few packed cells by up to 24 um, and
+  a group's cells spread over up to 81 um; the reach is measured to the
+  centre of each group's cells. The free routing tracks around the groups
+  were not counted.
 - The loop group is left to the placer, and the capture and write registers
   too: set in front of their pins, they overflowed the channels' global
   route (r35 to r38).
