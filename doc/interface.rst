@@ -16,6 +16,8 @@ Its section numbers are cited below as "the specification, section N".
 
 All ports are listed below by interface. Every data input meets a register
 through at most one gate, and every output comes from a flip-flop.
+``snap_valid`` is the one exception since release 1.6: it also feeds the
+input-held flag through four gates (section 3.7).
 
 .. table:: Ports
 
@@ -73,8 +75,13 @@ The beat rules are as follows.
   ``snapshots`` counts it.
 
 ``snap_ready`` is low while the core is in reset, while the engine is
-disabled, in the cycle after an update is applied, and while both halves of the snapshot buffer hold stored snapshots
-that have not yet been issued. The sender must not assume any other pattern.
+disabled, in the cycle after an update is applied, and while both halves of
+the snapshot buffer hold stored snapshots that have not yet been released.
+A half stays full until the last cycle of its snapshot's issue. It is also
+low for one cycle when one half is full and the beat at the pins could
+complete a snapshot into the other. The sender must not assume any other
+pattern. The status flag ``input_held`` records a beat offered while both
+halves are full (section 3.7).
 
 1.2 Matrix output
 -----------------
@@ -244,7 +251,9 @@ The fields of each segment are given below, counted from the segment's bit 0.
                                 16 bits
    44       ``sat_sum``         sticky: a bank limited a real or imaginary lag
                                 sum to 32 bits
-   45       --                  zero
+   45       ``input_held``      sticky: a snapshot beat was offered while both
+                                halves of the snapshot buffer were full
+                                (section 3.7)
    46       ``lost``            an update arrived while busy (ring domain)
    47       ``busy``            the update handshake is busy (ring domain)
    =======  ==================  ===============================================
@@ -272,8 +281,8 @@ table).
    Bits   Field             Meaning
    =====  ================  ==================================================
    0      ``enable``        the engine accepts snapshots
-   1      ``clear_errors``  clear the sticky errors and the saturation flags
-                            when this update applies
+   1      ``clear_errors``  clear the sticky errors, the saturation flags and
+                            ``input_held`` when this update applies
    7:2    --                ignored
    =====  ================  ==================================================
 
@@ -295,7 +304,7 @@ busy. The sources are given below.
    =============  ===============================================================
    Segment        Loaded from
    =============  ===============================================================
-   status         bits 44:0 from the ring's status register (section 3.4);
+   status         bits 45:0 from the ring's status register (section 3.4);
                   ``lost``, ``busy``
    access         the last access, while the update handshake is idle
    control        zero
@@ -359,8 +368,8 @@ given below.
    * - From the 12th edge after ``ring_rst_n`` rises
      - As in steady operation.
    * - 13 cycles of ``ring_clk`` (650 ns) or more after ``rst_n`` rises
-     - ``reset_seen`` 1, ``enabled`` 0 and both saturation flags 0, unless
-       an update has been applied since.
+     - ``reset_seen`` 1, ``enabled`` 0, both saturation flags 0 and
+       ``input_held`` 0, unless an update has been applied since.
 
 A change that an update makes to status, such as the enable, ``reset_seen``
 or a cleared error, is therefore seen by every capture 9 ring cycles or more
@@ -369,8 +378,8 @@ after the update has applied. A copy taken in the clock cycle in which
 next copy is whole.
 
 Reading the sticky errors and clearing them are two operations, so a sticky
-error or saturation flag set after the capture that the host read and before
-the update that clears them is cleared without being seen.
+error, saturation flag or ``input_held`` set after the capture that the host
+read and before the update that clears them is cleared without being seen.
 
 3.5 Configurations in use
 -------------------------
@@ -439,6 +448,95 @@ ring reset leaves the flags set in the core. Captures at the 3rd to 5th ring
 edge after it read zero status, those at the 6th to 11th edge a whole copy
 that can be older than the ring reset, and those from the 12th edge on the
 flags as in steady operation.
+
+3.7 Input-held flag
+-------------------
+
+``input_held`` is set at the end of every core cycle in which ``snap_valid``
+is high while both halves of the snapshot buffer hold stored snapshots that
+the issue has not yet released. A snapshot is released at the end of the
+last cycle of its issue, so a half stays full from the cycle after its third
+beat is stored until its issue ends, however long the issue waits for the
+raw buffer or behind an update (the specification, section 4.1).
+``snap_ready`` is always low in such a cycle, because it follows the state
+of the buffer in the cycle before. The causes of ``snap_ready`` low, and
+whether each sets the flag, are given below.
+
+.. list-table:: Cycles with ``snap_valid`` high and ``snap_ready`` low
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Cause of ``snap_ready`` low
+     - Sets the flag
+     - Note
+   * - Both halves full
+     - yes
+     - Also while the engine is disabled: stored snapshots are still
+       issued, and the beat waits on them.
+   * - Core reset
+     - no
+     - The reset empties both halves.
+   * - Engine disabled, a half free
+     - no
+     - The host's own action.
+   * - The cycle after an update is applied
+     - no
+     - The host's own action, one cycle.
+   * - One half full, and the beat at the pins in the cycle before could
+       complete a snapshot into the other
+     - no
+     - Costs the sender at most one cycle. If that beat does complete the
+       snapshot while the first half is still full, both halves are full
+       from the next cycle on, and those cycles set the flag.
+
+Only a beat that starts a snapshot, or a beat that arrives while no snapshot
+is partly received, can be held back so: a later beat of a snapshot follows
+its first beat, which was accepted into a free half. A sender that offers a
+beat only in cycles in which ``snap_ready`` is high never sets the flag, and
+loses no cycle against one that holds ``snap_valid`` high. A sender whose
+snapshots follow each other at once is held back whenever the engine falls
+behind it: when a configuration takes three or more issue cycles a snapshot
+(the specification, section 4.4), when period ends come closer than the
+readout and the stream allow, or while ``mat_ready`` is low. The flag tells
+that the input was paced, not that anything was lost: a beat held back
+waits at the pins until it is accepted.
+
+The timing of the flag is given below for an event cycle ``n``, a cycle in
+which ``snap_valid`` is high and both halves are full.
+
+.. table:: Input-held flag timing
+
+   ======================================  ========================
+   Item                                    ``input_held``
+   ======================================  ========================
+   ``snap_ready`` in the event cycle       low
+   Flag set at the edge that ends          ``n``
+   First ``status_hold`` load showing it   end of ``n+1``
+   Capture that reads it in any case       9 ring cycles or more
+                                           after the end of ``n``
+   ======================================  ========================
+
+The flag is sticky. An update with ``clear_errors`` that applies in cycle
+``u`` clears it when every event lies in a cycle before ``u``. An event in
+cycle ``u`` or later sets it again at the end of its cycle, so an event in
+the update's own cycle stays set. No half is released in the cycle in which
+an update applies, so a sender that keeps its beat offered in cycle ``u`` is
+still held back in ``u+1``, and the flag reads 1 after such an update. An
+update that takes the boundary at the end of a snapshot's issue applies in
+the cycle after that snapshot's half is released, so a hold that ended with
+the release is cleared. The status copies show the change as for any change
+of status (section 3.4).
+
+A host that reads and then clears the flag loses an event that falls between
+its capture and its update (section 3.4), as for the other sticky flags.
+
+A core reset clears the flag and empties both halves, so no beat offered
+during the reset or after it sets the flag until two snapshots are stored
+again. A capture then reads the flag as given for ``reset_seen`` in section
+3.4. A ring reset leaves the flag set in the core. Captures at the 3rd to
+5th ring edge after it read zero status, those at the 6th to 11th edge a
+whole copy that can be older than the ring reset, and those from the 12th
+edge on the flag as in steady operation.
 
 4 Requests that meet
 ====================
@@ -514,6 +612,15 @@ same outputs.
      - The flag stays set in the core. Status reads zero until the ring's
        first copy, and every capture from the 12th ring edge after the
        reset shows the flag (section 3.4).
+   * - A beat offered while both halves are full, against an update with
+       ``clear_errors``
+     - An event in the update's own cycle or later stays set. Earlier
+       events are cleared (section 3.7).
+   * - A core reset while the sender is held back
+     - ``input_held`` is cleared and both halves are emptied. The beat
+       waits, with ``snap_ready`` low, until an update enables the engine.
+   * - A ring reset with ``input_held`` set
+     - As for a saturation flag: it stays set in the core (section 3.7).
    * - A status copy against a moving counter
      - The copy holds the count at one core cycle, and is never torn. The
        count seen lies between the sender's own count 9 ring cycles before
