@@ -473,16 +473,16 @@ runs/place.png: $(RESULTS)/3_place.odb scripts/picture.py
 	  > $(BUILD)/picture/klayout.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
-# Routed layout of the spares' stream, with the groups of the spare list
-# marked
-SIGNOFF_GDS  := $(BUILD)/results/ihp-sg13g2/flinders_cov/spares/6_final.gds
+# Routed layout of release 1.6's stream, with the spare groups of the spare
+# list boxed and those put to use marked
+SIGNOFF_GDS  := $(BUILD)/results/ihp-sg13g2/flinders_cov/input_held/6_final.gds
 PICTURE_LIST := build/handoff/flinders_cov_spares.csv
 
 .PHONY: layout-picture
 layout-picture: runs/layout.png
 
 runs/layout.png: $(SIGNOFF_GDS) $(PICTURE_LIST) scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(SIGNOFF_GDS) -rd spares=$(PICTURE_LIST) -rd output=$@ \
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(SIGNOFF_GDS) -rd spares=$(PICTURE_LIST) -rd in_use=1 -rd output=$@ \
 	  > $(BUILD)/layout_picture.log 2>&1
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
 
@@ -810,12 +810,192 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
 spares-function: eco-sources
 	signoff run $(SPARES_CONFIG) --only lock,design --out build/signoff_spares_function
 
-# Every result from the checkout to the three layouts, then the sign-off
+# ------------------------------------------------------------------------------
+# Metal-only change: input-held flag
+# ------------------------------------------------------------------------------
+
+# Status bit 45 becomes the sticky flag input_held, set in every core cycle in
+# which a snapshot beat is offered while both halves of the snapshot buffer
+# hold stored snapshots. The change stacks on release 1.4's patched copy: the
+# patches in eco/input_held are applied to a copy of build/eco_src in
+# build/held_src, which is rebuilt only when that copy or a patch changes.
+HELD_ECO     := eco/input_held
+HELD_SRC     := build/held_src
+HELD_PATCHES := $(wildcard $(HELD_ECO)/*.patch)
+HELD_CONFIG  := signoff/flinders_cov_input_held.toml
+
+.PHONY: held-sources
+held-sources: $(HELD_SRC)/patched.sha
+
+$(HELD_SRC)/patched.sha: $(STATUS_SRC)/patched.sha FORCE
+	@mkdir -p $(HELD_SRC)
+	@sha256sum $(STATUS_SRC)/rtl/*.sv $(STATUS_SRC)/tb/flinders_cov_tb.sv $(STATUS_SRC)/model/*.py \
+	  $(HELD_PATCHES) | sha256sum > $@.new
+	@if [ -f $@ ] && cmp -s $@.new $@; then rm -f $@.new; else \
+	  rm -rf $(HELD_SRC)/rtl $(HELD_SRC)/tb $(HELD_SRC)/model; \
+	  mkdir -p $(HELD_SRC)/rtl $(HELD_SRC)/tb $(HELD_SRC)/model; \
+	  cp $(STATUS_SRC)/rtl/*.sv $(HELD_SRC)/rtl/; cp $(STATUS_SRC)/tb/flinders_cov_tb.sv $(HELD_SRC)/tb/; \
+	  cp $(STATUS_SRC)/model/*.py $(HELD_SRC)/model/; \
+	  for patch in $(HELD_PATCHES); do patch --batch -s -p1 -d $(HELD_SRC) < $$patch; done; \
+	  mv $@.new $@; echo "$(HELD_SRC): patches applied"; fi
+
+# Cases of the flag, written by the patched model. The check fails when the
+# committed ones differ, and on case files that are not committed.
+.PHONY: held-cases check-held-cases held-model held-lanes2 held-function
+held-cases: held-sources
+	python3 $(HELD_ECO)/cases.py
+
+check-held-cases: held-cases
+	git diff --exit-code --stat -- tests/cases
+	@untracked=$$(git ls-files --others --exclude-standard -- tests/cases); \
+	  if [ -n "$$untracked" ]; then echo "not committed:"; echo "$$untracked"; exit 1; fi
+
+# The patched model's own tests
+held-model: held-sources
+	python3 -m pytest -q $(HELD_SRC)/model
+
+# The two-lane cases on the patched RTL and bench
+held-lanes2: held-sources
+	RTL_SOURCE=$(HELD_SRC)/rtl TB_FILE=$(HELD_SRC)/tb/flinders_cov_tb.sv BUILD_DIR=build/held_lanes2 \
+	  scripts/run_lanes2.sh lanes2_mixed status_lanes2 held_lanes2
+
+# The flag's configuration's lock and design, as continuous integration
+# runs them. Its bench, coverage and mutants run in make signoff.
+held-function: held-sources
+	signoff run $(HELD_CONFIG) --only lock,design --out build/signoff_held_function
+
+# The patched RTL of the flag, synthesized by the flow's own settings. Its
+# netlist is the reference of the change's equivalence check.
+HELD_SYNTH         := build/held_synth
+HELD_SYNTH_RESULTS := $(HELD_SYNTH)/results/ihp-sg13g2/flinders_cov/base
+HELD_ORFS = env -u DESIGN_CONFIG $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(HELD_SYNTH) \
+              RTL_DIR=$(CURDIR)/$(HELD_SRC)/rtl NUM_CORES=$(NUM_CORES)
+
+.PHONY: held-synth
+held-synth: $(HELD_SYNTH_RESULTS)/1_synth.v
+
+$(HELD_SYNTH_RESULTS)/1_2_yosys.v: $(HELD_SRC)/patched.sha flow/config.mk constraints/func.sdc
+	$(HELD_ORFS) clean_synth
+	$(HELD_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(HELD_SYNTH_RESULTS)/1_synth.v: $(HELD_SYNTH_RESULTS)/1_2_yosys.v flow/netlist.tcl
+	NETLIST_ODB=$(HELD_SYNTH_RESULTS)/1_synth.odb NETLIST_OUT=$@ \
+	  $(OPENROAD) flow/netlist.tcl -log $(HELD_SYNTH)/1_3_netlist.log >/dev/null
+
+# The change on release 1.5's final database, as flow variant input_held.
+# Only the changed nets are routed again, with guides on Metal2 to Metal4,
+# so that Via4 and the layers above keep release 1.5's masks.
+HELD_CHANGE  := $(HELD_ECO)/change.txt
+HELD_RESULTS := $(BUILD)/results/ihp-sg13g2/flinders_cov/input_held
+HELD_WORK    := $(BUILD)/input_held
+
+.PHONY: input-held input-held-netlist
+input-held: $(HELD_RESULTS)/6_final.gds
+
+$(HELD_RESULTS)/6_1_fill.odb: $(SPARES_RESULTS)/6_final.odb $(HELD_CHANGE) $(SPARES_ECO)/metal.tcl
+	mkdir -p $(HELD_RESULTS) $(HELD_WORK)
+	cp $(SPARES_RESULTS)/6_final.sdc $(HELD_RESULTS)/5_route.sdc
+	@date +%s > $(HELD_WORK)/stage_start
+	ECO_IN=$< ECO_GUIDES=$(SPARES_WORK)/spares.guide ECO_CHANGE=$(HELD_CHANGE) ECO_OUT=$@.tmp \
+	  ECO_OUT_SDC=$(HELD_RESULTS)/6_1_fill.sdc ECO_TOP_LAYER=Metal4 $(subst $(STATUS_WORK),$(HELD_WORK),$(STATUS_ENV)) \
+	  $(OPENROAD) $(SPARES_ECO)/metal.tcl -log $(HELD_WORK)/metal.log > /dev/null
+	@echo "Input-held change: $$(( ($$(date +%s) - $$(cat $(HELD_WORK)/stage_start) + 30) / 60 )) minutes" | tee $(HELD_WORK)/stage.log
+	mv $@.tmp $@
+
+$(HELD_RESULTS)/6_final.gds: $(HELD_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=input_held do-6_final.sdc do-6_report do-gds
+
+input-held-netlist: $(HELD_WORK)/final.v
+
+$(HELD_WORK)/final.v: $(HELD_RESULTS)/6_1_fill.odb scripts/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_FILE=$@.tmp $(OPENROAD) scripts/write_netlist.tcl > $(HELD_WORK)/final_netlist.log
+	mv $@.tmp $@
+
+# Slew at slow of the change's new and tapped nets, on the parasitics of
+# the last sign-off run of the change (or of SLEWS_DATABASE's own run)
+SLEWS_DATABASE ?= $(HELD_RESULTS)/6_final.odb
+SLEWS_SPEF     ?= build/signoff/flinders_cov_input_held/parasitics/slow_1p08V_125C.spef
+SLEWS_NETS     := net109 u_accumulation.u_buffer.full[0] u_accumulation.u_buffer.full[1] held_snap_full held_event \
+                  held_event_n held_event_core _026185_ held_flag_next input_held input_held_n input_held_status \
+                  status_eco_inv_2_net held_hold_next status_hold_45 status_eco_split_net25159 held_copy_next \
+                  status_copy_45 status_copy_45_repeat net2 _070661_ held_ring_next held_scan_enable_core \
+                  held_scan_enable_status
+
+.PHONY: held-slews
+held-slews:
+	SLEWS_CORNER=slow SLEWS_SDC=constraints/func.sdc SLEWS_SPEF=$(SLEWS_SPEF) SLEWS_ODB=$(SLEWS_DATABASE) \
+	  SLEWS_NETS="$(SLEWS_NETS)" FLOW_SETUP_TCL=flow/setup.tcl PROJECT_DIR=$(CURDIR) \
+	  $(OPENROAD) $(HELD_ECO)/slews.tcl -log $(HELD_WORK)/slews.log > /dev/null
+	grep "^SLEW" $(HELD_WORK)/slews.log
+
+# Layers whose shapes differ between release 1.5's layout and release
+# 1.6's, each a mask to make again. The comparison must fail on a via that
+# it can't place on a layer.
+HELD_MASKS    := $(BUILD)/held_masks
+MASK_BAD_CASE := tests/cases/mask_layers_bad
+
+.PHONY: held-masks held-masks-selftest
+$(HELD_MASKS)/%.def: $(BUILD)/results/ihp-sg13g2/flinders_cov/%/6_final.odb
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_def %s\n' $< $@.tmp > $(HELD_MASKS)/write_$*.tcl
+	$(OPENROAD) $(HELD_MASKS)/write_$*.tcl > $(HELD_MASKS)/write_$*.log
+	mv $@.tmp $@
+
+held-masks: $(HELD_MASKS)/spares.def $(HELD_MASKS)/input_held.def scripts/mask_layers.py
+	python3 scripts/mask_layers.py $(HELD_MASKS)/spares.def $(HELD_MASKS)/input_held.def | tee $(HELD_MASKS)/masks.log
+
+held-masks-selftest:
+	@mkdir -p $(HELD_MASKS)
+	@if python3 scripts/mask_layers.py $(MASK_BAD_CASE)/before.def $(MASK_BAD_CASE)/after.def \
+	  > $(HELD_MASKS)/selftest.log 2>&1; then \
+	  cat $(HELD_MASKS)/selftest.log; echo "mask_layers passed $(MASK_BAD_CASE)"; exit 1; \
+	fi
+	@grep "^FAIL via via_other_name" $(HELD_MASKS)/selftest.log || \
+	  { cat $(HELD_MASKS)/selftest.log; echo "mask_layers failed for another reason"; exit 1; }
+	@echo "mask_layers failed $(MASK_BAD_CASE) on its unknown via"
+
+# Groups still complete on release 1.6's layout, every cell tied off, and
+# the distance of every standard cell to the nearest of them. The reach is
+# reported there, not checked.
+HELD_REACH := $(BUILD)/held_reach
+
+.PHONY: held-reach
+$(HELD_REACH)/cells.csv: $(HELD_RESULTS)/6_1_fill.odb scripts/cell_places.py
+	@mkdir -p $(@D)
+	openroad -python -no_splash -exit scripts/cell_places.py $< $@.tmp > $(HELD_REACH)/cell_places.log
+	mv $@.tmp $@
+
+$(HELD_REACH)/spares.csv: $(HELD_RESULTS)/6_1_fill.odb scripts/handoff_spares.tcl eco/spares/mix.tcl
+	@mkdir -p $(@D)
+	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp openroad -no_splash -exit scripts/handoff_spares.tcl > $(HELD_REACH)/spares.log
+	mv $@.tmp $@
+
+held-reach: $(HELD_REACH)/cells.csv $(HELD_REACH)/spares.csv
+	python3 scripts/spare_reach.py $< --spare-list $(HELD_REACH)/spares.csv --report | tee $(HELD_REACH)/reach.log
+
+# Status bit 45 read through the ring after both resets must be known, and
+# unknown once the flag's flip-flop loses its reset
+.PHONY: four-state-held four-state-held-selftest
+four-state-held: $(HELD_WORK)/final.v
+	scripts/four_state.sh --netlist $< --status-bit 45
+
+four-state-held-selftest: $(HELD_WORK)/final.v
+	@if scripts/four_state.sh --netlist $< --status-bit 45 --break-cell spare_g03_flop0 \
+	  > $(HELD_WORK)/four_state_selftest.log 2>&1; then \
+	  cat $(HELD_WORK)/four_state_selftest.log; echo "four_state passed the flag without its reset"; exit 1; \
+	fi
+	@grep "^FAIL status bit 45: x" $(HELD_WORK)/four_state_selftest.log || \
+	  { cat $(HELD_WORK)/four_state_selftest.log; echo "four_state failed for another reason"; exit 1; }
+	@echo "four_state failed the flag without its reset"
+
+# Every result from the checkout to the four layouts, then the sign-off
 # command on each and the project's own checks. Each sign-off starts as soon
 # as its layout is built, at most two side by side with one flow stage, to
 # stay within the machine's memory. Each step is run even if one before it
 # fails, and the target fails if any did.
-SIGNOFF_LOGS := build/signoff_release_1.3.log build/signoff_release_1.4.log build/signoff_release_1.5.log
+SIGNOFF_LOGS := build/signoff_release_1.3.log build/signoff_release_1.4.log build/signoff_release_1.5.log \
+                build/signoff_release_1.6.log
 
 .PHONY: signoff
 signoff: eco $(RESULTS)/1_synth.v
@@ -826,6 +1006,9 @@ signoff: eco $(RESULTS)/1_synth.v
 	$(MAKE) --no-print-directory spares $(SPARES_WORK)/final.v $(SPARES_CELLS) || status=1; \
 	wait $$main || status=1; \
 	signoff run $(SPARES_CONFIG) > build/signoff_release_1.5.log 2>&1 & spares=$$!; \
+	$(MAKE) --no-print-directory held-synth input-held input-held-netlist || status=1; \
+	wait $$flags || status=1; \
+	signoff run $(HELD_CONFIG) > build/signoff_release_1.6.log 2>&1 & held=$$!; \
 	scripts/scan_shift.sh || status=1; \
 	scripts/four_state.sh || status=1; \
 	python3 scripts/table_reset.py || status=1; \
@@ -834,16 +1017,19 @@ signoff: eco $(RESULTS)/1_synth.v
 	python3 scripts/table_reset.py --rtl $(STATUS_SRC)/rtl --out build/table_reset_status || status=1; \
 	scripts/scan_shift.sh --netlist $(SPARES_WORK)/final.v || status=1; \
 	scripts/four_state.sh --netlist $(SPARES_WORK)/final.v || status=1; \
-	$(MAKE) --no-print-directory spare-reach spare-reach-selftest || status=1; \
-	wait $$flags || status=1; \
+	scripts/scan_shift.sh --netlist $(HELD_WORK)/final.v || status=1; \
+	$(MAKE) --no-print-directory four-state-held four-state-held-selftest || status=1; \
+	python3 scripts/table_reset.py --rtl $(HELD_SRC)/rtl --out build/table_reset_held || status=1; \
+	$(MAKE) --no-print-directory spare-reach spare-reach-selftest held-reach held-masks held-masks-selftest || status=1; \
 	$(MAKE) --no-print-directory metal-trial || status=1; \
 	wait $$spares || status=1; \
+	wait $$held || status=1; \
 	for log in $(SIGNOFF_LOGS); do echo "== $$log"; cat $$log; done; \
 	exit $$status
 
 # The test command of continuous integration
 ci: check-cases model table-reset table-reset-selftest rc-fit-selftest cell-table-selftest lanes2 signoff-function ci-flow \
-    check-eco-cases eco-model eco-lanes2 status-function spares-function
+    check-eco-cases eco-model eco-lanes2 status-function spares-function held-model check-held-cases held-function
 
 # ------------------------------------------------------------------------------
 # Cleaning

@@ -2,8 +2,12 @@
 # handoff.mk  -  views of the block for chip integration
 # ==============================================================================
 
-HANDOFF_ODB        ?= $(SPARES_RESULTS)/6_final.odb
-HANDOFF_GDS        ?= $(SPARES_RESULTS)/6_final.gds
+# Release 1.6's layout, the input-held change wired from spares. The stage's
+# own section of the Makefile may define the folder first.
+HELD_RESULTS ?= $(BUILD)/results/ihp-sg13g2/flinders_cov/input_held
+
+HANDOFF_ODB        ?= $(HELD_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(HELD_RESULTS)/6_final.gds
 HANDOFF_DIR        ?= build/handoff
 HANDOFF_EXTRACTION ?= rcx
 
@@ -118,9 +122,9 @@ $(HANDOFF_DIR)/flinders_cov_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/flinders_cov
 # Checks
 # ------------------------------------------------------------------------------
 
-# The saturation flags and the spares keep the floorplan, so the abstract
-# and pin order must equal those of release 1.3's layout, written by the
-# same scripts
+# The saturation flags, the spares and the input-held change keep the
+# floorplan, so the abstract and pin order must equal those of release
+# 1.3's layout, written by the same scripts
 HANDOFF_START_DIR := build/handoff_start
 
 .PHONY: handoff-compare

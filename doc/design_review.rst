@@ -53,7 +53,14 @@ reviewed the same way, from the requirements and that section, with release
 loops and the ring, the lattice's cover with dropped and moved points, a
 spare flip-flop put to use (clock leaf, reset, scan enable, chain and shift
 hold), tie fanout, resting levels, leakage, area and the hand-off, and gave
-DR-53 to DR-60.
+DR-53 to DR-60. The input-held flag of release 1.6 (specification sections
+4.6 and 5.2, interface section 3.7) was reviewed the same way, from the
+requirements, those sections, the change file and the first routed trial
+of the change (run r58). That review worked set and clear in one cycle, the
+crossing of bit 45 into the ring, each reset, the new flip-flops' clock
+leaves and shift links, the tie nets left behind, wire and slew on every
+new and tapped net, the chain lengths and the signals tapped, and gave
+DR-61 to DR-68.
 
 2 Findings
 ==========
@@ -615,6 +622,78 @@ list (design.json), and flow runs as in runs/README.rst.
        (``make handoff``), and every use issues the views and chain
        lengths again.
      - ``make handoff-check`` (list against layout) in run r57.
+   * - DR-61
+     - Bit 45 of the holding register is a spare flip-flop whose name is not
+       ``u_control.status_hold``, so its crossing to the ring's copy
+       matched no crossing entry (run r58, ``unlisted/func``).
+     - Serious
+     - The qualified crossing of ``u_control.status_hold`` names
+       ``spare_g22_flop0`` as well. It loads on the same ``status_load``
+       edge as the other bits.
+     - ``crossings`` of the flag's configuration, runs r60 and the release
+       run.
+   * - DR-62
+     - The detailed router used Via4 and Metal5 for a changed net and moved
+       two other nets onto Metal5 (run r58), so the upper masks changed.
+     - Serious
+     - The change's guides end at Metal4, and every other net loses its
+       guides before detailed routing, so that only the changed nets are
+       routed (``eco/spares/metal.tcl``). ``[frozen]`` holds Via4 and every
+       layer above.
+     - ``frozen`` with ``layers``, runs r60 and the release run.
+   * - DR-63
+     - ``snap_valid`` now reaches a register through four gates and 830 um
+       of wire, against the promise of at most one gate; its setup arc
+       grows by about 0.6 ns, and the plan's estimate left out the
+       existing hold delay cell and buffer on that input.
+     - Moderate
+     - The interface and integration notes state the exception, and section
+       5.2 gives the measured slack. Registering ``snap_valid`` first would
+       need a flip-flop and move the flag by a cycle.
+     - ``slack`` and the hand-off Liberty of the release run.
+   * - DR-64
+     - The ring-capture tap ``net21939`` (six loads) rose from 179 to
+       368 ps of slew and ``_070661_`` from 126 to 327 ps, past the 300 ps
+       bound of section 6.3, while the room rule by length admitted them.
+     - Moderate
+     - The capture is taken from ``net2``, the output of ``ring_capture``'s
+       input buffer (``sg13g2_buf_4``). ``_070661_`` stays, listed in
+       section 5.2 with its slew, because no spare lies nearer
+       ``ring[45]``.
+     - ``electrical`` of run r60.
+   * - DR-65
+     - Interface section 1.1 let a half be free once its snapshot had been
+       issued and left out the look-ahead drop, so a host reading it would
+       expect no flag while the first half's issue runs.
+     - Moderate
+     - Section 1.1 keeps a half full until the last cycle of its issue and
+       lists the look-ahead drop.
+     - Bench runs ``held_workload`` and ``held_resets``.
+   * - DR-66
+     - Two new shift links joined flip-flops on different leaves, against
+       the plan's statement that every link stays on one leaf.
+     - Minor
+     - The g22 flip-flop is stitched between ``status_hold[40]`` and
+       ``status_hold[35]``, and the g04 flip-flop between
+       ``status_copy[19]`` and ``status_copy[20]``, each pair on the
+       spare's own leaf.
+     - ``slack`` in mode ``shift`` and the scan-shift check, run r60.
+   * - DR-67
+     - Six nets run past the reach or the drive-1 length without being
+       listed, and the 30 um clock rule did not say how it is measured.
+     - Minor
+     - Section 5.2 lists every new or tapped net with its length and slew,
+       and measures the clock rule between cell centres, Manhattan.
+     - Run r60.
+   * - DR-68
+     - An event and a clear in one cycle are not told apart from events in
+       the following cycles at the ports, so a clear-wins priority in the
+       RTL would pass every bench run.
+     - Minor
+     - Not fixed. ``equiv`` proves the layout equal to the RTL, whose
+       priority section 4.6 states; a check of the RTL against the rule in
+       that cycle is still missing.
+     - None.
 
 3 Found sound
 =============

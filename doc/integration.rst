@@ -58,7 +58,9 @@ interface document gives their function.
    ==========================================  ===  =====  ===========  =================================
 
 Every data input meets a register through at most one gate, and every data
-output comes from a flip-flop. As the flow now builds the block, each
+output comes from a flip-flop. Since release 1.6 ``snap_valid`` also feeds
+the input-held flag through four gates, so its setup arc in the Liberty
+models is longer than its input register alone would give. As the flow now builds the block, each
 ``scan_out`` port is driven by a buffer of its own (section 6).
 
 3 Clocks and resets
@@ -450,11 +452,12 @@ command's figures on the spares' layout are listed below.
 10 Views
 ========
 
-``make handoff`` writes the views into ``build/handoff``. It takes the
-spares' final database, ``6_final.odb``, and its layout stream from
-``build/flow/results/ihp-sg13g2/flinders_cov/spares``, and never runs the
-flow itself. The views of release 1.5 were built from the spares' layout of
-run r57, and ``make handoff-check`` passed all 38 of its items on them.
+``make handoff`` writes the views into ``build/handoff``. It takes the final
+database, ``6_final.odb``, and the layout stream of the input-held change
+(release 1.6) from ``build/flow/results/ihp-sg13g2/flinders_cov/input_held``,
+and never runs the flow itself. The views of release 1.5 were built from the
+spares' layout of run r57, and ``make handoff-check`` passed all 38 of its
+items on them.
 ``make handoff-compare`` writes the abstract and the pin order of release
 1.3's layout with the same scripts into ``build/handoff_start`` and found
 both equal to release 1.5's, so a chip floorplan made for release 1.3 or
@@ -573,6 +576,9 @@ following:
 * a parasitic file lacks the design header or nets
 * a plain SDC sources a file, lacks a clock, or gives a warning when read
   back
+* the spare list differs from the database's spare and tie cells or their
+  places, names a pin or net that the database does not, or lists as free a
+  spare with an input off its group's tie nets or a load on its output
 
 The clocks need no arc of their own. Neither do the ports that the
 functional SDC holds by case analysis (``test_mode``, ``scan_en``), as
@@ -580,7 +586,8 @@ section 10.4 explains.
 
 ``make handoff-check-selftest`` runs the check on damaged copies of the
 views, as listed below, and fails unless the check fails on each with the
-expected item.
+expected item. The two spare cases need a spare in use, so the self-test
+also fails on the views of a layout without one, such as release 1.5's.
 
 .. table:: Damaged views of the self-test
 
@@ -601,6 +608,8 @@ expected item.
    ``mat_ready`` an output in the fast model                   ``liberty_ports_fast``
    ``mat_ready`` without arcs in the slow model                ``liberty_timing_slow``
    ``clk`` not marked as a clock in the fast model             ``liberty_clocks_fast``
+   first spare in use listed as free                           ``spare_use``
+   first two nets of the first spare in use swapped            ``spare_nets``
    ==========================================================  =========================
 
 10.4 Use of the views
@@ -651,7 +660,16 @@ with the columns below. ``make handoff-check`` holds it to the layout.
    ``x_um``         lower-left corner, um from the die's south-west corner
    ``y_um``
    ``orientation``  ``R0`` or ``MX``, as the row
+   ``state``        ``free``, ``used`` or ``tie`` (a tie cell)
+   ``nets``         pins in use and their nets, empty for a free spare
    ===============  ==========================================================
+
+A spare is in use once a change has moved an input off its group's tie nets
+or connected its output. Its ``nets`` then names each such pin with its net,
+inputs first and separated by spaces (for example
+``A=held_event Y=held_event_n``). Inputs that are not named stay tied low.
+A tie cell's row names its tie net. Net names are written as in a change
+file, without the escapes of the netlist.
 
 A fix that uses spares is made by the block's owner. The changed pins are
 reconnected, only the changed nets are routed again, and every cell, the

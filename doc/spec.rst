@@ -122,10 +122,10 @@ behaviour of each reset alone is given in the table below.
                              states, product and bank pipelines, raw         update request, ``lost``, status
                              buffer, matrix store and streamer, counters,    acknowledge, ring side status register
                              sticky errors, saturation flags and their       (status reads zero)
-                             event registers, engine enable, core side of
-                             the update handshake; ``snap_ready`` and
-                             ``mat_valid`` low; ``reset_seen`` set; status
-                             request raised
+                             event registers, input-held flag, engine
+                             enable, core side of the update handshake;
+                             ``snap_ready`` and ``mat_valid`` low;
+                             ``reset_seen`` set; status request raised
    Kept                      applied configuration, last access, status      update registers, the update acknowledge
                              holding register, schedule and weight tables    synchronizer
    Ports after release       internal reset ends at the 2nd rising edge;     capture, shift and update act from the
@@ -201,11 +201,12 @@ update handshake. Its registers are listed below.
    =====================  ======  ======  ===============  ================================================
    ``status_req``         1       core    core, to 1       request
    ``u_status_ack_sync``  2       core    core             two-flop synchronizer of ``status_ack``
-   ``status_hold``        45      core    none             status bits 41:0, ``status_valid`` (1), and the
-                                                           saturation flags (section 4.5)
+   ``status_hold``        46      core    none             status bits 41:0, ``status_valid`` (1), the
+                                                           saturation flags (section 4.5) and the input-held
+                                                           flag (section 4.6)
    ``u_status_sync``      2       ring    ring             two-flop synchronizer of ``status_req``
    ``status_ack``         1       ring    ring             acknowledge
-   ``status_copy``        45      ring    ring, to 0       status as a capture loads it
+   ``status_copy``        46      ring    ring, to 0       status as a capture loads it
    =====================  ======  ======  ===============  ================================================
 
 The core side has two states. In the request state it holds ``status_req``
@@ -284,8 +285,8 @@ The bound holds in steady operation. Around the resets it holds as follows.
   is the shortest reset, where the old copy can come after the release, and
   the sum is 12 ``Tr`` + 6 ``Tc`` = 643.6 ns. Every capture 13 ring cycles
   (650 ns) or more after ``rst_n`` rises therefore reads ``reset_seen`` 1,
-  the enable 0 and both saturation flags 0, unless an update has been
-  applied since.
+  the enable 0, both saturation flags 0 and the input-held flag 0, unless
+  an update has been applied since.
 
 3.4 Clock tree
 --------------
@@ -461,7 +462,9 @@ only in the one cycle before the status request rises, and the status copy
 runs in the workload too, once in about 41 core cycles. The saturation flags (section 4.5)
 add one register to each bank pipeline and one to the scaler's stages behind
 the same gates, two to the status holding register, two to core control and
-two to the status copy.
+two to the status copy. The input-held flag (section 4.6) adds one register
+to core control on the free tree, one to the status holding register and one
+to the status copy.
 
 The scaler's gate is open from the cycle of its start pulse until pass 2 has
 ended and stages 1 to 8 are empty. Pass 2 ends only when no hole is pending
@@ -697,7 +700,8 @@ direction-of-arrival solver can tell a clipped matrix from a clean one.
 part of a lag value to 16 bits, and ``sat_sum`` (status bit 44) is set when
 a bank limits a real or an imaginary lag sum to 32 bits. They were added
 after release 1.3 as an ECO on its routed layout. The ports, the ring and its
-segments keep their widths, and status bit 45 stays zero.
+segments keep their widths, and status bit 45 stayed zero until the
+input-held flag (section 4.6).
 
 A bank limits a sum when ``sat32`` changes the value loaded into ``A`` in B3,
 that is, when the loop operand plus the product lies outside
@@ -815,6 +819,63 @@ run r54).
    7      667          669
    Total  12,390       12,400
    =====  ===========  ===========
+
+4.6 Input-held flag
+-------------------
+
+Section 4.4 gives the pace that the engine keeps: a snapshot takes
+``max(count, 2)`` issue cycles against the sender's three beats, and
+contexts whose period ends average fewer than 12 snapshots apart, long hole
+chains (section 4.3) or a low ``mat_ready`` make the readout and the stream
+set the pace. The engine then paces the input through ``snap_ready``, and
+until this flag software could not see that it did. The sticky status flag
+``input_held`` (status bit 45) records that the sender was held back, so
+that software can tell an input paced by the engine from one that kept up.
+It was added after release 1.5 as a change in the metal and via masks, from
+the spare cells of section 5.1. The ports, the ring and its segments keep
+their widths.
+
+The snapshot buffer raises ``held_off`` in every cycle in which
+``snap_valid`` is high while both halves are full:
+
+.. code-block:: text
+
+    held_off   = snap_valid & full[0] & full[1]
+    input_held <= (clear ? 0 : input_held) | held_off      (core_clk, core reset to 0)
+
+A half is full from the cycle after its third beat is stored until the end
+of the last issue cycle of its snapshot, so the term covers a snapshot that
+is issued, one that waits for the raw buffer (section 4.1) and one held by
+an update. ``snap_ready`` is low in every such cycle, because the ready
+register loads from the state of the halves in the cycle before. The other
+causes of ``snap_ready`` low set nothing: a core reset, which empties both
+halves, a disabled engine with a half free, the cycle after an update
+applies, and the ready register's look-ahead, which drops ``snap_ready`` for
+one cycle when one half is full and the beat at the pins could complete a
+snapshot into the other. These are the host's own actions or cost the
+sender at most one cycle. A disabled engine whose halves are both full sets
+the flag, since the stored snapshots, not the enable, hold the beat. Only a
+first beat, or a beat while no snapshot is partly received, can meet two
+full halves: a later beat of a snapshot follows a first beat that was
+accepted into a free half.
+
+``clear`` is the clear of the sticky errors and the saturation flags (section
+4.5), so the flag is cleared by an update with ``clear_errors`` that applies
+in cycle ``u`` for events before ``u`` and set again by an event in ``u`` or
+later. No half is released in the cycle of an update, so a sender that keeps
+its beat offered and is held back in ``u`` is held back in ``u+1`` as well. An event in cycle ``n`` sets the
+flag at the end of ``n``, the ``status_hold`` load at the end of ``n+1`` is
+the first to show it, and a capture 9 ring cycles or more after the end of
+``n`` reads it (section 3.3). ``status_hold`` and ``status_copy`` grow to 46
+bits and carry the flag as bit 45. A core reset clears the flag with the
+halves, and a ring reset leaves it set in the core, as for the saturation
+flags. An event between the capture that the host reads and the update that
+clears the flag is cleared without being seen.
+
+A sender that offers a beat only in cycles in which ``snap_ready`` is high
+never sets the flag and loses no cycle. A sender that holds ``snap_valid``
+high sets it whenever the engine falls behind: on the balanced configuration
+(26 issue cycles) from its third snapshot on.
 
 5 Floorplan
 ===========
@@ -1036,6 +1097,140 @@ flip-flop joins the design as follows.
   On one leaf the new shift link sees no skew, so it holds without a delay
   cell, and the chain's ends do not change. The chain grows by one
   flip-flop, and its length is issued with the views.
+
+5.2 Input-held flag wiring
+--------------------------
+
+Release 1.6 adds the sticky flag ``input_held`` (section 4.6) as a
+metal-only change on release 1.5's layout. Three spare groups near the
+snapshot buffer's half flags and the status and ring logic give the three
+new registers and their gates, and every cell and the fill stay in place.
+The change file is ``eco/input_held/change.txt``, applied by the procedure
+of section 5.1. The new registers and the logic that loads them are shown
+below, with the RTL name that each one takes.
+
+.. table:: Spare cells put to use
+
+   ===================  ================  ===============================  ==========================================
+   Cell                 RTL equivalent    Inputs                           Output
+   ===================  ================  ===============================  ==========================================
+   ``spare_g22_and0``   ``full[0] &       the two half flags               ``held_snap_full``
+                        full[1]``
+   ``spare_g22_and1``   ``held_off``      ``net109`` (``snap_valid``       ``held_event``
+                                          after its input buffer),
+                                          ``held_snap_full``
+   ``spare_g22_inv1``   repeater          ``held_event``                   ``held_event_n``, 308 um to g03
+   ``spare_g03_inv1``   repeater          ``held_event_n``                 ``held_event_core``
+   ``spare_g03_andor0`` set and clear     ``input_held``, ``_026185_``     ``held_flag_next``
+                                          (``!clear``), ``held_event_core``
+   ``spare_g03_flop0``  ``input_held``    ``held_flag_next``               ``input_held``
+   ``spare_g03_inv0``   repeater          ``input_held``                   ``input_held_n``, 288 um to g22
+   ``spare_g22_inv0``   repeater          ``input_held_n``                 ``input_held_status``
+   ``spare_g22_mux0``   hold load         ``status_hold_45``,              ``held_hold_next``
+                                          ``input_held_status``, load
+                                          (``status_eco_inv_2_net``)
+   ``spare_g22_flop0``  ``status_hold    ``held_hold_next``               ``status_hold_45``
+                        [45]``
+   ``spare_g22_mux1``   copy load         ``status_copy_45_repeat``,       ``held_copy_next``, 234 um to g04
+                                          ``status_hold_45``, copy
+                                          (``status_eco_split_net25159``)
+   ``spare_g04_flop0``  ``status_copy     ``held_copy_next``               ``status_copy_45``
+                        [45]``
+   ``spare_g04_buf0``   repeater          ``status_copy_45``               ``status_copy_45_repeat``, 221 um to g22
+   ``spare_g22_andor0`` ring capture      ``status_copy_45_repeat``,       ``held_ring_next`` into ``ring[45]``'s D
+                                          capture (``net2``, after the
+                                          port's input buffer), the
+                                          register's former D
+                                          (``_070661_``)
+   ``spare_g03_buf0``   scan enable       ``scan_enable_132``              ``spare_g03_flop0`` and ``head_ready``
+   ``spare_g22_buf0``   scan enable       ``scan_enable_51``               both other spare flip-flops and
+                                                                           ``status_hold[36]``
+   ===================  ================  ===============================  ==========================================
+
+The ring's capture of bit 45 was zero, so ``ring[45]``'s former next state
+is zero whenever ``ring_capture`` is high. OR-ing ``ring_capture &
+status_copy[45]`` into it gives the RTL's capture without touching the
+other terms. ``net109`` is the output of the port's input buffer
+(``input109``, ``sg13g2_buf_4``), so the port's own net gains no load, and
+the abstract and the Liberty models' pin loads stay as they were.
+
+Each spare flip-flop joins its clock, reset and chain as follows. The
+chains are traced on the changed layout's netlist.
+
+.. table:: Spare flip-flops put to use
+
+   ===================  =================================  =========  ===================  ================================
+   Flip-flop            Clock leaf (buffer distance,       Reset      Scan enable          Chain place
+                        sinks before)
+   ===================  =================================  =========  ===================  ================================
+   ``spare_g03_flop0``  ``clknet_leaf_317_clk_regs``       core,      ``spare_g03_buf0``   chain 0, between
+                        (28 um, 7)                         ``net20309``                    ``errors[3]`` and ``head_ready``
+   ``spare_g22_flop0``  ``clknet_3_5__leaf_u_control.      none,      ``spare_g22_buf0``   chain 0, between
+                        status_clk`` (49 um, 6)            tie-high                        ``status_hold[40]`` and
+                                                                                           ``status_hold[35]``
+   ``spare_g04_flop0``  ``clknet_leaf_5_ring_clk_regs``    ring,      ``spare_g22_buf0``   chain 7, between
+                        (20 um, 4)                         ``net19421``                    ``status_copy[19]`` and
+                                                                                           ``status_copy[20]``
+   ===================  =================================  =========  ===================  ================================
+
+The distances are Manhattan, between the centres of the flip-flop and the
+leaf buffer. Chain 0 grows from 1,679 to 1,681 flip-flops and chain 7 from
+669 to 670. Each spare is stitched between two registers of its own leaf,
+so every new shift link joins two flip-flops on one leaf.
+
+The rules of section 5.1 are not all met as written, because no group near
+these registers offers better, and a metal-only change cannot add or move a
+cell. Each exception is listed below.
+
+- No group lies within 30 um of a ``status_clk`` leaf buffer. The nearest
+  are 49 um from g22 and g04. Bit 45 of the holding register takes the leaf
+  49 um away, which keeps it on the holding register's own clock-gate
+  branch. That leaf's driver is a ``sg13g2_buf_16``, so the added wire
+  slows its other five sinks by only a few ps.
+- ``snap_valid`` now reaches a register through four gates, against the
+  rule of interface section 1 that a data input meets a register through
+  at most one. The flag's path keeps 1.21 ns of setup slack at slow against
+  1.86 ns at ``valid_q``, and the port's setup arc in the Liberty models
+  grows by about 0.65 ns.
+- Four wires run past the reach of 200 um: ``held_event_n`` (308 um) and
+  ``input_held_n`` (288 um) from ``sg13g2_inv_2`` repeaters, and
+  ``status_copy_45_repeat`` (221 um) and ``held_scan_enable_status``
+  (245 um) from ``sg13g2_buf_4`` cells, within those drives' lengths of
+  section 6.3. ``held_copy_next`` runs 234 um from a ``sg13g2_mux2_1``, with
+  193 ps of slew at slow.
+- ``_070661_``, the former D net of ``ring[45]``, now runs 122 um to g22
+  from its ``sg13g2_a21oi_1`` and reaches 373 ps of slew at slow, past the
+  300 ps bound of section 6.3. No spare lies nearer ``ring[45]``. The path
+  has 21 ns of slack in the ring's 50 ns domain.
+- ``_026185_`` (``!clear``) already had 661 ps of slew at slow from its
+  ``sg13g2_nand2_2`` over 598 um, and gains 11 um (635 ps after routing).
+  Its own group's buffer serves the scan enable, and no other is near.
+- ``spare_g04_flop0`` takes its scan enable from g22's buffer, 245 um away,
+  because g04's buffer repeats the flip-flop's output to g22. The holding
+  bit's ``RESET_B`` goes to the tie-high net ``tie_shared_net_47`` (two
+  loads), since both of g22's inverters repeat signals.
+
+The new paths' slacks at slow, from the sign-off of run r60, are given
+below with the estimates that the reach table gave before routing.
+
+.. table:: New paths at slow (ns)
+
+   ==========================================  ===========  ===========  =========
+   Path                                        Setup est.   Setup        Hold
+   ==========================================  ===========  ===========  =========
+   ``snap_valid`` to ``input_held``            2.4          1.212        0.847
+   ``status_load`` to ``status_hold[45]``      5.7          3.663        0.810
+   ``status_hold[45]`` to ``status_copy[45]``  crossing     6.123        1.031
+   ``ring_shift`` to ``ring[45]``              48           21.211       0.672
+   ==========================================  ===========  ===========  =========
+
+The estimate for ``snap_valid`` left out the hold delay cell and the buffer
+already on that input (about 1.05 ns at slow).
+
+The changed nets are routed with guides on Metal2 to Metal4 only, so that
+Via4, Metal5, TopVia1 and TopMetal1 keep release 1.5's shapes, and only
+the masks of Metal1 to Metal4 and Via1 to Via3 that carry changed shapes
+are made again.
 
 6 Timing budget
 ===============

@@ -238,7 +238,7 @@ def netlist_masters(path):
 
 @functools.lru_cache(maxsize=None)
 def read_layout(path):
-    layout = {"die": None, "pins": {}, "masters": {}, "instances": None, "spares": {}}
+    layout = {"die": None, "pins": {}, "masters": {}, "instances": None, "spares": {}, "spare_pins": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if words[:1] == ["die"] and len(words) == 5:
@@ -252,6 +252,9 @@ def read_layout(path):
             layout["instances"] = int(words[1])
         elif words[:1] == ["spare"] and len(words) == 6:
             layout["spares"][words[1]] = (words[2], float(words[3]), float(words[4]), words[5])
+        elif words[:1] == ["spare_pin"] and len(words) == 6:
+            net = None if words[4] == "-" else words[4].replace("\\", "")
+            layout["spare_pins"].setdefault(words[1], {})[words[2]] = (words[3], net, int(words[5]))
         else:
             raise ValueError(f"{path.name} line {number}: unparsed line")
     if layout["die"] is None or layout["instances"] is None:
@@ -518,6 +521,72 @@ def check_spares(folder, layout_path):
     check_items("spare_list", failures, f"{len(rows)} spare cells in {len(groups)} groups, as placed")
 
 
+def listed_nets(text):
+    nets = {}
+    for item in text.split():
+        pin, separator, net = item.partition("=")
+        if not separator or pin in nets:
+            raise ValueError(f"unparsed nets '{text}'")
+        nets[pin] = None if net == "none" else net
+    return nets
+
+
+def check_spare_use(folder, layout_path):
+    pins = read_layout(layout_path)["spare_pins"]
+    with open(folder / f"{BLOCK}_spares.csv", newline="") as table:
+        rows = list(csv.DictReader(table))
+
+    # Tie nets of each group, as its tie cells drive them
+    ties = {}
+    for name, cell_pins in pins.items():
+        tie = re.fullmatch(r"spare_(g\d+)_tie\d+", name)
+        if tie:
+            ties.setdefault(tie.group(1), set()).update(
+                net for direction, net, others in cell_pins.values() if direction == "OUTPUT" and net)
+
+    use_failures = []
+    net_failures = []
+    states = Counter()
+    for row in rows:
+        name, state = row["name"], row["state"]
+        states[state] += 1
+        cell_pins = pins.get(name, {})
+        group_ties = ties.get(row["group"], set())
+        loose = sorted(f"{pin} on {net or 'no net'}" for pin, (direction, net, others) in cell_pins.items()
+                       if direction == "INPUT" and net not in group_ties)
+        loaded = sorted(f"{pin} drives {net}" for pin, (direction, net, others) in cell_pins.items()
+                        if direction == "OUTPUT" and net and others)
+        driven = [pin for pin, (direction, net, others) in cell_pins.items() if direction == "OUTPUT" and net]
+        is_tie = re.fullmatch(r"spare_g\d+_tie\d+", name) is not None
+        if state not in ("free", "used", "tie"):
+            use_failures.append((name, f"unknown state '{state}'"))
+        elif (state == "tie") != is_tie:
+            use_failures.append((name, f"listed as {state}"))
+        elif state == "free" and (loose or loaded):
+            use_failures.append((name, "listed free, but " + ", ".join(loose + loaded)))
+        elif state == "used" and not (loose or driven):
+            use_failures.append((name, "listed in use, but every input is on a tie net and the output on none"))
+
+        # Every pin off the group's tie nets is listed, with its net
+        expected = {pin: net for pin, (direction, net, others) in cell_pins.items()
+                    if direction == "INPUT" and net not in group_ties or direction == "OUTPUT" and net}
+        listed = listed_nets(row["nets"])
+        for pin in sorted(listed.keys() | expected.keys()):
+            if pin not in listed:
+                net_failures.append((name, f"{pin} not listed, on {expected[pin] or 'no net'} in the layout"))
+            elif pin not in expected:
+                net_failures.append((name, f"{pin} listed on {listed[pin] or 'no net'}, "
+                                           f"on a tie net or unconnected in the layout"))
+            elif listed[pin] != expected[pin]:
+                net_failures.append((name, f"{pin} listed on {listed[pin] or 'no net'}, "
+                                           f"on {expected[pin] or 'no net'} in the layout"))
+
+    check_items("spare_use", use_failures, f"{states['used']} spare cells in use, {states['free']} free with every "
+                f"input on its group's tie nets and no load, {states['tie']} tie cells")
+    check_items("spare_nets", net_failures, f"the nets of {states['used']} spare cells in use and {states['tie']} tie "
+                "cells, as in the layout")
+
+
 def check_gds(folder, layout_path):
     import klayout.db
 
@@ -591,6 +660,7 @@ def main():
         guarded("lef", check_lef_layers, folder, arguments.layout)
         guarded("instances", check_instances, folder, arguments.layout)
         guarded("spares", check_spares, folder, arguments.layout)
+        guarded("spare_use", check_spare_use, folder, arguments.layout)
 
     failed = [name for status, name in results if status == "FAIL"]
     print(f"{len(results) - len(failed)} passed, {len(failed)} failed")

@@ -41,11 +41,26 @@ foreach key [lsort [dict keys $count]] {
 }
 puts $channel "instances [llength [$block getInsts]]"
 
-# Spare and tie cells of the spare groups, by name
+# Spare and tie cells of the spare groups, by name, each with the signal
+# pins and their nets (- for none) and the count of other pins on the net
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    lassign [$inst getLocation] x y
-    puts $channel "spare [$inst getName] [[$inst getMaster] getName] [to_um $x] [to_um $y] [$inst getOrient]"
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts $channel "spare [$inst getName] [[$inst getMaster] getName] [to_um $x] [to_um $y] [$inst getOrient]"
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      puts $channel "spare_pin [$inst getName] [$mterm getName] [$mterm getIoType] - 0"
+    } else {
+      set others [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      puts $channel "spare_pin [$inst getName] [$mterm getName] [$mterm getIoType] [$net getName] $others"
+    }
   }
 }
 close $channel

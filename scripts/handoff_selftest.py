@@ -36,6 +36,22 @@ def pin_without_arcs(text):
     return re.sub(r"\n      timing\(\) \{.*?\n      \}(?=\n|$)", "", text, flags=re.S)
 
 
+def first_spare_in_use(text, change):
+    row = re.search(r"^(g\d+,spare_\w+(?:,[^,\n]*){4}),used,(.*)$", text, flags=re.M)
+    if not row:
+        raise ValueError("no spare in use in the spare list")
+    return text[:row.start()] + change(row) + text[row.end():]
+
+
+def swap_first_nets(row):
+    nets = row.group(2).split()
+    if len(nets) < 2:
+        raise ValueError(f"{row.group(1)} lists fewer than two nets")
+    pins = [item.split("=", 1) for item in nets[:2]]
+    nets[:2] = [f"{pins[0][0]}={pins[1][1]}", f"{pins[1][0]}={pins[0][1]}"]
+    return f"{row.group(1)},used,{' '.join(nets)}"
+
+
 def gds_without_macro(source, target):
     import klayout.db
 
@@ -67,6 +83,10 @@ CASES = [
     ("gds_macros", ".gds", gds_without_macro),
     ("spare_list", "_spares.csv", lambda folder: re.sub(r"^(g\d+,spare_\w+,\w+,)([\d.]+)", lambda m: m.group(1) + str(float(m.group(2)) + 0.48),
                                                         (folder / f"{BLOCK}_spares.csv").read_text(), count=1, flags=re.M)),
+    ("spare_use", "_spares.csv", lambda folder: first_spare_in_use(
+        (folder / f"{BLOCK}_spares.csv").read_text(), lambda row: f"{row.group(1)},free,")),
+    ("spare_nets", "_spares.csv", lambda folder: first_spare_in_use(
+        (folder / f"{BLOCK}_spares.csv").read_text(), swap_first_nets)),
     ("gds", ".gds", lambda source, target: target.write_bytes(source.read_bytes()[:4096])),
     ("liberty_ports_fast", "_fast.lib", lambda folder: liberty_pin(
         (folder / f"{BLOCK}_fast.lib").read_text(), "mat_ready",
@@ -95,10 +115,15 @@ def main():
 
         view = folder / f"{BLOCK}{suffix}"
         view.unlink()
-        if suffix == ".gds":
-            damage(views / view.name, view)
-        else:
-            view.write_text(damage(views))
+        try:
+            if suffix == ".gds":
+                damage(views / view.name, view)
+            else:
+                view.write_text(damage(views))
+        except (ValueError, StopIteration) as error:
+            missed += 1
+            print(f"FAIL {expected}: {view.name} cannot be damaged: {error}")
+            continue
 
         run = subprocess.run([sys.executable, str(CHECK), str(folder), str(layout)],
                              capture_output=True, text=True, timeout=600)

@@ -2,7 +2,7 @@
 # layout_picture.py  -  picture of the routed layout stream
 # ==============================================================================
 # Run as: klayout -zz -r scripts/layout_picture.py -rd gds=FINAL.gds -rd output=OUT.png
-#         [-rd spares=flinders_cov_spares.csv]
+#         [-rd spares=flinders_cov_spares.csv [-rd in_use=1]]
 
 import pya
 
@@ -40,33 +40,53 @@ for name, number, colour in LAYERS:
     view.insert_layer(view.end_layers(), properties)
 
 # Spare groups, each marked by a box over its cells, drawn last on a layer
-# of its own
+# of its own. With in_use, the groups that hold a cell in use are boxed in
+# red on another layer and named.
 marks = globals().get("spares")
 if marks:
     import collections
     import csv
 
+    show_use = globals().get("in_use", "0") not in ("", "0", "false")
     corners = collections.defaultdict(list)
+    used = set()
     with open(marks) as table:
         for row in csv.DictReader(table):
             corners[row["group"]].append((float(row["x_um"]), float(row["y_um"])))
+            if show_use and row["state"] == "used":
+                used.add(row["group"])
     if not corners:
         raise SystemExit(f"no spare group in {marks}")
-    mark_layer = layout.layer(1000, 0)
+
     top = layout.top_cell()
-    for places in corners.values():
-        xs = [x for x, _ in places]
-        ys = [y for _, y in places]
-        top.shapes(mark_layer).insert(pya.DBox(min(xs) - 8, min(ys) - 8, max(xs) + 12, max(ys) + 12))
-    properties = pya.LayerPropertiesNode()
-    properties.source = "1000/0@1"
-    properties.name = "spare groups"
-    properties.fill_color = 0x000000
-    properties.frame_color = 0x000000
-    properties.dither_pattern = 1
-    properties.width = 3
-    view.insert_layer(view.end_layers(), properties)
-    print(f"marked {len(corners)} spare groups")
+    marked = [(1000, "spare groups", 0x000000, sorted(set(corners) - used)),
+              (1001, "spare groups in use", 0xd00000, sorted(used))]
+    for number, name, colour, groups in marked:
+        if not groups:
+            continue
+        shapes = top.shapes(layout.layer(number, 0))
+        for group in groups:
+            xs = [x for x, _ in corners[group]]
+            ys = [y for _, y in corners[group]]
+            shapes.insert(pya.DBox(min(xs) - 8, min(ys) - 8, max(xs) + 12, max(ys) + 12))
+            if group in used:
+                shapes.insert(pya.DText(group, pya.DTrans(pya.DVector(max(xs) + 20, max(ys) + 12))))
+        properties = pya.LayerPropertiesNode()
+        properties.source = f"{number}/0@1"
+        properties.name = name
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 1
+        properties.width = 3
+        view.insert_layer(view.end_layers(), properties)
+
+    # The labels keep the view's font size at any scale of the picture
+    if used:
+        view.set_config("text-visible", "true")
+        view.set_config("default-font-size", "2")
+        print(f"marked {len(corners)} spare groups, {len(used)} in use: {' '.join(sorted(used))}")
+    else:
+        print(f"marked {len(corners)} spare groups")
 
 view.zoom_fit()
 box = layout.top_cell().dbbox()

@@ -8,15 +8,16 @@ cd "$(dirname "$0")/.."
 
 netlist=""
 broken=0
+build=build/scan_sim
 while (( $# )); do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --break)   broken=1; shift ;;
-    *) echo "usage: scripts/scan_shift.sh [--netlist FILE] [--break]" >&2; exit 2 ;;
+    --work)    build=$2; shift 2 ;;
+    *) echo "usage: scripts/scan_shift.sh [--netlist FILE] [--break] [--work FOLDER]" >&2; exit 2 ;;
   esac
 done
 
-build=build/scan_sim
 passed=0
 failed=0
 
@@ -86,17 +87,18 @@ else
   failed=$((failed + 1))
 fi
 
-# Spare flops, tied off and on no chain
-read -r spares tied spare_on_chains < <(sed -n \
-  's/^spare flops: \([0-9]*\), tied off: \([0-9]*\), tied off on chains: \([0-9]*\)$/\1 \2 \3/p' "$run/chains.log") || true
+# Spare flops, in use on the chains or tied off and on no chain
+read -r spares used used_on_chains tied spare_on_chains < <(sed -n \
+  's/^spare flops: \([0-9]*\), in use: \([0-9]*\), in use on chains: \([0-9]*\), tied off: \([0-9]*\), tied off on chains: \([0-9]*\)$/\1 \2 \3 \4 \5/p' \
+  "$run/chains.log") || true
 if [[ -z ${spares:-} ]]; then
   echo "FAIL no spare flop count in $run/chains.log"
   failed=$((failed + 1))
-elif (( spare_on_chains == 0 )); then
-  echo "PASS $spares spare flops, $tied tied off and on no chain, $((spares - tied)) in use"
+elif (( spare_on_chains == 0 && used_on_chains == used )); then
+  echo "PASS $spares spare flops, $used in use and on the chains, $tied tied off and on no chain"
   passed=$((passed + 1))
 else
-  echo "FAIL $spare_on_chains tied-off spare flops lie on the chains"
+  echo "FAIL $used_on_chains of $used spare flops in use lie on the chains, and $spare_on_chains tied off"
   failed=$((failed + 1))
 fi
 summary

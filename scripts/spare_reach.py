@@ -6,7 +6,10 @@
 the centre of a complete spare group, or when a group is incomplete.
 
 Run as: python3 scripts/spare_reach.py CELLS.csv [--mix eco/spares/mix.tcl]
-CELLS.csv is written by scripts/cell_places.py.
+        [--spare-list flinders_cov_spares.csv [--report]]
+CELLS.csv is written by scripts/cell_places.py. With the spare list, a group
+with a cell in use is no longer complete, and its cells in use count as
+standard cells. With --report the reach is printed and not checked.
 """
 
 import argparse
@@ -43,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cells")
     parser.add_argument("--mix", default="eco/spares/mix.tcl")
+    parser.add_argument("--spare-list", help="spare list of the hand-off, with the state of each cell")
+    parser.add_argument("--report", action="store_true", help="report the reach without checking it")
     args = parser.parse_args()
 
     mix, prefix, tie_cell, _, reach = read_mix(args.mix)
@@ -53,11 +58,23 @@ def main():
         rows = list(csv.DictReader(handle))
     if not rows:
         sys.exit(f"spare_reach: no cells in {args.cells}")
+    states = {}
+    if args.spare_list:
+        with open(args.spare_list) as handle:
+            states = {row["name"]: row["state"] for row in csv.DictReader(handle)}
+        unlisted = [row["name"] for row in rows if pattern.match(row["name"]) and row["name"] not in states]
+        if unlisted:
+            sys.exit(f"spare_reach: {len(unlisted)} spares missing from {args.spare_list}, first {unlisted[0]}")
+
+    in_use = set()
     for row in rows:
         x, y = float(row["x_um"]), float(row["y_um"])
         found = pattern.match(row["name"])
         if found:
             groups[found.group(1)].append((found.group(2), row["cell"], x, y))
+            if states.get(row["name"]) == "used":
+                in_use.add(found.group(1))
+                places.append((x, y))
         elif row["name"].startswith(prefix):
             sys.exit(f"spare_reach: unparsed spare name {row['name']}")
         else:
@@ -74,6 +91,8 @@ def main():
         if kinds != wanted or ties == 0:
             print(f"FAIL {name}: incomplete, holds {dict(kinds)} and {ties} tie cells")
             status = 1
+            continue
+        if name in in_use:
             continue
         xs = [x for _, _, x, _ in cells]
         ys = [y for _, _, _, y in cells]
@@ -101,12 +120,17 @@ def main():
     worst = int(np.argmax(best))
     spreads.sort()
     print(f"spare_reach: {len(complete)} complete groups of {len(groups)}, {len(cells)} other standard cells")
+    if args.spare_list:
+        print(f"spare_reach: {len(in_use)} groups with cells in use: {' '.join(sorted(in_use)) or 'none'}")
     print(f"spare_reach: group spread (farthest cell from its group's centre) {spreads[0][0]:.1f} to "
           f"{spreads[-1][0]:.1f} um, widest {spreads[-1][1]}")
     print(f"spare_reach: distance to the nearest complete group, mean {best.mean():.1f} um, "
           f"99th percentile {np.percentile(best, 99):.1f} um, largest {best[worst]:.1f} um "
           f"at ({cells[worst][0]:.1f}, {cells[worst][1]:.1f}) to {complete[nearest[worst]][0]}")
-    if far.any():
+    if args.report:
+        print(f"spare_reach: {int(far.sum())} standard cells lie farther than {reach:.0f} um from a complete group"
+              f" (reported, not checked)")
+    elif far.any():
         print(f"FAIL {int(far.sum())} standard cells lie farther than {reach:.0f} um from a complete group")
         status = 1
     else:

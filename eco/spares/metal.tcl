@@ -16,7 +16,13 @@ set start_time [clock seconds]
 # before the first edit so that it sees every changed net.
 source $::env(FASTROUTE_TCL)
 source $::env(PROJECT_DIR)/flow/channels.tcl
+
+# The changed nets are routed on MIN_ROUTING_LAYER to ECO_TOP_LAYER (by
+# default MAX_ROUTING_LAYER), so that a change can leave the masks above it
+# as they are
+set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : $::env(MAX_ROUTING_LAYER)}]
 read_guides $::env(ECO_GUIDES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$eco_top_layer
 global_route -start_incremental
 
 set instances_before [llength [$block getInsts]]
@@ -102,8 +108,22 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "METAL: [dict size $changed] nets routed again"
+puts "METAL: [dict size $changed] nets routed again, guides on $::env(MIN_ROUTING_LAYER) to $eco_top_layer"
 global_route -end_incremental
+
+# Every other net loses its guides, so the detailed router keeps its wires as
+# they are and routes only the changed nets. With all guides kept it moved
+# neighbouring nets onto Metal5 (run r58), a lower top layer stops at their
+# guides above it (DRT-0155), and guides cut at that layer are no longer
+# connected (DRT-0218, run r59).
+set cleared 0
+foreach net [$block getNets] {
+  if {![dict exists $changed [$net getName]] && [llength [$net getGuides]] > 0} {
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "METAL: guides of $cleared other nets cleared"
 detailed_route -output_drc $::env(ECO_WORK)/metal_drc.rpt -droute_end_iter 64 -verbose 1
 
 dict for {name net} $changed {

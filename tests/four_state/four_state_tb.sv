@@ -107,6 +107,13 @@ module four_state_tb;
     end
   endtask
 
+  int status_bit = -1;
+
+  initial begin
+    if (!$value$plusargs("status_bit=%d", status_bit))
+      status_bit = -1;
+  end
+
   bit core_released = 1'b0;
   bit ring_released = 1'b0;
 
@@ -158,7 +165,28 @@ module four_state_tb;
         $display("PASS %s: known in all %0d samples", names[index], samples);
       else
         $display("FAIL %s: X or Z in %0d of %0d samples", names[index], bad[index], samples);
+    if (status_bit >= 0)
+      read_status_bit();
     $finish;
   end
+
+  // One status bit read through the ring after both resets: a capture, then
+  // one shift for each bit below it
+  task automatic read_status_bit();
+    logic value;
+    @(negedge ring_clk);
+    ring_capture = 1'b1;
+    @(negedge ring_clk);
+    ring_capture = 1'b0;
+    ring_shift   = 1'b1;
+    for (int bit_index = 0; bit_index < status_bit; bit_index++)
+      @(negedge ring_clk);
+    value      = ring_so;
+    ring_shift = 1'b0;
+    if ($isunknown(value))
+      $display("FAIL status bit %0d: %b after both resets", status_bit, value);
+    else
+      $display("PASS status bit %0d: %b after both resets", status_bit, value);
+  endtask
 
 endmodule
