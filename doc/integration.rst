@@ -13,11 +13,13 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is signed off. Run r57, the release run of release 1.5 at commit
-4dab463, passed under the sign-off command's release bars (section 9).
-Release 1.5 is release 1.4's layout with spare cells added (section 11),
-and release 1.4 is release 1.3's layout with two status flags added by an
-ECO (section 5). Both keep release 1.3's abstract, pins and pin order.
+The block is signed off. Run r61, the release run of release 1.6 at commit
+1c4b753, passed under the sign-off command's release bars (section 9).
+Release 1.6 is release 1.5's layout with the input-held flag wired from
+three spare groups in the metal and via masks alone (sections 5 and 11).
+Release 1.5 is release 1.4's layout with spare cells added, and release
+1.4 is release 1.3's layout with two status flags added by an ECO. All
+keep release 1.3's abstract, pins and pin order.
 Figures below are marked as planned where they come from the
 specification, and as measured, with their run, where they come from a
 layout.
@@ -283,6 +285,14 @@ only with the release's own register map can't tell the two releases apart
 while no value is limited, so the chip's identification must name the
 release.
 
+Release 1.6 adds status bit 45, ``input_held``, set when a snapshot beat is
+offered while both halves of the snapshot buffer hold stored snapshots, so
+that the engine held the sender off (interface document, section
+"Input-held flag"). It is cleared as the other sticky flags are, and reads
+zero in releases 1.3 to 1.5. A sender that offers a beat only while
+``snap_ready`` is high never sets it. The ring's length, its frames and
+every port stay as they were.
+
 6 Scan
 ======
 
@@ -303,10 +313,12 @@ none ends on the first stage of a synchronizer.
                         ``scan_out[7]``    with a reset
    =====  ============  =================  ===================================
 
-Measured in run r57, 12,400 flip-flops lie on the eight chains, and all
-eight shift. The 106 spare flip-flops of release 1.5 are tied off and on no
-chain until a change puts one to use. Chain 7 holds the 669 ring registers, and the core chains hold
-1,671 to 1,679 each.
+Measured in run r61, 12,403 flip-flops lie on the eight chains, and all
+eight shift: the 12,400 registers of release 1.5 and the three spare
+flip-flops that release 1.6 puts to use. The other 103 spare flip-flops are
+tied off and on no chain. Chain 0 holds 1,681 registers (1,679 in release
+1.5), chain 7 the 670 ring registers (669), and chains 1 to 6 are
+unchanged at 1,670 to 1,677 each.
 
 Each ``scan_out[k]`` is driven by an ``sg13g2_buf_2`` placed at the core's
 west edge level with its port and fed by the chain's last register. The RTL
@@ -427,12 +439,13 @@ The power is averaged over the steady state of the bench's workload. At
 9 Layout status
 ===============
 
-Run r57 is the layout of release 1.5, made by one ``make signoff`` in a
-clean checkout of commit 4dab463: release 1.3's layout rebuilt, the
-saturation-flag ECO on it, and the spare stage on that. The sign-off
-command's figures on the spares' layout are listed below.
+Run r61 is the layout of release 1.6, made by one ``make signoff`` in a
+clean checkout of commit 1c4b753: release 1.3's layout rebuilt, the
+saturation-flag ECO on it, the spare stage on that, and the input-held
+change on that. The sign-off command's figures on the input-held layout are
+listed below.
 
-.. table:: Sign-off figures of run r57 (measured)
+.. table:: Sign-off figures of run r61 (measured)
 
    ====================================  ===========================================
    Figure                                Value
@@ -455,13 +468,14 @@ command's figures on the spares' layout are listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the final
 database, ``6_final.odb``, and the layout stream of the input-held change
 (release 1.6) from ``build/flow/results/ihp-sg13g2/flinders_cov/input_held``,
-and never runs the flow itself. The views of release 1.5 were built from the
-spares' layout of run r57, and ``make handoff-check`` passed all 38 of its
-items on them.
-``make handoff-compare`` writes the abstract and the pin order of release
-1.3's layout with the same scripts into ``build/handoff_start`` and found
-both equal to release 1.5's, so a chip floorplan made for release 1.3 or
-1.4 takes release 1.5 unchanged. The files are listed below.
+and never runs the flow itself. The views of release 1.6 were built from
+that layout of run r61, and ``make handoff-check`` passed all 40 of its
+items on them. ``make handoff-compare`` writes the abstract and the pin
+order of release 1.3's layout with the same scripts into
+``build/handoff_start`` and found both equal to release 1.6's, so a chip
+floorplan made for release 1.3 to 1.5 takes release 1.6 unchanged. The
+Liberty models' setup arc of ``snap_valid`` is about 0.65 ns longer than
+release 1.5's (section 2). The files are listed below.
 
 .. table:: Hand-off views
 
@@ -670,6 +684,32 @@ inputs first and separated by spaces (for example
 ``A=held_event Y=held_event_n``). Inputs that are not named stay tied low.
 A tie cell's row names its tie net. Net names are written as in a change
 file, without the escapes of the netlist.
+
+Release 1.6 puts 16 spare cells of groups g03, g22 and g04 to use for the
+input-held flag (specification section 5.2), and 103 groups stay complete.
+The change moved no cell, routed only its 44 nets again, and changed the
+masks of Metal1 to Metal4 and Via1 to Via3. The front-end layers, Via4,
+Metal5, TopVia1 and TopMetal1 keep release 1.5's shapes. On release 1.6's
+layout every standard cell lies within 259 um of a complete group, and 523
+cells lie farther than 200 um (run r60). The farthest, at (348, 380) um,
+lies beside groups g04 and g22, now in use.
+
+.. table:: Spares in use in release 1.6
+
+   =====  =====================================  ====================================
+   Group  Cells in use                           Function
+   =====  =====================================  ====================================
+   g03    flip-flop, one AND-OR, two inverters,  the flag and its set and clear, a
+          buffer                                 repeater of the event and one of the
+                                                 flag, the flip-flop's scan enable
+   g22    flip-flop, two multiplexers, two       bit 45 of the status holding
+          ANDs, one AND-OR, two inverters,       register, the event, the copy's
+          buffer                                 load, the ring capture, two
+                                                 repeaters, the scan enables of two
+                                                 flip-flops
+   g04    flip-flop, buffer                      bit 45 of the ring's status copy
+                                                 and a repeater of its output
+   =====  =====================================  ====================================
 
 A fix that uses spares is made by the block's owner. The changed pins are
 reconnected, only the changed nets are routed again, and every cell, the

@@ -1,58 +1,58 @@
 .. ============================================================================
-.. release_notes.rst  -  release 1.5 of the flinders-cov block
+.. release_notes.rst  -  release 1.6 of the flinders-cov block
 .. ============================================================================
 
 =========================
-flinders-cov release 1.5
+flinders-cov release 1.6
 =========================
 
 1 Release
 =========
 
-Release 1.5 delivers ``flinders_cov``, the Toeplitz-averaged covariance
+Release 1.6 delivers ``flinders_cov``, the Toeplitz-averaged covariance
 engine, as one flat hard block on IHP SG13G2 with eight SRAM macros, for a
 core clock of 137.5 MHz (7.272 ns) and a ring clock of 20 MHz. The block is
-signed off. Its function is release 1.4's, with the saturation flags
-(status bits 43 and 44). It adds 106 groups of spare cells, placed into
-release 1.4's routed layout, so that a fault found after the base masks are
-made can be fixed in the metal and via masks alone (specification section
-5.1). The stage added 1,696 cells, moved no start cell, rerouted 867 nets
-and took 12 minutes, and release 1.4's pins, pin order, outline, placement,
-clock tree and logic are kept.
+signed off. Its function is release 1.5's with the sticky status flag
+``input_held`` in status bit 45, which records that a snapshot beat was
+offered while both halves of the snapshot buffer were full (interface
+section 3.7, specification section 4.6). The flag is wired from the spare
+cells of three groups of release 1.5 in the metal and via masks alone
+(specification section 5.2): no cell was added, removed, moved or resized,
+44 nets were routed again, and the masks of Metal1 to Metal4 and Via1 to
+Via3 change, while the front-end layers, Via4, Metal5, TopVia1 and
+TopMetal1 keep release 1.5's shapes.
 
-The release commit is 4dab463. Its release run, r57, was one ``make
+The release commit is 1c4b753. Its release run, r61, was one ``make
 signoff`` in a clean checkout of that commit with an empty build folder, at
 the Makefile's default of seven threads. That run rebuilt release 1.3's
-layout and signed it off with ``signoff/flinders_cov.toml``, ran the
-saturation-flag ECO on it and signed that off with
-``signoff/flinders_cov_status.toml``, then ran the spare stage on release
-1.4's layout and signed that off with ``signoff/flinders_cov_spares.toml``.
-All three gave ``SIGNOFF PASS`` with ``record`` and every goal among the
-checks passed. The project's scan-shift, four-state and table-reset checks
-passed on all three layouts, the spare reach check and its self-test
-passed, and the metal-only trial passed ``frozen`` with ``base_layers`` on a
-scratch copy that is not released (``runs/r57_release.rst``). In the same
-checkout ``signoff run signoff/flinders_cov_spares.toml --release`` gave
-``SIGNOFF PASS``, and ``make handoff``, ``make handoff-check`` and ``make
-handoff-compare`` built and checked the views. ``runs/signoff.csv`` at the
-release commit holds the spares' configuration's figures of the candidate
-run r56, which ``record`` compared. These notes and the run records are
-committed after the release commit, and no input of the build changes with
-them.
+layout, ran the saturation-flag ECO on it (release 1.4), the spare stage on
+that (release 1.5) and the input-held change on that (release 1.6), and
+signed each off with its configuration: ``signoff/flinders_cov.toml``,
+``signoff/flinders_cov_status.toml``, ``signoff/flinders_cov_spares.toml``
+and ``signoff/flinders_cov_input_held.toml``. All four gave ``SIGNOFF
+PASS`` with ``record`` and every goal among the checks passed
+(``runs/r61_release.rst``). In the same checkout ``signoff run
+signoff/flinders_cov_input_held.toml --release`` gave ``SIGNOFF PASS``, and
+``make handoff``, ``make handoff-check`` and ``make handoff-compare`` built
+and checked the views. ``runs/signoff.csv`` at the release commit holds the
+input-held configuration's figures of the candidate run r60, which
+``record`` compared. These notes and the run records are committed after
+the release commit, and no input of the build changes with them.
 
-Release 1.4 (commit 8c2332e, run r55), release 1.3 (commit 1460252, run
-r51), release 1.2 (commit 6818fd4, run r46), release 1.1 (commit d52217f,
-run r45) and release 1.0 (commit 107c435, run r41) are superseded.
+Release 1.5 (commit 4dab463, run r57), release 1.4 (commit 8c2332e, run
+r55), release 1.3 (commit 1460252, run r51), release 1.2 (commit 6818fd4,
+run r46), release 1.1 (commit d52217f, run r45) and release 1.0 (commit
+107c435, run r41) are superseded.
 
 2 Delivered views
 =================
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-spares' final database and layout stream. The integration notes (sections
+input-held change's final database and layout stream. The integration notes (sections
 10 and 11) describe how each is written and what ``make handoff-check``
 holds it to.
 
-.. table:: Views of release 1.5
+.. table:: Views of release 1.6
 
    ===========================  ================================================
    File                         Contents
@@ -68,36 +68,34 @@ holds it to.
    ``flinders_cov_fast.spef``   parasitics, fast corner
    ``flinders_cov_func.sdc``    functional constraints
    ``flinders_cov_shift.sdc``   scan shift constraints
-   ``flinders_cov_spares.csv``  spare list: group, name, cell and place of
-                                every spare and tie cell
+   ``flinders_cov_spares.csv``  spare list: group, name, cell, place, state
+                                and nets of every spare and tie cell
    ===========================  ================================================
 
-``make handoff`` built the eleven views from the spares' layout of r57, and
-``make handoff-check`` passed all 38 of its items, with both plain
-constraint files reading back without a warning. The check found 278
-signal pins alike in the LEF, the pin order and the layout (251 on Metal2
-along the north edge, 27 on Metal3 along the west edge), ``VDD`` and
-``VSS`` on TopMetal1 only, the instances and the eight SRAMs alike in the
-netlist and the layout, the stream's top cell with the LEF's size, every
-port in both Liberty models with an arc but the two clocks and the constant
-``scan_en`` and ``test_mode``, and the 1,696 rows of the spare list placed
-as in the layout. ``make handoff-compare`` found the LEF and the pin order
-equal, byte for byte, to those written by the same scripts from release
-1.3's layout, so the abstract is unchanged and the Liberty models, netlist,
-parasitics and constraints are renewed.
+``make handoff`` built the eleven views from the input-held layout of r61,
+and ``make handoff-check`` passed all 40 of its items, with both plain
+constraint files reading back without a warning. Beside the checks of
+release 1.5, it held the spare list's state and nets of every spare to the
+layout: 16 spare cells in use, 1,256 free and 424 tie cells. ``make
+handoff-compare`` found the LEF and the pin order equal, byte for byte, to
+those written by the same scripts from release 1.3's layout, so the
+abstract is unchanged and the Liberty models, netlist, parasitics and
+constraints are renewed. The Liberty models' setup arc of ``snap_valid``
+grows by about 0.65 ns, because that input now also feeds the flag through
+four gates (DR-63).
 
 3 Targets and results
 =====================
 
 The table gives each target of the specification, and each goal of
-``signoff/flinders_cov_spares.toml``, against the figure of the release run
-r57 on the spares' layout, with release 1.4's figure on its own layout in
-the same run beside it.
+``signoff/flinders_cov_input_held.toml``, against the figure of the release
+run r61 on the input-held layout, with release 1.5's figure on its own
+layout in the same run beside it.
 
-.. table:: Targets and results of release 1.5
+.. table:: Targets and results of release 1.6
 
    =====================================  =====================  ============================  ====================
-   Target                                 Specification or goal  Release 1.5 (r57)             Release 1.4 (r57)
+   Target                                 Specification or goal  Release 1.6 (r61)             Release 1.5 (r61)
    =====================================  =====================  ============================  ====================
    Core clock, setup at slow (func)       7.272 ns, met;         +0.478 ns                     +0.478 ns
                                           goal 0.364 ns
@@ -106,11 +104,9 @@ the same run beside it.
    Shift mode, setup at slow              met; goal 0.364 ns     +2.400 ns                     +2.400 ns
    Slew, capacitance and fanout           within limits          within, at every corner       within
    Clock slew at typical                  150 ps; goal 135 ps    94.6 ps                       94.6 ps
-   Clock skew at port registers, slow     500 ps (func),         0.343 ns in func, 0.573 ns    the same
-                                          1,200 ps (shift)       in shift
    Snapshot rate, balanced, 3 lanes       26 cycles              26.0, also on both netlists   26.0
    Matrix stream                          312 cycles             312                           312
-   Bench, RTL and netlists                bit-exact              every run on the patched      the same
+   Bench, RTL and netlists                bit-exact              every run on the patched      every run
                                                                  RTL, the resynthesized and
                                                                  the final netlist
    Coverage, lines and branches           90%                    99.82%, 98.42%                the same
@@ -118,41 +114,35 @@ the same run beside it.
    Static IR drop                         3% per rail            0.08% (0.91 mV)               0.08%
    DRC (main rules), LVS, antennas        clean                  clean                         clean
    Scan chains                            8                      8, all 12,400 functional      8, 12,400
-                                                                 flip-flops, shift simulated;
-                                                                 106 spares tied off
-   Spare reach                            every cell within      191.4 um at most              --
-                                          200 um of a group
-   Cells added                            goal: exactly 1,696    1,696, none removed,          54
-                                                                 resized or moved
-   Nets rerouted                          reported               867                           165
-   Stage time                             reported               12 minutes                    16 minutes
-   Metal-only trial, frozen               base_layers kept       passes, 8 nets rerouted       --
-   Placed cells                           about 33,000 planned   69,231                        67,535
-   Cell area                              goal: at most          1,470,802 um2                 1,446,184 um2
+                                                                 flip-flops and the 3 spares
+                                                                 in use, shift simulated;
+                                                                 103 spares tied off
+   Cells added, removed, moved, resized   goal: exactly 0 each   0, 0, 0, 0                    1,696 added
+   Nets rerouted                          reported               44, only the change's nets    867
+   Masks changed                          reported               Metal1 to Metal4, Via1 to     --
+                                                                 Via3; Via4 and above held
+   Stage time                             reported               9 minutes (6 in r60)          12 minutes
+   Cell area                              goal: at most          1,470,802 um2                 1,470,802 um2
                                           1,474,336 um2
    Power, sustained workload, typical     goal: at most          115.1 mW                      115.1 mW
                                           126.0 mW
    =====================================  =====================  ============================  ====================
 
-The power splits into 18.0 mW of clock network, 33.2 mW of sequential
-cells, 15.1 mW of combinational cells and 48.8 mW in the SRAMs, as in
-release 1.4, and the spares add 0.3 uW of leakage. The goals are the
-spares' configuration's own, each with its reason in
-``signoff/flinders_cov_spares.toml``. They hold release 1.4's margins, add
-the exact count of added cells, and the clock slew bar of 135 ps is set
-there under ``[limits]`` as a tighter bar than the specification's. The
-reach goal is measured by the project's ``make spare-reach``, which the
-sign-off command does not measure.
+The power is release 1.5's to within 0.1 mW. The goals are the input-held configuration's own, each with its
+reason in ``signoff/flinders_cov_input_held.toml``. They hold release 1.5's
+margins and require that the change add, remove, move and resize no cell.
+The held masks are checked by ``frozen`` with ``layers``, and the changed
+masks are listed by the project's ``make held-masks``.
 
 4 Timing margins
 ================
 
 The margins below are the sign-off command's, on its own extraction of the
-spares' layout with 5% derate and the specification's uncertainty, in both
+input-held layout with 5% derate and the specification's uncertainty, in both
 modes at each corner. The worst path of each is named by its start and
-end; ``runs/r57_paths.rst`` gives each path in full.
+end; ``runs/r61_paths.rst`` gives each path in full.
 
-.. table:: Timing margins of release 1.5
+.. table:: Timing margins of release 1.6
 
    =====  ======  ==============  ============================================================
    Mode   Check   Corner          Margin and worst path
@@ -171,33 +161,33 @@ end; ``runs/r57_paths.rst`` gives each path in full.
    shift  hold    fast            +0.058 ns, matrix store word to matrix store word (scan chain)
    =====  ======  ==============  ============================================================
 
-The spares leave the worst paths of release 1.4 in place. The least setup
-margin is the saturation-flag ECO's path, from bank 2's loop select
-register through the loop's limit logic, the tap buffer, OR gate and event
-gate into the event register. Release 1.3's worst, in the scaler's
-multiplier, keeps +0.575 ns. The least hold margin is the matrix store's
-scan-chain path from word 26 to word 32 in both modes at the fast corner,
-as in release 1.3, and the removal check of ``rst_n`` holds +0.216 ns in
-shift at fast.
+The change leaves the worst paths of release 1.5 in place. Its own paths
+keep at least 1.212 ns of setup at slow (from ``snap_valid`` into the flag)
+and 0.189 ns of hold at fast (a new shift link), as listed in
+``runs/r60_input_held.rst``. The least setup margin of the block is still
+the saturation-flag ECO's path, from bank 2's loop select register through
+the loop's limit logic into the event register, and the least hold margin
+the matrix store's scan-chain path from word 26 to word 32 at the fast
+corner.
 
 5 Checks
 ========
 
-The sign-off command's release run passed every check on all three
+The sign-off command's release run passed every check on all four
 layouts, among them the bench and gate-level simulation of every run on the
-synthesized and final netlists (the directed same-lag run, the saturation
-runs and the sustained workload included), coverage and mutants,
-equivalence (on the ECO's and the spares' layouts against the resynthesized
-patched RTL), the frozen checks of the ECO's layout against release 1.3's
-and of the spares' layout against release 1.4's, crossings, structure,
-placement, macros, power grid, routing, antennas, power, IR drop, DRC, LVS,
-the goals of each configuration and the record of the candidate runs. The
-project's own scripts passed on all three layouts: scan shift through all
-eight chains with the spare flip-flops counted apart, the four-state check
-of the control outputs after reset, and the table-reset check on the frozen
-and the patched RTL. The spare reach check passed, and failed as it must
-with group g40 taken out. The metal-only trial's ``frozen`` check passed
-with ``base_layers``.
+synthesized and final netlists, coverage and mutants, equivalence (on the
+ECO's, the spares' and the input-held layouts against the resynthesized
+patched RTL of each), the frozen checks of each layout against the one
+before it, crossings, structure, placement, macros, power grid, routing,
+antennas, power, IR drop, DRC, LVS, the goals of each configuration and the
+record of the candidate runs. The project's own scripts passed on all four
+layouts: scan shift through all eight chains with the spare flip-flops
+counted apart, the four-state check of the control outputs after reset
+(with status bit 45 read through the ring on release 1.6's layout, and its
+self-test), and the table-reset check on the frozen and both patched RTLs.
+The spare reach check passed on release 1.5's layout and failed as it must
+with group g40 taken out, and the metal-only trial's ``frozen`` check
+passed with ``base_layers``.
 
 The following was not run. The kit's extra DRC rules and the density check
 are left out of the sign-off configurations, because with the extra rules
@@ -207,8 +197,45 @@ stricter antenna deck that counts only drivers on lower metals was not run.
 Flat timing across a hierarchy does not apply, since the block is the only
 level, and no planted fault is listed for the command's fault check.
 
-6 Changes since release 1.4
+6 Changes since release 1.5
 ===========================
+
+The function gains the input-held flag, and nothing else changes at the
+ports, in the ring or in the timing of any other status bit. Release 1.3's
+to 1.5's sources, patches and scripts are unchanged but for the metal-only
+procedure, which now routes the changed nets alone, and ``make signoff``
+still rebuilds their layouts exactly. The function and the wiring plan
+were reviewed by one reviewer who had no part in them and got only the
+requirements, those sections and the first routed trial (DR-61 to DR-68).
+Each change below names the run that decided it.
+
+.. table:: Changes of release 1.6
+
+   ============================================================  ===========
+   Change                                                        Run
+   ============================================================  ===========
+   Status bit 45 ``input_held``, sticky, set by a beat offered   r60, r61
+   while both snapshot halves are full, cleared by
+   ``clear_errors`` and a core reset (interface section 3.7)
+   The flag, bit 45 of the status holding register and of the   r60, r61
+   ring's copy wired from spare groups g03, g22 and g04 in
+   metal only (specification section 5.2)
+   The metal-only procedure holds the masks above a given        r58, r59,
+   layer: the changed nets' guides end there and every other     r60
+   net loses its guides, so only the changed nets are routed
+   Spare list with each spare's state and nets, held to the      r60, r61
+   layout by ``make handoff-check``
+   Four-state check reads status bit 45 after both resets;       r60, r61
+   ``make held-masks`` lists the masks that change
+   Bench: a sender that offers only while ``snap_ready`` is      r60
+   high, and the runs ``held_workload``, ``held_resets`` and
+   ``held_lanes2``
+   Continuous integration runs the new patches' model tests      --
+   and the configuration's lock and design
+   ============================================================  ===========
+
+7 Changes from release 1.4 to 1.5
+=================================
 
 The function, the ports, the ring, the timing of every status bit and the
 abstract are release 1.4's. Release 1.3's and 1.4's sources, patches and
@@ -243,7 +270,7 @@ names the run that decided it.
    The ECO stage time of r55 corrected to 17 minutes             r55
    ============================================================  ===========
 
-7 Changes from release 1.3 to 1.4
+8 Changes from release 1.3 to 1.4
 =================================
 
 The function gains the two saturation flags, and nothing else changes at
@@ -285,7 +312,7 @@ run that decided it.
    hole ends, and its worst table in ``make scaler-cycles``
    ============================================================  ===========
 
-8 Changes from release 1.2 to 1.3
+9 Changes from release 1.2 to 1.3
 =================================
 
 The function, the interface and the latency are unchanged. The product
@@ -328,8 +355,8 @@ taken (runs p03 and p04), and so were stronger timing weights in global
 placement (p06). The lanes are still spread by the placer; the carry-save
 form took their paths out of the worst instead.
 
-9 Changes from release 1.1 to 1.2
-=================================
+10 Changes from release 1.1 to 1.2
+==================================
 
 The function, the model and the interface are unchanged. Each change below
 names the run that decided it. The changed sections of the specification
@@ -357,7 +384,7 @@ and got only the requirements and those sections (DR-34 to DR-40).
    cells by level in ``make clock-report``
    ============================================================  ===========
 
-10 Changes from release 1.0 to 1.1
+11 Changes from release 1.0 to 1.1
 ==================================
 
 .. table:: Changes of release 1.1
@@ -381,12 +408,13 @@ and got only the requirements and those sections (DR-34 to DR-40).
    run of record
    ============================================================  ===========
 
-11 Open items
+12 Open items
 =============
 
 None stands in ``signoff/pending``. The following are known and left open.
 
-- Two mutants survive (102 and 108), and the mutant bars are met (README).
+- Two mutants survive (102 and 108, numbered 109 on release 1.6's RTL),
+  and the mutant bars are met (README).
 - The product lanes are still spread by the placer: a lane's first stage
   lies up to 683 um from its second, and the second up to 1,265 um from the
   bank's capture registers (``make lane-report``, run r49). Neither a region
@@ -413,12 +441,21 @@ None stands in ``signoff/pending``. The following are known and left open.
 - The spares serve control and status fixes. The bank loops and the lanes
   are not to be fixed with them, since a fix through a group would leave
   bank 2's loop under the setup goal (specification section 5.1).
-- A spare flip-flop can be clocked in metal only from a leaf of its
-  registers' clock-gate branch within 30 um, and a net can be tapped only
-  while its driver has room for the added wire (DR-55, DR-59). These are
-  rules of the procedure, and no run tests them beyond the one trial.
-- The metal-only trial was checked by ``frozen`` alone. Its timing and scan
-  shift were not run.
+- Release 1.6 meets the spare use rules of section 5.1 only in part: bit 45
+  of the holding register is clocked from a leaf 49 um away (30 um is the
+  rule), ``_070661_`` reaches 373 ps of slew at slow against the 300 ps
+  bound of section 6.3, four wires run past the 200 um reach, and
+  ``snap_valid`` now meets a register through four gates (specification
+  section 5.2, DR-63, DR-64). The sign-off checks pass with each of them.
+- An event and a clear in one cycle are not told apart from later events
+  at the ports, so no bench run checks the RTL's priority in that cycle
+  (DR-68). ``equiv`` proves the layout equal to the RTL.
+- The release 1.4 bench runs do not compare status bit 45, and the flag's
+  expected value is hidden in the new runs wherever the case builder can't
+  tell that the sender was held off.
+- On release 1.6's layout 523 standard cells lie farther than 200 um from
+  a complete spare group, the farthest 259 um (``make held-reach``).
+- The metal-only trial of release 1.5 is checked by ``frozen`` alone.
 - The spare stage's legalizer moved a few packed cells by up to 24 um, and
   a group's cells spread over up to 81 um. The reach is measured to the
   centre of each group's cells. The free routing tracks around the groups

@@ -1111,41 +1111,39 @@ below, with the RTL name that each one takes.
 
 .. table:: Spare cells put to use
 
-   ===================  ================  ===============================  ==========================================
-   Cell                 RTL equivalent    Inputs                           Output
-   ===================  ================  ===============================  ==========================================
-   ``spare_g22_and0``   ``full[0] &       the two half flags               ``held_snap_full``
-                        full[1]``
-   ``spare_g22_and1``   ``held_off``      ``net109`` (``snap_valid``       ``held_event``
-                                          after its input buffer),
-                                          ``held_snap_full``
-   ``spare_g22_inv1``   repeater          ``held_event``                   ``held_event_n``, 308 um to g03
-   ``spare_g03_inv1``   repeater          ``held_event_n``                 ``held_event_core``
-   ``spare_g03_andor0`` set and clear     ``input_held``, ``_026185_``     ``held_flag_next``
-                                          (``!clear``), ``held_event_core``
-   ``spare_g03_flop0``  ``input_held``    ``held_flag_next``               ``input_held``
-   ``spare_g03_inv0``   repeater          ``input_held``                   ``input_held_n``, 288 um to g22
-   ``spare_g22_inv0``   repeater          ``input_held_n``                 ``input_held_status``
-   ``spare_g22_mux0``   hold load         ``status_hold_45``,              ``held_hold_next``
-                                          ``input_held_status``, load
-                                          (``status_eco_inv_2_net``)
-   ``spare_g22_flop0``  ``status_hold    ``held_hold_next``               ``status_hold_45``
-                        [45]``
-   ``spare_g22_mux1``   copy load         ``status_copy_45_repeat``,       ``held_copy_next``, 234 um to g04
-                                          ``status_hold_45``, copy
-                                          (``status_eco_split_net25159``)
-   ``spare_g04_flop0``  ``status_copy     ``held_copy_next``               ``status_copy_45``
-                        [45]``
-   ``spare_g04_buf0``   repeater          ``status_copy_45``               ``status_copy_45_repeat``, 221 um to g22
-   ``spare_g22_andor0`` ring capture      ``status_copy_45_repeat``,       ``held_ring_next`` into ``ring[45]``'s D
-                                          capture (``net2``, after the
-                                          port's input buffer), the
-                                          register's former D
-                                          (``_070661_``)
-   ``spare_g03_buf0``   scan enable       ``scan_enable_132``              ``spare_g03_flop0`` and ``head_ready``
-   ``spare_g22_buf0``   scan enable       ``scan_enable_51``               both other spare flip-flops and
-                                                                           ``status_hold[36]``
-   ===================  ================  ===============================  ==========================================
+   ====================  ===================  =================================  ==========================================
+   Cell                  RTL equivalent       Inputs                             Output
+   ====================  ===================  =================================  ==========================================
+   ``spare_g22_and0``    ``full[0]`` and      the two half flags                 ``held_snap_full``
+                         ``full[1]``
+   ``spare_g22_and1``    ``held_off``         ``net109`` (``snap_valid``         ``held_event``
+                                              after its input buffer),
+                                              ``held_snap_full``
+   ``spare_g22_inv1``    repeater             ``held_event``                     ``held_event_n``, 308 um to g03
+   ``spare_g03_inv1``    repeater             ``held_event_n``                   ``held_event_core``
+   ``spare_g03_andor0``  set and clear        ``input_held``, ``_026185_``       ``held_flag_next``
+                                              (``!clear``), ``held_event_core``
+   ``spare_g03_flop0``   ``input_held``       ``held_flag_next``                 ``input_held``
+   ``spare_g03_inv0``    repeater             ``input_held``                     ``input_held_n``, 288 um to g22
+   ``spare_g22_inv0``    repeater             ``input_held_n``                   ``input_held_status``
+   ``spare_g22_mux0``    hold load            ``status_hold_45``,                ``held_hold_next``
+                                              ``input_held_status``, load
+                                              (``status_eco_inv_2_net``)
+   ``spare_g22_flop0``   ``status_hold[45]``  ``held_hold_next``                 ``status_hold_45``
+   ``spare_g22_mux1``    copy load            ``status_copy_45_repeat``,         ``held_copy_next``, 234 um to g04
+                                              ``status_hold_45``, copy
+                                              (``status_eco_split_net25159``)
+   ``spare_g04_flop0``   ``status_copy[45]``  ``held_copy_next``                 ``status_copy_45``
+   ``spare_g04_buf0``    repeater             ``status_copy_45``                 ``status_copy_45_repeat``, 221 um to g22
+   ``spare_g22_andor0``  ring capture         ``status_copy_45_repeat``,         ``held_ring_next`` into ``ring[45]``'s D
+                                              capture (``net2``, after the
+                                              port's input buffer), the
+                                              register's former D
+                                              (``_070661_``)
+   ``spare_g03_buf0``    scan enable          ``scan_enable_132``                ``spare_g03_flop0`` and ``head_ready``
+   ``spare_g22_buf0``    scan enable          ``scan_enable_51``                 both other spare flip-flops and
+                                                                                 ``status_hold[36]``
+   ====================  ===================  =================================  ==========================================
 
 The ring's capture of bit 45 was zero, so ``ring[45]``'s former next state
 is zero whenever ``ring_capture`` is high. OR-ing ``ring_capture &
@@ -1159,19 +1157,18 @@ chains are traced on the changed layout's netlist.
 
 .. table:: Spare flip-flops put to use
 
-   ===================  =================================  =========  ===================  ================================
-   Flip-flop            Clock leaf (buffer distance,       Reset      Scan enable          Chain place
-                        sinks before)
-   ===================  =================================  =========  ===================  ================================
-   ``spare_g03_flop0``  ``clknet_leaf_317_clk_regs``       core,      ``spare_g03_buf0``   chain 0, between
-                        (28 um, 7)                         ``net20309``                    ``errors[3]`` and ``head_ready``
-   ``spare_g22_flop0``  ``clknet_3_5__leaf_u_control.      none,      ``spare_g22_buf0``   chain 0, between
-                        status_clk`` (49 um, 6)            tie-high                        ``status_hold[40]`` and
-                                                                                           ``status_hold[35]``
-   ``spare_g04_flop0``  ``clknet_leaf_5_ring_clk_regs``    ring,      ``spare_g22_buf0``   chain 7, between
-                        (20 um, 4)                         ``net19421``                    ``status_copy[19]`` and
-                                                                                           ``status_copy[20]``
-   ===================  =================================  =========  ===================  ================================
+   ===================  ==========================================  ============  ==================  ================================
+   Flip-flop            Clock leaf (buffer distance, sinks before)  Reset         Scan enable         Chain place
+   ===================  ==========================================  ============  ==================  ================================
+   ``spare_g03_flop0``  ``clknet_leaf_317_clk_regs`` (28 um, 7)     core,         ``spare_g03_buf0``  chain 0, between
+                                                                    ``net20309``                      ``errors[3]`` and ``head_ready``
+   ``spare_g22_flop0``  ``clknet_3_5__leaf_u_control.status_clk``   none,         ``spare_g22_buf0``  chain 0, between
+                        (49 um, 6)                                  tie-high                          ``status_hold[40]`` and
+                                                                                                      ``status_hold[35]``
+   ``spare_g04_flop0``  ``clknet_leaf_5_ring_clk_regs`` (20 um, 4)  ring,         ``spare_g22_buf0``  chain 7, between
+                                                                    ``net19421``                      ``status_copy[19]`` and
+                                                                                                      ``status_copy[20]``
+   ===================  ==========================================  ============  ==================  ================================
 
 The distances are Manhattan, between the centres of the flip-flop and the
 leaf buffer. Chain 0 grows from 1,679 to 1,681 flip-flops and chain 7 from

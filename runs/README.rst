@@ -7,7 +7,8 @@ run below took the RTL of its day from synthesis through placement, and each
 has a record beside this file with the tool's lines, the cause found and the
 change that followed. The placement picture of the latest run is
 ``place.png``, with flip-flops coloured by unit, and the routed layout
-pictures are ``layout.png`` (r57, release 1.5, spare groups marked) and
+pictures are ``layout.png`` (r61, release 1.6, spare groups marked and those in use
+in red) and
 ``r47_layout.png``.
 
 1 Run table
@@ -40,7 +41,10 @@ and r52's area is given to the digits that its log printed. Those of r53 are the
 own extraction before its hold step, and its DRC count the detailed
 router's. r56 is the spare stage (``make spares``) on r55's layouts, and
 its figures and r57's are the sign-off command's whole run of the spares'
-configuration.
+configuration. r58 to r60 are the input-held change (``make input-held``)
+on r57's layouts: r58's figures are the command's logic, layout and timing
+checks, r59 stopped in detailed routing, and r60's and r61's figures are
+the command's whole run of the input-held configuration.
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -108,6 +112,10 @@ r54    flag ECO, sign-off  +0.478   0         +0.058       0 edges     0      1,
 r55    make signoff        +0.478   0         +0.058       0 edges     0      1,446,184 + 720,269 (60.2%)
 r56    spares, sign-off    +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
 r57    make signoff        +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
+r58    metal change        +0.478   0         +0.058       none        0      1,470,802 + 720,269 (60.9%)
+r59    metal change fails  none     none      none         none        none   1,470,802 + 720,269 (60.9%)
+r60    metal, sign-off     +0.478   0         +0.058       none        0      1,470,802 + 720,269 (60.9%)
+r61    make signoff        +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -220,6 +228,21 @@ r57    release run of release 1.5: one clean make signoff of      ``r57_release.
        4dab463, all three layouts SIGNOFF PASS with record and
        the goals, reach check and metal-only trial passed, views
        built, abstract and pin order equal to release 1.3's
+r58    input-held change routed on the whole range: equiv of all  ``r60_input_held.rst``
+       12,403 registers passes, but Via4 and Metal5 change (a
+       changed net and two others) and the holding bit's crossing
+       is unlisted
+r59    guides above Metal4 left out: the detailed router finds    ``r60_input_held.rst``
+       other nets' guides unconnected (DRT-0218)
+r60    other nets' guides cleared, so only the change's 44 nets   ``r60_input_held.rst``
+       are routed: SIGNOFF PASS of the input-held
+       configuration, no cell added or moved, Via4 and above
+       held; candidate of release 1.6
+r61    release run of release 1.6: one clean make signoff of      ``r61_release.rst``
+       1c4b753, all four layouts SIGNOFF PASS with record and
+       the goals, the change's checks and the metal-only trial
+       passed, views built, abstract and pin order equal to
+       release 1.3's
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``

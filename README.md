@@ -7,65 +7,66 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r57, the release run of release 1.5: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed](runs/layout.png)
+![Routed layout of run r61, the release run of release 1.6: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed, the three in use in red](runs/layout.png)
 
 ## Status
 
-Release 1.5 (commit 4dab463, run r57) is the signed-off release. It is
-release 1.4 with 106 groups of spare cells placed into its routed layout,
-so that a later fix can be made in the metal and via masks alone: 1,696
-cells added, no start cell moved, 867 nets rerouted, and release 1.4's
-function, pins, pin order, outline, placement and clock tree kept. Its
-release run, one `make signoff` in a clean checkout of commit 4dab463 at
-seven threads, rebuilt release 1.3's layout, ran the saturation-flag ECO on
-it (release 1.4) and the spare stage on that (release 1.5), and gave
-`SIGNOFF PASS` for `signoff/flinders_cov.toml`,
-`signoff/flinders_cov_status.toml` and `signoff/flinders_cov_spares.toml`,
-each on its own layout, with `record`, `frozen`, `equiv` and every goal
-among the checks passed. The same run passed the project's scan-shift,
-four-state and table-reset checks, the spare reach check and its self-test,
-and the metal-only trial, whose `frozen` check with `base_layers` passed on
-a scratch copy of the spares' layout (`runs/r57_release.rst`). `signoff run
-signoff/flinders_cov_spares.toml --release` gave `SIGNOFF PASS`, and `make
-handoff`, `make handoff-check` and `make handoff-compare` built the views
-and found the abstract and pin order equal to release 1.3's.
-`runs/signoff.csv` holds the figures of the candidate run r56, which
-`record` compared. Release 1.4 (commit 8c2332e, run r55) and the releases
+Release 1.6 (commit 1c4b753, run r61) is the signed-off release. It is
+release 1.5 with the sticky status flag `input_held` in status bit 45, set
+when a snapshot beat is offered while both halves of the snapshot buffer
+are full, wired from the spare cells of groups g03, g22 and g04 in the
+metal and via masks alone: no cell added, removed, moved or resized, 44
+nets rerouted, the masks of Metal1 to Metal4 and Via1 to Via3 changed, and
+Via4, Metal5, TopVia1 and TopMetal1 held. Its release run, one `make
+signoff` in a clean checkout of commit 1c4b753 at seven threads, rebuilt
+release 1.3's layout, ran the saturation-flag ECO on it (release 1.4), the
+spare stage on that (release 1.5) and the input-held change on that
+(release 1.6), and gave `SIGNOFF PASS` for `signoff/flinders_cov.toml`,
+`signoff/flinders_cov_status.toml`, `signoff/flinders_cov_spares.toml` and
+`signoff/flinders_cov_input_held.toml`, each on its own layout, with
+`record`, `frozen`, `equiv` and every goal among the checks passed. The
+same run passed the project's scan-shift, four-state and table-reset
+checks, the spare reach check and its self-test, and the metal-only trial
+(`runs/r61_release.rst`). `signoff run
+signoff/flinders_cov_input_held.toml --release` gave `SIGNOFF PASS`, and
+`make handoff`, `make handoff-check` and `make handoff-compare` built the
+views and found the abstract and pin order equal to release 1.3's.
+`runs/signoff.csv` holds the figures of the candidate run r60, which
+`record` compared. Release 1.5 (commit 4dab463, run r57) and the releases
 before it are superseded.
 
 ## Targets and results
 
 The table gives each target of the specification, and each goal of
-`signoff/flinders_cov_spares.toml`, against the figure of the release run
-r57 (commit 4dab463) on the spares' layout, with release 1.4's figure in the
-same run on its own layout. Runs rNN, bNN, fNN and pNN are in
+`signoff/flinders_cov_input_held.toml`, against the figure of the release
+run r61 (commit 1c4b753) on the input-held layout, with release 1.5's figure
+in the same run on its own layout. Runs rNN, bNN, fNN and pNN are in
 `runs/README.rst`.
 
-| Target | Specification or goal | r57, release 1.5 | r57, release 1.4 |
+| Target | Specification or goal | r61, release 1.6 | r61, release 1.5 |
 |---|---|---|---|
 | Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make eco-lanes2`) | the same RTL |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make held-lanes2`) | 39.0 (`make eco-lanes2`) |
 | Matrix stream | 312 cycles | 312 | 312 |
-| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the final netlist | the same |
+| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the final netlist | the same, release 1.4's runs |
 | Coverage, lines and branches | 90% | 99.82% lines, 98.42% branches | the same |
-| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 108) | the same |
+| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 109) | 100.0%, 90.0% |
 | Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.478 ns (func, slow, bank 2's event register) | +0.478 ns |
 | Setup at typical and fast, func | met | +1.789, +2.479 ns | +1.789, +2.479 ns |
 | Setup, shift, slow | met | +2.400 ns | +2.400 ns |
 | Hold, every mode and corner | met; goal 0.030 ns | +0.058 ns (func and shift, fast) | +0.058 ns |
 | Clock slew at typical | 150 ps; goal 135 ps | 94.6 ps | 94.6 ps |
-| Clock skew at port registers, slow | within 3% of the period or 500 ps (func), 1,200 ps (shift) | 0.343 ns in func, 0.573 ns in shift | the same |
-| Spares: reach | every standard cell within 200 um of a complete group | 191.4 um at most, 106 groups complete (`make spare-reach`) | -- |
-| Spares: cells added | goal: exactly 1,696, the specification's count | 1,696 (none removed, resized or moved) | 54 |
-| Spares: nets rerouted | reported | 867 (424 tie nets, 443 moved beside them) | 165 |
-| Spares: stage time | reported | 12 minutes, against about 55 for the flow to release 1.3's layout | 16 minutes for the saturation-flag ECO (17 in r55, 21 in r54) |
-| Spares: frozen ports, pins, pin order, outline, placement, clock tree, logic | unchanged but the spares | unchanged | unchanged but the 10 new registers |
-| Metal-only trial: frozen with base_layers | passes | passes, 8 nets rerouted, no cell added or moved (`make metal-trial`) | -- |
-| Scan chains shift | 8 chains | 8 of 8, all 12,400 functional flip-flops on them, 106 spare flip-flops tied off | 8 of 8, 12,400 |
-| No control output unknown after reset | none | all known | all known |
-| Cell area | goal: at most 1,474,336 um2 | 1,470,802 um2 | 1,446,184 um2 |
-| Placed cells | about 33,000 planned | 69,231 placed | 67,535 |
-| Global route, detailed route | no overflow, clean | 0 overflows, 0 violations | the same |
+| Flag paths, setup at slow | met | +1.212 ns (`snap_valid` to the flag), the rest over 3.6 ns (`runs/r60_input_held.rst`) | -- |
+| Cells added, removed, moved, resized | goal: exactly 0 each | 0, 0, 0, 0 | 1,696 added |
+| Nets rerouted | reported | 44, only the change's nets | 867 |
+| Masks changed | layers the change needs | Metal1 to Metal4, Via1 to Via3 (`make held-masks`); Via4 and above held by `frozen` | -- |
+| Stage time | reported | 9 minutes beside two sign-offs (6 alone in r60), against about 55 for the flow to release 1.3's layout | 12 minutes |
+| Spares: reach | every standard cell within 200 um of a complete group | on release 1.5's layout 191.4 um; on release 1.6's, 103 groups complete and 259.1 um at most (reported) | 191.4 um |
+| Scan chains shift | 8 chains | 8 of 8, all 12,400 functional flip-flops and the 3 spares in use on them (chains 0 and 7 at 1,681 and 670), 103 spares tied off | 8 of 8, 12,400 |
+| No control output unknown after reset | none | all known, status bit 45 read 0 through the ring | all known |
+| Cell area | goal: at most 1,474,336 um2 | 1,470,802 um2 | 1,470,802 um2 |
+| Placed cells | about 33,000 planned | 69,231 placed | 69,231 |
+| Global route, detailed route | no overflow, clean | 0 violations | the same |
 | DRC (main rules), LVS, antennas | clean | pass | pass |
 | Static IR drop | 3% per rail | 0.08% (0.91 mV) | 0.08% |
 | Power, sustained workload at typical | goal: at most 126.0 mW | 115.1 mW (leakage 0.022 mW) | 115.1 mW |
@@ -76,20 +77,37 @@ level. The DRC run leaves out the kit's extra rules and the density check, as
 a release of a block of this size does (`[decks]` in the sign-off
 configurations). The goals are the project's own, set in
 `signoff/flinders_cov.toml` (release 1.3), `signoff/flinders_cov_status.toml`
-(release 1.4) and `signoff/flinders_cov_spares.toml` (release 1.5, the same
-margins) with their reasons. The clock slew bar of 135 ps is set there under
-`[limits]`, which the command accepts as a tighter bar. Release 1.3's
-configuration passed in r57 too, on its own layout, with its figures of r51.
+(release 1.4), `signoff/flinders_cov_spares.toml` (release 1.5) and
+`signoff/flinders_cov_input_held.toml` (release 1.6, the same margins) with
+their reasons. The clock slew bar of 135 ps is set there under `[limits]`,
+which the command accepts as a tighter bar. Releases 1.3's and 1.4's
+configurations passed in r61 too, on their own layouts.
 
 ## Release
 
-`doc/release_notes.rst` gives what release 1.5 delivers, its release run,
-its margins at every corner and the changes since releases 1.4, 1.3, 1.2,
-1.1 and 1.0, each with the run that decided it. `doc/integration.rst` gives
-how to use the views of release 1.5, the spare list and how a metal-only
-change uses it. `make handoff` rebuilds the views in `build/handoff` from
-the spares' layout of `make signoff`, and `make handoff-compare` holds its
-abstract and pin order to those of release 1.3's layout.
+`doc/release_notes.rst` gives what release 1.6 delivers, its release run,
+its margins at every corner and the changes since releases 1.5, 1.4, 1.3,
+1.2, 1.1 and 1.0, each with the run that decided it. `doc/integration.rst`
+gives how to use the views of release 1.6, status bit 45, the spare list
+and the spares in use. `make handoff` builds the views in `build/handoff`
+from the layout of the input-held change (flow variant `input_held`), and
+`make handoff-compare` holds its abstract and pin order to those of release
+1.3's layout. `HANDOFF_ODB` and `HANDOFF_GDS` name another layout, such as
+the spares' layout of release 1.5.
+
+## Input-held flag
+
+Release 1.5's layout, sources and scripts stay as they are, and `make
+signoff` rebuilds them exactly. The flag's RTL, model and bench changes are
+patches in `eco/input_held` on release 1.4's patched copy, which `make
+held-sources` applies in `build/held_src`, with the cases of
+`eco/input_held/cases.py`. The change itself is `eco/input_held/change.txt`,
+run by the metal-only procedure `eco/spares/metal.tcl` as `make input-held`
+on release 1.5's final database: each named pin leaves its tie net for the
+named net, the changed nets are routed with guides on Metal2 to Metal4
+while every other net keeps its wires, and nothing is placed. The plan is
+specification section 5.2, reviewed as DR-61 to DR-68, and the run record
+is `runs/r60_input_held.rst`.
 
 ## Spare cells
 
@@ -167,13 +185,13 @@ holds 53 fewer registers and a quarter less area (run r48).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the early sign-off, constraint and floorplan checks, the saturation-flag ECO's cases, patched model tests, two-lane runs and `signoff run --only lock,design,bench`, and the spares' configuration's `signoff run --only lock,design` |
+| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the early sign-off, constraint and floorplan checks, the saturation-flag ECO's cases, patched model tests, two-lane runs and `signoff run --only lock,design,bench`, the spares' configuration's `signoff run --only lock,design`, and the input-held flag's cases, patched model tests and `signoff run --only lock,design` |
 | `make bench` | the bench on the RTL with Verilator, every run |
 | `make place` | synthesis, floorplan and placement, with timing in `build/flow/reports` |
 | `make gds` | the flow to the routed database and its layout stream |
-| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout) and the spare stage on that (release 1.5's layout), `signoff run` in full of each configuration on its layout as soon as it is built, the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, and the metal-only trial |
+| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), the spare stage on that (release 1.5's layout) and the input-held change on that (release 1.6's layout), `signoff run` in full of each configuration on its layout as soon as it is built, the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, the reach report, mask list and four-state status-bit check of release 1.6, and the metal-only trial |
 | `make handoff`, `make handoff-check` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC, pin order and spare list in `build/handoff`, and their check |
-| `make handoff-compare` | the LEF and pin order of the spares' layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start` |
+| `make handoff-compare` | the LEF and pin order of the hand-off's layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start` |
 | `make table-reset` | no asynchronous reset reaches a table macro's inputs |
 | `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), written as the flow variant `eco` |
 | `make eco-sources` | the saturation-flag ECO's patches (`eco/status_flags/*.patch`) applied to a copy of the RTL, bench and model in `build/eco_src` |
@@ -185,6 +203,12 @@ holds 53 fewer registers and a quarter less area (run r48).
 | `make metal-trial` | the metal-only procedure with `eco/spares/trial.txt` on a copy of the spares' layout (flow variant `metal_trial`), and its `frozen` check |
 | `make scan-spares-selftest` | the scan trace counting a spare flip-flop whose scan enable leaves its tie net as functional and off the chains |
 | `make spares-function` | `signoff run --only lock,design` of the spares' configuration |
+| `make held-sources`, `make held-synth` | the input-held flag's patches (`eco/input_held/*.patch`) applied on release 1.4's patched copy in `build/held_src`, and that RTL synthesized by the flow's settings |
+| `make input-held`, `make input-held-netlist` | the metal-only change `eco/input_held/change.txt` on the spares' layout, written as the flow variant `input_held`, and its netlist |
+| `make check-held-cases`, `make held-model`, `make held-lanes2`, `make held-function` | the flag's cases rebuilt from the patched model, its model tests, its two-lane runs, and `signoff run --only lock,design` of its configuration |
+| `make held-masks`, `make held-masks-selftest` | the layers whose shapes differ between release 1.5's and 1.6's layouts, and the comparison failing on a via it can't place |
+| `make held-reach`, `make held-slews` | the complete spare groups and every cell's distance to one on release 1.6's layout, and the slew of the change's nets at slow |
+| `make four-state-held`, `make four-state-held-selftest` | status bit 45 known after both resets, read through the ring, and the check failing with the flag's reset taken off |
 | `make lane-report` | distance of each product lane's element, first-stage and output registers from each other and from the bank's capture registers, on a database (`LANE_ODB`) |
 | `make long-nets` | nets over 100 um on the 200 worst setup paths at slow, with their length, driver and drive, on a database (`LONG_ODB`, `LONG_SPEF`) |
 | `make repeater-table` | buffer drive against wire length at slow, where a buffer beside a drive-1 cell pays, and each spare cell's delay and slew on a wire |
@@ -214,7 +238,8 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 - Two mutants survive, and the bars are met. Survivor 102 (lane 2's
   `stage_last` stuck at 1) changes no output at the ports, because the
   drain token of lane 2 arrives in the same cycle as those of lanes 0 and 1
-  (runs/f04). Survivor 108 (`access_read` stuck at 0 in the last-access
+  (runs/f04). Survivor 108, numbered 109 on release 1.6's RTL
+  (`access_read` stuck at 0 in the last-access
   register) changes only the read's data field in the cycle of the update,
   which the table's read data overwrites one cycle later (runs/f02).
 - The product lanes are still spread by the placer: in r49 a lane's first
@@ -243,13 +268,22 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 - The spares serve control and status fixes. The bank loops and the
   lanes are not to be fixed with them, since a fix through a group would
   leave bank 2's loop under the setup goal (specification section 5.1).
-- A spare flip-flop can be clocked in metal only from a leaf of its
-  registers' clock-gate branch within 30 um, and a net can be tapped only
-  while its driver has room for the added wire (DR-55, DR-59). These are
-  rules of the procedure; no run tests them beyond the one trial.
-- The metal-only trial was checked by `frozen` alone. Its timing and scan
-  shift were not run, so a real fix made with the procedure needs the whole
-  sign-off on its layout.
+- Release 1.6 meets the spare use rules of specification section 5.1 only
+  in part: bit 45 of the holding register is clocked from a `status_clk`
+  leaf 49 um away (30 um is the rule, and no group lies nearer one),
+  `_070661_` reaches 373 ps of slew at slow against the 300 ps bound of
+  section 6.3, four wires run past the 200 um reach, and `snap_valid` now
+  meets a register through four gates, which lengthens its setup arc in
+  the Liberty models by about 0.65 ns (section 5.2, DR-63, DR-64). Every
+  sign-off check passes with them.
+- An event and a clear in one cycle are not told apart from later events
+  at the ports, so no bench run checks the RTL's priority in that cycle
+  (DR-68); `equiv` proves the layout equal to the RTL. The release 1.4
+  bench runs do not compare status bit 45, and the new runs hide it
+  wherever the case builder can't tell that the sender was held off.
+- On release 1.6's layout 523 standard cells lie farther than 200 um from
+  a complete spare group, the farthest 259 um (`make held-reach`).
+- The metal-only trial of release 1.5 is checked by `frozen` alone.
 - The spare stage's legalizer moved a few packed cells by up to 24 um, and
   a group's cells spread over up to 81 um; the reach is measured to the
   centre of each group's cells. The free routing tracks around the groups
