@@ -864,6 +864,37 @@ held-lanes2: held-sources
 held-function: held-sources
 	signoff run $(HELD_CONFIG) --only lock,design --out build/signoff_held_function
 
+# The sticky flags of the patched RTL, proved by SymbiYosys: an event in the
+# cycle of a clear sets the flag again. The self-test gives the clear of
+# input_held priority in a copy of the RTL, and the proof must then fail on
+# that assertion, not on a tool or parse error.
+HELD_PRIORITY     := build/held_priority
+HELD_PRIORITY_BAD := build/held_priority_bad
+HELD_CLEAR_FIRST  := input_held <= clear ? 1'b0 : (input_held | held_off);
+
+.PHONY: held-priority held-priority-selftest
+held-priority: held-sources
+	HELD_RTL=$(HELD_SRC)/rtl sby -f -d $(HELD_PRIORITY) $(HELD_ECO)/priority.sby > /dev/null || \
+	  { grep "summary:\|DONE" $(HELD_PRIORITY)/logfile.txt; exit 1; }
+	@grep "DONE (PASS" $(HELD_PRIORITY)/logfile.txt
+
+held-priority-selftest: held-sources
+	rm -rf $(HELD_PRIORITY_BAD)
+	mkdir -p $(HELD_PRIORITY_BAD)
+	cp -r $(HELD_SRC)/rtl $(HELD_PRIORITY_BAD)/rtl
+	sed -i "s/input_held <= (clear ? 1'b0 : input_held) | held_off;/$(HELD_CLEAR_FIRST)/" \
+	  $(HELD_PRIORITY_BAD)/rtl/core_control.sv
+	@grep -qF "$(HELD_CLEAR_FIRST)" $(HELD_PRIORITY_BAD)/rtl/core_control.sv || \
+	  { echo "sed did not change the priority of input_held"; exit 1; }
+	@if HELD_RTL=$(HELD_PRIORITY_BAD)/rtl sby -f -d $(HELD_PRIORITY_BAD)/sby $(HELD_ECO)/priority.sby \
+	  > /dev/null; then \
+	  echo "priority proof passed input_held with the clear first"; exit 1; \
+	fi
+	@grep "DONE (FAIL" $(HELD_PRIORITY_BAD)/sby/logfile.txt && \
+	  grep "failed assertion .*u_input_held_check\.set_wins" $(HELD_PRIORITY_BAD)/sby/logfile.txt || \
+	  { grep "summary:\|DONE" $(HELD_PRIORITY_BAD)/sby/logfile.txt; echo "priority proof failed for another reason"; exit 1; }
+	@echo "priority proof failed input_held with the clear first"
+
 # The patched RTL of the flag, synthesized by the flow's own settings. Its
 # netlist is the reference of the change's equivalence check.
 HELD_SYNTH         := build/held_synth
@@ -990,12 +1021,13 @@ four-state-held-selftest: $(HELD_WORK)/final.v
 	@echo "four_state failed the flag without its reset"
 
 # Every result from the checkout to the four layouts, then the sign-off
-# command on each and the project's own checks. Each sign-off starts as soon
-# as its layout is built, at most two side by side with one flow stage, to
-# stay within the machine's memory. Each step is run even if one before it
-# fails, and the target fails if any did.
+# command on each, release 1.6's layout once more with the kit's extra rules
+# (release 1.7), and the project's own checks. Each sign-off starts as soon
+# as its layout is built. At most three run side by side, with one flow
+# stage, to stay within the machine's memory. Each step is run even if one
+# before it fails, and the target fails if any did.
 SIGNOFF_LOGS := build/signoff_release_1.3.log build/signoff_release_1.4.log build/signoff_release_1.5.log \
-                build/signoff_release_1.6.log
+                build/signoff_release_1.6.log build/signoff_release_1.7.log
 
 .PHONY: signoff
 signoff: eco $(RESULTS)/1_synth.v
@@ -1006,9 +1038,10 @@ signoff: eco $(RESULTS)/1_synth.v
 	$(MAKE) --no-print-directory spares $(SPARES_WORK)/final.v $(SPARES_CELLS) || status=1; \
 	wait $$main || status=1; \
 	signoff run $(SPARES_CONFIG) > build/signoff_release_1.5.log 2>&1 & spares=$$!; \
-	$(MAKE) --no-print-directory held-synth input-held input-held-netlist || status=1; \
+	$(MAKE) --no-print-directory held-synth input-held input-held-netlist handoff-frozen || status=1; \
 	wait $$flags || status=1; \
 	signoff run $(HELD_CONFIG) > build/signoff_release_1.6.log 2>&1 & held=$$!; \
+	signoff run $(HANDOFF_CONFIG) > build/signoff_release_1.7.log 2>&1 & handoff=$$!; \
 	scripts/scan_shift.sh || status=1; \
 	scripts/four_state.sh || status=1; \
 	python3 scripts/table_reset.py || status=1; \
@@ -1024,12 +1057,14 @@ signoff: eco $(RESULTS)/1_synth.v
 	$(MAKE) --no-print-directory metal-trial || status=1; \
 	wait $$spares || status=1; \
 	wait $$held || status=1; \
+	wait $$handoff || status=1; \
 	for log in $(SIGNOFF_LOGS); do echo "== $$log"; cat $$log; done; \
 	exit $$status
 
 # The test command of continuous integration
 ci: check-cases model table-reset table-reset-selftest rc-fit-selftest cell-table-selftest lanes2 signoff-function ci-flow \
-    check-eco-cases eco-model eco-lanes2 status-function spares-function held-model check-held-cases held-function
+    check-eco-cases eco-model eco-lanes2 status-function spares-function held-model check-held-cases held-function \
+    held-priority held-priority-selftest handoff-function handoff-antenna-selftest
 
 # ------------------------------------------------------------------------------
 # Cleaning

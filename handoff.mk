@@ -42,7 +42,8 @@ HANDOFF_RCX_MODEL_fast := 0
 
 # Parasitics come before the models and constraints that read them, and the
 # stream, a later step of the flow than the database, comes last
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/flinders_cov,.lef .v _pins.csv _spares.csv \
+HANDOFF_ANTENNA_TABLE = $(HANDOFF_DIR)/flinders_cov_antenna.csv
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/flinders_cov,.lef _antenna.csv .v _pins.csv _spares.csv \
                    _slow.spef _fast.spef _slow.lib _fast.lib _func.sdc _shift.sdc .gds)
 
 .PHONY: handoff handoff-check handoff-check-selftest
@@ -64,8 +65,20 @@ define handoff_database_script
 	mv $@.tmp $@
 endef
 
-$(HANDOFF_DIR)/flinders_cov.lef: $(HANDOFF_DATABASE) scripts/handoff_lef.tcl
+# The abstract as OpenROAD writes it, then the antenna model of each signal
+# pin from the same database, with the table of each pin's figures
+$(HANDOFF_LOGS)/abstract.lef: $(HANDOFF_DATABASE) scripts/handoff_lef.tcl
 	$(call handoff_database_script,lef)
+
+$(HANDOFF_DIR)/flinders_cov.lef: $(HANDOFF_LOGS)/abstract.lef $(HANDOFF_DATABASE) scripts/handoff_antenna.py
+	HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_LEF=$< HANDOFF_OUT=$@.tmp HANDOFF_TABLE=$(HANDOFF_ANTENNA_TABLE).tmp \
+	  openroad -python -no_splash -exit scripts/handoff_antenna.py \
+	  > $(HANDOFF_LOGS)/antenna.log 2>&1 || { grep -v ORD-0039 $(HANDOFF_LOGS)/antenna.log | tail -n 20; exit 1; }
+	mv $(HANDOFF_ANTENNA_TABLE).tmp $(HANDOFF_ANTENNA_TABLE)
+	mv $@.tmp $@
+
+$(HANDOFF_ANTENNA_TABLE): $(HANDOFF_DIR)/flinders_cov.lef
+	@test -s $@ || { echo "$@ was not written with the abstract"; exit 1; }
 
 $(HANDOFF_DIR)/flinders_cov.v: $(HANDOFF_DATABASE) scripts/write_netlist.tcl
 	@mkdir -p $(HANDOFF_LOGS)
@@ -134,6 +147,9 @@ handoff-compare: $(HANDOFF_DIR)/flinders_cov.lef $(HANDOFF_DIR)/flinders_cov_pin
 	@status=0; \
 	for view in flinders_cov.lef flinders_cov_pins.csv; do \
 	  if cmp -s $(HANDOFF_START_DIR)/$$view $(HANDOFF_DIR)/$$view; then echo "PASS $$view equals release 1.3's"; \
+	  elif [ $$view = flinders_cov.lef ] && \
+	       cmp -s <(grep -v ANTENNA $(HANDOFF_START_DIR)/$$view) <(grep -v ANTENNA $(HANDOFF_DIR)/$$view); then \
+	    echo "PASS $$view equals release 1.3's but for its antenna statements"; \
 	  else echo "FAIL $$view differs from release 1.3's"; status=1; fi; \
 	done; \
 	exit $$status
@@ -161,3 +177,66 @@ HANDOFF_BAD := build/handoff_test/bad
 
 handoff-check-selftest: $(HANDOFF_LAYOUT)
 	$(PYTHON_EXE) scripts/handoff_selftest.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT) $(HANDOFF_BAD)
+
+# The antenna cases need only an abstract and a netlist, so continuous
+# integration runs them on a two-pin case
+HANDOFF_ANTENNA_CASE := tests/cases/handoff_antenna
+
+.PHONY: handoff-antenna-selftest
+handoff-antenna-selftest:
+	$(PYTHON_EXE) scripts/handoff_selftest.py --antenna $(HANDOFF_ANTENNA_CASE) build/handoff_test/antenna
+
+# ------------------------------------------------------------------------------
+# Chip trial
+# ------------------------------------------------------------------------------
+
+# The abstract on trial and the pins of its antenna cases. Without a pin
+# name the script takes the input with the smallest gate area and the
+# output with the smallest diffusion area of the abstract.
+CHIP_TRIAL_LEF    ?= build/handoff/flinders_cov.lef
+CHIP_TRIAL_INPUT  ?=
+CHIP_TRIAL_OUTPUT ?=
+CHIP_TRIAL_DIR    := build/chip_trial
+CHIP_TRIAL_LOG    := $(CHIP_TRIAL_DIR)/chip_trial.log
+
+# Each item must print exactly one line, and the target fails on a FAIL
+# line or a missing one
+CHIP_TRIAL_ITEMS := routing_pins routing_violations antenna_top antenna_input_0.9x antenna_input_1.1x \
+                    antenna_input_diode antenna_input_stripped antenna_output antenna_output_stripped \
+                    supply_VDD supply_VSS
+
+.PHONY: chip-trial
+chip-trial: $(CHIP_TRIAL_LEF)
+	@test -s $(CHIP_TRIAL_LEF) || { echo "no abstract at $(CHIP_TRIAL_LEF)"; exit 1; }
+	@mkdir -p $(CHIP_TRIAL_DIR)
+	@start=$$(date +%s); status=0; \
+	CHIP_TRIAL_LEF=$(abspath $(CHIP_TRIAL_LEF)) CHIP_TRIAL_DIR=$(CHIP_TRIAL_DIR) \
+	  CHIP_TRIAL_INPUT='$(CHIP_TRIAL_INPUT)' CHIP_TRIAL_OUTPUT='$(CHIP_TRIAL_OUTPUT)' \
+	  openroad -threads 4 -no_splash -exit scripts/chip_trial.tcl > $(CHIP_TRIAL_LOG) 2>&1 || \
+	  { tail -n 20 $(CHIP_TRIAL_LOG); status=1; }; \
+	grep -E "^(PASS|FAIL) " $(CHIP_TRIAL_LOG) || true; \
+	for item in $(CHIP_TRIAL_ITEMS); do \
+	  lines=$$(awk -v item="$$item:" '($$1 == "PASS" || $$1 == "FAIL") && $$2 == item' $(CHIP_TRIAL_LOG) | wc -l); \
+	  if [ "$$lines" != 1 ]; then echo "FAIL $$item: $$lines lines in $(CHIP_TRIAL_LOG)"; status=1; fi; \
+	done; \
+	if grep -q "^FAIL " $(CHIP_TRIAL_LOG); then status=1; fi; \
+	echo "Chip trial of $(CHIP_TRIAL_LEF): $$(( $$(date +%s) - start )) s, log in $(CHIP_TRIAL_LOG)"; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Release 1.7
+# ------------------------------------------------------------------------------
+
+# The sign-off of release 1.7 holds release 1.6's layout to its final
+# database as written to DEF for the mask comparison. The database itself
+# can't be the start, since the command refuses a start equal to the final
+# layout's file.
+HANDOFF_CONFIG := signoff/flinders_cov_handoff.toml
+
+.PHONY: handoff-frozen
+handoff-frozen: $(HELD_MASKS)/input_held.def
+
+# The configuration's lock and design, as continuous integration runs them
+.PHONY: handoff-function
+handoff-function: held-sources
+	signoff run $(HANDOFF_CONFIG) --only lock,design --out build/signoff_handoff_function

@@ -60,7 +60,12 @@ of the change (run r58). That review worked set and clear in one cycle, the
 crossing of bit 45 into the ring, each reset, the new flip-flops' clock
 leaves and shift links, the tie nets left behind, wire and slew on every
 new and tapped net, the chain lengths and the signals tapped, and gave
-DR-61 to DR-68.
+DR-61 to DR-68. The hand-off work of release 1.7 (the antenna model of the
+abstract's pins, a chip trial of the abstract, the kit's extra rules and a
+fill trial) was reviewed the same way, from the requirements, integration
+notes sections 8, 10 and 12 and the plan for that work. That review ran
+``check_antennas`` on a small macro built from the kit's technology LEF,
+read the kit's fill scripts and SRAM layouts, and gave DR-69 to DR-76.
 
 2 Findings
 ==========
@@ -690,10 +695,89 @@ list (design.json), and flow runs as in runs/README.rst.
        the following cycles at the ports, so a clear-wins priority in the
        RTL would pass every bench run.
      - Minor
-     - Not fixed. ``equiv`` proves the layout equal to the RTL, whose
-       priority section 4.6 states; a check of the RTL against the rule in
-       that cycle is still missing.
-     - None.
+     - A property of the patched RTL (``eco/input_held/priority.sv``),
+       proved by SymbiYosys for ``input_held``, ``sat_output`` and
+       ``sat_sum``: with a clear and an event in one cycle the flag is 1
+       after it, with a clear alone 0, and otherwise it holds or sets.
+       ``equiv`` proves the layout equal to that RTL.
+     - ``make held-priority`` in continuous integration, and
+       ``held-priority-selftest``, which must see ``set_wins`` fail on a
+       copy of the RTL whose clear wins.
+   * - DR-69
+     - OpenROAD's ``check_antennas`` reads only a block pin's gate and
+       diffusion areas. A pin of gate area 0.1807 um2 with a 100 um chip
+       wire and ``ANTENNAPARTIALMETALAREA 100`` is not flagged at a true
+       ratio of 664, so the chip's checker allows 200 times the gate area
+       of its own wire on top of the block's.
+     - Serious
+     - The abstract keeps the partial areas for checkers that read them,
+       and integration notes sections 10.5 and 12 give the rule that the
+       chip must keep for the block's own metal, with the longest chip
+       wire per layer for the smallest gate area.
+     - Chip trial (``make chip-trial``), run r65.
+   * - DR-70
+     - Summing every gate and diode on the net, whatever layer joins it,
+       overstates the protection: an input that reaches a flip-flop on
+       Metal2 and 19 gates only through Metal5 would be written as
+       3.54 um2 against 0.109 um2 while Metal2 to Metal4 are made.
+     - Serious
+     - The generator walks each pin's wire layer by layer and writes the
+       gate area joined at the lowest layer where a gate is joined, with
+       only the diffusion joined by then, and names that layer. On release
+       1.6's layout every pin's loads join at one layer, so the written
+       areas equal the whole net's.
+     - ``make handoff-check`` (``lef_antenna_gate``,
+       ``lef_antenna_diffusion`` against the netlist), run r66.
+   * - DR-71
+     - The planned test top put every port 300 um from the block, so the
+       plain routes already broke the ratio on every input under 0.30 um2,
+       and the long-wire case proved nothing.
+     - Serious
+     - The test top keeps its ports close to the block, the plain top
+       must pass ``check_antennas``, and the long wire is laid on Metal2 at
+       0.9 and 1.1 times the admitted length. An output case shows that
+       the block's diffusion is read.
+     - Chip trial, run r65.
+   * - DR-72
+     - The kit's filler fills only inside a seal ring (``EdgeSeal``),
+       which a block lacks, so it places nothing, and its ``no_topmetal``
+       switch drops TopMetal1 and TopMetal2 together.
+     - Serious
+     - The trial gives its copy of the stream a temporary ring and a
+       TopMetal2 no-fill box, and removes both after filling. It fails
+       unless every filled layer gains fill shapes.
+     - Fill trial (``make fill-trial``), run r64.
+   * - DR-73
+     - The SRAM layouts carry no no-fill marker, so the filler would place
+       fill inside the macros on Metal1 to Metal4.
+     - Moderate
+     - No-fill boxes over every SRAM on Activ, GatPoly and Metal1 to
+       Metal4 in the copy, and a count of fill inside the SRAMs, which must
+       be 0.
+     - Fill trial, run r64.
+   * - DR-74
+     - Grounded fill bounds setup, not hold, because floating fill couples
+       in series and a hold path can gain less delay than its clock.
+     - Moderate
+     - Hold with fill is judged as the worse of the unfilled and the
+       grounded run, and integration notes section 8 says so.
+     - Fill trial, run r64.
+   * - DR-75
+     - A configuration that keeps every layer cannot take the metal fix
+       that a marker in the project's wiring would need.
+     - Moderate
+     - The extra rules ran first, on the unchanged layout. Had they
+       found a marker, the fix and its configuration's frozen layers
+       would have followed specification section 5.2.
+     - Extra rules, run r62 (no marker).
+   * - DR-76
+     - The density deck clips its windows to the block's outline, so a
+       windowed result at the block's edge says nothing of the chip's
+       windows that straddle it.
+     - Minor
+     - Every density figure of the block is a measurement, and the
+       integration notes give the chip's own check as the verdict.
+     - Density run r63.
 
 3 Found sound
 =============

@@ -483,7 +483,10 @@ release 1.5's (section 2). The files are listed below.
    File                         Contents                                    Written by
    ===========================  ==========================================  ===============================
    ``flinders_cov.gds``         routed layout with fill and the SRAMs       copy of the flow's stream
-   ``flinders_cov.lef``         abstract: outline, pins, obstructions       ``write_abstract_lef``
+   ``flinders_cov.lef``         abstract: outline, pins with their antenna  ``write_abstract_lef``, then
+                                model, obstructions                         ``scripts/handoff_antenna.py``
+   ``flinders_cov_antenna.csv`` antenna figures of every signal pin and     ``scripts/handoff_antenna.py``
+                                the chip wire that each admits (10.5)
    ``flinders_cov.v``           flat netlist with scan chains, clock tree   ``write_verilog``
                                 and fill cells
    ``flinders_cov_pins.csv``    pin, edge, layer and position in um of      the database's pin shapes
@@ -573,6 +576,12 @@ following:
 * the supply pins of the abstract are not exactly ``VDD`` and ``VSS``, or
   are not the TopMetal1 straps of the database alone
 * the abstract has no obstruction on one of the layers Metal1 to TopMetal1
+* a signal pin lacks the antenna statements of its direction (gate area on
+  an input, diffusion area on an output, partial metal area on every pin),
+  or its gate or diffusion area differs by more than 0.001 um2 from the sum
+  of the kit's values over the pins on its net in the netlist, which is
+  read with the kit's cell and SRAM LEF files as text, or the antenna table
+  disagrees with the abstract
 * a signal pin differs in edge, layer or position (beyond 1.5 nm) between
   the abstract, the pin order and the database, or an edge lists its pins in
   another order in one of them
@@ -602,6 +611,10 @@ section 10.4 explains.
 views, as listed below, and fails unless the check fails on each with the
 expected item. The two spare cases need a spare in use, so the self-test
 also fails on the views of a layout without one, such as release 1.5's.
+The two antenna cases need only the abstract and the netlist, and ``make
+handoff-antenna-selftest`` runs them in continuous integration on a
+two-pin case in ``tests/cases/handoff_antenna``, after the check has passed
+that case undamaged.
 
 .. table:: Damaged views of the self-test
 
@@ -615,6 +628,8 @@ also fails on the views of a layout without one, such as release 1.5's.
    ``snap_valid`` put west on Metal3 in the pin order          ``pin_edge_rule``
    ``VDD`` of the abstract on TopMetal2                        ``lef_supply_layer``
    obstructions taken out of the abstract                      ``lef_obstructions``
+   antenna statements of ``snap_valid`` taken out              ``lef_antenna``
+   gate area of ``snap_valid`` doubled                         ``lef_antenna_gate``
    abstract 2,500 um wide                                      ``gds_size``
    one SRAM taken out of the netlist                           ``netlist_macros``
    one SRAM taken out of the stream                            ``gds_macros``
@@ -646,6 +661,90 @@ The models list ``VDD`` and ``VSS`` as input pins without arcs, as
 ``write_timing_model`` writes them. They are the TopMetal1 straps of the
 abstract and are connected from the chip's TopMetal2 straps as section 8
 describes.
+
+10.5 Antenna model
+------------------
+
+Every signal pin of the abstract carries the antenna model of a hard block
+in the kit's single oxide model (``OXIDE1``), so that a chip's antenna
+check sees the gates and diffusion behind the block's pins. The statements
+are listed below. The values are in um2.
+
+.. table:: Antenna statements of a signal pin
+
+   ===========================  ============================================================
+   Statement                    Value
+   ===========================  ============================================================
+   ``ANTENNAPARTIALMETALAREA``  merged area of the pin's net on one metal layer (wires, via
+                                enclosures and patches), joined to the pin once that layer
+                                is made; one statement for each layer used
+   ``ANTENNAPARTIALCUTAREA``    cut area of the net's vias on one via layer, joined likewise
+   ``ANTENNADIFFAREA``          diffusion of the net's driver and antenna diodes. For an
+                                input, what is joined by the layer of its gate area. For an
+                                output, what is joined at the lowest layer from the pin's
+                                own upwards that joins any, with that layer named
+   ``ANTENNAGATEAREA``          gate area of the net's loads at the lowest layer from the
+                                pin's own upwards that joins a gate, with that layer named
+   ===========================  ============================================================
+
+``scripts/handoff_antenna.py`` writes the statements in OpenROAD from the
+routed database. It decodes each pin's wires and joins wire, via and cell
+pin shapes layer by layer from the pin upwards, so a gate or diode that the
+net reaches only through a higher layer is not counted at a lower one. The
+gate and diffusion areas are the kit's values in the cell and SRAM abstracts
+that the database holds. The generator stops, naming the pin, on an input
+without a gate behind it, an output without a diffusion, a cell pin that
+the wire does not reach, or a wire that it cannot decode. On release 1.6's
+layout the loads of every pin are joined at one layer, so the written areas
+equal the sums over the whole net that ``make handoff-check`` recomputes
+from the netlist. The figures of the abstract are listed below.
+
+.. table:: Antenna figures of release 1.6's pins
+
+   ============================================  ======================================
+   Figure                                        Value
+   ============================================  ======================================
+   Inputs, outputs                               121, 157
+   Layer of the gate area, inputs                Metal2 23, Metal3 52, Metal4 23,
+                                                 Metal5 23
+   Inputs with an antenna diode inside           19
+   Gate areas of the inputs                      0.1092 (108 inputs), 0.3146 (6),
+                                                 0.7254 (3), 1.5392 (1), 2.9016 (3)
+   Diffusion areas of the outputs                1.4136 (148), 0.7068 (8), 2.8272 (1)
+   Outputs whose driver joins only on Metal5     3 (``mat_data[2]``, ``[4]``, ``[7]``)
+   ============================================  ======================================
+
+OpenROAD's ``check_antennas`` reads only the gate and diffusion areas of a
+block's pin. It ignores the layer named on them and the partial areas, and
+judges a chip wire into an input against the gate area alone. The antenna
+table therefore gives, for each input, the block's metal that is charged
+into the gate while the pin's own layer is made (``block_metal_um2``) and
+the chip wire area on that layer which the kit's ratio admits after it
+(``chip_metal_um2``). The block's metal is the pin's piece on its own layer
+and, below it, only the pieces that reach the gate while they are made. It
+is 0 on the 82 inputs whose gate is joined only on a higher layer, because
+the chip's wire on the pin's layer is then not joined to a gate while it is
+made.
+
+The smallest gate area behind an input is 0.1092 um2, on 108 inputs, 90 of
+them without a diode. Alone, it admits 200 times its area, 21.84 um2, of
+chip wire on any one layer. The longest wire of minimum width that this
+admits on each layer is listed below. With the block's own metal the
+tightest input is ``rst_n``, which admits 14.96 um2, or 74.8 um of Metal3.
+
+.. table:: Longest chip wire into an input of 0.1092 um2 without a diode
+
+   ==========  ==================  ===========
+   Layer       Minimum width (um)  Length (um)
+   ==========  ==================  ===========
+   Metal1      0.16                136.5
+   Metal2      0.20                109.2
+   Metal3      0.20                109.2
+   Metal4      0.20                109.2
+   Metal5      0.20                109.2
+   TopMetal1   1.64                13.3
+   TopMetal2   2.00                10.9
+   ==========  ==================  ===========
 
 11 Spare cells
 ==============

@@ -16,6 +16,23 @@ flinders_cov,setup_slack_ns,0.574819
 flinders_cov,synth_cells,48224
 flinders_cov,timed_endpoints,66707
 flinders_cov,wire_length_um,4.43198e+06
+flinders_cov_handoff,bench_matrix_cycles,312
+flinders_cov_handoff,bench_snapshot_cycles,26
+flinders_cov_handoff,bench_workload_end_ns,1.40351e+06
+flinders_cov_handoff,bench_workload_start_ns,1.31881e+06
+flinders_cov_handoff,cell_area_um2,1.4708e+06
+flinders_cov_handoff,core_area_um2,3.59798e+06
+flinders_cov_handoff,die_area_um2,3.68307e+06
+flinders_cov_handoff,excepted_endpoints,2746
+flinders_cov_handoff,exceptions,16
+flinders_cov_handoff,hold_slack_ns,0.058328
+flinders_cov_handoff,max_delays_ns,7.272
+flinders_cov_handoff,period_ns,7.272
+flinders_cov_handoff,power_mw,115.115
+flinders_cov_handoff,setup_slack_ns,0.477882
+flinders_cov_handoff,synth_cells,47754
+flinders_cov_handoff,timed_endpoints,66779
+flinders_cov_handoff,wire_length_um,4.47177e+06
 flinders_cov_input_held,bench_matrix_cycles,312
 flinders_cov_input_held,bench_snapshot_cycles,26
 flinders_cov_input_held,bench_workload_end_ns,1.40351e+06

@@ -7,6 +7,7 @@ import argparse
 import csv
 import functools
 import itertools
+import os
 import re
 import sys
 from collections import Counter
@@ -16,6 +17,7 @@ BLOCK = "flinders_cov"
 VIEWS = [
     f"{BLOCK}.gds",
     f"{BLOCK}.lef",
+    f"{BLOCK}_antenna.csv",
     f"{BLOCK}.v",
     f"{BLOCK}_pins.csv",
     f"{BLOCK}_slow.spef",
@@ -46,6 +48,10 @@ FAST_TO_SLOW_LIMIT = 0.8
 
 # Coordinates are written to the nanometre
 TOLERANCE_UM = 0.0015
+
+# Antenna areas are written to 0.0001 um2 and summed from the kit's values
+AREA_TOLERANCE_UM2 = 0.001
+KIT_LEF = ("ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
 
 results = []
 
@@ -171,7 +177,7 @@ def read_lef(path):
             raise ValueError(f"{path.name} line {number}: origin away from 0 0")
         elif keyword == "PIN":
             pin = words[1]
-            macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": []}
+            macro["pins"][pin] = {"direction": None, "use": "SIGNAL", "shapes": [], "antenna": []}
         elif keyword == "OBS":
             obstructing = True
         elif keyword == "LAYER":
@@ -187,6 +193,8 @@ def read_lef(path):
             macro["pins"][pin][keyword.lower()] = words[1]
         elif pin is not None and keyword == "RECT":
             macro["pins"][pin]["shapes"].append((layer, tuple(float(word) for word in words[-4:])))
+        elif pin is not None and keyword.startswith("ANTENNA"):
+            macro["pins"][pin]["antenna"].append((keyword, words[1:]))
         elif pin is not None and keyword in ("POLYGON", "VIA"):
             raise ValueError(f"{path.name} line {number}: {keyword} in a pin is not read")
         elif keyword not in ("RECT", "PORT", "FOREIGN", "CLASS", "ORIGIN", "SYMMETRY", "SITE", "SHAPE",
@@ -234,6 +242,44 @@ def netlist_masters(path):
     instances = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(",
                            netlist_module(path), flags=re.M)
     return Counter(master for master in instances if master not in keywords)
+
+
+@functools.lru_cache(maxsize=None)
+def kit_pin_areas():
+    """Gate and diffusion area of every pin of the kit's cells and SRAMs."""
+    root = Path(os.environ["PDK_ROOT"])
+    files = [root / KIT_LEF[0]] + sorted((root / KIT_LEF[1]).glob("*.lef"))
+    areas = {}
+    master = pin = None
+    for path in files:
+        for line in path.read_text().splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+                areas[master] = {}
+            elif words[:1] == ["PIN"] and master:
+                pin = words[1]
+                areas[master][pin] = [0.0, 0.0]
+            elif words[:1] == ["END"] and words[1:] == [pin]:
+                pin = None
+            elif pin and words[:1] == ["ANTENNAGATEAREA"]:
+                areas[master][pin][0] += float(words[1])
+            elif pin and words[:1] == ["ANTENNADIFFAREA"]:
+                areas[master][pin][1] += float(words[1])
+    return areas
+
+
+@functools.lru_cache(maxsize=None)
+def netlist_connections(path):
+    """Instance pins on each net, with the nets that assign joins to ports."""
+    module = netlist_module(path)
+    aliases = dict(re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+?)\s*;", module, flags=re.M))
+    loads = {}
+    for master, body in re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
+                                   module, flags=re.M | re.S):
+        for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)", body):
+            loads.setdefault(net, []).append((master, pin))
+    return aliases, loads
 
 
 @functools.lru_cache(maxsize=None)
@@ -615,6 +661,67 @@ def check_gds(folder, layout_path):
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
+def antenna_values(statements, keyword):
+    values = [float(words[0]) for name, words in statements if name == keyword]
+    return sum(values) if values else None
+
+
+def check_antenna(lef, netlist):
+    pins = read_lef(lef)["pins"]
+    ports = netlist_ports(netlist)
+    aliases, loads = netlist_connections(netlist)
+    kit = kit_pin_areas()
+    missing = []
+    gate_failures = []
+    diffusion_failures = []
+    for name, pin in sorted(pins.items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        net = aliases.get(name, name)
+        terminals = loads.get(net, [])
+        unknown = sorted({f"{master}/{pin_name}" for master, pin_name in terminals
+                          if pin_name not in kit.get(master, {})})
+        if not terminals or unknown:
+            missing.append((name, f"netlist gives no kit pin on {net}" if not terminals else
+                            f"pins not in the kit's abstracts: {', '.join(unknown)}"))
+            continue
+        gate = sum(kit[master][pin_name][0] for master, pin_name in terminals)
+        diffusion = sum(kit[master][pin_name][1] for master, pin_name in terminals)
+        written_gate = antenna_values(pin["antenna"], "ANTENNAGATEAREA")
+        written_diffusion = antenna_values(pin["antenna"], "ANTENNADIFFAREA")
+        direction = ports.get(name, pin["direction"] or "").lower()
+        needed = []
+        if direction.startswith("input") and written_gate is None:
+            needed.append("ANTENNAGATEAREA")
+        if direction.startswith("output") and written_diffusion is None:
+            needed.append("ANTENNADIFFAREA")
+        if antenna_values(pin["antenna"], "ANTENNAPARTIALMETALAREA") is None:
+            needed.append("ANTENNAPARTIALMETALAREA")
+        if needed:
+            missing.append((name, f"no {', '.join(needed)}"))
+        if abs((written_gate or 0.0) - gate) > AREA_TOLERANCE_UM2:
+            gate_failures.append((name, f"gate area {written_gate} in the LEF, {gate:.4f} um2 from the netlist"))
+        if abs((written_diffusion or 0.0) - diffusion) > AREA_TOLERANCE_UM2:
+            diffusion_failures.append((name, f"diffusion area {written_diffusion} in the LEF, "
+                                             f"{diffusion:.4f} um2 from the netlist"))
+    signal = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    table = lef.with_name(f"{BLOCK}_antenna.csv")
+    if table.is_file():
+        rows = list(csv.DictReader(table.open()))
+        failures = one_side_only([row["pin"] for row in rows], "antenna table", signal, "LEF")
+        for row in rows:
+            pin = pins.get(row["pin"])
+            if pin is None:
+                continue
+            for column, keyword in (("gate_um2", "ANTENNAGATEAREA"), ("diffusion_um2", "ANTENNADIFFAREA")):
+                if abs(float(row[column]) - (antenna_values(pin["antenna"], keyword) or 0.0)) > AREA_TOLERANCE_UM2:
+                    failures.append((row["pin"], f"{column} {row[column]} against {keyword} in the LEF"))
+        check_items("antenna_table", failures, f"{len(rows)} rows, one for each signal pin, with the LEF's areas")
+    check_items("lef_antenna", missing, f"all {len(signal)} signal pins carry the antenna values of their direction")
+    check_items("lef_antenna_gate", gate_failures, "gate areas equal the netlist's loads")
+    check_items("lef_antenna_diffusion", diffusion_failures, "diffusion areas equal the netlist's drivers and diodes")
+
+
 def check_files(folder):
     missing = [name for name in VIEWS if not (folder / name).is_file() or (folder / name).stat().st_size == 0]
     return check(not missing, "views", f"all {len(VIEWS)} views present and not empty",
@@ -644,9 +751,18 @@ def check_sdc(folder):
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views against each other and the layout.")
     parser.add_argument("folder", type=Path, help="folder holding the views")
-    parser.add_argument("layout", type=Path, help="pins and instances of the database, from handoff_layout.tcl")
+    parser.add_argument("layout", type=Path, nargs="?", help="pins and instances of the database, from handoff_layout.tcl")
+    parser.add_argument("--antenna", action="store_true", help="check only the antenna model of the folder's LEF and netlist")
     arguments = parser.parse_args()
     folder = arguments.folder
+
+    if arguments.antenna:
+        guarded("lef_antenna", check_antenna, folder / f"{BLOCK}.lef", folder / f"{BLOCK}.v")
+        failed = [name for status, name in results if status == "FAIL"]
+        print(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+        return 1 if failed else 0
+    if arguments.layout is None:
+        parser.error("the layout is needed unless --antenna is given")
 
     if check_files(folder):
         guarded("gds", check_gds, folder, arguments.layout)
@@ -658,6 +774,7 @@ def main():
         guarded("pins", check_pins, folder)
         guarded("layout_pins", check_pins_to_layout, folder, arguments.layout)
         guarded("lef", check_lef_layers, folder, arguments.layout)
+        guarded("lef_antenna", check_antenna, folder / f"{BLOCK}.lef", folder / f"{BLOCK}.v")
         guarded("instances", check_instances, folder, arguments.layout)
         guarded("spares", check_spares, folder, arguments.layout)
         guarded("spare_use", check_spare_use, folder, arguments.layout)

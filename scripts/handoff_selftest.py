@@ -32,6 +32,20 @@ def liberty_pin(text, pin, change):
     return text[:start] + change(text[start:end]) + text[end:]
 
 
+def lef_pin(text, pin, change):
+    start = text.index(f"\n  PIN {pin}\n")
+    end = text.index(f"\n  END {pin}\n", start)
+    return text[:start] + change(text[start:end]) + text[end:]
+
+
+def without_antenna(pin):
+    return "\n".join(line for line in pin.split("\n") if "ANTENNA" not in line)
+
+
+def doubled_gate(pin):
+    return re.sub(r"ANTENNAGATEAREA (\S+)", lambda match: f"ANTENNAGATEAREA {2 * float(match.group(1)):.4f}", pin)
+
+
 def pin_without_arcs(text):
     return re.sub(r"\n      timing\(\) \{.*?\n      \}(?=\n|$)", "", text, flags=re.S)
 
@@ -77,6 +91,10 @@ CASES = [
                                                        (folder / f"{BLOCK}.lef").read_text())),
     ("lef_obstructions", ".lef", lambda folder: without_group((folder / f"{BLOCK}.lef").read_text(),
                                                               r"^  OBS", r"^  END$")),
+    ("lef_antenna", ".lef", lambda folder: lef_pin((folder / f"{BLOCK}.lef").read_text(), "snap_valid",
+                                                   without_antenna)),
+    ("lef_antenna_gate", ".lef", lambda folder: lef_pin((folder / f"{BLOCK}.lef").read_text(), "snap_valid",
+                                                        doubled_gate)),
     ("gds_size", ".lef", lambda folder: re.sub(r"SIZE (\S+) BY", "SIZE 2500 BY", (folder / f"{BLOCK}.lef").read_text())),
     ("netlist_macros", ".v", lambda folder: without_group((folder / f"{BLOCK}.v").read_text(),
                                                           r"^\s*RM_IHPSG13_", r"\);\s*$")),
@@ -98,15 +116,30 @@ CASES = [
 ]
 
 
+# The cases that need only the abstract and the netlist
+ANTENNA_CASES = ("lef_antenna", "lef_antenna_gate")
+
+
 def main():
-    views, layout, work = (Path(argument) for argument in sys.argv[1:4])
+    antenna = sys.argv[1:2] == ["--antenna"]
+    if antenna:
+        views, work = (Path(argument) for argument in sys.argv[2:4])
+        layout = None
+    else:
+        views, layout, work = (Path(argument) for argument in sys.argv[1:4])
     names = [path.name for path in sorted(views.glob(f"{BLOCK}*")) if path.is_file()]
-    if len(names) < 11:
+    if len(names) < (2 if antenna else 11):
         print(f"FAIL handoff_selftest: {len(names)} views in {views} to start from")
         return 1
 
+    cases = [case for case in CASES if case[0] in ANTENNA_CASES] if antenna else CASES
     missed = 0
-    for expected, suffix, damage in CASES:
+    if antenna:
+        run = subprocess.run([sys.executable, str(CHECK), str(views), "--antenna"], capture_output=True, text=True)
+        if run.returncode != 0:
+            missed += 1
+            print(f"FAIL antenna: the check fails on the undamaged views in {views}\n{run.stdout}")
+    for expected, suffix, damage in cases:
         folder = work / expected
         shutil.rmtree(folder, ignore_errors=True)
         folder.mkdir(parents=True)
@@ -125,8 +158,8 @@ def main():
             print(f"FAIL {expected}: {view.name} cannot be damaged: {error}")
             continue
 
-        run = subprocess.run([sys.executable, str(CHECK), str(folder), str(layout)],
-                             capture_output=True, text=True, timeout=600)
+        arguments = [str(folder), "--antenna"] if antenna else [str(folder), str(layout)]
+        run = subprocess.run([sys.executable, str(CHECK)] + arguments, capture_output=True, text=True, timeout=600)
         (work / f"{expected}.log").write_text(run.stdout + run.stderr)
         caught = run.returncode != 0 and re.search(rf"^FAIL {expected}:", run.stdout, flags=re.M)
         if caught:
@@ -135,7 +168,7 @@ def main():
             missed += 1
             print(f"FAIL {expected}: the check passed a damaged {view.name}, see {work / expected}.log")
 
-    print(f"{len(CASES) - missed} passed, {missed} failed")
+    print(f"{len(cases) - missed} passed, {missed} failed")
     return 1 if missed else 0
 
 
