@@ -240,3 +240,42 @@ handoff-frozen: $(HELD_MASKS)/input_held.def
 .PHONY: handoff-function
 handoff-function: held-sources
 	signoff run $(HANDOFF_CONFIG) --only lock,design --out build/signoff_handoff_function
+
+# ------------------------------------------------------------------------------
+# Fill trial
+# ------------------------------------------------------------------------------
+
+# A filled copy of release 1.6's layout, judged for density, DRC, LVS and
+# timing. The release stream itself stays unfilled.
+FILL_TRIAL  := build/fill_trial
+FILL_SOURCE  = $(HELD_RESULTS)/6_final.gds
+FILL_ODB     = $(HELD_RESULTS)/6_final.odb
+FILL_GDS    := $(FILL_TRIAL)/flinders_cov_filled.gds
+FILL_CONFIG := signoff/flinders_cov_fill.toml
+
+# The kit's filler on a copy of release 1.6's stream, which is never written.
+# The trial fails unless every filled layer gains fill, the SRAM outlines
+# stay clear on Activ, GatPoly and Metal1 to Metal4, and no fill lies within
+# 1 um of the die edge. The Activ and GatPoly step takes about 11 minutes and
+# 12 GB.
+.PHONY: fill-trial
+fill-trial:
+	@test -f $(FILL_SOURCE) || { echo "$(FILL_SOURCE) is missing"; exit 1; }
+	$(PYTHON_EXE) scripts/fill_trial.py fill --gds $(FILL_SOURCE) --out $(FILL_TRIAL)
+
+# OpenRCX reads no dbFill shapes, so the metal fill goes in as special wires
+# of VSS. Grounded fill bounds setup only. Hold is the worse of this run and
+# the unfilled one.
+.PHONY: fill-odb
+fill-odb:
+	@test -f $(FILL_GDS) || { echo "$(FILL_GDS) is missing: make fill-trial"; exit 1; }
+	$(PYTHON_EXE) scripts/fill_trial.py odb --gds $(FILL_GDS) --odb $(FILL_ODB) --out $(FILL_TRIAL)/filled.odb
+
+# The density rules fail the block alone, so the timing run goes on after a
+# failed drc and the target fails at the end.
+.PHONY: fill-signoff
+fill-signoff:
+	status=0; \
+	signoff run $(FILL_CONFIG) -D gds=$(FILL_GDS) --only drc,lvs --out build/signoff_fill || status=1; \
+	signoff run $(FILL_CONFIG) -D odb=$(FILL_TRIAL)/filled.odb --only timing --out build/signoff_fill_timing || status=1; \
+	exit $$status

@@ -1,10 +1,6 @@
 # ==============================================================================
 # handoff_antenna.py  -  antenna model of the abstract's signal pins
 # ==============================================================================
-#
-# Run as: openroad -python -no_splash -exit scripts/handoff_antenna.py
-# with HANDOFF_ODB (routed database), HANDOFF_LEF (abstract without antenna
-# data), HANDOFF_OUT (abstract written) and HANDOFF_TABLE (pin table written).
 
 import csv
 import os
@@ -229,6 +225,9 @@ def pin_model(bterm, levels, units):
     terminals = []
     for iterm in net.getITerms():
         gate, diffusion = terminal_areas(iterm)
+        if gate == 0 and diffusion == 0:
+            problems.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}: "
+                            f"{iterm.getInst().getMaster().getName()} gives no gate or diffusion area")
         geometries = [(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
                       for layer, rect in iterm.getGeometries()]
         if not geometries:
