@@ -13,13 +13,16 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is signed off. Run r61, the release run of release 1.6 at commit
-1c4b753, passed under the sign-off command's release bars (section 9).
-Release 1.6 is release 1.5's layout with the input-held flag wired from
+The block is signed off. Run r66, the release run of release 1.7 at commit
+542e487, passed under the sign-off command's release bars (section 9).
+Release 1.7 is release 1.6's layout without a change, with the kit's extra
+DRC rules run on it and an antenna model on the abstract's pins (section
+10.5). Release 1.6 is release 1.5's layout with the input-held flag wired from
 three spare groups in the metal and via masks alone (sections 5 and 11).
 Release 1.5 is release 1.4's layout with spare cells added, and release
 1.4 is release 1.3's layout with two status flags added by an ECO. All
-keep release 1.3's abstract, pins and pin order.
+keep release 1.3's pins and pin order, and its abstract but for the antenna
+statements.
 Figures below are marked as planned where they come from the
 specification, and as measured, with their run, where they come from a
 layout.
@@ -436,16 +439,72 @@ below.
 The power is averaged over the steady state of the bench's workload. At
 1.2 V it is a supply current of about 100 mA.
 
+8.1 Fill and density
+--------------------
+
+The stream has filler cells in the rows and no metal or active fill. The
+chip's fill may run over the block on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1 with the kit's filler (``sg13g2_filler_ActGatP``,
+``sg13g2_filler_Metal`` and ``sg13g2_filler_TopMetal``), which the chip runs
+inside its seal ring. TopMetal2 is the chip's power and is filled by the
+chip's own rules. The fill must stay out of the SRAM outlines on Activ,
+GatPoly and Metal1 to Metal4, because the SRAM layouts carry no no-fill
+marker, and at least 1 um inside the block's edge. Over the SRAMs, Metal5
+and TopMetal1 fill is allowed, as the block's own straps run there.
+
+This fill was tried on a copy of release 1.6's stream (runs r63 and r64). It
+broke no width, spacing or enclosure rule of the kit, LVS passed with no
+short, and the timing with the fill's metal grounded kept every goal of
+release 1.6. The extractor does not read fill shapes, so the fill was
+timed as wires of ``VSS``. That bounds setup. Hold with floating fill can be
+lower than with grounded fill, so it is taken as the worse of the unfilled
+and grounded runs.
+
+.. table:: Timing with the kit's fill (run r64, measured)
+
+   ============================  ==============  ====================
+   Figure                        Without fill    With grounded fill
+   ============================  ==============  ====================
+   Setup, func, slow             +0.478 ns       +0.444 ns
+   Hold, every mode and corner   +0.058 ns       +0.060 ns
+   Total wire capacitance        --              +2.2%
+   ============================  ==============  ====================
+
+The density of the block alone is listed below, as the kit's density deck
+measures it over the block's outline. Even filled, Metal1 to Metal5 stay
+under the global minimum of 35%, and Metal1 to Metal5 have 800 um windows
+under 25%. A global rule and a window that straddles the block's edge are
+judged on the chip, so these figures are not a verdict. They give the
+density that the chip must make up around the block.
+
+.. table:: Density of the block (runs r63 and r64, measured)
+
+   =========  ================  ============  ==========
+   Layer      Kit minimum       Unfilled (%)  Filled (%)
+   =========  ================  ============  ==========
+   Activ      35% (max. 55%)    35.73         36.20
+   GatPoly    15%               23.24         23.53
+   Metal1     35%               28.65         29.19
+   Metal2     35%               14.03         21.01
+   Metal3     35%               20.13         25.93
+   Metal4     35%               12.99         24.66
+   Metal5     35%               8.23          25.09
+   TopMetal1  25%               9.23          32.25
+   TopMetal2  25%               0.00          0.00
+   =========  ================  ============  ==========
+
 9 Layout status
 ===============
 
-Run r61 is the layout of release 1.6, made by one ``make signoff`` in a
-clean checkout of commit 1c4b753: release 1.3's layout rebuilt, the
-saturation-flag ECO on it, the spare stage on that, and the input-held
-change on that. The sign-off command's figures on the input-held layout are
-listed below.
+Release 1.7 hands over release 1.6's layout without a change. Run r66
+made it by one ``make signoff`` in a clean checkout of commit 542e487:
+release 1.3's layout rebuilt, the saturation-flag ECO on it, the spare
+stage on that, and the input-held change on that. It then judged that
+layout once more with the kit's extra DRC rules and every cell, net, wire
+and via held to release 1.6's final database. The sign-off command's
+figures on the layout are listed below.
 
-.. table:: Sign-off figures of run r61 (measured)
+.. table:: Sign-off figures of run r66 (measured)
 
    ====================================  ===========================================
    Figure                                Value
@@ -458,7 +517,8 @@ listed below.
    Clock slew at typical                 94.6 ps
    Clock latency at slow                 2.666 ns
    Port register clock spread, slow      0.343 ns in func, 0.573 ns in shift
-   DRC (main rules), LVS, antennas       pass
+   DRC (main and extra rules)            pass, 862 rules, no marker
+   LVS, antennas                         pass
    Static IR drop                        0.08%
    ====================================  ===========================================
 
@@ -468,38 +528,40 @@ listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the final
 database, ``6_final.odb``, and the layout stream of the input-held change
 (release 1.6) from ``build/flow/results/ihp-sg13g2/flinders_cov/input_held``,
-and never runs the flow itself. The views of release 1.6 were built from
-that layout of run r61, and ``make handoff-check`` passed all 40 of its
+and never runs the flow itself. The views of release 1.7 were built from
+that layout of run r66, and ``make handoff-check`` passed all 46 of its
 items on them. ``make handoff-compare`` writes the abstract and the pin
 order of release 1.3's layout with the same scripts into
-``build/handoff_start`` and found both equal to release 1.6's, so a chip
-floorplan made for release 1.3 to 1.5 takes release 1.6 unchanged. The
-Liberty models' setup arc of ``snap_valid`` is about 0.65 ns longer than
-release 1.5's (section 2). The files are listed below.
+``build/handoff_start``. It found the pin order equal to release 1.7's and
+the abstract equal but for the antenna statements, so a chip floorplan made
+for release 1.3 to 1.6 takes release 1.7 unchanged. The Liberty models'
+setup arc of ``snap_valid`` is about 0.65 ns longer than release 1.5's
+(section 2). The files are listed below.
 
 .. table:: Hand-off views
 
-   ===========================  ==========================================  ===============================
-   File                         Contents                                    Written by
-   ===========================  ==========================================  ===============================
-   ``flinders_cov.gds``         routed layout with fill and the SRAMs       copy of the flow's stream
-   ``flinders_cov.lef``         abstract: outline, pins with their antenna  ``write_abstract_lef``, then
-                                model, obstructions                         ``scripts/handoff_antenna.py``
-   ``flinders_cov_antenna.csv`` antenna figures of every signal pin and     ``scripts/handoff_antenna.py``
-                                the chip wire that each admits (10.5)
-   ``flinders_cov.v``           flat netlist with scan chains, clock tree   ``write_verilog``
-                                and fill cells
-   ``flinders_cov_pins.csv``    pin, edge, layer and position in um of      the database's pin shapes
-                                every signal pin
-   ``flinders_cov_slow.spef``   parasitics, slow corner                     OpenRCX
-   ``flinders_cov_fast.spef``   parasitics, fast corner                     OpenRCX
-   ``flinders_cov_slow.lib``    timing model, slow corner                   ``write_timing_model``
-   ``flinders_cov_fast.lib``    timing model, fast corner                   ``write_timing_model``
-   ``flinders_cov_func.sdc``    functional constraints, values resolved     ``write_sdc``
-   ``flinders_cov_shift.sdc``   scan shift constraints, values resolved     ``write_sdc``
-   ``flinders_cov_spares.csv``  spare and tie cells: group, name, cell,     the database's instances
-                                place and orientation (section 11)
-   ===========================  ==========================================  ===============================
+   ==============================  ==========================================  ===============================
+   File                            Contents                                    Written by
+   ==============================  ==========================================  ===============================
+   ``flinders_cov.gds``            routed layout with filler cells and the     copy of the flow's stream
+                                   SRAMs, no metal or active fill
+   ``flinders_cov.lef``            abstract: outline, pins with their antenna  ``write_abstract_lef``, then
+                                   model, obstructions                         ``scripts/handoff_antenna.py``
+   ``flinders_cov_antenna.csv``    antenna figures of every signal pin and     ``scripts/handoff_antenna.py``
+                                   the chip wire that each admits (10.5)
+   ``flinders_cov.v``              flat netlist with scan chains, clock tree   ``write_verilog``
+                                   and filler cells
+   ``flinders_cov_pins.csv``       pin, edge, layer and position in um of      the database's pin shapes
+                                   every signal pin
+   ``flinders_cov_slow.spef``      parasitics, slow corner                     OpenRCX
+   ``flinders_cov_fast.spef``      parasitics, fast corner                     OpenRCX
+   ``flinders_cov_slow.lib``       timing model, slow corner                   ``write_timing_model``
+   ``flinders_cov_fast.lib``       timing model, fast corner                   ``write_timing_model``
+   ``flinders_cov_func.sdc``       functional constraints, values resolved     ``write_sdc``
+   ``flinders_cov_shift.sdc``      scan shift constraints, values resolved     ``write_sdc``
+   ``flinders_cov_spares.csv``     spare and tie cells: group, name, cell,     the database's instances
+                                   place and orientation (section 11)
+   ==============================  ==========================================  ===============================
 
 ``HANDOFF_ODB`` names another database of the results folder or, with a
 path, any database. ``HANDOFF_GDS`` names its stream and ``HANDOFF_DIR``
@@ -714,6 +776,10 @@ from the netlist. The figures of the abstract are listed below.
    Outputs whose driver joins only on Metal5     3 (``mat_data[2]``, ``[4]``, ``[7]``)
    ============================================  ======================================
 
+The antenna table (``flinders_cov_antenna.csv``) has one row for each
+signal pin, with its direction, its gate and diffusion areas and their
+layers as in the abstract, and for an input the two figures below.
+
 OpenROAD's ``check_antennas`` reads only the gate and diffusion areas of a
 block's pin. It ignores the layer named on them and the partial areas, and
 judges a chip wire into an input against the gate area alone. The antenna
@@ -745,6 +811,33 @@ tightest input is ``rst_n``, which admits 14.96 um2, or 74.8 um of Metal3.
    TopMetal1   1.64                13.3
    TopMetal2   2.00                10.9
    ==========  ==================  ===========
+
+``make chip-trial`` places the abstract in a test top in OpenROAD, as a
+chip team would, and reports the items below. The wires of the antenna
+cases are laid on the pin's own layer from the block's edge, so the
+checker's ratio is the wire's area over the pin's gate area.
+
+.. table:: Items of the chip trial
+
+   ================================  ===========================================================
+   Item                              Passes when
+   ================================  ===========================================================
+   ``routing_pins``                  every signal pin is joined to a top port by the router
+   ``routing_violations``            the detailed router leaves no violation
+   ``antenna_top``                   ``check_antennas`` flags no net of the routed top
+   ``antenna_input_0.9x``            a wire of 0.9 times the admitted length into the input of
+                                     smallest gate area without a diode is not flagged
+   ``antenna_input_1.1x``            the same at 1.1 times is flagged
+   ``antenna_input_diode``           an ``sg13g2_antennanp`` beside the pin clears it
+   ``antenna_input_stripped``        with the pin's statements taken out, the wire goes
+                                     unflagged, so the values are read
+   ``antenna_output``                a long wire from the output of smallest diffusion area
+                                     into an ``sg13g2_buf_1`` is not flagged
+   ``antenna_output_stripped``       the same is flagged without the pin's diffusion area
+   ``supply_VDD``, ``supply_VSS``    the TopMetal2 straps of section 8 land with a via on
+                                     every crossing with a block strap of the same net, and
+                                     on none of the other net
+   ================================  ===========================================================
 
 11 Spare cells
 ==============
@@ -845,8 +938,15 @@ The chip must meet the following rules.
    the block's TopMetal1 pins, at most 150 um apart for each net, with a via
    at every crossing with a strap of the same net.
 8. Route nothing over the block on Metal1 to TopMetal1. Only TopMetal2 is
-   free over the block.
+   free over the block, and fill is allowed as rule 12 says.
 9. Connect the north pins to the radar data fabric in the order of section 7,
    and the west pins to the clocks, resets, host ring and tester.
 10. In scan, hold ``test_mode`` at 1 and shift with ``scan_en`` at 1 at
     25 MHz on both clocks, within the 10 ns budgets of section 4.
+11. Check the antennas of the chip's wires into the block with the
+    abstract. ``check_antennas`` reads each pin's gate and diffusion area
+    but not the block's own metal, so keep the chip's wire on an input's
+    pin layer within the pin's ``chip_metal_um2`` of the antenna table
+    (section 10.5), or place an ``sg13g2_antennanp`` beside the pin.
+12. Fill over the block only as section 8.1 allows, and make up the
+    block's density on the chip.

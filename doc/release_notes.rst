@@ -1,148 +1,145 @@
 .. ============================================================================
-.. release_notes.rst  -  release 1.6 of the flinders-cov block
+.. release_notes.rst  -  release 1.7 of the flinders-cov block
 .. ============================================================================
 
 =========================
-flinders-cov release 1.6
+flinders-cov release 1.7
 =========================
 
 1 Release
 =========
 
-Release 1.6 delivers ``flinders_cov``, the Toeplitz-averaged covariance
+Release 1.7 delivers ``flinders_cov``, the Toeplitz-averaged covariance
 engine, as one flat hard block on IHP SG13G2 with eight SRAM macros, for a
 core clock of 137.5 MHz (7.272 ns) and a ring clock of 20 MHz. The block is
-signed off. Its function is release 1.5's with the sticky status flag
-``input_held`` in status bit 45, which records that a snapshot beat was
-offered while both halves of the snapshot buffer were full (interface
-section 3.7, specification section 4.6). The flag is wired from the spare
-cells of three groups of release 1.5 in the metal and via masks alone
-(specification section 5.2): no cell was added, removed, moved or resized,
-44 nets were routed again, and the masks of Metal1 to Metal4 and Via1 to
-Via3 change, while the front-end layers, Via4, Metal5, TopVia1 and
-TopMetal1 keep release 1.5's shapes.
+signed off. Its function and layout are release 1.6's without a change.
+The release adds what a chip team checks before it takes a hard block into
+its top: the kit's extra DRC rules, run on the layout and clean; an antenna
+model on every signal pin of the abstract, with a table of each pin's
+figures; a trial of the abstract in a test chip top; and the fill that the
+chip may lay over the block, with the block's density and its timing with
+that fill (integration notes sections 8.1, 10.5 and 12).
 
-The release commit is 1c4b753. Its release run, r61, was one ``make
+The release commit is 542e487. Its release run, r66, was one ``make
 signoff`` in a clean checkout of that commit with an empty build folder, at
 the Makefile's default of seven threads. That run rebuilt release 1.3's
 layout, ran the saturation-flag ECO on it (release 1.4), the spare stage on
 that (release 1.5) and the input-held change on that (release 1.6), and
-signed each off with its configuration: ``signoff/flinders_cov.toml``,
-``signoff/flinders_cov_status.toml``, ``signoff/flinders_cov_spares.toml``
-and ``signoff/flinders_cov_input_held.toml``. All four gave ``SIGNOFF
+signed each off with its configuration. It then judged release 1.6's layout
+once more with ``signoff/flinders_cov_handoff.toml``, which runs the kit's
+main and extra rules and freezes every cell, net, wire and via against
+release 1.6's final database. All five configurations gave ``SIGNOFF
 PASS`` with ``record`` and every goal among the checks passed
-(``runs/r61_release.rst``). In the same checkout ``signoff run
-signoff/flinders_cov_input_held.toml --release`` gave ``SIGNOFF PASS``, and
-``make handoff``, ``make handoff-check`` and ``make handoff-compare`` built
-and checked the views. ``runs/signoff.csv`` at the release commit holds the
-input-held configuration's figures of the candidate run r60, which
-``record`` compared. These notes and the run records are committed after
-the release commit, and no input of the build changes with them.
+(``runs/r66_release.rst``). In the same checkout ``signoff run
+signoff/flinders_cov_handoff.toml --release`` gave ``SIGNOFF PASS``, and
+``make handoff``, ``make handoff-check``, ``make handoff-compare`` and
+``make chip-trial`` built and checked the views. ``runs/signoff.csv`` at the
+release commit holds the new configuration's figures of the candidate run
+r62, which ``record`` compared. These notes and the run records are
+committed after the release commit, and no input of the build changes with
+them.
 
-Release 1.5 (commit 4dab463, run r57), release 1.4 (commit 8c2332e, run
-r55), release 1.3 (commit 1460252, run r51), release 1.2 (commit 6818fd4,
-run r46), release 1.1 (commit d52217f, run r45) and release 1.0 (commit
-107c435, run r41) are superseded.
+Release 1.6 (commit 1c4b753, run r61), release 1.5 (commit 4dab463, run
+r57), release 1.4 (commit 8c2332e, run r55), release 1.3 (commit 1460252,
+run r51), release 1.2 (commit 6818fd4, run r46), release 1.1 (commit
+d52217f, run r45) and release 1.0 (commit 107c435, run r41) are
+superseded.
 
 2 Delivered views
 =================
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-input-held change's final database and layout stream. The integration notes (sections
-10 and 11) describe how each is written and what ``make handoff-check``
-holds it to.
+input-held change's final database and layout stream. The integration notes
+(sections 10 and 11) describe how each is written and what ``make
+handoff-check`` holds it to.
 
-.. table:: Views of release 1.6
+.. table:: Views of release 1.7
 
-   ===========================  ================================================
-   File                         Contents
-   ===========================  ================================================
-   ``flinders_cov.gds``         routed layout with fill and the SRAMs
-   ``flinders_cov.lef``         abstract with pins, obstructions and the
-                                TopMetal1 supply straps
-   ``flinders_cov.v``           flat netlist with scan chains and clock tree
-   ``flinders_cov_pins.csv``    pin order: pin, edge, layer and position
-   ``flinders_cov_slow.lib``    timing model, slow corner (1.08 V, 125 C)
-   ``flinders_cov_fast.lib``    timing model, fast corner (1.32 V, -40 C)
-   ``flinders_cov_slow.spef``   parasitics, slow corner
-   ``flinders_cov_fast.spef``   parasitics, fast corner
-   ``flinders_cov_func.sdc``    functional constraints
-   ``flinders_cov_shift.sdc``   scan shift constraints
-   ``flinders_cov_spares.csv``  spare list: group, name, cell, place, state
-                                and nets of every spare and tie cell
-   ===========================  ================================================
+   ============================  ================================================
+   File                          Contents
+   ============================  ================================================
+   ``flinders_cov.gds``          routed layout with filler cells and the SRAMs,
+                                 no metal or active fill
+   ``flinders_cov.lef``          abstract with pins and their antenna model,
+                                 obstructions and the TopMetal1 supply straps
+   ``flinders_cov_antenna.csv``  antenna figures of every signal pin, with the
+                                 chip wire that each input admits
+   ``flinders_cov.v``            flat netlist with scan chains and clock tree
+   ``flinders_cov_pins.csv``     pin order: pin, edge, layer and position
+   ``flinders_cov_slow.lib``     timing model, slow corner (1.08 V, 125 C)
+   ``flinders_cov_fast.lib``     timing model, fast corner (1.32 V, -40 C)
+   ``flinders_cov_slow.spef``    parasitics, slow corner
+   ``flinders_cov_fast.spef``    parasitics, fast corner
+   ``flinders_cov_func.sdc``     functional constraints
+   ``flinders_cov_shift.sdc``    scan shift constraints
+   ``flinders_cov_spares.csv``   spare list: group, name, cell, place, state
+                                 and nets of every spare and tie cell
+   ============================  ================================================
 
-``make handoff`` built the eleven views from the input-held layout of r61,
-and ``make handoff-check`` passed all 40 of its items, with both plain
-constraint files reading back without a warning. Beside the checks of
-release 1.5, it held the spare list's state and nets of every spare to the
-layout: 16 spare cells in use, 1,256 free and 424 tie cells. ``make
-handoff-compare`` found the LEF and the pin order equal, byte for byte, to
-those written by the same scripts from release 1.3's layout, so the
-abstract is unchanged and the Liberty models, netlist, parasitics and
-constraints are renewed. The Liberty models' setup arc of ``snap_valid``
-grows by about 0.65 ns, because that input now also feeds the flag through
-four gates (DR-63).
+``make handoff`` built the twelve views from the input-held layout of r66,
+and ``make handoff-check`` passed all 46 of its items, with both
+plain constraint files reading back without a warning. Beside the checks of
+release 1.6, it held every signal pin's antenna statements, and the gate
+and diffusion area of each to the sum of the kit's values over the pins on
+its net in the netlist. ``make handoff-compare`` found the pin order equal,
+byte for byte, and the LEF equal but for its antenna statements to those
+written by the same scripts from release 1.3's layout, so a chip floorplan
+made for releases 1.3 to 1.6 takes release 1.7 unchanged. ``make
+chip-trial`` passed all 11 of its items on the abstract (section 5).
 
 3 Targets and results
 =====================
 
 The table gives each target of the specification, and each goal of
-``signoff/flinders_cov_input_held.toml``, against the figure of the release
-run r61 on the input-held layout, with release 1.5's figure on its own
-layout in the same run beside it.
+``signoff/flinders_cov_handoff.toml``, against the figure of the release
+run r66 on release 1.6's layout. Release 1.6's own configuration gave the
+same timing, power and area in the same run.
 
-.. table:: Targets and results of release 1.6
+.. table:: Targets and results of release 1.7
 
-   =====================================  =====================  ============================  ====================
-   Target                                 Specification or goal  Release 1.6 (r61)             Release 1.5 (r61)
-   =====================================  =====================  ============================  ====================
-   Core clock, setup at slow (func)       7.272 ns, met;         +0.478 ns                     +0.478 ns
+   =====================================  =====================  ==============================
+   Target                                 Specification or goal  Release 1.7 (r66)
+   =====================================  =====================  ==============================
+   Core clock, setup at slow (func)       7.272 ns, met;         +0.478 ns
                                           goal 0.364 ns
-   Setup at typical and fast              met; goal 0.364 ns     +1.789, +2.479 ns             +1.789, +2.479 ns
-   Hold, every mode and corner            met; goal 0.030 ns     +0.058 ns at fast             +0.058 ns at fast
-   Shift mode, setup at slow              met; goal 0.364 ns     +2.400 ns                     +2.400 ns
-   Slew, capacitance and fanout           within limits          within, at every corner       within
-   Clock slew at typical                  150 ps; goal 135 ps    94.6 ps                       94.6 ps
-   Snapshot rate, balanced, 3 lanes       26 cycles              26.0, also on both netlists   26.0
-   Matrix stream                          312 cycles             312                           312
-   Bench, RTL and netlists                bit-exact              every run on the patched      every run
-                                                                 RTL, the resynthesized and
-                                                                 the final netlist
-   Coverage, lines and branches           90%                    99.82%, 98.42%                the same
-   Mutants, all and control               85%, 70%               100.0%, 90.0%                 the same
-   Static IR drop                         3% per rail            0.08% (0.91 mV)               0.08%
-   DRC (main rules), LVS, antennas        clean                  clean                         clean
-   Scan chains                            8                      8, all 12,400 functional      8, 12,400
-                                                                 flip-flops and the 3 spares
-                                                                 in use, shift simulated;
-                                                                 103 spares tied off
-   Cells added, removed, moved, resized   goal: exactly 0 each   0, 0, 0, 0                    1,696 added
-   Nets rerouted                          reported               44, only the change's nets    867
-   Masks changed                          reported               Metal1 to Metal4, Via1 to     --
-                                                                 Via3; Via4 and above held
-   Stage time                             reported               9 minutes (6 in r60)          12 minutes
-   Cell area                              goal: at most          1,470,802 um2                 1,470,802 um2
+   Setup at typical and fast              met; goal 0.364 ns     +1.789, +2.479 ns
+   Hold, every mode and corner            met; goal 0.030 ns     +0.058 ns at fast
+   Shift mode, setup at slow              met; goal 0.364 ns     +2.400 ns
+   Slew, capacitance and fanout           within limits          within, at every corner
+   Clock slew at typical                  150 ps; goal 135 ps    94.6 ps
+   Snapshot rate, balanced, 3 lanes       26 cycles              26.0, also on both netlists
+   Matrix stream                          312 cycles             312
+   Bench, RTL and netlists                bit-exact              every run on the patched RTL,
+                                                                 the resynthesized and the
+                                                                 final netlist
+   Coverage, lines and branches           90%                    99.82%, 98.42%
+   Mutants, all and control               85%, 70%               100.0%, 90.0%
+   Static IR drop                         3% per rail            0.08% (0.91 mV)
+   DRC, main and extra rules              clean                  862 rules, no marker
+   LVS, antennas                          clean                  clean
+   Cells added, removed, moved, resized   goal: exactly 0 each   0, 0, 0, 0
+   Nets rerouted                          goal: exactly 0        0, every layer unchanged
+   Cell area                              goal: at most          1,470,802 um2
                                           1,474,336 um2
-   Power, sustained workload, typical     goal: at most          115.1 mW                      115.1 mW
+   Power, sustained workload, typical     goal: at most          115.1 mW
                                           126.0 mW
-   =====================================  =====================  ============================  ====================
+   Antenna model of the abstract          every signal pin       278 of 278 pins
+   Chip trial                             every item             11 of 11
+   =====================================  =====================  ==============================
 
-The power is release 1.5's to within 0.1 mW. The goals are the input-held configuration's own, each with its
-reason in ``signoff/flinders_cov_input_held.toml``. They hold release 1.5's
-margins and require that the change add, remove, move and resize no cell.
-The held masks are checked by ``frozen`` with ``layers``, and the changed
-masks are listed by the project's ``make held-masks``.
+The goals are the configuration's own, each with its reason in
+``signoff/flinders_cov_handoff.toml``. They hold release 1.6's margins and
+require that nothing of the layout change.
 
 4 Timing margins
 ================
 
-The margins below are the sign-off command's, on its own extraction of the
-input-held layout with 5% derate and the specification's uncertainty, in both
-modes at each corner. The worst path of each is named by its start and
-end; ``runs/r61_paths.rst`` gives each path in full.
+The layout and its extraction are release 1.6's, so the margins are those
+of release 1.6, which r66 gave again on both configurations. The worst
+path of each mode, check and corner is listed below; ``runs/r61_paths.rst``
+gives each path in full.
 
-.. table:: Timing margins of release 1.6
+.. table:: Timing margins of release 1.7
 
    =====  ======  ==============  ============================================================
    Mode   Check   Corner          Margin and worst path
@@ -161,44 +158,88 @@ end; ``runs/r61_paths.rst`` gives each path in full.
    shift  hold    fast            +0.058 ns, matrix store word to matrix store word (scan chain)
    =====  ======  ==============  ============================================================
 
-The change leaves the worst paths of release 1.5 in place. Its own paths
-keep at least 1.212 ns of setup at slow (from ``snap_valid`` into the flag)
-and 0.189 ns of hold at fast (a new shift link), as listed in
-``runs/r60_input_held.rst``. The least setup margin of the block is still
-the saturation-flag ECO's path, from bank 2's loop select register through
-the loop's limit logic into the event register, and the least hold margin
-the matrix store's scan-chain path from word 26 to word 32 at the fast
-corner.
+With the kit's fill laid over the block and its metal timed as grounded
+wires (run r64), setup at slow falls to +0.444 ns and hold stays at
++0.058 ns or better, both within the goals (integration notes section 8.1).
 
 5 Checks
 ========
 
-The sign-off command's release run passed every check on all four
-layouts, among them the bench and gate-level simulation of every run on the
-synthesized and final netlists, coverage and mutants, equivalence (on the
-ECO's, the spares' and the input-held layouts against the resynthesized
-patched RTL of each), the frozen checks of each layout against the one
-before it, crossings, structure, placement, macros, power grid, routing,
-antennas, power, IR drop, DRC, LVS, the goals of each configuration and the
-record of the candidate runs. The project's own scripts passed on all four
-layouts: scan shift through all eight chains with the spare flip-flops
-counted apart, the four-state check of the control outputs after reset
-(with status bit 45 read through the ring on release 1.6's layout, and its
-self-test), and the table-reset check on the frozen and both patched RTLs.
-The spare reach check passed on release 1.5's layout and failed as it must
-with group g40 taken out, and the metal-only trial's ``frozen`` check
-passed with ``base_layers``.
+The sign-off command's release run passed every check on all five
+configurations, among them the bench and gate-level simulation of every run
+on the synthesized and final netlists, coverage and mutants, equivalence,
+the frozen checks of each layout against the one before it and of release
+1.6's layout against its own final database, crossings, structure,
+placement, macros, power grid, routing, antennas, power, IR drop, DRC with
+the extra rules on release 1.6's layout, LVS, the goals of each
+configuration and the record of the candidate runs. The project's own
+scripts passed on all four layouts: scan shift through all eight chains,
+the four-state check of the control outputs after reset (with status bit
+45 read through the ring, and its self-test), and the table-reset check on
+the frozen and both patched RTLs. The spare reach check, the mask list and
+the metal-only trial passed as in release 1.6.
 
-The following was not run. The kit's extra DRC rules and the density check
-are left out of the sign-off configurations, because with the extra rules
-the deck had not ended after 90 minutes on a stream of this block (run
-r11), and a release of a block of this size runs the main rules. The
-stricter antenna deck that counts only drivers on lower metals was not run.
-Flat timing across a hierarchy does not apply, since the block is the only
-level, and no planted fault is listed for the command's fault check.
+The priority of the sticky flags when an event and a clear meet in one
+cycle is now proved on the patched RTL (``make held-priority``, in
+continuous integration), and the proof fails as it must on a copy whose
+clear wins.
 
-6 Changes since release 1.5
+The chip trial (``make chip-trial``, run r65, again in r66) placed the
+abstract in a test top in OpenROAD. All 278 signal pins routed from the
+top's edge with no violation, and the routed top passed ``check_antennas``.
+A Metal2 wire of 1.1 times the length admitted by the smallest gate area
+(0.1092 um2) was flagged and one of 0.9 times was not, the kit's diode
+beside the pin cleared it, and with the pin's statements taken out the
+wire went unflagged. A long wire from an output into a chip buffer was
+flagged only without the output's diffusion area. The chip's TopMetal2
+straps of integration notes section 8 landed with a via on all 320
+crossings with a block strap of each net and on none of the other net.
+
+The following was not run. The stricter antenna deck that counts only
+drivers on lower metals was not run. The density rules ran only on the
+block alone, in a scratch configuration (runs r63 and r64), where they
+fail on Metal1 to Metal5, TopMetal1 and TopMetal2 unfilled and on Metal1 to
+Metal5 and TopMetal2 filled. Those figures are measurements for the chip,
+not a verdict. The extra rules were not run on the filled copy. Flat timing
+across a hierarchy does not apply, since the block is the only level, and
+no planted fault is listed for the command's fault check.
+
+6 Changes since release 1.6
 ===========================
+
+The layout, the function and the sources of releases 1.3 to 1.6 are
+unchanged, and ``make signoff`` still rebuilds their layouts exactly. The
+plan for the antenna model, the chip trial, the extra-rule run and the fill
+trial was reviewed by one reviewer who had no part in it and got only the
+requirements, the integration notes' sections on supplies, views and rules
+and the plan (DR-69 to DR-76). Each change below names the run that
+decided it.
+
+.. table:: Changes of release 1.7
+
+   ============================================================  ===========
+   Change                                                        Run
+   ============================================================  ===========
+   Configuration ``signoff/flinders_cov_handoff.toml``: release  r62, r66
+   1.6's layout with the kit's extra rules, frozen whole
+   against its final database written to DEF
+   Antenna model on every signal pin of the abstract, walked     r65, r66
+   layer by layer from the routed database, and the antenna
+   table view
+   ``make handoff-check`` holds the antenna model to the         r66
+   netlist and the kit's abstracts; two damaged-view cases,
+   also run in continuous integration on a two-pin case
+   ``make handoff-compare`` sets the antenna statements aside    r66
+   Chip trial of the abstract (``make chip-trial``)              r65, r66
+   Fill and density: the kit's fill on a copy of the stream,     r63, r64
+   its density, DRC, LVS and timing; integration notes
+   section 8.1 and rules 11 and 12
+   Proof of the sticky flags' set over clear, with a self-test   --
+   (DR-68)
+   ============================================================  ===========
+
+7 Changes from release 1.5 to 1.6
+=================================
 
 The function gains the input-held flag, and nothing else changes at the
 ports, in the ring or in the timing of any other status bit. Release 1.3's
@@ -217,7 +258,7 @@ Each change below names the run that decided it.
    Status bit 45 ``input_held``, sticky, set by a beat offered   r60, r61
    while both snapshot halves are full, cleared by
    ``clear_errors`` and a core reset (interface section 3.7)
-   The flag, bit 45 of the status holding register and of the   r60, r61
+   The flag, bit 45 of the status holding register and of the    r60, r61
    ring's copy wired from spare groups g03, g22 and g04 in
    metal only (specification section 5.2)
    The metal-only procedure holds the masks above a given        r58, r59,
@@ -234,7 +275,7 @@ Each change below names the run that decided it.
    and the configuration's lock and design
    ============================================================  ===========
 
-7 Changes from release 1.4 to 1.5
+8 Changes from release 1.4 to 1.5
 =================================
 
 The function, the ports, the ring, the timing of every status bit and the
@@ -270,7 +311,7 @@ names the run that decided it.
    The ECO stage time of r55 corrected to 17 minutes             r55
    ============================================================  ===========
 
-8 Changes from release 1.3 to 1.4
+9 Changes from release 1.3 to 1.4
 =================================
 
 The function gains the two saturation flags, and nothing else changes at
@@ -312,8 +353,8 @@ run that decided it.
    hole ends, and its worst table in ``make scaler-cycles``
    ============================================================  ===========
 
-9 Changes from release 1.2 to 1.3
-=================================
+10 Changes from release 1.2 to 1.3
+==================================
 
 The function, the interface and the latency are unchanged. The product
 lanes' RTL changed after freeze, with the same ports and latency. The
@@ -355,7 +396,7 @@ taken (runs p03 and p04), and so were stronger timing weights in global
 placement (p06). The lanes are still spread by the placer; the carry-save
 form took their paths out of the worst instead.
 
-10 Changes from release 1.1 to 1.2
+11 Changes from release 1.1 to 1.2
 ==================================
 
 The function, the model and the interface are unchanged. Each change below
@@ -384,7 +425,7 @@ and got only the requirements and those sections (DR-34 to DR-40).
    cells by level in ``make clock-report``
    ============================================================  ===========
 
-11 Changes from release 1.0 to 1.1
+12 Changes from release 1.0 to 1.1
 ==================================
 
 .. table:: Changes of release 1.1
@@ -408,7 +449,7 @@ and got only the requirements and those sections (DR-34 to DR-40).
    run of record
    ============================================================  ===========
 
-12 Open items
+13 Open items
 =============
 
 None stands in ``signoff/pending``. The following are known and left open.
@@ -447,9 +488,11 @@ None stands in ``signoff/pending``. The following are known and left open.
   bound of section 6.3, four wires run past the 200 um reach, and
   ``snap_valid`` now meets a register through four gates (specification
   section 5.2, DR-63, DR-64). The sign-off checks pass with each of them.
-- An event and a clear in one cycle are not told apart from later events
-  at the ports, so no bench run checks the RTL's priority in that cycle
-  (DR-68). ``equiv`` proves the layout equal to the RTL.
+- An event and a clear in one cycle are still not told apart from later
+  events at the ports by any bench run. The priority is proved on the
+  patched RTL (DR-68), with the clock gate read as a plain wire and the
+  asynchronous reset sampled at the clock, and ``equiv`` proves the layout
+  equal to that RTL.
 - The release 1.4 bench runs do not compare status bit 45, and the flag's
   expected value is hidden in the new runs wherever the case builder can't
   tell that the sender was held off.
@@ -460,3 +503,12 @@ None stands in ``signoff/pending``. The following are known and left open.
   a group's cells spread over up to 81 um. The reach is measured to the
   centre of each group's cells. The free routing tracks around the groups
   were not counted.
+- ``check_antennas`` at the chip reads neither the partial areas of the
+  abstract nor the layer named on its gate areas (DR-69). The chip must
+  keep each input's wire within the antenna table's figure by rule
+  (integration notes section 12, rule 11).
+- The block alone fails the kit's density rules on Metal1 to Metal5,
+  TopMetal1 and TopMetal2, and filled still on Metal1 to Metal5 and
+  TopMetal2 (runs r63, r64). The chip's fill and windows decide.
+- The timing with fill rests on grounded fill, which bounds setup. Hold is
+  taken as the worse of the unfilled and grounded runs (DR-74).

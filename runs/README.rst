@@ -44,7 +44,12 @@ its figures and r57's are the sign-off command's whole run of the spares'
 configuration. r58 to r60 are the input-held change (``make input-held``)
 on r57's layouts: r58's figures are the command's logic, layout and timing
 checks, r59 stopped in detailed routing, and r60's and r61's figures are
-the command's whole run of the input-held configuration.
+the command's whole run of the input-held configuration. r62 and r66 are
+the command's whole run of release 1.7's configuration on r61's and r66's
+input-held layout. The DRC count of r63 and r64 is the number of density
+rules broken by the block alone, unfilled and filled, and r64's timing is
+the command's timing run on the filled copy with the fill grounded. r65 is
+the chip trial, whose DRC count is the top's detailed router's.
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -116,6 +121,11 @@ r58    metal change        +0.478   0         +0.058       none        0      1,
 r59    metal change fails  none     none      none         none        none   1,470,802 + 720,269 (60.9%)
 r60    metal, sign-off     +0.478   0         +0.058       none        0      1,470,802 + 720,269 (60.9%)
 r61    make signoff        +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
+r62    extra rules         +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
+r63    density             none     none      none         none        12     1,470,802 + 720,269 (60.9%)
+r64    fill trial          +0.444   0         +0.060       none        11     1,470,802 + 720,269 (60.9%)
+r65    chip trial          none     none      none         0 edges     0      not read
+r66    make signoff        +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -243,6 +253,22 @@ r61    release run of release 1.6: one clean make signoff of      ``r61_release.
        the goals, the change's checks and the metal-only trial
        passed, views built, abstract and pin order equal to
        release 1.3's
+r62    the kit's extra rules on release 1.6's layout: 862 rules,  ``r62_extra_rules.rst``
+       no marker, 42 minutes of DRC; frozen keeps everything
+       against the final database as DEF; candidate of release
+       1.7
+r63    density of release 1.6's stream: Metal1 to Metal5,         ``r63_density.rst``
+       TopMetal1 and TopMetal2 under the kit's global minimum,
+       Activ met
+r64    the kit's fill on a copy: no rule but density broken, LVS  ``r63_density.rst``
+       clean, setup +0.444 ns with the fill grounded; the chip
+       may fill over the block
+r65    chip trial of the abstract: 278 pins routed clean, the     ``r65_chip_trial.rst``
+       antenna model read and judged, supply straps land
+r66    release run of release 1.7: one clean make signoff of      ``r66_release.rst``
+       542e487, all five configurations SIGNOFF PASS with
+       record and the goals, views built with the antenna model,
+       chip trial passed
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``
@@ -305,8 +331,10 @@ Die                            2417.76 x 1523.34 um
 ========================
 
 The whole sign-off runs are r18, r22, r28, r32 and r41 to r46, each by ``make
-signoff`` or its stages. The kit's extra DRC rules and the density check are
-left out of the sign-off configuration, and the stricter antenna deck was not
-run on any layout. Repair after detailed routing is made only in the ECO, on
+signoff`` or its stages. The kit's extra DRC rules are left out of the
+configurations of releases 1.3 to 1.6 and run on release 1.6's layout by
+release 1.7's (r62, r66). The density check runs only in the scratch
+configuration of the fill trial (r63, r64), and the stricter antenna deck
+was not run on any layout. Repair after detailed routing is made only in the ECO, on
 the sign-off command's parasitics. The slow and fast SRAM views are the
 kit's, so no figure here rests on a typical-only model.

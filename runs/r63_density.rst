@@ -100,17 +100,17 @@ timing --out build/signoff_fill_timing`` passed all 42 slack items.
 
 .. table:: Timing with grounded fill (r64) against release 1.6 (r61)
 
-   ===========  ==================  ==================
-   Mode, corner Setup (ns)          Hold (ns)
-                r61, r64            r61, r64
-   ===========  ==================  ==================
-   func slow    +0.478, +0.444      +0.226, +0.230
-   func typ     +1.789, +1.771      +0.123, +0.124
-   func fast    +2.479, +2.468      +0.058, +0.060
-   shift slow   +2.401, +2.377      +0.226, +0.230
-   shift typ    +4.288, +4.280      +0.123, +0.124
-   shift fast   +5.361, +5.356      +0.058, +0.060
-   ===========  ==================  ==================
+   ============  ==================  ==================
+   Mode, corner  Setup (ns),         Hold (ns),
+                 r61 and r64         r61 and r64
+   ============  ==================  ==================
+   func slow     +0.478, +0.444      +0.226, +0.230
+   func typ      +1.789, +1.771      +0.123, +0.124
+   func fast     +2.479, +2.468      +0.058, +0.060
+   shift slow    +2.401, +2.377      +0.226, +0.230
+   shift typ     +4.288, +4.280      +0.123, +0.124
+   shift fast    +5.361, +5.356      +0.058, +0.060
+   ============  ==================  ==================
 
 Grounded fill is pessimistic for setup. For hold it is no bound, because
 floating fill couples in series and a path can gain less delay than its

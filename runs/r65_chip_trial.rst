@@ -4,7 +4,9 @@ r65: chip trial of the abstract
 ``make chip-trial`` (``scripts/chip_trial.tcl``) tries the abstract as a
 chip team would, in OpenROAD with the kit's libraries. The run below took
 the abstract with the antenna model, written from release 1.6's database
-in the build of r61, and ran in 2 seconds.
+in the build of r61, and ran in 2 seconds. The release run r66 repeated it
+on the views of release 1.7, whose abstract is the same, with the same
+lines.
 
 The test top is 2,478.24 x 1,583.82 um with the block fixed at (30.24,
 30.24) in R0. The margin is a whole number of tracks in both directions, so

@@ -7,93 +7,119 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of run r61, the release run of release 1.6: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed, the three in use in red](runs/layout.png)
+![Routed layout of release 1.6, handed over again as release 1.7: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed, the three in use in red (run r61; run r66 builds the same layout)](runs/layout.png)
 
 ## Status
 
-Release 1.6 (commit 1c4b753, run r61) is the signed-off release. It is
-release 1.5 with the sticky status flag `input_held` in status bit 45, set
-when a snapshot beat is offered while both halves of the snapshot buffer
-are full, wired from the spare cells of groups g03, g22 and g04 in the
-metal and via masks alone: no cell added, removed, moved or resized, 44
-nets rerouted, the masks of Metal1 to Metal4 and Via1 to Via3 changed, and
-Via4, Metal5, TopVia1 and TopMetal1 held. Its release run, one `make
-signoff` in a clean checkout of commit 1c4b753 at seven threads, rebuilt
-release 1.3's layout, ran the saturation-flag ECO on it (release 1.4), the
-spare stage on that (release 1.5) and the input-held change on that
-(release 1.6), and gave `SIGNOFF PASS` for `signoff/flinders_cov.toml`,
-`signoff/flinders_cov_status.toml`, `signoff/flinders_cov_spares.toml` and
-`signoff/flinders_cov_input_held.toml`, each on its own layout, with
-`record`, `frozen`, `equiv` and every goal among the checks passed. The
-same run passed the project's scan-shift, four-state and table-reset
-checks, the spare reach check and its self-test, and the metal-only trial
-(`runs/r61_release.rst`). `signoff run
-signoff/flinders_cov_input_held.toml --release` gave `SIGNOFF PASS`, and
-`make handoff`, `make handoff-check` and `make handoff-compare` built the
-views and found the abstract and pin order equal to release 1.3's.
-`runs/signoff.csv` holds the figures of the candidate run r60, which
-`record` compared. Release 1.5 (commit 4dab463, run r57) and the releases
-before it are superseded.
+Release 1.7 (commit 542e487, run r66) is the signed-off release. Its layout
+is release 1.6's without a change: the kit's extra DRC rules, which a
+release of this size leaves out, found no marker on it, and
+`signoff/flinders_cov_handoff.toml` holds every cell, net, wire and via to
+release 1.6's final database. Release 1.7 adds to the hand-off an antenna
+model on every signal pin of the abstract, with a table of each pin's
+figures, a chip trial of the abstract in a test top, and the fill and
+density rules of integration notes sections 8.1 and 12, measured on a copy
+of the stream filled by the kit's filler. Its release run, one `make
+signoff` in a clean checkout of commit 542e487 at seven threads, rebuilt
+release 1.3's layout and the three changes on it (releases 1.4 to 1.6) and
+gave `SIGNOFF PASS` for `signoff/flinders_cov.toml`,
+`signoff/flinders_cov_status.toml`, `signoff/flinders_cov_spares.toml`,
+`signoff/flinders_cov_input_held.toml` and
+`signoff/flinders_cov_handoff.toml`, with `record`, `frozen`, `equiv` and
+every goal among the checks passed (`runs/r66_release.rst`). The same run
+passed the project's scan-shift, four-state and table-reset checks, the
+spare reach check, the mask list and the metal-only trial. `signoff run
+signoff/flinders_cov_handoff.toml --release` gave `SIGNOFF PASS`, and `make
+handoff`, `make handoff-check`, `make handoff-compare` and `make chip-trial`
+built and checked the views, and `.ci/run` in a clean clone with an empty
+`HOME` passed in 14 minutes. `runs/signoff.csv` holds the figures of the
+candidate run r62, which `record` compared. Release 1.6 (commit 1c4b753,
+run r61) and the releases before it are superseded.
 
 ## Targets and results
 
 The table gives each target of the specification, and each goal of
-`signoff/flinders_cov_input_held.toml`, against the figure of the release
-run r61 (commit 1c4b753) on the input-held layout, with release 1.5's figure
-in the same run on its own layout. Runs rNN, bNN, fNN and pNN are in
+`signoff/flinders_cov_handoff.toml`, against the figure of the release run
+r66 (commit 542e487) on release 1.6's layout, with release 1.6's figure of
+its own release run r61 beside it. Runs rNN, bNN, fNN and pNN are in
 `runs/README.rst`.
 
-| Target | Specification or goal | r61, release 1.6 | r61, release 1.5 |
+| Target | Specification or goal | r66, release 1.7 | r61, release 1.6 |
 |---|---|---|---|
 | Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make held-lanes2`) | 39.0 (`make eco-lanes2`) |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make held-lanes2`) | 39.0 |
 | Matrix stream | 312 cycles | 312 | 312 |
-| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the final netlist | the same, release 1.4's runs |
+| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the final netlist | the same |
+| Set over clear of the sticky flags | specification section 4.6 | proved on the patched RTL (`make held-priority`), and fails with the clear first | not checked |
 | Coverage, lines and branches | 90% | 99.82% lines, 98.42% branches | the same |
 | Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 109) | 100.0%, 90.0% |
 | Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.478 ns (func, slow, bank 2's event register) | +0.478 ns |
-| Setup at typical and fast, func | met | +1.789, +2.479 ns | +1.789, +2.479 ns |
+| Setup at typical and fast, func | met | +1.789, +2.479 ns | the same |
 | Setup, shift, slow | met | +2.400 ns | +2.400 ns |
 | Hold, every mode and corner | met; goal 0.030 ns | +0.058 ns (func and shift, fast) | +0.058 ns |
 | Clock slew at typical | 150 ps; goal 135 ps | 94.6 ps | 94.6 ps |
-| Flag paths, setup at slow | met | +1.212 ns (`snap_valid` to the flag), the rest over 3.6 ns (`runs/r60_input_held.rst`) | -- |
-| Cells added, removed, moved, resized | goal: exactly 0 each | 0, 0, 0, 0 | 1,696 added |
-| Nets rerouted | reported | 44, only the change's nets | 867 |
-| Masks changed | layers the change needs | Metal1 to Metal4, Via1 to Via3 (`make held-masks`); Via4 and above held by `frozen` | -- |
-| Stage time | reported | 9 minutes beside two sign-offs (6 alone in r60), against about 55 for the flow to release 1.3's layout | 12 minutes |
-| Spares: reach | every standard cell within 200 um of a complete group | on release 1.5's layout 191.4 um; on release 1.6's, 103 groups complete and 259.1 um at most (reported) | 191.4 um |
-| Scan chains shift | 8 chains | 8 of 8, all 12,400 functional flip-flops and the 3 spares in use on them (chains 0 and 7 at 1,681 and 670), 103 spares tied off | 8 of 8, 12,400 |
-| No control output unknown after reset | none | all known, status bit 45 read 0 through the ring | all known |
+| Cells added, removed, moved, resized; nets rerouted | goal: exactly 0 each | 0, 0, 0, 0; 0, every layer Metal1 to TopMetal2 unchanged (`frozen`) | 0, 0, 0, 0; 44 |
+| DRC, the kit's main and extra rules | clean | 862 rules, no marker; 42 minutes in r62 | main rules only, clean |
+| LVS, antennas | clean | pass | pass |
+| Density, the kit's rules, block alone | measured | Activ 35.7%, Metal1 to Metal5 8 to 29% (r63); with the kit's fill Metal1 to Metal5 21 to 29%, TopMetal1 32% (r64) | not run |
+| Timing with the kit's fill grounded | goals above | setup +0.444 ns, hold +0.060 ns (r64) | not run |
+| Antenna model of the abstract | every signal pin | 278 of 278, held to the netlist by `make handoff-check` | none |
+| Chip trial of the abstract | every item | 11 of 11 (`make chip-trial`): 278 pins routed clean, input flagged at 1.1x and cleared by a diode, values read, TopMetal2 straps on every like crossing | not run |
+| Scan chains shift | 8 chains | 8 of 8, 12,400 functional flip-flops and 3 spares in use (chains 0 and 7 at 1,681 and 670) | the same |
+| No control output unknown after reset | none | all known, status bit 45 read 0 through the ring | the same |
 | Cell area | goal: at most 1,474,336 um2 | 1,470,802 um2 | 1,470,802 um2 |
 | Placed cells | about 33,000 planned | 69,231 placed | 69,231 |
-| Global route, detailed route | no overflow, clean | 0 violations | the same |
-| DRC (main rules), LVS, antennas | clean | pass | pass |
 | Static IR drop | 3% per rail | 0.08% (0.91 mV) | 0.08% |
-| Power, sustained workload at typical | goal: at most 126.0 mW | 115.1 mW (leakage 0.022 mW) | 115.1 mW |
-| Hand-off abstract and pin order | equal to release 1.3's | equal (`make handoff-compare`) | equal |
+| Power, sustained workload at typical | goal: at most 126.0 mW | 115.1 mW | 115.1 mW |
+| Hand-off abstract and pin order | equal to release 1.3's | pin order equal; abstract equal but for its antenna statements (`make handoff-compare`) | equal |
 
 Flat timing across a hierarchy does not apply, because the block is the only
-level. The DRC run leaves out the kit's extra rules and the density check, as
-a release of a block of this size does (`[decks]` in the sign-off
-configurations). The goals are the project's own, set in
-`signoff/flinders_cov.toml` (release 1.3), `signoff/flinders_cov_status.toml`
-(release 1.4), `signoff/flinders_cov_spares.toml` (release 1.5) and
-`signoff/flinders_cov_input_held.toml` (release 1.6, the same margins) with
-their reasons. The clock slew bar of 135 ps is set there under `[limits]`,
-which the command accepts as a tighter bar. Releases 1.3's and 1.4's
-configurations passed in r61 too, on their own layouts.
+level. The density rules fail on the block alone, filled or not, and are a
+measurement here: a global density rule and the 800 um windows are judged on
+the chip (integration notes section 8.1). The goals are the project's own,
+set in `signoff/flinders_cov.toml` (release 1.3),
+`signoff/flinders_cov_status.toml` (release 1.4),
+`signoff/flinders_cov_spares.toml` (release 1.5),
+`signoff/flinders_cov_input_held.toml` (release 1.6) and
+`signoff/flinders_cov_handoff.toml` (release 1.7, release 1.6's margins)
+with their reasons. The clock slew bar of 135 ps is set there under
+`[limits]`, which the command accepts as a tighter bar. Releases 1.3's to
+1.6's configurations passed in r66 too, on their own layouts.
 
 ## Release
 
-`doc/release_notes.rst` gives what release 1.6 delivers, its release run,
-its margins at every corner and the changes since releases 1.5, 1.4, 1.3,
-1.2, 1.1 and 1.0, each with the run that decided it. `doc/integration.rst`
-gives how to use the views of release 1.6, status bit 45, the spare list
-and the spares in use. `make handoff` builds the views in `build/handoff`
-from the layout of the input-held change (flow variant `input_held`), and
-`make handoff-compare` holds its abstract and pin order to those of release
-1.3's layout. `HANDOFF_ODB` and `HANDOFF_GDS` name another layout, such as
-the spares' layout of release 1.5.
+`doc/release_notes.rst` gives what release 1.7 delivers, its release run,
+its margins at every corner and the changes since releases 1.6, 1.5, 1.4,
+1.3, 1.2, 1.1 and 1.0, each with the run that decided it.
+`doc/integration.rst` gives how to use the views of release 1.7, the
+antenna model and the chip wire that each input admits (section 10.5), the
+fill that the chip may lay over the block and the density it must make up
+(section 8.1), status bit 45, the spare list and the spares in use. `make
+handoff` builds the views in `build/handoff` from the layout of the
+input-held change (flow variant `input_held`), and `make handoff-compare`
+holds its abstract and pin order to those of release 1.3's layout.
+`HANDOFF_ODB` and `HANDOFF_GDS` name another layout, such as the spares'
+layout of release 1.5.
+
+## Hand-off additions of release 1.7
+
+The layout, sources and configurations of releases 1.3 to 1.6 stay as they
+are. `signoff/flinders_cov_handoff.toml` judges release 1.6's layout again
+with the kit's extra rules (`[decks] extra_rules = true`), and its `[frozen]`
+table keeps everything against release 1.6's final database written to DEF,
+since the command refuses a start that is the final database's own file
+(runs/r62). `scripts/handoff_antenna.py` writes the antenna model into the
+abstract, walking each pin's wires layer by layer, and `make handoff-check`
+holds its gate and diffusion areas to the netlist and the kit's abstracts.
+`make chip-trial` places the abstract in a test top in OpenROAD
+(`scripts/chip_trial.tcl`). `make fill-trial`, `make fill-odb` and `make
+fill-signoff` fill a copy of the stream with the kit's filler and judge its
+density, DRC, LVS and timing (`scripts/fill_trial.py`,
+`signoff/flinders_cov_fill.toml`); the release stream stays unfilled. `make
+held-priority` proves the set-over-clear priority of the sticky flags on the
+patched RTL (`eco/input_held/priority.sv`). The plan was reviewed as DR-69
+to DR-76, and the run records are `runs/r62_extra_rules.rst`,
+`runs/r63_density.rst` (r63 and r64) and `runs/r65_chip_trial.rst`.
 
 ## Input-held flag
 
@@ -185,13 +211,18 @@ holds 53 fewer registers and a quarter less area (run r48).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the early sign-off, constraint and floorplan checks, the saturation-flag ECO's cases, patched model tests, two-lane runs and `signoff run --only lock,design,bench`, the spares' configuration's `signoff run --only lock,design`, and the input-held flag's cases, patched model tests and `signoff run --only lock,design` |
+| `make ci` | the test command: cases, model tests, two-lane bench, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with the early sign-off, constraint and floorplan checks, the saturation-flag ECO's cases, patched model tests, two-lane runs and `signoff run --only lock,design,bench`, the spares' configuration's `signoff run --only lock,design`, the input-held flag's cases, patched model tests and `signoff run --only lock,design`, the proof of the flags' priority with its self-test, release 1.7's configuration's `signoff run --only lock,design` and the hand-off check's antenna cases |
 | `make bench` | the bench on the RTL with Verilator, every run |
 | `make place` | synthesis, floorplan and placement, with timing in `build/flow/reports` |
 | `make gds` | the flow to the routed database and its layout stream |
-| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), the spare stage on that (release 1.5's layout) and the input-held change on that (release 1.6's layout), `signoff run` in full of each configuration on its layout as soon as it is built, the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, the reach report, mask list and four-state status-bit check of release 1.6, and the metal-only trial |
-| `make handoff`, `make handoff-check` | GDS, LEF, Liberty (slow, fast), netlist, SPEF, SDC, pin order and spare list in `build/handoff`, and their check |
-| `make handoff-compare` | the LEF and pin order of the hand-off's layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start` |
+| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), the spare stage on that (release 1.5's layout) and the input-held change on that (release 1.6's layout), `signoff run` in full of each configuration on its layout as soon as it is built, release 1.6's layout with the kit's extra rules (release 1.7), the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, the reach report, mask list and four-state status-bit check of release 1.6, and the metal-only trial |
+| `make handoff`, `make handoff-check` | GDS, LEF with antenna model, antenna table, Liberty (slow, fast), netlist, SPEF, SDC, pin order and spare list in `build/handoff`, and their check |
+| `make handoff-compare` | the LEF and pin order of the hand-off's layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start`, antenna statements set aside |
+| `make handoff-antenna-selftest` | the hand-off check's antenna items on a two-pin case, undamaged and with its values taken out or changed |
+| `make chip-trial` | the abstract (`CHIP_TRIAL_LEF`, default the hand-off's) in a test top: routing of every pin, antenna cases and the chip's TopMetal2 straps |
+| `make handoff-frozen`, `make handoff-function` | release 1.6's final database as DEF, the start of release 1.7's `frozen`, and `signoff run --only lock,design` of release 1.7's configuration |
+| `make fill-trial`, `make fill-odb`, `make fill-signoff` | the kit's filler on a copy of release 1.6's stream, its metal as grounded wires in a copy of the database, and the density, DRC, LVS and timing of both |
+| `make held-priority`, `make held-priority-selftest` | the proof that an event wins over a clear in one cycle for the sticky flags, and the proof failing on a copy of the RTL whose clear wins |
 | `make table-reset` | no asynchronous reset reaches a table macro's inputs |
 | `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), written as the flow variant `eco` |
 | `make eco-sources` | the saturation-flag ECO's patches (`eco/status_flags/*.patch`) applied to a copy of the RTL, bench and model in `build/eco_src` |
@@ -230,8 +261,8 @@ the signed-off layout is rebuilt at seven.
 interface, design review, integration notes) and the run records in `runs/`.
 
 Tools the project needs: the `signoff` sign-off command, OpenROAD and
-OpenROAD-flow-scripts, Yosys, Verilator, KLayout, Python 3 with pytest, and
-the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
+OpenROAD-flow-scripts, Yosys, SymbiYosys, Verilator, KLayout, Python 3 with
+pytest, and the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 ## Open
 
@@ -276,9 +307,11 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   meets a register through four gates, which lengthens its setup arc in
   the Liberty models by about 0.65 ns (section 5.2, DR-63, DR-64). Every
   sign-off check passes with them.
-- An event and a clear in one cycle are not told apart from later events
-  at the ports, so no bench run checks the RTL's priority in that cycle
-  (DR-68); `equiv` proves the layout equal to the RTL. The release 1.4
+- An event and a clear in one cycle are still not told apart from later
+  events at the ports by any bench run. The priority is proved on the
+  patched RTL instead (`make held-priority`, DR-68), and `equiv` proves the
+  layout equal to that RTL. The proof reads the clock gate as a plain
+  wire and samples the asynchronous reset at the clock. The release 1.4
   bench runs do not compare status bit 45, and the new runs hide it
   wherever the case builder can't tell that the sender was held off.
 - On release 1.6's layout 523 standard cells lie farther than 200 um from
@@ -293,5 +326,16 @@ the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off.
   route (r35 to r38).
 - The RTL's cell count is about 1.5 times the planned 33,000; `make
   cell-table` gives the counts by kind at each stage.
-- Not run: the kit's extra DRC rules, the density check and the stricter
-  antenna deck (see the release notes, section 5).
+- The block alone fails the kit's density rules on Metal1 to Metal5,
+  TopMetal1 and TopMetal2, and with the kit's fill still on Metal1 to
+  Metal5 and TopMetal2 (runs r63, r64). These are measurements: the chip's
+  fill and windows decide (integration notes section 8.1).
+- Timing with fill rests on a bound: the extractor reads no fill shapes,
+  so the fill's metal was timed as grounded wires, which bounds setup;
+  hold is taken as the worse of the unfilled and grounded runs (DR-74).
+- `check_antennas` at the chip reads neither the partial areas of the
+  abstract nor the layer of its gate areas (DR-69), so the chip must keep
+  the antenna table's figure by rule (integration notes section 12). The
+  chip trial did not check the design rules of its hand-laid case wires.
+- Not run: the stricter antenna deck, and the extra rules on the filled
+  copy (see the release notes, section 5).
