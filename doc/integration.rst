@@ -90,7 +90,8 @@ Uncertainty is 0.22 ns for setup and 0.05 ns for hold in both modes, and a
 derate of 0.95 (early) and 1.05 (late) applies to every cell and net. The
 status copy between the clocks repeats every six ring cycles only while six
 core periods fit in one ring period (specification, section "Status copy").
-``ring_clk`` is constrained at 20 MHz and must not run faster.
+``ring_clk`` is constrained at 20 MHz and must not run faster. It may stop
+between any two edges.
 
 Each clock has its own tree inside the block, and the core clock's root
 buffer is placed at its port. The port budgets of section 4 count from the mean clock arrival at the
@@ -921,6 +922,7 @@ The chip must meet the following rules.
    the models assume both, and the macros are disabled while ``scan_en`` is
    high.
 2. Run ``clk`` at 137.5 MHz and ``ring_clk`` at no more than 20 MHz.
+   ``ring_clk`` may stop between any two edges.
 3. Drive ``rst_n`` low for at least 3 rising edges of ``clk`` with ``clk``
    running, and ``ring_rst_n`` low for at least 2 rising edges of
    ``ring_clk``. Start no ring operation before the 3rd rising edge of

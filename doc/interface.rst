@@ -101,7 +101,8 @@ matrix carries it.
 
 Matrices are sent in the order in which their final snapshots were issued,
 which is the order in which those snapshots were stored. With ``mat_ready``
-held high, the beats of one matrix follow on consecutive cycles.
+held high, the beats of one matrix follow on consecutive cycles. A core reset
+ends a matrix in flight, and the next matrix starts at row 0, column group 0.
 
 1.3 Control ring
 ----------------
@@ -202,7 +203,8 @@ packed into the 256 words.
 
 Each context ``x`` has a configuration number ``cfg[x]``, a length code
 ``len[x]`` and a starting count ``start[x]``. Length codes 0 to 4 give a period
-of ``2^len`` snapshots, and codes 5 to 7 act as 4. The starting count is loaded
+of ``2^len`` snapshots, and codes 5 to 7 act as 4 and read back as written.
+The starting count is loaded
 only when the enable rises. A context whose start is not 0 then runs a short
 first period, which sends no matrix, and its later periods start at count 0
 (the specification, section 4.1).
@@ -243,7 +245,8 @@ The fields of each segment are given below, counted from the segment's bit 0.
    34       ``err_slot``        sticky: slot or bank out of range
    35       ``err_refused``     sticky: table write or update refused
    36       ``reset_seen``      a core reset has occurred since the last update
-   40:37    ``in_use``          configurations in use (section 3.5)
+   40:37    ``in_use``          configurations in use, bit 37+c for
+                                configuration c (section 3.5)
    41       ``enabled``         the engine's enable
    42       ``status_valid``    1 in every status copy, 0 before the ring's first
                                 copy after a ring reset
@@ -270,10 +273,10 @@ The fields of each segment are given below, counted from the segment's bit 0.
    =======  ==========  ==========================================================
 
 On capture, the access segment returns the last access: bits 1:0 hold 0 (no
-access since the core reset), 1 (done) or 2 (refused), and the table, address
-and data fields hold that access's table, address and word (read data for a
-read, the written word for a write, zero-filled above bit 31 for the weight
-table).
+access, section 3.3), 1 (done) or 2 (refused), and the table, address and
+data fields hold that access's table, address and word (read data for a
+read, the word of the write for a write, done or refused, zero-filled above
+bit 31 for the weight table).
 
 .. table:: Control segment
 
@@ -322,22 +325,27 @@ handshake with two-flop synchronizers, the update handshake. ``busy`` is high
 from the update until the ring has seen the acknowledge fall. The core
 handles a request as follows.
 
-1. It waits for a boundary between two snapshot issues, and holds the next
-   issue there for two cycles.
-2. In the first of these cycles it performs the table access of the update,
+1. It sees the request at the third rising edge of ``clk`` after the update
+   edge (the fourth when the synchronizer resolves late), and from then
+   starts no issue until the update has applied. It waits for a boundary
+   between two snapshot issues, and holds the next issue there for three
+   cycles.
+2. In the second of these cycles it performs the table access of the update,
    records it as the last access, and applies the control, configuration and
    context fields, all at once.
 3. It raises the acknowledge, and lowers it once the request has fallen.
 
 The access fields show this update's own access. An update whose command is
-none leaves the last access as it was. A sticky error set by the update
+none leaves the last access as it was, except the first update after a core
+reset, which sets the access segment to zero. A sticky error set by the update
 itself (a refused write), or by an event in its cycle, stays set even when
 the update clears the errors, and shows in the status copies that follow. An
 enable that rises takes the start counts of the same update. An enable that
 falls stops only the input: stored snapshots are still issued, and running
-periods stay running. If a ring reset withdraws the request before the core
-has applied it, nothing of the update is applied and no acknowledge is
-raised. An update applies to every snapshot issued after it, and to no
+periods stay running. A snapshot partly received when the enable falls is
+kept, and its later beats are accepted once the enable rises again. If a
+ring reset withdraws the request before the core has applied it, nothing of
+the update is applied and no acknowledge is raised. An update applies to every snapshot issued after it, and to no
 snapshot before it. The host can read the read-back segments only through an
 update followed by a capture, so the values read are never torn.
 
@@ -362,7 +370,8 @@ given below.
        the capture edge.
    * - At the 3rd to 5th rising edge of ``ring_clk`` after ``ring_rst_n``
        rises
-     - Zero, with ``status_valid`` 0.
+     - Bits 45:0 zero, with ``status_valid`` 0. ``busy`` and ``lost`` as in
+       steady operation.
    * - At the 6th to 11th edge after ``ring_rst_n`` rises
      - A whole copy, which can be older than the ring reset.
    * - From the 12th edge after ``ring_rst_n`` rises
@@ -445,7 +454,7 @@ A core reset clears both flags and every event in the bank and scaler
 pipelines, so no value limited before the reset sets a flag after it. A
 capture then reads the flags as given for ``reset_seen`` in section 3.4. A
 ring reset leaves the flags set in the core. Captures at the 3rd to 5th ring
-edge after it read zero status, those at the 6th to 11th edge a whole copy
+edge after it read zero in bits 45:0, those at the 6th to 11th edge a whole copy
 that can be older than the ring reset, and those from the 12th edge on the
 flags as in steady operation.
 
@@ -522,8 +531,8 @@ cycle ``u`` or later sets it again at the end of its cycle, so an event in
 the update's own cycle stays set. No half is released in the cycle in which
 an update applies, so a sender that keeps its beat offered in cycle ``u`` is
 still held back in ``u+1``, and the flag reads 1 after such an update. An
-update that takes the boundary at the end of a snapshot's issue applies in
-the cycle after that snapshot's half is released, so a hold that ended with
+update that takes the boundary at the end of a snapshot's issue applies
+after that snapshot's half is released, so a hold that ended with
 the release is cleared. The status copies show the change as for any change
 of status (section 3.4).
 
@@ -534,7 +543,7 @@ A core reset clears the flag and empties both halves, so no beat offered
 during the reset or after it sets the flag until two snapshots are stored
 again. A capture then reads the flag as given for ``reset_seen`` in section
 3.4. A ring reset leaves the flag set in the core. Captures at the 3rd to
-5th ring edge after it read zero status, those at the 6th to 11th edge a
+5th ring edge after it read zero in bits 45:0, those at the 6th to 11th edge a
 whole copy that can be older than the ring reset, and those from the 12th
 edge on the flag as in steady operation.
 
@@ -581,14 +590,15 @@ same outputs.
    * - ``ring_capture``, ``ring_shift`` and ``ring_update`` at one edge
      - Capture takes precedence over shift, and shift over update.
    * - A core reset against a pending update
-     - The update is applied after the reset ends.
+     - The update is applied after the reset ends, again if the core applied
+       it before the reset, and ``reset_seen`` then reads 0.
    * - A ring reset against a pending update
      - The core copies the whole update or none of it.
    * - A core reset against a status copy
      - A copy taken in the clock cycle in which ``rst_n`` falls can mix
        values from before and after the reset. The next copy is whole.
    * - A ring reset against a status copy
-     - Status reads zero, with ``status_valid`` 0, until the ring's first
+     - Status bits 45:0 read zero, with ``status_valid`` 0, until the ring's first
        copy, which can hold status from before the ring reset.
    * - A core reset against a partly received snapshot
      - The partial snapshot is discarded. After the engine is enabled again,
@@ -609,7 +619,7 @@ same outputs.
      - Both flags are cleared, and no value limited before the reset sets a
        flag after it.
    * - A ring reset with a saturation flag set
-     - The flag stays set in the core. Status reads zero until the ring's
+     - The flag stays set in the core. Status bits 45:0 read zero until the ring's
        first copy, and every capture from the 12th ring edge after the
        reset shows the flag (section 3.4).
    * - A beat offered while both halves are full, against an update with

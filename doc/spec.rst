@@ -121,7 +121,7 @@ behaviour of each reset alone is given in the table below.
    Cleared at once           snapshot buffer, issue sequencer, context       ring shift registers (``ring_so`` low),
                              states, product and bank pipelines, raw         update request, ``lost``, status
                              buffer, matrix store and streamer, counters,    acknowledge, ring side status register
-                             sticky errors, saturation flags and their       (status reads zero)
+                             sticky errors, saturation flags and their       (bits 45:0 read zero)
                              event registers, input-held flag, engine
                              enable, core side of the update handshake;
                              ``snap_ready`` and ``mat_valid`` low;
@@ -227,8 +227,8 @@ before it, or after power-up whatever ``status_hold`` powered up with. A copy
 taken in the clock cycle in which ``rst_n`` falls can mix values from before
 and after that reset, because the reset clears the live status
 asynchronously while ``status_hold`` may be loading. The next copy is whole.
-A ring reset clears ``status_copy``, so a capture reads zero status, with
-``status_valid`` low, until the ring's first copy.
+A ring reset clears ``status_copy``, so a capture reads zero in status bits
+45:0, with ``status_valid`` low, until the ring's first copy.
 
 The refresh interval follows from the synchronizer latencies. A two-flop
 synchronizer passes a level to its domain's logic at the third rising edge
@@ -271,7 +271,7 @@ The bound holds in steady operation. Around the resets it holds as follows.
   the reset fell. By then the core has answered the cleared acknowledge and
   holds its request high, so the synchronizer takes it at edges 3 and 4 and
   the first copy is taken at edge 5. Captures at
-  edges 3 to 5 read zero status. The first copy holds ``status_hold`` as the
+  edges 3 to 5 read zero in bits 45:0. The first copy holds ``status_hold`` as the
   core last loaded it, which can be older than the ring reset, since the
   core waits in the request state for as long as the ring is held. The copy
   at edge 11 is fresh, and the bound holds for every capture from edge 12 on.
@@ -685,9 +685,10 @@ about 20 snapshots with three lanes, or 14 with two.
 
 A snapshot takes ``max(count[cfg], 2)`` issue cycles, which is the busiest
 bank's share of its products when the schedule is packed. With a balanced
-configuration of 78 products this is 26 cycles (39 with two lanes). An update
-takes two issue cycles between snapshots, and it is served ahead of a waiting
-snapshot. A matrix streams in 312 cycles with
+configuration of 78 products this is 26 cycles (39 with two lanes). With
+counts of 0 to 4 the input sets the rate: 3, 3, 3.5, 4 and 4.5 cycles a
+snapshot. An update takes three issue cycles between snapshots, and it is
+served ahead of a waiting snapshot. A matrix streams in 312 cycles with
 ``mat_ready`` high, so contexts whose period ends average at least 12
 snapshots apart do not slow the input.
 
