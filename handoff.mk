@@ -31,10 +31,14 @@ HANDOFF_LIBERTY_slow := $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib 
 HANDOFF_LIBERTY_fast := $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-# The kit's extraction rules hold one model (index 0) and no minimum or
-# maximum variant of it, so both corners are extracted with that model
+# The kit's extraction rules hold one nominal model (index 0). Sign-off
+# scales every capacitance of that model by the spread of the kit's other
+# rule sets, 1.12 at the slow corner and 0.88 at the fast one, and so do the
+# views, to carry the parasitics that each corner was signed off with.
 HANDOFF_RCX_MODEL_slow := 0
 HANDOFF_RCX_MODEL_fast := 0
+HANDOFF_CAP_SCALE_slow := 1.12
+HANDOFF_CAP_SCALE_fast := 0.88
 
 # ------------------------------------------------------------------------------
 # Views
@@ -103,13 +107,14 @@ $(HANDOFF_DIR)/flinders_cov_%.spef: $(HANDOFF_DATABASE) scripts/handoff_spef.tcl
 	esac
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_ODB=$< HANDOFF_OUT=$@.tmp HANDOFF_CORNER=$* HANDOFF_EXTRACTION=$(HANDOFF_EXTRACTION) \
-	  HANDOFF_RCX_MODEL=$(HANDOFF_RCX_MODEL_$*) HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" \
+	  HANDOFF_RCX_MODEL=$(HANDOFF_RCX_MODEL_$*) HANDOFF_CAP_SCALE=$(HANDOFF_CAP_SCALE_$*) \
+	  HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" \
 	  $(HANDOFF_OPENROAD) scripts/handoff_spef.tcl \
 	  > $(HANDOFF_LOGS)/spef_$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/spef_$*.log; exit 1; }
 	mv $@.tmp $@
 
 $(HANDOFF_DIR)/flinders_cov_%.lib: $(HANDOFF_DIR)/flinders_cov_%.spef $(HANDOFF_DATABASE) \
-                                   scripts/handoff_liberty.tcl constraints/func.sdc
+                                   scripts/handoff_liberty.tcl scripts/handoff_model_sdc.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF_LOGS)
 	HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_OUT=$@.tmp HANDOFF_CORNER=$* HANDOFF_SPEF=$< \
 	  HANDOFF_SDC=constraints/func.sdc HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" \
@@ -161,9 +166,37 @@ HANDOFF_LAYOUT := $(HANDOFF_LOGS)/layout.txt
 $(HANDOFF_LAYOUT): $(HANDOFF_DATABASE) scripts/handoff_layout.tcl flow/setup.tcl
 	$(call handoff_database_script,layout)
 
-handoff-check: $(HANDOFF_LAYOUT)
+# The models' arcs are held to the sign-off's timing of the same arcs, on
+# the command's own copy of the layout and its parasitics. Release 1.7's
+# configuration judges release 1.6's layout, so no other layout has them.
+HANDOFF_SIGNOFF        := build/handoff_signoff
+HANDOFF_SIGNOFF_LAYOUT := $(abspath $(HELD_RESULTS)/6_final.odb)
+HANDOFF_SIGNOFF_slow   := slow_1p08V_125C
+HANDOFF_SIGNOFF_fast   := fast_1p32V_m40C
+HANDOFF_ARCS           := $(HANDOFF_LOGS)/signoff_arcs_slow.txt $(HANDOFF_LOGS)/signoff_arcs_fast.txt
+
+$(HANDOFF_SIGNOFF)/extracted: $(HANDOFF_DATABASE)
+	@test "$(HANDOFF_DATABASE)" = "$(HANDOFF_SIGNOFF_LAYOUT)" || \
+	  { echo "$(HANDOFF_CONFIG) judges $(HANDOFF_SIGNOFF_LAYOUT), not $(HANDOFF_DATABASE)"; exit 1; }
+	@mkdir -p $(HANDOFF_LOGS)
+	signoff run $(HANDOFF_CONFIG) --only parasitics --out $(HANDOFF_SIGNOFF) > $(HANDOFF_LOGS)/signoff_parasitics.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_LOGS)/signoff_parasitics.log; exit 1; }
+	touch $@
+
+$(HANDOFF_LOGS)/signoff_arcs_%.txt: $(HANDOFF_SIGNOFF)/extracted scripts/handoff_arcs.tcl scripts/handoff_model_sdc.tcl \
+                                    constraints/func.sdc
+	HANDOFF_SIGNOFF_ODB=$(HANDOFF_SIGNOFF)/layout/final.odb \
+	  HANDOFF_SIGNOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_SIGNOFF_$*).spef \
+	  HANDOFF_CORNER=$* HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$*)" HANDOFF_SDC=constraints/func.sdc \
+	  HANDOFF_ARC_CLOCK=core_clk HANDOFF_ARC_OUTPUT=mat_valid HANDOFF_ARC_INPUT='snap_data[0]' \
+	  HANDOFF_OUT=$@.tmp \
+	  $(HANDOFF_OPENROAD) scripts/handoff_arcs.tcl > $(HANDOFF_LOGS)/signoff_arcs_$*.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_LOGS)/signoff_arcs_$*.log; exit 1; }
+	mv $@.tmp $@
+
+handoff-check: $(HANDOFF_LAYOUT) $(HANDOFF_ARCS)
 	@status=0; \
-	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT) || status=1; \
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT) --arcs $(HANDOFF_LOGS) || status=1; \
 	for mode in func shift; do \
 	  HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_SDC=$(HANDOFF_DIR)/flinders_cov_$$mode.sdc \
 	    $(HANDOFF_OPENROAD) scripts/handoff_read_sdc.tcl > $(HANDOFF_LOGS)/read_$$mode.log 2>&1 || status=1; \
@@ -175,8 +208,8 @@ handoff-check: $(HANDOFF_LAYOUT)
 # The check must fail on each damaged copy of the views
 HANDOFF_BAD := build/handoff_test/bad
 
-handoff-check-selftest: $(HANDOFF_LAYOUT)
-	$(PYTHON_EXE) scripts/handoff_selftest.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT) $(HANDOFF_BAD)
+handoff-check-selftest: $(HANDOFF_LAYOUT) $(HANDOFF_ARCS)
+	$(PYTHON_EXE) scripts/handoff_selftest.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT) $(HANDOFF_BAD) $(HANDOFF_LOGS)
 
 # The antenna cases need only an abstract and a netlist, so continuous
 # integration runs them on a two-pin case

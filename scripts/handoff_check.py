@@ -46,6 +46,11 @@ EDGE_RULE = [
 # slow model's at most
 FAST_TO_SLOW_LIMIT = 0.8
 
+# A model's arcs against the sign-off's timing of the same arcs. Both are
+# timed on the same wires, so they agree to about 1 ps; the capacitance
+# spread of the corners alone moves these arcs by 26 ps or more.
+ARC_TOLERANCE_NS = 0.005
+
 # Coordinates are written to the nanometre
 TOLERANCE_UM = 0.0015
 
@@ -398,6 +403,94 @@ def check_liberty_ports(folder, corner):
     failures += [(name, "marked as clock, but no clock enters there") for name, pin in sorted(pins.items())
                  if pin.attributes.get("clock") == "true" and name not in clocks]
     check_items(f"liberty_clocks_{corner}", failures, f"clock pins {', '.join(sorted(clocks))}")
+
+
+# The sign-off's timing of an arc is read as "ARC PIN RELATED KIND TABLE
+# VALUE", where KIND is max or min for a clock-to-output arc and setup or hold
+# for a constraint
+ARC_TYPES = {"max": "rising_edge", "min": "rising_edge", "setup": "setup_rising", "hold": "hold_rising"}
+IDEAL_EDGE = ("input_net_transition", "related_pin_transition", "constrained_pin_transition")
+LOAD = "total_output_net_capacitance"
+
+
+def axis_value(index, values, point):
+    # Linear between the two nearest points, and beyond the ends along the
+    # nearest two
+    if len(index) == 1:
+        return values[0]
+    upper = next((position for position, value in enumerate(index) if value >= point), len(index) - 1)
+    upper = min(max(upper, 1), len(index) - 1)
+    first, second = index[upper - 1], index[upper]
+    share = (point - first) / (second - first)
+    return values[upper - 1] + share * (values[upper] - values[upper - 1])
+
+
+def table_value(table, templates, load):
+    numbers = lambda text: [float(value) for value in text.replace(",", " ").split()]
+    template = templates.get(table.args[0], Group("lu_table_template", []))
+    variables = [template.attributes.get(f"variable_{axis}") for axis in (1, 2)]
+    indexes = [numbers(table.attributes.get(f"index_{axis}") or template.attributes.get(f"index_{axis}", ""))
+               for axis in (1, 2)]
+    values = numbers(table.attributes["values"])
+    points = []
+    for variable in variables:
+        if variable is None:
+            continue
+        if variable in IDEAL_EDGE:
+            points.append(0.0)
+        elif variable == LOAD:
+            points.append(load)
+        else:
+            raise ValueError(f"table {table.kind} has the unknown variable {variable}")
+    if not points:
+        return values[0]
+    if len(points) == 1:
+        return axis_value(indexes[0], values, points[0])
+    columns = len(indexes[1])
+    rows = [axis_value(indexes[1], values[row * columns:(row + 1) * columns], points[1])
+            for row in range(len(indexes[0]))]
+    return axis_value(indexes[0], rows, points[0])
+
+
+def sdc_output_load(path, port):
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*set_load\s+(?:-pin_load\s+)?([\d.eE+-]+)\s+(.*)$", line)
+        if match and re.search(rf"[{{\s]{re.escape(port)}[}}\s\]]", match.group(2) + " "):
+            return float(match.group(1))
+    raise ValueError(f"{path.name} sets no load on {port}")
+
+
+def check_signoff_arcs(folder, arcs_folder, corner):
+    library = parse_liberty(folder / f"{BLOCK}_{corner}.lib")
+    units = [group.attributes.get("capacitive_load_unit", "") for group in walk(library, "library")]
+    templates = {group.args[0]: group for group in walk(library, "lu_table_template")}
+    pins = {pin.args[0]: pin for pin in walk(liberty_cell(folder / f"{BLOCK}_{corner}.lib"), "pin")}
+    path = arcs_folder / f"signoff_arcs_{corner}.txt"
+    lines = [line.split() for line in path.read_text().splitlines() if line.strip()]
+    if not lines or any(len(line) != 6 or line[0] != "ARC" or line[3] not in ARC_TYPES for line in lines):
+        raise ValueError(f"{path.name} holds no arcs or an unparsed line")
+    if [unit.lower() for unit in units] != ["1,pf"]:
+        raise ValueError(f"capacitive_load_unit {units}, not 1 pF")
+
+    failures = []
+    shown = []
+    for _, pin, related, kind, table_kind, value in lines:
+        timings = [group for group in pins.get(pin, Group("pin", [])).groups if group.kind == "timing"
+                   and group.attributes.get("related_pin") == related
+                   and group.attributes.get("timing_type") == ARC_TYPES[kind]]
+        tables = [table for timing in timings for table in timing.groups if table.kind == table_kind]
+        if len(tables) != 1:
+            failures.append((f"{pin} {table_kind}", f"{len(tables)} tables of {ARC_TYPES[kind]} from {related}"))
+            continue
+        load = sdc_output_load(folder / f"{BLOCK}_func.sdc", pin) if table_kind.startswith("cell_") else 0.0
+        model = table_value(tables[0], templates, load)
+        difference = model - float(value)
+        shown.append(f"{pin} {table_kind} {model:.3f}/{float(value):.3f}")
+        if abs(difference) > ARC_TOLERANCE_NS:
+            failures.append((f"{pin} {table_kind}", f"model {model:.4f} ns, sign-off {float(value):.4f} ns,"
+                                                    f" {difference * 1000:+.1f} ps"))
+    check_items(f"liberty_signoff_{corner}", failures,
+                f"model/sign-off within {ARC_TOLERANCE_NS * 1000:.0f} ps: {', '.join(shown)}")
 
 
 # ------------------------------------------------------------------------------
@@ -753,6 +846,7 @@ def main():
     parser.add_argument("folder", type=Path, help="folder holding the views")
     parser.add_argument("layout", type=Path, nargs="?", help="pins and instances of the database, from handoff_layout.tcl")
     parser.add_argument("--antenna", action="store_true", help="check only the antenna model of the folder's LEF and netlist")
+    parser.add_argument("--arcs", type=Path, help="folder holding the sign-off's timing of the arcs at each corner")
     arguments = parser.parse_args()
     folder = arguments.folder
 
@@ -771,6 +865,10 @@ def main():
         guarded("liberty", check_liberty_pair, folder)
         for corner in CORNERS:
             guarded(f"liberty_{corner}", check_liberty_ports, folder, corner)
+            if arguments.arcs is None:
+                report("FAIL", f"liberty_signoff_{corner}", "no sign-off timing of the arcs given (--arcs)")
+            else:
+                guarded(f"liberty_signoff_{corner}", check_signoff_arcs, folder, arguments.arcs, corner)
         guarded("pins", check_pins, folder)
         guarded("layout_pins", check_pins_to_layout, folder, arguments.layout)
         guarded("lef", check_lef_layers, folder, arguments.layout)

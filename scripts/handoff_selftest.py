@@ -113,6 +113,7 @@ CASES = [
         (folder / f"{BLOCK}_slow.lib").read_text(), "mat_ready", pin_without_arcs)),
     ("liberty_clocks_fast", "_fast.lib", lambda folder: liberty_pin(
         (folder / f"{BLOCK}_fast.lib").read_text(), "clk", lambda pin: pin.replace("clock : true;", ""))),
+    ("liberty_signoff_slow", "_slow.lib", lambda folder: (folder / f"{BLOCK}_fast.lib").read_text()),
 ]
 
 
@@ -126,7 +127,7 @@ def main():
         views, work = (Path(argument) for argument in sys.argv[2:4])
         layout = None
     else:
-        views, layout, work = (Path(argument) for argument in sys.argv[1:4])
+        views, layout, work, arcs = (Path(argument) for argument in sys.argv[1:5])
     names = [path.name for path in sorted(views.glob(f"{BLOCK}*")) if path.is_file()]
     if len(names) < (2 if antenna else 11):
         print(f"FAIL handoff_selftest: {len(names)} views in {views} to start from")
@@ -158,7 +159,7 @@ def main():
             print(f"FAIL {expected}: {view.name} cannot be damaged: {error}")
             continue
 
-        arguments = [str(folder), "--antenna"] if antenna else [str(folder), str(layout)]
+        arguments = [str(folder), "--antenna"] if antenna else [str(folder), str(layout), "--arcs", str(arcs)]
         run = subprocess.run([sys.executable, str(CHECK)] + arguments, capture_output=True, text=True, timeout=600)
         (work / f"{expected}.log").write_text(run.stdout + run.stderr)
         caught = run.returncode != 0 and re.search(rf"^FAIL {expected}:", run.stdout, flags=re.M)

@@ -11,6 +11,11 @@ if {$::env(HANDOFF_EXTRACTION) eq "rcx"} {
 
   define_process_corner -ext_model_index $::env(HANDOFF_RCX_MODEL) $corner
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+  # The rules are nominal. Sign-off scales every capacitance for its corner,
+  # and the view carries the same values.
+  set scale $::env(HANDOFF_CAP_SCALE)
+  adjust_rc -cc_factor $scale -gndc_factor $scale
   write_spef $output
   file delete [[ord::get_db_block] getName].totCap
 } else {
