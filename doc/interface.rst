@@ -656,8 +656,8 @@ in with bit 0 first, ``N`` shifts at a time, followed by one update.
    update, so a context with a nonzero start sends its first matrix at the end
    of its second period.
 6. After a ring reset, the first capture, shift or update acts at the third
-   rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Status read before
-   the 12th edge can be zero or older than the ring reset.
+   rising edge of ``ring_clk`` after ``ring_rst_n`` rises. Status bits 45:0
+   read before the 12th edge can be zero or older than the ring reset.
 7. A core reset shows in polled status as ``reset_seen`` 1 and ``enabled`` 0.
    An update with ``enable`` at 1 enables the engine again and clears
    ``reset_seen``.
