@@ -15,7 +15,9 @@ asynchronous to each other. The chip has one instance.
 
 The block is signed off. Run r66, the release run of release 1.7 at commit
 542e487, passed under the sign-off command's release bars (section 9).
-Release 1.7 is release 1.6's layout without a change, with the kit's extra
+Release 1.8 (commit 8d31e72, run r68) issues release 1.7's views again from
+the same layout, with parasitics and timing models at the capacitance and
+derates with which each corner was signed off (section 10.1). Release 1.7 is release 1.6's layout without a change, with the kit's extra
 DRC rules run on it and an antenna model on the abstract's pins (section
 10.5). Release 1.6 is release 1.5's layout with the input-held flag wired from
 three spare groups in the metal and via masks alone (sections 5 and 11).
@@ -127,8 +129,9 @@ interface document, section "Host sequences".
                                                       discarded until one with ``snap_first`` high.
    ``ring_rst_n``    2 rising edges of ``ring_clk``   The first capture, shift or update acts at the
                                                       3rd rising edge of ``ring_clk`` after
-                                                      ``ring_rst_n`` rises. Status read before the
-                                                      12th edge can be zero or older than the reset.
+                                                      ``ring_rst_n`` rises. Status bits 45:0 read
+                                                      before the 12th edge can be zero or older
+                                                      than the reset.
    ================  ===============================  ================================================
 
 The third rising edge of ``clk`` inside the core reset is needed by the
@@ -529,13 +532,13 @@ figures on the layout are listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the final
 database, ``6_final.odb``, and the layout stream of the input-held change
 (release 1.6) from ``build/flow/results/ihp-sg13g2/flinders_cov/input_held``,
-and never runs the flow itself. The views of release 1.7 were built from
-that layout of run r66, and ``make handoff-check`` passed all 46 of its
+and never runs the flow itself. The views of release 1.8 were built from
+that layout in run r68, and ``make handoff-check`` passed all 48 of its
 items on them. ``make handoff-compare`` writes the abstract and the pin
 order of release 1.3's layout with the same scripts into
-``build/handoff_start``. It found the pin order equal to release 1.7's and
+``build/handoff_start``. It found the pin order equal to release 1.8's and
 the abstract equal but for the antenna statements, so a chip floorplan made
-for release 1.3 to 1.6 takes release 1.7 unchanged. The Liberty models'
+for release 1.3 to 1.7 takes release 1.8 unchanged. The Liberty models'
 setup arc of ``snap_valid`` is about 0.65 ns longer than release 1.5's
 (section 2). The files are listed below.
 
@@ -579,13 +582,23 @@ The two corners are built from the libraries below.
    ======  ==================================  ==========================  ==========================
    Corner  Cells                               SRAMs                       Extraction
    ======  ==================================  ==========================  ==========================
-   slow    ``sg13g2_stdcell_slow_1p08V_125C``  ``*_slow_1p08V_125C``       kit rules, model 0
-   fast    ``sg13g2_stdcell_fast_1p32V_m40C``  ``*_fast_1p32V_m55C``       kit rules, model 0
+   slow    ``sg13g2_stdcell_slow_1p08V_125C``  ``*_slow_1p08V_125C``       kit rules, C x 1.12
+   fast    ``sg13g2_stdcell_fast_1p32V_m40C``  ``*_fast_1p32V_m55C``       kit rules, C x 0.88
    ======  ==================================  ==========================  ==========================
 
-The kit's extraction rules hold a single model with no minimum or maximum
-variant of it. Both parasitic files are therefore extracted with that model,
-and they differ only in their header.
+The kit's extraction rules hold a single nominal model. Sign-off scales
+every capacitance of that model by 1.12 at the slow corner and 0.88 at the
+fast corner, the spread of the kit's other rule sets, and keeps its
+resistance. Both parasitic files carry these values, so they hold the
+capacitance with which each corner was signed off, and the models and plain
+constraints are written from them.
+
+Each model holds the timing that sign-off found at its corner, with the 5%
+derates of the constraints included: the slow model gives late arrivals and
+late data with an early capturing clock, for setup, and the fast model gives
+early arrivals and early data with a late capturing clock, for hold. The
+clock-to-output arcs of the fast model are therefore the earliest arrivals
+at each output, and its clock tree arcs take the early and late derates.
 
 10.2 How the views are written
 ------------------------------
@@ -609,8 +622,18 @@ too. OpenSTA can neither remove a driving cell nor replace it by an input
 transition, so ``set_driving_cell`` is set aside while the constraints are
 read, and every input is then given a transition of 0 ns.
 
+``write_timing_model`` leaves out timing derates. The same session
+therefore times every arc of the model again with the constraints' derates
+and without them, each input from an ideal edge of its own clock. A
+clock-to-output table is scaled by the ratio of the derated arrival to the
+plain one at the constraints' load of 10 fF, a clock tree table by the
+derate itself, and a setup or hold table is shifted by the change in the
+worst slack from the port. At the two arcs that the check holds to sign-off
+(section 10.3) the models then agree with sign-off to 1.1 ps (run r68).
+
 The parasitics are extracted by OpenRCX from the routed database with the
-kit's rules, as in the flow's final report. The plain constraints of each
+kit's rules, as sign-off extracts them, and every ground and coupling
+capacitance is then scaled for the corner (section 10.1). The plain constraints of each
 mode are read on the routed database with both corners and their parasitics
 loaded and the tree built, then written out by ``write_sdc``. They read back
 without a warning in a fresh session that lacks the project's constraint
@@ -659,6 +682,17 @@ following:
 * a clock-to-output table of the fast model reaches 80% of the slow one at
   the lightest load, the sign of a pair written in one session
 * the two models do not have the same clock-to-output arcs
+* at either corner, an arc of the model differs by more than 5 ps from the
+  sign-off's timing of the same arc: the clock-to-output arc of
+  ``mat_valid`` (late at slow, early at fast) at the constraints' load, and
+  the setup (slow) or hold (fast) arc of ``snap_data[0]`` from an ideal
+  edge. The reference is timed on the sign-off command's own copy of the
+  layout and its parasitics of that corner (``signoff run
+  signoff/flinders_cov_handoff.toml --only parasitics``), with the
+  functional constraints, their derates, propagated clocks and on-chip
+  variation as in sign-off, and the model's ideal input edges. Both are
+  timed on the same wires and agree to about 1 ps, while the corners'
+  capacitance spread alone moves these arcs by 26 ps or more.
 * a parasitic file lacks the design header or nets
 * a plain SDC sources a file, lacks a clock, or gives a warning when read
   back
@@ -700,6 +734,7 @@ that case undamaged.
    ``mat_ready`` an output in the fast model                   ``liberty_ports_fast``
    ``mat_ready`` without arcs in the slow model                ``liberty_timing_slow``
    ``clk`` not marked as a clock in the fast model             ``liberty_clocks_fast``
+   slow model replaced by the fast one                         ``liberty_signoff_slow``
    first spare in use listed as free                           ``spare_use``
    first two nets of the first spare in use swapped            ``spare_nets``
    ==========================================================  =========================
@@ -709,7 +744,9 @@ that case undamaged.
 
 The models hold the block's own delays only. The delay and transition of
 the chip's drivers at the block's inputs are timed at the chip level, and
-setup and hold at the inputs are given for an ideal edge.
+setup and hold at the inputs are given for an ideal edge. The models carry
+the block's derates already (section 10.1), so the chip must apply no
+derate of its own to the block's instance, or the block is derated twice.
 
 The models are written in functional mode, with ``test_mode`` and ``scan_en``
 held at 0, so those two ports carry no arcs. ``scan_in`` and ``scan_out``

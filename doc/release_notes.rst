@@ -1,13 +1,37 @@
 .. ============================================================================
-.. release_notes.rst  -  release 1.7 of the flinders-cov block
+.. release_notes.rst  -  release 1.8 of the flinders-cov block
 .. ============================================================================
 
 =========================
-flinders-cov release 1.7
+flinders-cov release 1.8
 =========================
 
 1 Release
 =========
+
+Release 1.8 issues the views of release 1.7 again, built from the same
+signed-off layout. Its parasitic files now carry the capacitance with which
+sign-off timed each corner, the kit's nominal extraction scaled by 1.12 at
+slow and 0.88 at fast, and its Liberty models the sign-off's 5% derates:
+late timing at the slow corner and early timing at the fast corner. The
+views of release 1.7 had neither. Against the sign-off's timing of the same
+arcs, their slow model gave ``clk`` to ``mat_valid`` 233 ps early and the
+setup of ``snap_data[0]`` 113 ps short, and their fast model gave ``clk``
+to ``mat_valid`` 100 ps late and the hold of ``snap_data[0]`` 47 ps short,
+so they were optimistic for setup at slow and for hold at fast (run r67).
+The models of release 1.8 agree with sign-off to 1.1 ps on those arcs, and
+``make handoff-check`` now holds them to it (integration notes sections
+10.1 to 10.3).
+
+The release commit is 8d31e72. Its release run, r68, began as a clean clone
+of commit 567904e with an empty build folder, whose flow, sources and
+layout scripts equal those of 8d31e72, and rebuilt release 1.3's to 1.6's
+layouts with the Makefile's stages at seven threads. The clone was then
+moved to 8d31e72, which changes only the hand-off scripts, and ``make
+handoff``, ``make handoff-check`` and ``make handoff-compare`` built and
+checked the views. The layout, the function, the configurations, the
+records and the sign-off of release 1.7 stand as given below, and no
+layout, configuration or record changes in release 1.8.
 
 Release 1.7 delivers ``flinders_cov``, the Toeplitz-averaged covariance
 engine, as one flat hard block on IHP SG13G2 with eight SRAM macros, for a
@@ -20,7 +44,7 @@ figures; a trial of the abstract in a test chip top; and the fill that the
 chip may lay over the block, with the block's density and its timing with
 that fill (integration notes sections 8.1, 10.5 and 12).
 
-The release commit is 542e487. Its release run, r66, was one ``make
+Release 1.7's commit is 542e487. Its release run, r66, was one ``make
 signoff`` in a clean checkout of that commit with an empty build folder, at
 the Makefile's default of seven threads. That run rebuilt release 1.3's
 layout, ran the saturation-flag ECO on it (release 1.4), the spare stage on
@@ -39,7 +63,8 @@ r62, which ``record`` compared. These notes and the run records are
 committed after the release commit, and no input of the build changes with
 them.
 
-Release 1.6 (commit 1c4b753, run r61), release 1.5 (commit 4dab463, run
+Release 1.7's views (commit 542e487) are superseded by those of release
+1.8. Release 1.6 (commit 1c4b753, run r61), release 1.5 (commit 4dab463, run
 r57), release 1.4 (commit 8c2332e, run r55), release 1.3 (commit 1460252,
 run r51), release 1.2 (commit 6818fd4, run r46), release 1.1 (commit
 d52217f, run r45) and release 1.0 (commit 107c435, run r41) are
@@ -53,7 +78,7 @@ input-held change's final database and layout stream. The integration notes
 (sections 10 and 11) describe how each is written and what ``make
 handoff-check`` holds it to.
 
-.. table:: Views of release 1.7
+.. table:: Views of release 1.8
 
    ============================  ================================================
    File                          Contents
@@ -66,36 +91,44 @@ handoff-check`` holds it to.
                                  chip wire that each input admits
    ``flinders_cov.v``            flat netlist with scan chains and clock tree
    ``flinders_cov_pins.csv``     pin order: pin, edge, layer and position
-   ``flinders_cov_slow.lib``     timing model, slow corner (1.08 V, 125 C)
-   ``flinders_cov_fast.lib``     timing model, fast corner (1.32 V, -40 C)
-   ``flinders_cov_slow.spef``    parasitics, slow corner
-   ``flinders_cov_fast.spef``    parasitics, fast corner
+   ``flinders_cov_slow.lib``     timing model, slow corner (1.08 V, 125 C),
+                                 late, derates included
+   ``flinders_cov_fast.lib``     timing model, fast corner (1.32 V, -40 C),
+                                 early, derates included
+   ``flinders_cov_slow.spef``    parasitics, slow corner, capacitance x 1.12
+   ``flinders_cov_fast.spef``    parasitics, fast corner, capacitance x 0.88
    ``flinders_cov_func.sdc``     functional constraints
    ``flinders_cov_shift.sdc``    scan shift constraints
    ``flinders_cov_spares.csv``   spare list: group, name, cell, place, state
                                  and nets of every spare and tie cell
    ============================  ================================================
 
-``make handoff`` built the twelve views from the input-held layout of r66,
-and ``make handoff-check`` passed all 46 of its items, with both
-plain constraint files reading back without a warning. Beside the checks of
-release 1.6, it held every signal pin's antenna statements, and the gate
-and diffusion area of each to the sum of the kit's values over the pins on
-its net in the netlist. ``make handoff-compare`` found the pin order equal,
-byte for byte, and the LEF equal but for its antenna statements to those
-written by the same scripts from release 1.3's layout, so a chip floorplan
-made for releases 1.3 to 1.6 takes release 1.7 unchanged. ``make
-chip-trial`` passed all 11 of its items on the abstract (section 5).
+``make handoff`` built the twelve views from the input-held layout of r68,
+and ``make handoff-check`` passed all 48 of its items, with both plain
+constraint files reading back without a warning. Beside the checks of
+release 1.7, it held the clock-to-output arc of ``mat_valid`` and the setup
+(slow) or hold (fast) arc of ``snap_data[0]`` of each model within 5 ps of
+the sign-off's timing of the same arc, taken on the sign-off command's own
+copy of the layout and its parasitics. The views built by release 1.7's
+scripts from the same layout fail all eight of these arcs (run r67).
+``make handoff-compare`` found the pin order equal, byte for byte, and the
+LEF equal but for its antenna statements to those written by the same
+scripts from release 1.3's layout, so a chip floorplan made for releases
+1.3 to 1.7 takes release 1.8 unchanged. The abstract, netlist, pin order,
+antenna table, spare list and stream are written by the scripts of release
+1.7. ``make chip-trial`` passed all 11 of its items on the abstract again
+(section 5).
 
 3 Targets and results
 =====================
 
 The table gives each target of the specification, and each goal of
 ``signoff/flinders_cov_handoff.toml``, against the figure of the release
-run r66 on release 1.6's layout. Release 1.6's own configuration gave the
-same timing, power and area in the same run.
+run r66 on release 1.6's layout, which release 1.8 keeps, and the figures
+of the views of release 1.8 from run r68. Release 1.6's own configuration
+gave the same timing, power and area in r66.
 
-.. table:: Targets and results of release 1.7
+.. table:: Targets and results of releases 1.7 and 1.8
 
    =====================================  =====================  ==============================
    Target                                 Specification or goal  Release 1.7 (r66)
@@ -125,6 +158,8 @@ same timing, power and area in the same run.
                                           126.0 mW
    Antenna model of the abstract          every signal pin       278 of 278 pins
    Chip trial                             every item             11 of 11
+   Models against sign-off timing         within 5 ps            1.1 ps at most (r68)
+   Parasitics against sign-off            equal capacitance      equal to 1e-8 (r67)
    =====================================  =====================  ==============================
 
 The goals are the configuration's own, each with its reason in
@@ -139,7 +174,7 @@ of release 1.6, which r66 gave again on both configurations. The worst
 path of each mode, check and corner is listed below; ``runs/r61_paths.rst``
 gives each path in full.
 
-.. table:: Timing margins of release 1.7
+.. table:: Timing margins of releases 1.7 and 1.8
 
    =====  ======  ==============  ============================================================
    Mode   Check   Corner          Margin and worst path
@@ -184,7 +219,7 @@ cycle is now proved on the patched RTL (``make held-priority``, in
 continuous integration), and the proof fails as it must on a copy whose
 clear wins.
 
-The chip trial (``make chip-trial``, run r65, again in r66) placed the
+The chip trial (``make chip-trial``, run r65, again in r66 and r68) placed the
 abstract in a test top in OpenROAD. All 278 signal pins routed from the
 top's edge with no violation, and the routed top passed ``check_antennas``.
 A Metal2 wire of 1.1 times the length admitted by the smallest gate area
@@ -204,8 +239,36 @@ not a verdict. The extra rules were not run on the filled copy. Flat timing
 across a hierarchy does not apply, since the block is the only level, and
 no planted fault is listed for the command's fault check.
 
-6 Changes since release 1.6
+6 Changes since release 1.7
 ===========================
+
+The layout, the function, the sources, the configurations and the records
+of release 1.7 are unchanged. The hand-off scripts change as below, and the
+interface and specification state some behaviour of release 1.7 more fully.
+
+.. table:: Changes of release 1.8
+
+   ============================================================  ===========
+   Change                                                        Run
+   ============================================================  ===========
+   Parasitic views scaled to sign-off's capacitance: 1.12 at     r67, r68
+   slow, 0.88 at fast (``adjust_rc`` after extraction)
+   Liberty models with the constraints' derates: late at slow,   r67, r68
+   early at fast
+   ``make handoff-check`` holds one clock-to-output and one      r67, r68
+   setup or hold arc of each model to the sign-off's timing,
+   with a new damaged-view case
+   Interface: an update holds the next snapshot issue for        --
+   three cycles, and when the core sees it; the last access
+   across a core reset and after a refused write; a partial
+   snapshot when the enable falls; status after a ring reset;
+   a matrix cut by a core reset; ``in_use`` bit order; length
+   codes 5 to 7. Specification: snapshot rate for counts 0 to
+   4. Integration notes: ``ring_clk`` may stop
+   ============================================================  ===========
+
+7 Changes from release 1.6 to 1.7
+=================================
 
 The layout, the function and the sources of releases 1.3 to 1.6 are
 unchanged, and ``make signoff`` still rebuilds their layouts exactly. The
@@ -238,7 +301,7 @@ decided it.
    (DR-68)
    ============================================================  ===========
 
-7 Changes from release 1.5 to 1.6
+8 Changes from release 1.5 to 1.6
 =================================
 
 The function gains the input-held flag, and nothing else changes at the
@@ -275,7 +338,7 @@ Each change below names the run that decided it.
    and the configuration's lock and design
    ============================================================  ===========
 
-8 Changes from release 1.4 to 1.5
+9 Changes from release 1.4 to 1.5
 =================================
 
 The function, the ports, the ring, the timing of every status bit and the
@@ -311,8 +374,8 @@ names the run that decided it.
    The ECO stage time of r55 corrected to 17 minutes             r55
    ============================================================  ===========
 
-9 Changes from release 1.3 to 1.4
-=================================
+10 Changes from release 1.3 to 1.4
+==================================
 
 The function gains the two saturation flags, and nothing else changes at
 the ports, in the ring or in the timing of any other status bit. Release
@@ -353,7 +416,7 @@ run that decided it.
    hole ends, and its worst table in ``make scaler-cycles``
    ============================================================  ===========
 
-10 Changes from release 1.2 to 1.3
+11 Changes from release 1.2 to 1.3
 ==================================
 
 The function, the interface and the latency are unchanged. The product
@@ -396,7 +459,7 @@ taken (runs p03 and p04), and so were stronger timing weights in global
 placement (p06). The lanes are still spread by the placer; the carry-save
 form took their paths out of the worst instead.
 
-11 Changes from release 1.1 to 1.2
+12 Changes from release 1.1 to 1.2
 ==================================
 
 The function, the model and the interface are unchanged. Each change below
@@ -425,7 +488,7 @@ and got only the requirements and those sections (DR-34 to DR-40).
    cells by level in ``make clock-report``
    ============================================================  ===========
 
-12 Changes from release 1.0 to 1.1
+13 Changes from release 1.0 to 1.1
 ==================================
 
 .. table:: Changes of release 1.1
@@ -449,7 +512,7 @@ and got only the requirements and those sections (DR-34 to DR-40).
    run of record
    ============================================================  ===========
 
-13 Open items
+14 Open items
 =============
 
 None stands in ``signoff/pending``. The following are known and left open.
@@ -512,3 +575,10 @@ None stands in ``signoff/pending``. The following are known and left open.
   TopMetal2 (runs r63, r64). The chip's fill and windows decide.
 - The timing with fill rests on grounded fill, which bounds setup. Hold is
   taken as the worse of the unfilled and grounded runs (DR-74).
+- The models' derates are applied to each arc as a ratio or a shift taken
+  at one point, 10 fF of load or an ideal input edge. Elsewhere in a table
+  they are approximate where the worst path changes with load or slew.
+- ``make handoff-check`` holds two arcs of each model to the sign-off's
+  timing. The other arcs are derated in the same way but are not compared.
+- The fast model gives early clock-to-output arcs, for hold. A setup check
+  at the fast corner must not take its outputs from that model.

@@ -49,7 +49,10 @@ the command's whole run of release 1.7's configuration on r61's and r66's
 input-held layout. The DRC count of r63 and r64 is the number of density
 rules broken by the block alone, unfilled and filled, and r64's timing is
 the command's timing run on the filled copy with the fill grounded. r65 is
-the chip trial, whose DRC count is the top's detailed router's.
+the chip trial, whose DRC count is the top's detailed router's. r67 and r68
+rebuilt r66's layouts for the hand-off views of release 1.8. r67's figures
+are the command's timing group on its input-held layout, and r68 built the
+views alone.
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -126,6 +129,8 @@ r63    density             none     none      none         none        12     1,
 r64    fill trial          +0.444   0         +0.060       none        11     1,470,802 + 720,269 (60.9%)
 r65    chip trial          none     none      none         0 edges     0      not read
 r66    make signoff        +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
+r67    views, timing       +0.478   0         +0.058       none        none   not read
+r68    views               none     none      none         none        none   not read
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -269,6 +274,12 @@ r66    release run of release 1.7: one clean make signoff of      ``r66_release.
        542e487, all five configurations SIGNOFF PASS with
        record and the goals, views built with the antenna model,
        chip trial passed
+r67    views against the sign-off's timing: release 1.7's miss    ``r67_views_corners.rst``
+       by up to 233 ps, from nominal capacitance and from
+       derates that write_timing_model leaves out; both mended,
+       agreement 1.1 ps
+r68    release run of release 1.8's views: clean clone, layouts   ``r68_release.rst``
+       rebuilt, make handoff, handoff-check, handoff-compare
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``

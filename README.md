@@ -7,11 +7,25 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of release 1.6, handed over again as release 1.7: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed, the three in use in red (run r61; run r66 builds the same layout)](runs/layout.png)
+![Routed layout of release 1.6, handed over again as releases 1.7 and 1.8: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed, the three in use in red (run r61; run r66 builds the same layout)](runs/layout.png)
 
 ## Status
 
-Release 1.7 (commit 542e487, run r66) is the signed-off release. Its layout
+Release 1.8 (commit 8d31e72, run r68) is the current release. It issues
+release 1.7's views again from the same signed-off layout, with parasitic
+files that carry the capacitance with which sign-off timed each corner (the
+kit's nominal extraction scaled by 1.12 at slow and 0.88 at fast) and
+Liberty models that carry the sign-off's 5% derates, late at slow and early
+at fast. `make handoff-check` holds one clock-to-output and one setup or
+hold arc of each model within 5 ps of the sign-off's timing of the same
+arc, taken on the sign-off command's own copy of the layout and
+parasitics. The new views agree to 1.1 ps; release 1.7's views, built the
+old way, miss by 46 to 233 ps (run r67). In r68 a clean clone rebuilt the
+layouts, and `make handoff`, `make handoff-check` and `make handoff-compare`
+passed on it. No layout, configuration or record changes, so the sign-off
+below stands for release 1.8.
+
+Release 1.7 (commit 542e487, run r66) is the signed-off layout. Its layout
 is release 1.6's without a change: the kit's extra DRC rules, which a
 release of this size leaves out, found no marker on it, and
 `signoff/flinders_cov_handoff.toml` holds every cell, net, wire and via to
@@ -40,11 +54,12 @@ run r61) and the releases before it are superseded.
 
 The table gives each target of the specification, and each goal of
 `signoff/flinders_cov_handoff.toml`, against the figure of the release run
-r66 (commit 542e487) on release 1.6's layout, with release 1.6's figure of
-its own release run r61 beside it. Runs rNN, bNN, fNN and pNN are in
+r66 (commit 542e487) on release 1.6's layout, and for the views the figure
+of release 1.8's run r68 (commit 8d31e72), with release 1.6's figure of its
+own release run r61 beside it. Runs rNN, bNN, fNN and pNN are in
 `runs/README.rst`.
 
-| Target | Specification or goal | r66, release 1.7 | r61, release 1.6 |
+| Target | Specification or goal | r66, release 1.7 (views: r68, release 1.8) | r61, release 1.6 |
 |---|---|---|---|
 | Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0 |
 | Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make held-lanes2`) | 39.0 |
@@ -64,6 +79,8 @@ its own release run r61 beside it. Runs rNN, bNN, fNN and pNN are in
 | Density, the kit's rules, block alone | measured | Activ 35.7%, Metal1 to Metal5 8 to 29% (r63); with the kit's fill Metal1 to Metal5 21 to 29%, TopMetal1 32% (r64) | not run |
 | Timing with the kit's fill grounded | goals above | setup +0.444 ns, hold +0.060 ns (r64) | not run |
 | Antenna model of the abstract | every signal pin | 278 of 278, held to the netlist by `make handoff-check` | none |
+| Liberty models against sign-off's timing, `clk` to `mat_valid`, setup or hold of `snap_data[0]` | within 5 ps (`make handoff-check`) | 1.1 ps at most on release 1.8's views (r68, commit 8d31e72); release 1.7's views miss by 46 to 233 ps (r67) | not checked |
+| Parasitic views against sign-off's | same capacitance | total equal to 1e-8 at slow and fast (r67) | nominal at both corners |
 | Chip trial of the abstract | every item | 11 of 11 (`make chip-trial`): 278 pins routed clean, input flagged at 1.1x and cleared by a diode, values read, TopMetal2 straps on every like crossing | not run |
 | Scan chains shift | 8 chains | 8 of 8, 12,400 functional flip-flops and 3 spares in use (chains 0 and 7 at 1,681 and 670) | the same |
 | No control output unknown after reset | none | all known, status bit 45 read 0 through the ring | the same |
@@ -88,10 +105,11 @@ with their reasons. The clock slew bar of 135 ps is set there under
 
 ## Release
 
-`doc/release_notes.rst` gives what release 1.7 delivers, its release run,
-its margins at every corner and the changes since releases 1.6, 1.5, 1.4,
+`doc/release_notes.rst` gives what release 1.8 delivers, its release run
+and release 1.7's, the margins at every corner and the changes since
+releases 1.7, 1.6, 1.5, 1.4,
 1.3, 1.2, 1.1 and 1.0, each with the run that decided it.
-`doc/integration.rst` gives how to use the views of release 1.7, the
+`doc/integration.rst` gives how to use the views of release 1.8, the
 antenna model and the chip wire that each input admits (section 10.5), the
 fill that the chip may lay over the block and the density it must make up
 (section 8.1), status bit 45, the spare list and the spares in use. `make
@@ -216,7 +234,7 @@ holds 53 fewer registers and a quarter less area (run r48).
 | `make place` | synthesis, floorplan and placement, with timing in `build/flow/reports` |
 | `make gds` | the flow to the routed database and its layout stream |
 | `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), the spare stage on that (release 1.5's layout) and the input-held change on that (release 1.6's layout), `signoff run` in full of each configuration on its layout as soon as it is built, release 1.6's layout with the kit's extra rules (release 1.7), the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, the reach report, mask list and four-state status-bit check of release 1.6, and the metal-only trial |
-| `make handoff`, `make handoff-check` | GDS, LEF with antenna model, antenna table, Liberty (slow, fast), netlist, SPEF, SDC, pin order and spare list in `build/handoff`, and their check |
+| `make handoff`, `make handoff-check` | GDS, LEF with antenna model, antenna table, Liberty (slow, fast, derates included), netlist, SPEF (capacitance of each sign-off corner), SDC, pin order and spare list in `build/handoff`, and their check, which also runs `signoff run --only parasitics` of release 1.7's configuration into `build/handoff_signoff` to time two arcs of each model on the command's own layout copy and parasitics |
 | `make handoff-compare` | the LEF and pin order of the hand-off's layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start`, antenna statements set aside |
 | `make handoff-antenna-selftest` | the hand-off check's antenna items on a two-pin case, undamaged and with its values taken out or changed |
 | `make chip-trial` | the abstract (`CHIP_TRIAL_LEF`, default the hand-off's) in a test top: routing of every pin, antenna cases and the chip's TopMetal2 straps |
