@@ -539,8 +539,9 @@ order of release 1.3's layout with the same scripts into
 ``build/handoff_start``. It found the pin order equal to release 1.8's and
 the abstract equal but for the antenna statements, so a chip floorplan made
 for release 1.3 to 1.7 takes release 1.8 unchanged. The Liberty models'
-setup arc of ``snap_valid`` is about 0.65 ns longer than release 1.5's
-(section 2). The files are listed below.
+setup arc of ``snap_valid`` at the slow corner is 0.72 ns (rise) and
+0.76 ns (fall) longer than that of release 1.5's layout written by the same
+scripts (section 2, run r67). The files are listed below.
 
 .. table:: Hand-off views
 

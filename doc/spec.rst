@@ -1188,8 +1188,8 @@ cell. Each exception is listed below.
 - ``snap_valid`` now reaches a register through four gates, against the
   rule of interface section 1 that a data input meets a register through
   at most one. The flag's path keeps 1.21 ns of setup slack at slow against
-  1.86 ns at ``valid_q``, and the port's setup arc in the Liberty models
-  grows by about 0.65 ns.
+  1.86 ns at ``valid_q``, and the port's setup arc in the slow Liberty
+  model grows by about 0.74 ns.
 - Four wires run past the reach of 200 um: ``held_event_n`` (308 um) and
   ``input_held_n`` (288 um) from ``sg13g2_inv_2`` repeaters, and
   ``status_copy_45_repeat`` (221 um) and ``held_scan_enable_status``

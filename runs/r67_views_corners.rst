@@ -74,7 +74,8 @@ agreement of 1.1 ps and the smallest error that it must catch.
 handoff-check-selftest`` 20 of 20 with the new case, and ``make
 handoff-compare`` found the abstract and pin order as before. With the new
 scripts, the setup arc of ``snap_valid`` in the slow model is 0.717 ns
-longer than on release 1.5's layout (-0.0886 against -0.8057 ns).
+(rise, -0.0886 against -0.8057 ns) and 0.757 ns (fall) longer than on
+release 1.5's layout, and 0.27 ns in the fast model.
 
 Not checked
 -----------

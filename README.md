@@ -323,7 +323,7 @@ pytest, and the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off
   `_070661_` reaches 373 ps of slew at slow against the 300 ps bound of
   section 6.3, four wires run past the 200 um reach, and `snap_valid` now
   meets a register through four gates, which lengthens its setup arc in
-  the Liberty models by about 0.65 ns (section 5.2, DR-63, DR-64). Every
+  the slow Liberty model by about 0.74 ns (section 5.2, DR-63, DR-64). Every
   sign-off check passes with them.
 - An event and a clear in one cycle are still not told apart from later
   events at the ports by any bench run. The priority is proved on the
