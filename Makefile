@@ -307,7 +307,7 @@ $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb
 	test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef && test -f $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/channels.tcl \
-                             flow/drivers.tcl
+                             flow/drivers.tcl flow/macro_spacing.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	ECO_IN=$< ECO_OUT=$@.tmp ECO_PARASITICS=$(SIGNOFF_PARASITICS) ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_GUIDES=$(RESULTS)/route.guide \
@@ -1020,12 +1020,55 @@ four-state-held-selftest: $(HELD_WORK)/final.v
 	  { cat $(HELD_WORK)/four_state_selftest.log; echo "four_state failed for another reason"; exit 1; }
 	@echo "four_state failed the flag without its reset"
 
+# ------------------------------------------------------------------------------
+# Macro edges
+# ------------------------------------------------------------------------------
+
+# The sign-off command's DRC takes the kit's SRAMs as black boxes, so rules
+# between two macros, or between a macro's drawn shapes and the block's, go
+# unseen there. The kit's decks run on strips along every macro edge of each
+# layout instead, against the same strips of each macro alone.
+MACRO_EDGES     := build/macro_edges
+MACRO_EDGE_GDS  := $(ECO_RESULTS)/6_final.gds $(STATUS_RESULTS)/6_final.gds $(SPARES_RESULTS)/6_final.gds \
+                   $(HELD_RESULTS)/6_final.gds
+MACRO_EDGE_JOBS ?= $(NUM_CORES)
+
+.PHONY: macro-edges macro-edges-selftest
+macro-edges: $(foreach gds,$(MACRO_EDGE_GDS),$(MACRO_EDGES)/$(notdir $(patsubst %/,%,$(dir $(gds))))/summary.txt)
+	@cat $^
+
+$(MACRO_EDGES)/%/summary.txt: $(BUILD)/results/ihp-sg13g2/flinders_cov/%/6_final.gds scripts/macro_edge_drc.py
+	rm -rf $(MACRO_EDGES)/$*
+	$(PYTHON_EXE) scripts/macro_edge_drc.py $< $(MACRO_EDGES)/$* --jobs $(MACRO_EDGE_JOBS) > $(MACRO_EDGES)/$*.log 2>&1 || \
+	  { cat $(MACRO_EDGES)/$*.log; rm -f $@; exit 1; }
+
+# Abutted bank and table macros, as the floorplan leaves them, must fail on
+# the rules that they break, and the same pairs 2 um apart must pass
+macro-edges-selftest: tests/cases/macro_edges/pairs.py scripts/macro_edge_drc.py
+	@rm -rf $(MACRO_EDGES)/selftest && mkdir -p $(MACRO_EDGES)/selftest
+	$(PYTHON_EXE) tests/cases/macro_edges/pairs.py 0 $(MACRO_EDGES)/selftest/abutted.gds
+	$(PYTHON_EXE) tests/cases/macro_edges/pairs.py 2 $(MACRO_EDGES)/selftest/spaced.gds
+	@if $(PYTHON_EXE) scripts/macro_edge_drc.py $(MACRO_EDGES)/selftest/abutted.gds $(MACRO_EDGES)/selftest/abutted \
+	  --jobs $(MACRO_EDGE_JOBS) > $(MACRO_EDGES)/selftest/abutted.log 2>&1; then \
+	  cat $(MACRO_EDGES)/selftest/abutted.log; echo "macro_edge_drc passed abutted macros"; exit 1; \
+	fi
+	@for rule in NW.b M1.b M2.b; do \
+	  grep "^FAIL rule/$$rule:" $(MACRO_EDGES)/selftest/abutted.log || \
+	    { cat $(MACRO_EDGES)/selftest/abutted.log; echo "macro_edge_drc did not fail $$rule"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) scripts/macro_edge_drc.py $(MACRO_EDGES)/selftest/spaced.gds $(MACRO_EDGES)/selftest/spaced \
+	  --jobs $(MACRO_EDGE_JOBS) > $(MACRO_EDGES)/selftest/spaced.log 2>&1 || \
+	  { cat $(MACRO_EDGES)/selftest/spaced.log; echo "macro_edge_drc failed macros 2 um apart"; exit 1; }
+	@tail -n 1 $(MACRO_EDGES)/selftest/spaced.log
+	@echo "macro_edge_drc failed abutted macros on NW.b, M1.b and M2.b and passed them 2 um apart"
+
 # Every result from the checkout to the four layouts, then the sign-off
 # command on each, release 1.6's layout once more with the kit's extra rules
-# (release 1.7), and the project's own checks. Each sign-off starts as soon
-# as its layout is built. At most three run side by side, with one flow
-# stage, to stay within the machine's memory. Each step is run even if one
-# before it fails, and the target fails if any did.
+# (release 1.7), and the project's own checks, the kit's decks along the
+# macro edges among them. Each sign-off starts as soon as its layout is
+# built. At most three run side by side, with one flow stage, to stay within
+# the machine's memory. Each step is run even if one before it fails, and the
+# target fails if any did.
 SIGNOFF_LOGS := build/signoff_release_1.3.log build/signoff_release_1.4.log build/signoff_release_1.5.log \
                 build/signoff_release_1.6.log build/signoff_release_1.7.log
 
@@ -1055,6 +1098,7 @@ signoff: eco $(RESULTS)/1_synth.v
 	python3 scripts/table_reset.py --rtl $(HELD_SRC)/rtl --out build/table_reset_held || status=1; \
 	$(MAKE) --no-print-directory spare-reach spare-reach-selftest held-reach held-masks held-masks-selftest || status=1; \
 	$(MAKE) --no-print-directory metal-trial || status=1; \
+	$(MAKE) --no-print-directory macro-edges macro-edges-selftest || status=1; \
 	wait $$spares || status=1; \
 	wait $$held || status=1; \
 	wait $$handoff || status=1; \

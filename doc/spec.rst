@@ -898,8 +898,10 @@ at 1.6:1, long edges north and south. It is fixed at RTL freeze.
 A bank sandwich has its real macro on top with its pins down, a logic channel
 of about 120 um, and its imaginary macro below with its pins up. The three
 sandwiches stack from the south edge with bank 0 on top, leaving a strip
-under the north edge for the output tag pins. Halos are 5 um or less on pin
-edges. The matrix store and streamer lie at the centre of the north edge, the
+under the north edge for the output tag pins. Neighbouring sandwiches stand
+2 um apart, as do the two tables, because the kit's SRAM layouts draw NWell
+and metal up to their outline and abutted macros break the kit's spacing
+rules. Halos are 5 um or less on pin edges. The matrix store and streamer lie at the centre of the north edge, the
 snapshot buffer and element selects west of them, the scaler between the raw
 buffer and the store, and the ring at the west edge.
 

@@ -296,6 +296,18 @@ repair_timing -hold -setup_margin 0.4 -hold_margin 0.05 -repair_tns 100 -verbose
 legalize_and_route $before
 
 # ------------------------------------------------------------------------------
+# Macro spacing
+# ------------------------------------------------------------------------------
+
+# After both repair rounds, so that the repair and the names of its cells are
+# those of the database without it. Only the moved macros' nets and the wires
+# in their new ground are routed again.
+set before [snapshot]
+global_route -start_incremental
+source [file dirname [info script]]/macro_spacing.tcl
+legalize_and_route $before
+
+# ------------------------------------------------------------------------------
 # Finishing
 # ------------------------------------------------------------------------------
 
