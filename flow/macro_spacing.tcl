@@ -140,7 +140,7 @@ proc grid_shapes {} {
   foreach entry [supply_shapes] {
     lassign $entry sbox net box layer
     if {[$sbox isVia]} {
-      set kind [string map {Metal via} [string tolower $layer]]
+      set kind [string map {metal via} [string tolower $layer]]
     } else {
       set kind [string tolower $layer]
     }
@@ -273,6 +273,7 @@ set spacing_dbu [expr {round($macro_spacing * $dbu)}]
 set core [box_of [$block getCoreArea]]
 set grid [grid_shapes]
 set moved {}
+set moved_top_vias [dict create]
 
 # Ground that the moves newly cover, as {layers box}: a macro's strip on
 # Metal1 to Metal4, and the Metal5 and top vias of its moved grid
@@ -351,6 +352,9 @@ for {set round 0} {$round < 4} {incr round} {
       }
       if {$dy != 0} {
         set entry [move_grid_shape $entry 0 $dy]
+        if {$kind eq "via5"} {
+          dict set moved_top_vias [lindex $entry 0] 1
+        }
         lassign $box bx0 by0 bx1 by1
         lassign [lindex $entry 2] mx0 my0 mx1 my1
         if {$kind eq "metal5"} {
@@ -397,60 +401,66 @@ if {$round == 4} {
 # Grid check
 # ------------------------------------------------------------------------------
 
-# Every grid via over a moved macro lands on one of its Metal4 pins of the
-# same net, inside a Metal5 stripe of that net
+# Every grid via on a moved macro lands on one of its Metal4 pins of the
+# same net, and it and every moved via to a TopMetal1 strap lie inside a
+# Metal5 stripe of their net
 set stray 0
+set margin [expr {round(10 * $dbu)}]
 foreach inst $moved {
   set pins [macro_supply_pins $inst Metal4]
   set footprint [box_of [$inst getBBox]]
+  set area [bloat $footprint $margin]
+  set vias {}
+  set stripes {}
   foreach entry $grid {
     lassign $entry sbox net box kind
-    if {$kind ne "via4" || ![boxes_overlap $box $footprint]} {
+    if {![boxes_overlap $box $area]} {
       continue
     }
-    set landed 0
-    if {[dict exists $pins $net]} {
-      foreach pin [dict get $pins $net] {
-        if {[box_inside $box $pin]} {
-          set landed 1
-          break
+    if {$kind eq "metal5"} {
+      lappend stripes $entry
+    } else {
+      lappend vias $entry
+    }
+  }
+  set checked 0
+  foreach entry $vias {
+    lassign $entry sbox net box kind
+    set landed 1
+    if {$kind eq "via5" && ![dict exists $moved_top_vias $sbox]} {
+      continue
+    }
+    if {$kind eq "via4" && ![box_inside $box $footprint]} {
+      continue
+    }
+    if {$kind eq "via4"} {
+      incr checked
+      set landed 0
+      if {[dict exists $pins $net]} {
+        foreach pin [dict get $pins $net] {
+          if {[box_inside $box $pin]} {
+            set landed 1
+            break
+          }
         }
       }
     }
     set striped 0
-    foreach stripe $grid {
-      if {[lindex $stripe 3] eq "metal5" && [lindex $stripe 1] eq $net && [box_inside $box [lindex $stripe 2]]} {
+    foreach stripe $stripes {
+      if {[lindex $stripe 1] eq $net && [box_inside $box [lindex $stripe 2]]} {
         set striped 1
         break
       }
     }
     if {!$landed || !$striped} {
-      puts "Macro spacing: grid via of $net at $box on [$inst getName]: on a pin $landed, in a stripe $striped"
+      puts "Macro spacing: grid via of $net at $box by [$inst getName]: on a pin $landed, in Metal5 $striped"
       incr stray
     }
   }
-}
-
-# Every top via on a Metal5 stripe of its net
-foreach entry $grid {
-  lassign $entry sbox net box kind
-  if {$kind ne "via5"} {
-    continue
+  if {$checked == 0} {
+    utl::error FLW 965 "no grid via found on [$inst getName] to check"
   }
-  set striped 0
-  foreach stripe $grid {
-    if {[lindex $stripe 3] eq "metal5" && [lindex $stripe 1] eq $net && [boxes_overlap $box [lindex $stripe 2]]} {
-      set striped [box_inside $box [lindex $stripe 2]]
-      if {$striped} {
-        break
-      }
-    }
-  }
-  set touches [llength [lmap stripe $grid {expr {[lindex $stripe 3] eq "metal5" && [boxes_overlap $box [lindex $stripe 2]] ? 1 : [continue]}}]]
-  if {$touches > 0 && !$striped} {
-    puts "Macro spacing: top via of $net at $box partly off its Metal5 stripe"
-    incr stray
-  }
+  puts "Macro spacing: [llength $vias] grid vias checked by [$inst getName], $checked of them on its pins"
 }
 if {$stray > 0} {
   utl::error FLW 962 "$stray grid vias off their Metal4 pin or Metal5 stripe after the macro moves"

@@ -233,7 +233,7 @@ holds 53 fewer registers and a quarter less area (run r48).
 | `make bench` | the bench on the RTL with Verilator, every run |
 | `make place` | synthesis, floorplan and placement, with timing in `build/flow/reports` |
 | `make gds` | the flow to the routed database and its layout stream |
-| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), the spare stage on that (release 1.5's layout) and the input-held change on that (release 1.6's layout), `signoff run` in full of each configuration on its layout as soon as it is built, release 1.6's layout with the kit's extra rules (release 1.7), the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, the reach report, mask list and four-state status-bit check of release 1.6, and the metal-only trial |
+| `make signoff` | everything from the checkout to the routed database, the timing run on it for the ECO's parasitics, the timing ECO and its layout stream (release 1.3's layout), the saturation-flag ECO on it (release 1.4's layout), the spare stage on that (release 1.5's layout) and the input-held change on that (release 1.6's layout), `signoff run` in full of each configuration on its layout as soon as it is built, release 1.6's layout with the kit's extra rules (release 1.7), the project's scan-shift, four-state and table-reset checks, the spare reach check and its self-test, the reach report, mask list and four-state status-bit check of release 1.6, the metal-only trial, and the kit's decks along the macro edges of the four layouts with their self-test |
 | `make handoff`, `make handoff-check` | GDS, LEF with antenna model, antenna table, Liberty (slow, fast, derates included), netlist, SPEF (capacitance of each sign-off corner), SDC, pin order and spare list in `build/handoff`, and their check, which also runs `signoff run --only parasitics` of release 1.7's configuration into `build/handoff_signoff` to time two arcs of each model on the command's own layout copy and parasitics |
 | `make handoff-compare` | the LEF and pin order of the hand-off's layout against those of release 1.3's layout, written by the same scripts into `build/handoff_start`, antenna statements set aside |
 | `make handoff-antenna-selftest` | the hand-off check's antenna items on a two-pin case, undamaged and with its values taken out or changed |
@@ -242,7 +242,8 @@ holds 53 fewer registers and a quarter less area (run r48).
 | `make fill-trial`, `make fill-odb`, `make fill-signoff` | the kit's filler on a copy of release 1.6's stream, its metal as grounded wires in a copy of the database, and the density, DRC, LVS and timing of both |
 | `make held-priority`, `make held-priority-selftest` | the proof that an event wins over a clear in one cycle for the sticky flags, and the proof failing on a copy of the RTL whose clear wins |
 | `make table-reset` | no asynchronous reset reaches a table macro's inputs |
-| `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), written as the flow variant `eco` |
+| `make eco` | setup and hold repair on the routed database, timed on the parasitics of the command's timing run on it (`build/signoff_route`), then the macros spaced 2 um apart where the floorplan abuts them (`flow/macro_spacing.tcl`), written as the flow variant `eco` |
+| `make macro-edges`, `make macro-edges-selftest` | the kit's main and extra DRC decks on strips along every macro edge of the four layouts, against the same strips of each macro alone, and the check failing on abutted macro pairs and passing them 2 um apart |
 | `make eco-sources` | the saturation-flag ECO's patches (`eco/status_flags/*.patch`) applied to a copy of the RTL, bench and model in `build/eco_src` |
 | `make eco-synth` | that RTL synthesized by the flow's settings, the reference of the ECO's equivalence check |
 | `make status` | the saturation-flag ECO on the layout of `make eco`, written as the flow variant `status`, with the slack of start and result in `build/flow/status` |
