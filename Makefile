@@ -306,15 +306,26 @@ $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef: $(RESULTS)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) -D variant=base --only timing --out $(SIGNOFF_ROUTE) || true
 	test -f $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef && test -f $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/channels.tcl \
-                             flow/drivers.tcl flow/macro_spacing.tcl
+ECO_REPAIRED := $(ECO_WORK)/repaired.odb
+ECO_ENV = ECO_WORK=$(ECO_WORK) PROJECT_DIR=$(CURDIR) FLOW_SETUP_TCL=flow/setup.tcl FUNC_SDC_FILE=constraints/func.sdc \
+  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(call config_value,FILL_CELLS)" \
+  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER)
+
+$(ECO_REPAIRED): $(RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef flow/eco.tcl flow/eco_route.tcl \
+                 flow/channels.tcl flow/drivers.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	ECO_IN=$< ECO_OUT=$@.tmp ECO_PARASITICS=$(SIGNOFF_PARASITICS) ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_GUIDES=$(RESULTS)/route.guide \
-	  ECO_WORK=$(ECO_WORK) PROJECT_DIR=$(CURDIR) FLOW_SETUP_TCL=flow/setup.tcl FUNC_SDC_FILE=constraints/func.sdc \
-	  FASTROUTE_TCL=flow/fastroute.tcl FILL_CELLS="$(call config_value,FILL_CELLS)" \
-	  MIN_ROUTING_LAYER=$(call config_value,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call config_value,MAX_ROUTING_LAYER) \
+	ECO_IN=$< ECO_OUT=$@.tmp ECO_PARASITICS=$(SIGNOFF_PARASITICS) ECO_OUT_SDC=$(ECO_WORK)/repaired.sdc \
+	  ECO_GUIDES=$(RESULTS)/route.guide $(ECO_ENV) \
 	  $(OPENROAD) flow/eco.tcl -log $(ECO_WORK)/eco.log > /dev/null
+	mv $@.tmp $@
+
+# The macros are spaced apart after the repair, in a session of their own
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_REPAIRED) flow/eco_spacing.tcl flow/macro_spacing.tcl flow/eco_route.tcl \
+                             flow/channels.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_IN=$< ECO_OUT=$@.tmp ECO_OUT_SDC=$(ECO_RESULTS)/6_1_fill.sdc ECO_GUIDES=$(RESULTS)/route.guide $(ECO_ENV) \
+	  $(OPENROAD) flow/eco_spacing.tcl -log $(ECO_WORK)/spacing.log > /dev/null
 	mv $@.tmp $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
