@@ -13,18 +13,22 @@ flinders-cov is delivered as one hard block, ``flinders_cov``, on IHP SG13G2.
 It has one supply pair, ``VDD`` at 1.2 V and ``VSS``, and two clocks that are
 asynchronous to each other. The chip has one instance.
 
-The block is signed off. Run r66, the release run of release 1.7 at commit
-542e487, passed under the sign-off command's release bars (section 9).
-Release 1.8 (commit 8d31e72, run r68) issues release 1.7's views again from
-the same layout, with parasitics and timing models at the capacitance and
-derates with which each corner was signed off (section 10.1). Release 1.7 is release 1.6's layout without a change, with the kit's extra
-DRC rules run on it and an antenna model on the abstract's pins (section
-10.5). Release 1.6 is release 1.5's layout with the input-held flag wired from
-three spare groups in the metal and via masks alone (sections 5 and 11).
-Release 1.5 is release 1.4's layout with spare cells added, and release
-1.4 is release 1.3's layout with two status flags added by an ECO. All
-keep release 1.3's pins and pin order, and its abstract but for the antenna
-statements.
+The block is signed off. Run r69, the release run of release 1.9 at commit
+ccbac7b, passed under the sign-off command's release bars (section 9),
+with the command's DRC on the kit's SRAMs standing in as an open ``tool:``
+row and the kit's decks run along every macro edge in its place. Release
+1.9 is release 1.6's function and cells with the abutted SRAM macros moved
+2 um apart and their nets routed again (section 7), and one antenna diode
+fewer. Releases 1.7 and 1.8
+issued release 1.6's layout with the kit's extra DRC rules run on it, an
+antenna model on the abstract's pins (section 10.5), and parasitics and
+timing models at the capacitance and derates with which each corner was
+signed off (section 10.1). Release 1.6 is release 1.5's layout with the
+input-held flag wired from three spare groups in the metal and via masks
+alone (sections 5 and 11). Release 1.5 is release 1.4's layout with spare
+cells added, and release 1.4 is release 1.3's layout with two status flags
+added by an ECO. All keep release 1.3's pins and pin order, and its
+abstract but for the antenna statements.
 Figures below are marked as planned where they come from the
 specification, and as measured, with their run, where they come from a
 layout.
@@ -370,7 +374,8 @@ single-port table macros have every bit of ``A_BM`` set.
 The die is 2,417.76 x 1,523.34 um and the core 2,397.60 x 1,500.66 um, with
 the long edges north and south. The outline is fixed at RTL freeze. The bank
 macros form a column at the east edge, and the two table macros sit at the
-south-west corner.
+south-west corner. No two macros stand closer than 2 um, because the kit's
+SRAM layouts draw NWell and metal up to their outline.
 
 The north edge faces the radar data fabric. It carries 251 pins on Metal2,
 0.20 x 1.00 um each, spread evenly at a pitch of 9.12 um and centred on the
@@ -500,28 +505,33 @@ density that the chip must make up around the block.
 9 Layout status
 ===============
 
-Release 1.7 hands over release 1.6's layout without a change. Run r66
-made it by one ``make signoff`` in a clean checkout of commit 542e487:
-release 1.3's layout rebuilt, the saturation-flag ECO on it, the spare
-stage on that, and the input-held change on that. It then judged that
-layout once more with the kit's extra DRC rules and every cell, net, wire
-and via held to release 1.6's final database. The sign-off command's
-figures on the layout are listed below.
+Release 1.9 hands over release 1.6's function and cells with the abutted
+SRAM macros spaced 2 um apart and one antenna diode fewer. Run r69 built the layout in the development
+checkout from an empty build folder: release 1.3's layout with its ECO and
+the macro spacing, the saturation-flag ECO on it, the spare stage on that,
+and the input-held change on that, with ``make signoff`` at commit
+ccbac7b. It judged the input-held layout once more with the kit's extra
+DRC rules and every cell, net, wire and via held to its own final database,
+and ran the kit's main and extra decks along every macro edge of the four
+layouts (``make macro-edges``), since the sign-off command takes the kit's
+SRAMs as black boxes. The sign-off command's figures on the layout are
+listed below.
 
-.. table:: Sign-off figures of run r66 (measured)
+.. table:: Sign-off figures of run r69 (measured)
 
    ====================================  ===========================================
    Figure                                Value
    ====================================  ===========================================
-   Setup, func, slow                     +0.478 ns
+   Setup, func, slow                     +0.477 ns
    Setup, func, typical and fast         +1.789, +2.479 ns
    Hold, every corner                    met, worst +0.058 ns (func and shift, fast)
    Setup, shift, slow                    +2.400 ns
    Slew and capacitance                  within every limit, SRAM pins included
    Clock slew at typical                 94.6 ps
    Clock latency at slow                 2.666 ns
-   Port register clock spread, slow      0.343 ns in func, 0.573 ns in shift
+   Port register clock spread, slow      0.344 ns in func, 0.573 ns in shift
    DRC (main and extra rules)            pass, 862 rules, no marker
+   DRC along the macro edges             pass, no marker (``make macro-edges``)
    LVS, antennas                         pass
    Static IR drop                        0.08%
    ====================================  ===========================================
@@ -532,16 +542,17 @@ figures on the layout are listed below.
 ``make handoff`` writes the views into ``build/handoff``. It takes the final
 database, ``6_final.odb``, and the layout stream of the input-held change
 (release 1.6) from ``build/flow/results/ihp-sg13g2/flinders_cov/input_held``,
-and never runs the flow itself. The views of release 1.8 were built from
-that layout in run r68, and ``make handoff-check`` passed all 48 of its
+and never runs the flow itself. The views of release 1.9 were built from
+that layout in run r69, and ``make handoff-check`` passed all 48 of its
 items on them. ``make handoff-compare`` writes the abstract and the pin
 order of release 1.3's layout with the same scripts into
-``build/handoff_start``. It found the pin order equal to release 1.8's and
+``build/handoff_start``. It found the pin order equal to release 1.9's and
 the abstract equal but for the antenna statements, so a chip floorplan made
-for release 1.3 to 1.7 takes release 1.8 unchanged. The Liberty models'
-setup arc of ``snap_valid`` at the slow corner is 0.72 ns (rise) and
-0.76 ns (fall) longer than that of release 1.5's layout written by the same
-scripts (section 2, run r67). The files are listed below.
+for releases 1.3 to 1.8 takes release 1.9 unchanged. On release 1.8's views
+the Liberty models' setup arc of ``snap_valid`` at the slow corner was
+0.72 ns (rise) and 0.76 ns (fall) longer than that of release 1.5's layout
+written by the same scripts (section 2, run r67), which was not taken again
+on release 1.9's. The files are listed below.
 
 .. table:: Hand-off views
 
@@ -630,7 +641,7 @@ clock-to-output table is scaled by the ratio of the derated arrival to the
 plain one at the constraints' load of 10 fF, a clock tree table by the
 derate itself, and a setup or hold table is shifted by the change in the
 worst slack from the port. At the two arcs that the check holds to sign-off
-(section 10.3) the models then agree with sign-off to 1.1 ps (run r68).
+(section 10.3) the models then agree with sign-off to 1.1 ps (run r69).
 
 The parasitics are extracted by OpenRCX from the routed database with the
 kit's rules, as sign-off extracts them, and every ground and coupling

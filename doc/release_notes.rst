@@ -1,15 +1,46 @@
 .. ============================================================================
-.. release_notes.rst  -  release 1.8 of the flinders-cov block
+.. release_notes.rst  -  release 1.9 of the flinders-cov block
 .. ============================================================================
 
 =========================
-flinders-cov release 1.8
+flinders-cov release 1.9
 =========================
 
 1 Release
 =========
 
-Release 1.8 issues the views of release 1.7 again, built from the same
+Release 1.9 mends the layout of releases 1.3 to 1.8. The kit's SRAM
+layouts draw NWell, Metal1, Metal2 and Metal4 up to their outline, and the
+frozen floorplan abuts the backs of neighbouring bank sandwiches and the
+two tables, so those layouts broke the kit's rules NW.b and M2.b along the
+two abutments of the bank column and M1.b between the tables, with 2,177
+markers on the routed database (run r69). The sign-off command takes the
+kit's SRAMs as black boxes and passed them. The ECO stage now ends by
+moving those macros apart to 2 um, in a session of its own on the repaired
+database, and ``make macro-edges`` runs the kit's main and extra decks
+along every macro edge of the four layouts, where it finds no marker. The
+function is release 1.8's. The spacing adds, removes and moves no cell but
+fill, and routes again 863 nets, those of the five moved macros and the
+wires in their new ground. The saturation-flag ECO then placed one antenna
+diode fewer in its own routing, so release 1.6's layout holds 69,230
+placed cells against 69,231. The command's DRC on the kit's SRAMs stands as a
+``tool:`` row in ``signoff/pending``, with ``make macro-edges`` in its
+place (section 15).
+
+The release commit is ccbac7b. Its release run, r69, began in the
+development checkout with an empty build folder: ``make eco`` rebuilt the
+routed database and the ECO with the spacing, and ``make signoff`` at that
+commit rebuilt the saturation-flag ECO, the spare stage and the input-held
+change on the spaced layout. All five configurations gave ``SIGNOFF PASS``
+with ``record``, ``frozen`` and every goal among the checks passed, and
+``make macro-edges`` passed on all four layouts. ``make handoff``, ``make
+handoff-check``, ``make handoff-compare`` and ``make chip-trial`` built and
+checked the views in the same checkout. The run was not made in a clean
+clone, and the ECO stage ran there twice before, as ``runs/r69_macro_spacing.rst``
+gives. These notes and the run records are committed after the release
+commit, and no input of the build changes with them.
+
+Release 1.8 issued the views of release 1.7 again, built from the same
 signed-off layout. Its parasitic files now carry the capacitance with which
 sign-off timed each corner, the kit's nominal extraction scaled by 1.12 at
 slow and 0.88 at fast, and its Liberty models the sign-off's 5% derates:
@@ -30,10 +61,10 @@ layouts with the Makefile's stages at seven threads. The clone was then
 moved to 8d31e72, which changes only the hand-off scripts, and ``make
 handoff``, ``make handoff-check`` and ``make handoff-compare`` built and
 checked the views. The layout, the function, the configurations, the
-records and the sign-off of release 1.7 stand as given below, and no
-layout, configuration or record changes in release 1.8.
+records and the sign-off of release 1.7 stood for release 1.8, and no
+layout, configuration or record changed in it.
 
-Release 1.7 delivers ``flinders_cov``, the Toeplitz-averaged covariance
+Release 1.7 delivered ``flinders_cov``, the Toeplitz-averaged covariance
 engine, as one flat hard block on IHP SG13G2 with eight SRAM macros, for a
 core clock of 137.5 MHz (7.272 ns) and a ring clock of 20 MHz. The block is
 signed off. Its function and layout are release 1.6's without a change.
@@ -63,8 +94,8 @@ r62, which ``record`` compared. These notes and the run records are
 committed after the release commit, and no input of the build changes with
 them.
 
-Release 1.7's views (commit 542e487) are superseded by those of release
-1.8. Release 1.6 (commit 1c4b753, run r61), release 1.5 (commit 4dab463, run
+Release 1.8 (commit 8d31e72, run r68) and release 1.7 (commit 542e487,
+run r66) are superseded by release 1.9. Release 1.6 (commit 1c4b753, run r61), release 1.5 (commit 4dab463, run
 r57), release 1.4 (commit 8c2332e, run r55), release 1.3 (commit 1460252,
 run r51), release 1.2 (commit 6818fd4, run r46), release 1.1 (commit
 d52217f, run r45) and release 1.0 (commit 107c435, run r41) are
@@ -78,7 +109,7 @@ input-held change's final database and layout stream. The integration notes
 (sections 10 and 11) describe how each is written and what ``make
 handoff-check`` holds it to.
 
-.. table:: Views of release 1.8
+.. table:: Views of release 1.9
 
    ============================  ================================================
    File                          Contents
@@ -103,37 +134,34 @@ handoff-check`` holds it to.
                                  and nets of every spare and tie cell
    ============================  ================================================
 
-``make handoff`` built the twelve views from the input-held layout of r68,
-and ``make handoff-check`` passed all 48 of its items, with both plain
-constraint files reading back without a warning. Beside the checks of
-release 1.7, it held the clock-to-output arc of ``mat_valid`` and the setup
+``make handoff`` built the twelve views from the input-held layout of r69
+with the scripts of release 1.8, and ``make handoff-check`` passed all 48
+of its items, with both plain constraint files reading back without a
+warning. It held the clock-to-output arc of ``mat_valid`` and the setup
 (slow) or hold (fast) arc of ``snap_data[0]`` of each model within 5 ps of
 the sign-off's timing of the same arc, taken on the sign-off command's own
-copy of the layout and its parasitics. The views built by release 1.7's
-scripts from the same layout fail all eight of these arcs (run r67).
+copy of the layout and its parasitics, and the models agree to 1.1 ps.
 ``make handoff-compare`` found the pin order equal, byte for byte, and the
 LEF equal but for its antenna statements to those written by the same
 scripts from release 1.3's layout, so a chip floorplan made for releases
-1.3 to 1.7 takes release 1.8 unchanged. The abstract, netlist, pin order,
-antenna table, spare list and stream are written by the scripts of release
-1.7. ``make chip-trial`` passed all 11 of its items on the abstract again
-(section 5).
+1.3 to 1.8 takes release 1.9 unchanged. ``make chip-trial`` passed all 11
+of its items on the abstract again (section 5).
 
 3 Targets and results
 =====================
 
 The table gives each target of the specification, and each goal of
 ``signoff/flinders_cov_handoff.toml``, against the figure of the release
-run r66 on release 1.6's layout, which release 1.8 keeps, and the figures
-of the views of release 1.8 from run r68. Release 1.6's own configuration
-gave the same timing, power and area in r66.
+run r69 on release 1.6's layout with the macros spaced, and the figures of
+its views. Release 1.6's own configuration gave the same timing, power and
+area in r69.
 
-.. table:: Targets and results of releases 1.7 and 1.8
+.. table:: Targets and results of release 1.9
 
    =====================================  =====================  ==============================
-   Target                                 Specification or goal  Release 1.7 (r66)
+   Target                                 Specification or goal  Release 1.9 (r69)
    =====================================  =====================  ==============================
-   Core clock, setup at slow (func)       7.272 ns, met;         +0.478 ns
+   Core clock, setup at slow (func)       7.272 ns, met;         +0.477 ns
                                           goal 0.364 ns
    Setup at typical and fast              met; goal 0.364 ns     +1.789, +2.479 ns
    Hold, every mode and corner            met; goal 0.030 ns     +0.058 ns at fast
@@ -149,17 +177,18 @@ gave the same timing, power and area in r66.
    Mutants, all and control               85%, 70%               100.0%, 90.0%
    Static IR drop                         3% per rail            0.08% (0.91 mV)
    DRC, main and extra rules              clean                  862 rules, no marker
+   DRC along the macro edges,             clean                  0 markers on each of the
+   main and extra rules                                          four layouts
    LVS, antennas                          clean                  clean
    Cells added, removed, moved, resized   goal: exactly 0 each   0, 0, 0, 0
    Nets rerouted                          goal: exactly 0        0, every layer unchanged
-   Cell area                              goal: at most          1,470,802 um2
+   Cell area                              goal: at most          1,470,796 um2
                                           1,474,336 um2
    Power, sustained workload, typical     goal: at most          115.1 mW
                                           126.0 mW
    Antenna model of the abstract          every signal pin       278 of 278 pins
    Chip trial                             every item             11 of 11
-   Models against sign-off timing         within 5 ps            1.1 ps at most (r68)
-   Parasitics against sign-off            equal capacitance      equal to 1e-8 (r67)
+   Models against sign-off timing         within 5 ps            1.1 ps at most
    =====================================  =====================  ==============================
 
 The goals are the configuration's own, each with its reason in
@@ -169,33 +198,33 @@ require that nothing of the layout change.
 4 Timing margins
 ================
 
-The layout and its extraction are release 1.6's, so the margins are those
-of release 1.6, which r66 gave again on both configurations. The worst
-path of each mode, check and corner is listed below; ``runs/r61_paths.rst``
-gives each path in full.
+The macro spacing left the margins within a picosecond of release 1.6's.
+The worst path of each mode, check and corner is listed below;
+``runs/r69_paths.rst`` gives each path in full.
 
-.. table:: Timing margins of releases 1.7 and 1.8
+.. table:: Timing margins of release 1.9
 
    =====  ======  ==============  ============================================================
    Mode   Check   Corner          Margin and worst path
    =====  ======  ==============  ============================================================
-   func   setup   slow            +0.478 ns, bank 2's loop select to its saturation event register
-   func   hold    slow            +0.227 ns, bank 0's loop register to the stream buffer (scan chain)
+   func   setup   slow            +0.477 ns, bank 2's loop select to its saturation event register
+   func   hold    slow            +0.226 ns, bank 0's loop register to the stream buffer (scan chain)
    func   setup   typical         +1.789 ns, ``mat_ready`` to the skid register
    func   hold    typical         +0.123 ns, matrix store word to matrix store word (scan chain)
    func   setup   fast            +2.479 ns, ``mat_ready`` to the skid register
-   func   hold    fast            +0.058 ns, matrix store word to matrix store word (scan chain)
+   func   hold    fast            +0.058 ns, the scaler's select store to a readout section word
    shift  setup   slow            +2.400 ns, ring update register to the issue sequencer's memory write
-   shift  hold    slow            +0.227 ns, bank 0's loop register to the stream buffer (scan chain)
+   shift  hold    slow            +0.226 ns, bank 0's loop register to the stream buffer (scan chain)
    shift  setup   typical         +4.288 ns, ring update register to the core control's refused-write flag
    shift  hold    typical         +0.123 ns, matrix store word to matrix store word (scan chain)
    shift  setup   fast            +5.361 ns, ring update register to the core control's refused-write flag
-   shift  hold    fast            +0.058 ns, matrix store word to matrix store word (scan chain)
+   shift  hold    fast            +0.058 ns, the scaler's select store to a readout section word
    =====  ======  ==============  ============================================================
 
-With the kit's fill laid over the block and its metal timed as grounded
-wires (run r64), setup at slow falls to +0.444 ns and hold stays at
-+0.058 ns or better, both within the goals (integration notes section 8.1).
+With the kit's fill laid over release 1.7's block and its metal timed as
+grounded wires (run r64), setup at slow fell to +0.444 ns and hold stayed
+at +0.058 ns or better, both within the goals (integration notes section
+8.1). That trial was not run again on release 1.9's layout.
 
 5 Checks
 ========
@@ -207,7 +236,11 @@ the frozen checks of each layout against the one before it and of release
 1.6's layout against its own final database, crossings, structure,
 placement, macros, power grid, routing, antennas, power, IR drop, DRC with
 the extra rules on release 1.6's layout, LVS, the goals of each
-configuration and the record of the candidate runs. The project's own
+configuration and the record of the earlier runs in ``runs/signoff.csv``,
+whose figures r69 met within their 2% without a new record. The kit's
+decks along the macro edges (``make macro-edges``) found no marker on any
+of the four layouts, and their self-test failed abutted pairs of the kit's
+macros on NW.b, M1.b and M2.b and passed them 2 um apart. The project's own
 scripts passed on all four layouts: scan shift through all eight chains,
 the four-state check of the control outputs after reset (with status bit
 45 read through the ring, and its self-test), and the table-reset check on
@@ -219,7 +252,7 @@ cycle is now proved on the patched RTL (``make held-priority``, in
 continuous integration), and the proof fails as it must on a copy whose
 clear wins.
 
-The chip trial (``make chip-trial``, run r65, again in r66 and r68) placed the
+The chip trial (``make chip-trial``, run r65, again in r66, r68 and r69) placed the
 abstract in a test top in OpenROAD. All 278 signal pins routed from the
 top's edge with no violation, and the routed top passed ``check_antennas``.
 A Metal2 wire of 1.1 times the length admitted by the smallest gate area
@@ -231,16 +264,47 @@ straps of integration notes section 8 landed with a via on all 320
 crossings with a block strap of each net and on none of the other net.
 
 The following was not run. The stricter antenna deck that counts only
-drivers on lower metals was not run. The density rules ran only on the
-block alone, in a scratch configuration (runs r63 and r64), where they
+drivers on lower metals was not run. The density rules ran only on release
+1.7's block alone, in a scratch configuration (runs r63 and r64), where they
 fail on Metal1 to Metal5, TopMetal1 and TopMetal2 unfilled and on Metal1 to
 Metal5 and TopMetal2 filled. Those figures are measurements for the chip,
 not a verdict. The extra rules were not run on the filled copy. Flat timing
 across a hierarchy does not apply, since the block is the only level, and
 no planted fault is listed for the command's fault check.
 
-6 Changes since release 1.7
+6 Changes since release 1.8
 ===========================
+
+The function, the configurations and the hand-off scripts of release 1.8
+are unchanged. The ECO stage now ends by spacing the abutted macros, in a
+session of its own on the repaired database, as below. The spacing adds,
+removes and moves no cell but fill. The saturation-flag ECO's antenna
+repair on its own rerouted nets placed one diode fewer (67,534 placed cells
+in release 1.4's layout against 67,535).
+
+.. table:: Changes of release 1.9
+
+   ============================================================  ===========
+   Change                                                        Run
+   ============================================================  ===========
+   Bank 2's real part 1.82 um south, bank 1's imaginary part     r69
+   0.18 um north, bank 1's real part 0.75 um south, bank 0's
+   imaginary part 1.25 um north and the weight-count table
+   2.00 um east, so that no two macros stand closer than 2 um
+   (``flow/macro_spacing.tcl``)
+   Their Metal5 stripes, with the vias to their pins and to the  r69
+   TopMetal1 straps, moved with them; the weight-count table's
+   pin vias moved along their stripes, drawn out where needed
+   The moved macros' nets and the wires in their new ground      r69
+   routed again (863 nets)
+   ``make macro-edges`` and ``make macro-edges-selftest``: the   r69
+   kit's main and extra decks along every macro edge
+   ``signoff/pending``: a ``tool:`` row for the command's DRC    --
+   on the kit's SRAMs
+   ============================================================  ===========
+
+7 Changes from release 1.7 to 1.8
+=================================
 
 The layout, the function, the sources, the configurations and the records
 of release 1.7 are unchanged. The hand-off scripts change as below, and the
@@ -267,7 +331,7 @@ interface and specification state some behaviour of release 1.7 more fully.
    4. Integration notes: ``ring_clk`` may stop
    ============================================================  ===========
 
-7 Changes from release 1.6 to 1.7
+8 Changes from release 1.6 to 1.7
 =================================
 
 The layout, the function and the sources of releases 1.3 to 1.6 are
@@ -301,7 +365,7 @@ decided it.
    (DR-68)
    ============================================================  ===========
 
-8 Changes from release 1.5 to 1.6
+9 Changes from release 1.5 to 1.6
 =================================
 
 The function gains the input-held flag, and nothing else changes at the
@@ -338,8 +402,8 @@ Each change below names the run that decided it.
    and the configuration's lock and design
    ============================================================  ===========
 
-9 Changes from release 1.4 to 1.5
-=================================
+10 Changes from release 1.4 to 1.5
+==================================
 
 The function, the ports, the ring, the timing of every status bit and the
 abstract are release 1.4's. Release 1.3's and 1.4's sources, patches and
@@ -374,7 +438,7 @@ names the run that decided it.
    The ECO stage time of r55 corrected to 17 minutes             r55
    ============================================================  ===========
 
-10 Changes from release 1.3 to 1.4
+11 Changes from release 1.3 to 1.4
 ==================================
 
 The function gains the two saturation flags, and nothing else changes at
@@ -416,7 +480,7 @@ run that decided it.
    hole ends, and its worst table in ``make scaler-cycles``
    ============================================================  ===========
 
-11 Changes from release 1.2 to 1.3
+12 Changes from release 1.2 to 1.3
 ==================================
 
 The function, the interface and the latency are unchanged. The product
@@ -459,7 +523,7 @@ taken (runs p03 and p04), and so were stronger timing weights in global
 placement (p06). The lanes are still spread by the placer; the carry-save
 form took their paths out of the worst instead.
 
-12 Changes from release 1.1 to 1.2
+13 Changes from release 1.1 to 1.2
 ==================================
 
 The function, the model and the interface are unchanged. Each change below
@@ -488,7 +552,7 @@ and got only the requirements and those sections (DR-34 to DR-40).
    cells by level in ``make clock-report``
    ============================================================  ===========
 
-13 Changes from release 1.0 to 1.1
+14 Changes from release 1.0 to 1.1
 ==================================
 
 .. table:: Changes of release 1.1
@@ -512,10 +576,22 @@ and got only the requirements and those sections (DR-34 to DR-40).
    run of record
    ============================================================  ===========
 
-14 Open items
+15 Open items
 =============
 
-None stands in ``signoff/pending``. The following are known and left open.
+One row stands in ``signoff/pending``, a ``tool:`` row for the command's
+DRC on every configuration. The command takes the kit's SRAMs as black
+boxes and judges no rule between two of them or between a macro's drawn
+NWell and metal and the block's shapes, so it passed the abutted macros of
+releases 1.3 to 1.8. ``make macro-edges`` stands in for that part. The
+following are known and left open.
+
+- ``make macro-edges`` judges markers within 7 um of a macro edge, on
+  strips cut 10 um to each side, and leaves out what a macro's own layout
+  gives alone: 24 ``metal1_pin_Offgrid`` markers of the kit's two table
+  macros. A DRC deck sees no short between nets, which LVS judges.
+- The density and fill figures (runs r63 and r64) were measured on release
+  1.7's layout and were not taken again on release 1.9's.
 
 - Two mutants survive (102 and 108, numbered 109 on release 1.6's RTL),
   and the mutant bars are met (README).

@@ -7,7 +7,7 @@ run below took the RTL of its day from synthesis through placement, and each
 has a record beside this file with the tool's lines, the cause found and the
 change that followed. The placement picture of the latest run is
 ``place.png``, with flip-flops coloured by unit, and the routed layout
-pictures are ``layout.png`` (r61, release 1.6, spare groups marked and those in use
+pictures are ``layout.png`` (r69, release 1.9, spare groups marked and those in use
 in red) and
 ``r47_layout.png``.
 
@@ -52,7 +52,11 @@ the command's timing run on the filled copy with the fill grounded. r65 is
 the chip trial, whose DRC count is the top's detailed router's. r67 and r68
 rebuilt r66's layouts for the hand-off views of release 1.8. r67's figures
 are the command's timing group on its input-held layout, and r68 built the
-views alone.
+views alone. r69 is the macro spacing of release 1.9 and its ``make
+signoff``: its figures are the command's whole run of release 1.7's
+configuration on the input-held layout, and its DRC count is that run's
+deck together with the kit's decks along the macro edges (``make
+macro-edges``).
 
 ====== =================== ======== ========= ============ =========== ====== ==============================
 Run    Stage reached       WNS (ns) TNS (ns)  Hold (ns)    Overflow    DRC    Area (um2, with macros)
@@ -131,6 +135,7 @@ r65    chip trial          none     none      none         0 edges     0      no
 r66    make signoff        +0.478   0         +0.058       0 edges     0      1,470,802 + 720,269 (60.9%)
 r67    views, timing       +0.478   0         +0.058       none        none   not read
 r68    views               none     none      none         none        none   not read
+r69    make signoff        +0.477   0         +0.058       0 edges     0      1,470,796 + 720,269 (60.9%)
 ====== =================== ======== ========= ============ =========== ====== ==============================
 
 The runs decided the following.
@@ -280,6 +285,10 @@ r67    views against the sign-off's timing: release 1.7's miss    ``r67_views_co
        agreement 1.1 ps
 r68    release run of release 1.8's views: clean clone, layouts   ``r68_release.rst``
        rebuilt, make handoff, handoff-check, handoff-compare
+r69    abutted SRAMs broke NW.b, M1.b and M2.b unseen by the      ``r69_macro_spacing.rst``
+       command; macros spaced 2 um apart in an ECO session of
+       its own, 2,177 edge markers to 0; make signoff of the
+       release 1.9 layouts, all five SIGNOFF PASS with record
 e01    ECO by sizing on sign-off parasitics: -0.83 ns, hold met   ``e01_eco_sizing.rst``
 c01    SRAMs on early taps: 339 to 19 SRAM-path delay cells       ``c01_clock_tree.rst``
 e02    read-pin buffers, port buffers and design repair: dropped  ``e02_read_pin_buffers.rst``
@@ -344,7 +353,9 @@ Die                            2417.76 x 1523.34 um
 The whole sign-off runs are r18, r22, r28, r32 and r41 to r46, each by ``make
 signoff`` or its stages. The kit's extra DRC rules are left out of the
 configurations of releases 1.3 to 1.6 and run on release 1.6's layout by
-release 1.7's (r62, r66). The density check runs only in the scratch
+release 1.7's (r62, r66, r69). The command takes the kit's SRAMs as black
+boxes in DRC, and the kit's decks run along their edges by ``make
+macro-edges`` instead (r69). The density check runs only in the scratch
 configuration of the fill trial (r63, r64), and the stricter antenna deck
 was not run on any layout. Repair after detailed routing is made only in the ECO, on
 the sign-off command's parasitics. The slow and fast SRAM views are the

@@ -7,88 +7,94 @@ scatter-add banks, and streams the scaled, hole-filled 48 x 48 Hermitian
 Toeplitz matrix to the direction-of-arrival solver. It is hardened as one flat
 block, `flinders_cov`, on IHP SG13G2 at 137.5 MHz, with eight SRAM macros.
 
-![Routed layout of release 1.6, handed over again as releases 1.7 and 1.8: Metal2 to TopMetal1, bank column east, tables south-west, spare groups boxed, the three in use in red (run r61; run r66 builds the same layout)](runs/layout.png)
+![Routed layout of release 1.9: Metal2 to TopMetal1, bank column east, tables south-west, macros 2 um apart, spare groups boxed, the three in use in red (run r69)](runs/layout.png)
 
 ## Status
 
-Release 1.8 (commit 8d31e72, run r68) is the current release. It issues
-release 1.7's views again from the same signed-off layout, with parasitic
-files that carry the capacitance with which sign-off timed each corner (the
-kit's nominal extraction scaled by 1.12 at slow and 0.88 at fast) and
-Liberty models that carry the sign-off's 5% derates, late at slow and early
-at fast. `make handoff-check` holds one clock-to-output and one setup or
-hold arc of each model within 5 ps of the sign-off's timing of the same
-arc, taken on the sign-off command's own copy of the layout and
-parasitics. The new views agree to 1.1 ps; release 1.7's views, built the
-old way, miss by 46 to 233 ps (run r67). In r68 a clean clone rebuilt the
-layouts, and `make handoff`, `make handoff-check` and `make handoff-compare`
-passed on it. No layout, configuration or record changes, so the sign-off
-below stands for release 1.8.
+Release 1.9 (commit ccbac7b, run r69) is the current release. It mends
+the layout of releases 1.3 to 1.8. The kit's SRAM layouts draw NWell,
+Metal1, Metal2 and Metal4 up to their outline, and the frozen floorplan
+abuts the backs of neighbouring bank sandwiches and the two tables, so
+those layouts broke NW.b and M2.b along the two abutments of the bank
+column and M1.b between the tables: 2,177 markers of the kit's decks on
+the routed database (run r69). The ECO stage now ends by moving those
+macros apart to 2 um, in a session of its own on the repaired database
+(`flow/eco_spacing.tcl`, `flow/macro_spacing.tcl`). The function is
+release 1.8's. The spacing stage adds, removes and moves no cell but fill,
+and routes again 863 nets, those of the five moved macros and the wires in
+their new ground. The later stages then placed one antenna diode fewer in
+the saturation-flag ECO's own routing, so release 1.6's layout holds 69,230
+placed cells against 69,231.
 
-Release 1.7 (commit 542e487, run r66) is the signed-off layout. Its layout
-is release 1.6's without a change: the kit's extra DRC rules, which a
-release of this size leaves out, found no marker on it, and
-`signoff/flinders_cov_handoff.toml` holds every cell, net, wire and via to
-release 1.6's final database. Release 1.7 adds to the hand-off an antenna
-model on every signal pin of the abstract, with a table of each pin's
-figures, a chip trial of the abstract in a test top, and the fill and
-density rules of integration notes sections 8.1 and 12, measured on a copy
-of the stream filled by the kit's filler. Its release run, one `make
-signoff` in a clean checkout of commit 542e487 at seven threads, rebuilt
-release 1.3's layout and the three changes on it (releases 1.4 to 1.6) and
-gave `SIGNOFF PASS` for `signoff/flinders_cov.toml`,
+The sign-off command takes the kit's SRAMs as black boxes and judges no
+rule between two of them or between a macro's drawn shapes and the
+block's, so it passed the abutted layouts (run r66). That part of its DRC
+stands in `signoff/pending` as a `tool:` row for every configuration, and
+`make macro-edges` stands in for it: it runs the kit's main and extra decks
+on strips along every macro edge of the four layouts and fails on any
+marker that the macro alone does not give. It fails the routed database
+and, in `make macro-edges-selftest`, abutted pairs of the kit's macros on
+exactly NW.b, M1.b and M2.b, and finds no marker on any of the four
+layouts of release 1.9.
+
+Run r69 began in the development checkout with an empty build folder. `make
+eco` rebuilt the routed database and the ECO, and `make signoff` at commit
+ccbac7b then rebuilt the saturation-flag ECO (release 1.4), the spare stage
+(release 1.5) and the input-held change (release 1.6) on the spaced layout
+and gave `SIGNOFF PASS` for `signoff/flinders_cov.toml`,
 `signoff/flinders_cov_status.toml`, `signoff/flinders_cov_spares.toml`,
 `signoff/flinders_cov_input_held.toml` and
-`signoff/flinders_cov_handoff.toml`, with `record`, `frozen`, `equiv` and
-every goal among the checks passed (`runs/r66_release.rst`). The same run
-passed the project's scan-shift, four-state and table-reset checks, the
-spare reach check, the mask list and the metal-only trial. `signoff run
-signoff/flinders_cov_handoff.toml --release` gave `SIGNOFF PASS`, and `make
-handoff`, `make handoff-check`, `make handoff-compare` and `make chip-trial`
-built and checked the views, and `.ci/run` in a clean clone with an empty
-`HOME` passed in 14 minutes. `runs/signoff.csv` holds the figures of the
-candidate run r62, which `record` compared. Release 1.6 (commit 1c4b753,
-run r61) and the releases before it are superseded.
+`signoff/flinders_cov_handoff.toml` (release 1.7's configuration, with the
+kit's extra rules), with `record`, `frozen`, `equiv` and every goal among
+the checks passed. The project's scan-shift, four-state, table-reset,
+spare-reach, mask and metal-only checks passed as in r66. `make handoff`,
+`make handoff-check` (48 of 48), `make handoff-compare`, `make
+handoff-check-selftest` and `make chip-trial` built and checked the views,
+and `.ci/run` in a clean clone of ccbac7b with an empty `HOME` passed in 16
+minutes. The later commits change only documents and run records. Releases
+1.8 (commit 8d31e72, run r68) and 1.7 (commit 542e487, run r66) and those
+before them are superseded.
 
 ## Targets and results
 
 The table gives each target of the specification, and each goal of
-`signoff/flinders_cov_handoff.toml`, against the figure of the release run
-r66 (commit 542e487) on release 1.6's layout, and for the views the figure
-of release 1.8's run r68 (commit 8d31e72), with release 1.6's figure of its
-own release run r61 beside it. Runs rNN, bNN, fNN and pNN are in
-`runs/README.rst`.
+`signoff/flinders_cov_handoff.toml`, against the figure of release 1.9's
+release run r69 (commit ccbac7b) on release 1.6's layout with the macros
+spaced, and its views, with release 1.7's figure of run r66 (commit
+542e487) and release 1.8's views of run r68 (commit 8d31e72) beside it.
+Runs rNN, bNN, fNN and pNN are in `runs/README.rst`.
 
-| Target | Specification or goal | r66, release 1.7 (views: r68, release 1.8) | r61, release 1.6 |
+| Target | Specification or goal | r69, release 1.9 | r66, release 1.7 (views: r68, release 1.8) |
 |---|---|---|---|
-| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0 |
-| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make held-lanes2`) | 39.0 |
+| Snapshot rate, balanced, 3 lanes | 26 cycles a snapshot | 26.0, also on both netlists | 26.0, also on both netlists |
+| Snapshot rate, 2 lanes | 39 cycles a snapshot | 39.0 on the patched RTL (`make held-lanes2`, in the CI trial of ccbac7b) | 39.0 on the patched RTL (`make held-lanes2`) |
 | Matrix stream | 312 cycles | 312 | 312 |
-| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the final netlist | the same |
-| Set over clear of the sticky flags | specification section 4.6 | proved on the patched RTL (`make held-priority`), and fails with the clear first | not checked |
-| Coverage, lines and branches | 90% | 99.82% lines, 98.42% branches | the same |
-| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 109) | 100.0%, 90.0% |
-| Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.478 ns (func, slow, bank 2's event register) | +0.478 ns |
-| Setup at typical and fast, func | met | +1.789, +2.479 ns | the same |
+| Bench on RTL and netlists | bit-exact, every run | every run passes on the patched RTL, the resynthesized and the final netlist | every run passes on the patched RTL, the resynthesized and the final netlist |
+| Set over clear of the sticky flags | specification section 4.6 | proved on the patched RTL (`make held-priority`, in the CI trial of ccbac7b), and fails with the clear first | proved on the patched RTL (`make held-priority`), and fails with the clear first |
+| Coverage, lines and branches | 90% | 99.82% lines, 98.42% branches | 99.82% lines, 98.42% branches |
+| Mutants | 85% of 30, 70% of 20 control | 100.0%, 90.0% (survivors 102 and 109) | 100.0%, 90.0% (survivors 102 and 109) |
+| Setup, every mode and corner | met; goal 0.364 ns (5%) | +0.477 ns (func, slow, bank 2's event register) | +0.478 ns (func, slow, bank 2's event register) |
+| Setup at typical and fast, func | met | +1.789, +2.479 ns | +1.789, +2.479 ns |
 | Setup, shift, slow | met | +2.400 ns | +2.400 ns |
-| Hold, every mode and corner | met; goal 0.030 ns | +0.058 ns (func and shift, fast) | +0.058 ns |
+| Hold, every mode and corner | met; goal 0.030 ns | +0.058 ns (func and shift, fast) | +0.058 ns (func and shift, fast) |
 | Clock slew at typical | 150 ps; goal 135 ps | 94.6 ps | 94.6 ps |
-| Cells added, removed, moved, resized; nets rerouted | goal: exactly 0 each | 0, 0, 0, 0; 0, every layer Metal1 to TopMetal2 unchanged (`frozen`) | 0, 0, 0, 0; 44 |
-| DRC, the kit's main and extra rules | clean | 862 rules, no marker; 42 minutes in r62 | main rules only, clean |
+| Cells added, removed, moved, resized; nets rerouted | goal: exactly 0 each | 0, 0, 0, 0; 0, every layer Metal1 to TopMetal2 unchanged (`frozen`) | 0, 0, 0, 0; 0, every layer Metal1 to TopMetal2 unchanged (`frozen`) |
+| DRC, the kit's main and extra rules | clean | 862 rules, no marker; 65 minutes | 862 rules, no marker; 42 minutes in r62 |
+| DRC along the macro edges, the kit's main and extra decks (`make macro-edges`) | clean | 0 markers on each of the four layouts | not run; 2,177 markers (NW.b, M1.b, M2.b) on the routed database before the spacing (r69) |
 | LVS, antennas | clean | pass | pass |
-| Density, the kit's rules, block alone | measured | Activ 35.7%, Metal1 to Metal5 8 to 29% (r63); with the kit's fill Metal1 to Metal5 21 to 29%, TopMetal1 32% (r64) | not run |
-| Timing with the kit's fill grounded | goals above | setup +0.444 ns, hold +0.060 ns (r64) | not run |
-| Antenna model of the abstract | every signal pin | 278 of 278, held to the netlist by `make handoff-check` | none |
-| Liberty models against sign-off's timing, `clk` to `mat_valid`, setup or hold of `snap_data[0]` | within 5 ps (`make handoff-check`) | 1.1 ps at most on release 1.8's views (r68, commit 8d31e72); release 1.7's views miss by 46 to 233 ps (r67) | not checked |
-| Parasitic views against sign-off's | same capacitance | total equal to 1e-8 at slow and fast (r67) | nominal at both corners |
-| Chip trial of the abstract | every item | 11 of 11 (`make chip-trial`): 278 pins routed clean, input flagged at 1.1x and cleared by a diode, values read, TopMetal2 straps on every like crossing | not run |
-| Scan chains shift | 8 chains | 8 of 8, 12,400 functional flip-flops and 3 spares in use (chains 0 and 7 at 1,681 and 670) | the same |
-| No control output unknown after reset | none | all known, status bit 45 read 0 through the ring | the same |
-| Cell area | goal: at most 1,474,336 um2 | 1,470,802 um2 | 1,470,802 um2 |
-| Placed cells | about 33,000 planned | 69,231 placed | 69,231 |
-| Static IR drop | 3% per rail | 0.08% (0.91 mV) | 0.08% |
+| Density, the kit's rules, block alone | measured | not taken again | Activ 35.7%, Metal1 to Metal5 8 to 29% (r63); with the kit's fill Metal1 to Metal5 21 to 29%, TopMetal1 32% (r64) |
+| Timing with the kit's fill grounded | goals above | not taken again | setup +0.444 ns, hold +0.060 ns (r64) |
+| Antenna model of the abstract | every signal pin | 278 of 278, held to the netlist by `make handoff-check` | 278 of 278, held to the netlist by `make handoff-check` |
+| Liberty models against sign-off's timing, `clk` to `mat_valid`, setup or hold of `snap_data[0]` | within 5 ps (`make handoff-check`) | 1.1 ps at most | 1.1 ps at most on release 1.8's views (r68, commit 8d31e72); release 1.7's views miss by 46 to 233 ps (r67) |
+| Parasitic views against sign-off's | same capacitance | scaled as in release 1.8; totals not compared again | total equal to 1e-8 at slow and fast (r67) |
+| Chip trial of the abstract | every item | 11 of 11 (`make chip-trial`) | 11 of 11 (`make chip-trial`): 278 pins routed clean, input flagged at 1.1x and cleared by a diode, values read, TopMetal2 straps on every like crossing |
+| Scan chains shift | 8 chains | 8 of 8, 12,400 functional flip-flops and 3 spares in use (chains 0 and 7 at 1,681 and 670) | 8 of 8, 12,400 functional flip-flops and 3 spares in use (chains 0 and 7 at 1,681 and 670) |
+| No control output unknown after reset | none | all known, status bit 45 read 0 through the ring | all known, status bit 45 read 0 through the ring |
+| Cell area | goal: at most 1,474,336 um2 | 1,470,796 um2 | 1,470,802 um2 |
+| Placed cells | about 33,000 planned | 69,230 placed | 69,231 placed |
+| Static IR drop | 3% per rail | 0.08% (0.91 mV) | 0.08% (0.91 mV) |
 | Power, sustained workload at typical | goal: at most 126.0 mW | 115.1 mW | 115.1 mW |
-| Hand-off abstract and pin order | equal to release 1.3's | pin order equal; abstract equal but for its antenna statements (`make handoff-compare`) | equal |
+| Hand-off abstract and pin order | equal to release 1.3's | pin order equal; abstract equal but for its antenna statements (`make handoff-compare`) | pin order equal; abstract equal but for its antenna statements (`make handoff-compare`) |
 
 Flat timing across a hierarchy does not apply, because the block is the only
 level. The density rules fail on the block alone, filled or not, and are a
@@ -101,15 +107,15 @@ set in `signoff/flinders_cov.toml` (release 1.3),
 `signoff/flinders_cov_handoff.toml` (release 1.7, release 1.6's margins)
 with their reasons. The clock slew bar of 135 ps is set there under
 `[limits]`, which the command accepts as a tighter bar. Releases 1.3's to
-1.6's configurations passed in r66 too, on their own layouts.
+1.6's configurations passed in r69 too, on their own layouts.
 
 ## Release
 
-`doc/release_notes.rst` gives what release 1.8 delivers, its release run
-and release 1.7's, the margins at every corner and the changes since
-releases 1.7, 1.6, 1.5, 1.4,
-1.3, 1.2, 1.1 and 1.0, each with the run that decided it.
-`doc/integration.rst` gives how to use the views of release 1.8, the
+`doc/release_notes.rst` gives what release 1.9 delivers, its release run
+and those of releases 1.8 and 1.7, the margins at every corner and the
+changes since releases 1.8, 1.7, 1.6, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0, each
+with the run that decided it. `doc/integration.rst` gives how to use the
+views of release 1.9, the
 antenna model and the chip wire that each input admits (section 10.5), the
 fill that the chip may lay over the block and the density it must make up
 (section 8.1), status bit 45, the spare list and the spares in use. `make
@@ -118,6 +124,20 @@ input-held change (flow variant `input_held`), and `make handoff-compare`
 holds its abstract and pin order to those of release 1.3's layout.
 `HANDOFF_ODB` and `HANDOFF_GDS` name another layout, such as the spares'
 layout of release 1.5.
+
+## Macro spacing
+
+Release 1.3's floorplan, sources and repair stay as they are. `make eco`
+writes the repaired database to `build/flow/eco/repaired.odb`, and a second
+OpenROAD session (`flow/eco_spacing.tcl`) moves apart every pair of macros
+closer than 2 um (`flow/macro_spacing.tcl`). The shortfall is shared by the
+room beyond each macro's far edge, each macro's Metal5 stripes and grid
+vias go along, every grid via is checked against its pin and stripe, and
+the moved macros' nets and any wire in their new ground are routed again.
+The stages of releases 1.4 to 1.6 run on that layout unchanged.
+`scripts/macro_edge_drc.py` stands in for the sign-off command's DRC on the
+kit's macros (`flow/README.rst` section 11). The run record is
+`runs/r69_macro_spacing.rst`.
 
 ## Hand-off additions of release 1.7
 
@@ -285,6 +305,15 @@ pytest, and the IHP SG13G2 kit. Only `SIGNOFF PASS` from `signoff` is signed off
 
 ## Open
 
+- `signoff/pending` holds one `tool:` row: the command's DRC takes the
+  kit's SRAMs as black boxes, so rules between two macros, or between a
+  macro's drawn shapes and the block's, are judged only by `make
+  macro-edges`. That check judges markers within 7 um of a macro edge, and
+  leaves out the 24 `metal1_pin_Offgrid` markers that the kit's two table
+  macros give alone. A DRC deck sees no short between nets, which
+  LVS judges.
+- The density and fill figures (runs r63 and r64) are release 1.7's layout
+  and were not taken again on release 1.9's.
 - Two mutants survive, and the bars are met. Survivor 102 (lane 2's
   `stage_last` stuck at 1) changes no output at the ports, because the
   drain token of lane 2 arrives in the same cycle as those of lanes 0 and 1
